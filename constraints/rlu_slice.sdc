@@ -1,0 +1,104 @@
+# Route lookup slice constraints
+
+# Pick the mode
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode func
+}
+if {$sdc_mode ni {func mbist shift capture}} {
+  error "rlu_slice.sdc: unknown mode $sdc_mode"
+}
+
+# Core clock
+if {$sdc_mode in {func mbist}} {
+  set core_period 833
+} else {
+  set core_period 10000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs by 10% each way, because their views are typical only
+set sram_cells [get_lib_cells -quiet {*/fakeram_32x46 */fakeram7_128x64 */fakeram_256x64 */fakeram7_256x34}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
+
+# Case analysis
+if {$sdc_mode in {shift capture}} {
+  set test_value 1
+} else {
+  set test_value 0
+}
+if {$sdc_mode eq "shift"} {
+  set shift_value 1
+} else {
+  set shift_value 0
+}
+# Hold test_mode to the mode, because the top drives it from a TAP register that stays put within a mode
+set_case_analysis $test_value [get_ports test_mode]
+# Hold scan_en to the mode, so that only shift times the chains as shift paths
+set_case_analysis $shift_value [get_ports scan_en]
+
+# Find the collar select register of the MBIST controller
+set collar_select {}
+foreach register [all_registers -cells] {
+  if {[string match *u_mbist*collar_select* [get_full_name $register]]} {
+    lappend collar_select $register
+  }
+}
+if {[llength $collar_select] != 1} {
+  error "rlu_slice.sdc: expected one collar select register, found [llength $collar_select]"
+}
+set collar_select_pin [get_pins -of_objects $collar_select -filter "direction == output"]
+if {$sdc_mode eq "func"} {
+  # Hold the collars on the functional path in func, because MBIST can't start there and its paths are timed in mbist.
+  # ASAP7 flops with a reset have only QN, so the held value is inverted on such a pin.
+  set_case_analysis [expr {[get_property $collar_select_pin lib_pin_name] eq "QN"}] $collar_select_pin
+}
+
+# Port drivers and loads
+if {![info exists ::slice_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set port_budget [expr {0.35 * $core_period}]
+
+# Reset from the top, registered at the slice edge
+set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Operation bus from the issue register
+set operation_ports [get_ports {op_valid op_kind* op_port op_lane op_data*}]
+set_input_delay {*}$outside -max $port_budget $operation_ports
+set_input_delay {*}$outside -min 0 $operation_ports
+
+# Results and table read-back to the response merge
+set result_ports [get_ports {res_valid res_port res_lane res_data* tab_rvalid tab_rdata*}]
+set_output_delay {*}$outside -max $port_budget $result_ports
+set_output_delay {*}$outside -min 0 $result_ports
+
+# MBIST start and status to the sequencer
+set_input_delay {*}$outside -max $port_budget [get_ports bist_start]
+set_input_delay {*}$outside -min 0 [get_ports bist_start]
+set_output_delay {*}$outside -max $port_budget [get_ports {bist_done bist_fail_map*}]
+set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail_map*}]
+
+# Scan chains
+set_input_delay {*}$outside -max $port_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $port_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,64 @@
+# Route lookup slice sign-off
+
+include = "signoff/rlu_slice.limits.toml"
+design = "designs/rlu_slice.json"
+
+[files]
+synth = "build/rlu_slice/final/rlu_slice.synth.v"
+def = "build/rlu_slice/final/rlu_slice.def"
+gds = "build/rlu_slice/final/rlu_slice.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rlu_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rlu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rlu_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rlu_slice.sdc"]
+
+# Port budgets
+# Every input is registered at the slice edge and every output leaves a flip-flop, so the top's one-cycle spine hop
+# to the slice can give each side 35% of the period.
+[[timing.port]]
+name = ["*"]
+input_pct = [0, 35]
+output_pct = [0, 35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# SRAMs
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["sim/fakeram7_256x34.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flip-flops for scan flip-flops and stitches the chains after placement"
+
+# Power, from one slice taking a lookup every cycle
+[power]
+workload = "test=hotslice"
