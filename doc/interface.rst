@@ -477,3 +477,23 @@ is free.
      - The start level waits, and the run starts once the reset ends.
    * - A register access during a core reset
      - Top registers and errors answer. A table access waits until the core is out of reset.
+
+Reference model and vectors
+---------------------------
+
+``model/rlu_model.py`` implements the lookup and the table accesses of this page in plain Python 3, and
+``python3 model/test_model.py`` checks it against directed cases. ``tests/cases/gen_lookup_vectors.py --seed N``
+draws tables and lookups, runs them through the model and writes four files for ``$readmemh``. Each begins with a
+comment line that names the script and the seed.
+
+=======================  ===================  ==================================================================
+File                     Digits a line        Content
+=======================  ===================  ==================================================================
+``lookup_writes.hex``    20                   one register write, ``{csr_addr[15:0], csr_wdata[63:0]}``
+``lookup_requests.hex``  25                   one request, ``{3'b000, port, request[95:0]}``
+``lookup_expected.hex``  10                   the 40-bit result of the request on the same line
+``lookup_counts.hex``    8                    number of writes, then number of requests
+=======================  ===================  ==================================================================
+
+You apply every write before the first request. The requests read only table rows that the writes set, and results
+come back in any order across slices, so you compare them by port and tag.

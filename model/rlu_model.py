@@ -171,12 +171,12 @@ def trie_search(memories, first_memory, root, address, trace=None):
         nibble = field(address, 31 - 4 * level, 28 - 4 * level)
         below = (1 << nibble) - 1
 
-        # Full-length prefixes sit in the last level's external bitmap
+        # Match a full-length prefix in the last level's external bitmap
         if level == LEVELS - 1 and (external >> nibble) & 1:
             index = result_base + popcount(internal) + popcount(external & below)
             return 32, index & 0xFF
 
-        # Longest prefix inside the stride
+        # Find the longest prefix inside the stride
         for bits in (3, 2, 1, 0):
             position = (1 << bits) - 1 + (nibble >> (4 - bits))
             if (internal >> position) & 1:
@@ -207,19 +207,19 @@ def lookup(tables, request, trace=None):
     source = field(request, 47, 16)
     flow_hash = field(request, 15, 0)
 
-    # Unserved tenants never touch the tables
+    # Answer unserved tenants without a table read
     if tenant >= 192:
         return error_result(tag)
     memories = tables[slice_of(tenant)]
 
-    # Tenant row
+    # Read the tenant row
     if trace is not None:
         trace.append((MEMORY_TENANT, tenant & 0x1F))
     tenant_word = memories[MEMORY_TENANT][tenant & 0x1F]
     if not field(tenant_word, 45, 45):
         return error_result(tag)
 
-    # Both tries
+    # Walk both tries
     route_match = None
     if field(tenant_word, 30, 30):
         route_match = trie_search(memories, MEMORY_DESTINATION, field(tenant_word, 44, 38), destination, trace)
@@ -227,7 +227,7 @@ def lookup(tables, request, trace=None):
     if field(tenant_word, 29, 29):
         policy_match = trie_search(memories, MEMORY_SOURCE, field(tenant_word, 37, 31), source, trace)
 
-    # Records
+    # Read the records
     route = None
     if route_match is not None:
         if trace is not None:
@@ -245,7 +245,7 @@ def lookup(tables, request, trace=None):
             policy = {"length": field(word, 32, 27), "priority": field(word, 26, 19), "tag": field(word, 18, 13),
                       "type": field(word, 12, 11), "group": field(word, 10, 4)}
 
-    # Override decision
+    # Pick the winner
     policy_wins = (policy is not None and policy["tag"] != 0
                    and (route is None
                         or policy["priority"] > route["priority"]
@@ -259,7 +259,7 @@ def lookup(tables, request, trace=None):
         winner = {"length": 0, "type": field(tenant_word, 28, 27), "group": field(tenant_word, 26, 20)}
     policy_tag = policy["tag"] if policy is not None else field(tenant_word, 19, 14)
 
-    # ECMP member
+    # Pick the ECMP member
     if trace is not None:
         trace.append((MEMORY_GROUP, winner["group"]))
     group_word = memories[MEMORY_GROUP][winner["group"]]
@@ -365,7 +365,7 @@ def build_trie(entries, records, destination, layout):
             for rank, nibble in enumerate(children):
                 rows[(level + 1, (path << 4) | nibble)] = (child_base + rank) % 128
 
-            # Results in internal bit order, then full-length prefixes
+            # Order results by internal bit, then full-length prefixes
             ordered = [content["internal"][key] for key in sorted(content["internal"])]
             ordered += [content["full"][key] for key in sorted(content["full"])]
             result_base = layout.records[record_memory].take(len(ordered)) if ordered else 0

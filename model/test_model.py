@@ -44,7 +44,7 @@ def apply(tables, slice_code, writes):
         assert not m.table_write(tables, m.csr_address(slice_code, memory, row), word)
 
 
-# Next-hop groups shared by every case
+# Load next-hop groups shared by every case
 def load_groups(tables):
     groups = {1: (100, 0), 2: (200, 1), 3: (1000, 200), 4: (0xFFF0, 200), 5: (7, 4), 9: (900, 0)}
     for group, (base, size) in groups.items():
@@ -107,7 +107,7 @@ expected = {
 check("root row", root, 0)
 check("node and record writes", set(writes), expected)
 
-# Nested and adjacent routes from /0 to /32 in slice 1, tenant 37
+# Check nested and adjacent routes from /0 to /32 in slice 1, tenant 37
 print("nested and adjacent routes")
 tables = m.new_tables()
 load_groups(tables)
@@ -142,7 +142,7 @@ check("11.0.0.1 takes the /4", ask(tables, 37, "11.0.0.1"), result(0x5A, forward
 check("200.1.1.1 takes the /0", ask(tables, 37, "200.1.1.1"), result(0x5A, forward, 0, 0, 0, 100))
 check("same row in slice 0 is another tenant", ask(tables, 5, "10.1.2.3", tag=3), m.error_result(3))
 
-# Override decision, tenant 38 and its variants in slice 1
+# Check the override decision on tenant 38 and its variants in slice 1
 print("override decision")
 routes = [
     (address("20.0.0.0"), 8, m.encode_route(8, 10, forward, 1)),
@@ -191,7 +191,7 @@ for tenant in (192, 200, 255):
     check("unserved tenant %d" % tenant, ask(tables, tenant, "20.9.9.9", "30.9.9.9", tag=tenant & 0x7F),
           result(tenant & 0x7F, 3, 2, 0, 0, 0))
 
-# Member selection
+# Check member selection
 print("ECMP member")
 tables = m.new_tables()
 load_groups(tables)
@@ -206,7 +206,7 @@ check("size 200, hash 0x8000", ask(tables, 130, "1.1.1.1", flow_hash=0x8000), re
 check("size 200, hash 0xFFFF", ask(tables, 130, "1.1.1.1", flow_hash=0xFFFF), result(0x5A, 0, 2, 0, 0, 1199))
 check("size 200 wraps past 0xFFFF", ask(tables, 131, "1.1.1.1", flow_hash=0xFFFF), result(0x5A, 0, 2, 0, 0, 183))
 
-# Index adders wrap at the memory depth
+# Check that index adders wrap at the memory depth
 print("index wrap")
 tables = m.new_tables()
 load_groups(tables)

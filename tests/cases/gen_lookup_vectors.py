@@ -101,7 +101,7 @@ def main():
     rng = vectors.random
     broadcast = m.SLICE_BROADCAST
 
-    # Next-hop groups in every slice, sizes 0, 1 and 200 among them
+    # Write next-hop groups to every slice, sizes 0, 1 and 200 among them
     print("writing next-hop groups")
     groups = {0: (0x0100, 2), 1: (100, 0), 2: (200, 1), 3: (1000, 200), 4: (0xFFF0, 200), 5: (7, 4), 9: (900, 0)}
     for group in range(16):
@@ -109,7 +109,7 @@ def main():
             groups[group] = (rng.getrandbits(16), rng.choice([0, 1, 2, 3, 8, 16, 64, 200, 255]))
         vectors.write(broadcast, m.MEMORY_GROUP, group, m.encode_group(*groups[group]))
 
-    # Shared tries start at row 32 so that the slice tries below can wrap into rows 0 to 31
+    # Broadcast the shared tries from row 32, so that the slice tries below can wrap into rows 0 to 31
     print("writing shared tries")
     shared = m.Layout()
     for allocator in list(shared.levels.values()) + list(shared.records.values()):
@@ -155,10 +155,10 @@ def main():
         tenant_rows = rng.sample(range(32), 9)
         tenant = [slice_code * 32 + row for row in tenant_rows]
 
-        # Group 5 differs per slice, written after the broadcast
+        # Overwrite group 5 in each slice after the broadcast
         vectors.write(slice_code, m.MEMORY_GROUP, 5, m.encode_group(0x5000 + 0x100 * slice_code, 4 + slice_code))
 
-        # Nested routes with the shared policies
+        # Point a tenant at the nested routes and the shared policies
         vectors.write(slice_code, m.MEMORY_TENANT, tenant_rows[0],
                       m.encode_tenant(1, nested_root, policies_root, 1, 1, FORWARD, 9, slice_code + 1))
         prefixes[tenant[0]] = (nested, policies)
@@ -166,7 +166,7 @@ def main():
             source = rng.choice(["99.9.9.9", "30.9.9.9", "30.3.3.3"])
             vectors.request("nested", tenant[0], address(host), address(source))
 
-        # Override decision and disabled tries
+        # Add the override tenant and its disabled-trie copies
         default_tag = 33 + slice_code
         enables = [(1, 1), (0, 1), (1, 0), (0, 0)]
         for role, (destination_enable, source_enable) in enumerate(enables):
@@ -181,14 +181,14 @@ def main():
             for destination, source in rng.sample(override_pairs, 3):
                 vectors.request("disabled", tenant[1 + role], address(destination), address(source))
 
-        # Invalid tenant with every other field set
+        # Add an invalid tenant with every other field set
         vectors.write(slice_code, m.MEMORY_TENANT, tenant_rows[5],
                       m.encode_tenant(0, routes_root, policies_root, 1, 1, LOCAL, 3, 63))
         prefixes[tenant[5]] = (routes, policies)
         for destination, source in rng.sample(override_pairs, 2):
             vectors.request("invalid", tenant[5], address(destination), address(source))
 
-        # Own nested routes, laid out to straddle the end of the memories
+        # Lay out the slice's own routes across the end of the memories
         own = (10 + slice_code) << 24 | (slice_code + 1) << 16 | 2 << 8
         own_routes = [
             (own & m.prefix_mask(16), 16, random_route(rng, 16)),
@@ -219,7 +219,7 @@ def main():
         for host in (own + 3, own + 2, own + 5, own + 1, own + 260):
             vectors.request("own", tenant[6], host, address("99.9.9.9"))
 
-        # Random tenants, the second sharing the first one's roots
+        # Add two random tenants sharing one pair of tries
         destination_entries = [(p, n, random_route(rng, n)) for p, n in random_prefixes(rng, 4, 0)]
         source_entries = [(p, n, random_policy(rng, n)) for p, n in random_prefixes(rng, 2, 8)]
         destination_root, _ = vectors.trie(slice_code, layout, True, destination_entries)
@@ -230,7 +230,7 @@ def main():
             vectors.write(slice_code, m.MEMORY_TENANT, tenant_rows[role], word)
             prefixes[tenant[role]] = (destination_entries, source_entries)
 
-    # Random traffic fills the rest, with unserved tenants mixed in
+    # Fill the rest with random traffic and unserved tenants
     print("drawing requests")
     unserved = 0
     served = sorted(prefixes)
@@ -251,7 +251,7 @@ def main():
         vectors.request("random", tenant, destination, source)
     rng.shuffle(vectors.requests)
 
-    # Expected results, and a check that every row a lookup reads was written
+    # Compute expected results and check that every row read was written
     print("computing expected results")
     expected = []
     summary = {}
