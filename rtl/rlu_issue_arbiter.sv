@@ -1,0 +1,54 @@
+// Issue arbiter
+
+module rlu_issue_arbiter
+  import rlu_pkg::*;
+#(
+  parameter int SEQ_BITS = 6
+) (
+  input  logic [SLICES-1:0]               candidate_valid,
+  input  logic [SLICES-1:0]               candidate_port,
+  input  logic [SLICES-1:0][SEQ_BITS-1:0] candidate_seq,
+  input  logic [SLICES-1:0]               table_issue,
+  output logic [SLICES-1:0]               issue,
+  output logic [SLICES-1:0]               lane
+);
+
+  // A table access takes its slice's slot
+  logic [SLICES-1:0] eligible;
+
+  assign eligible = candidate_valid & ~table_issue;
+
+  // Compare ages by sequence number
+  // Fewer than half the sequence space is ever waiting, so the sign of the
+  // wrapped difference tells which of two words of one port is older.
+  logic [SLICES-1:0][SLICES-1:0] older;
+
+  always_comb begin
+    older = '0;
+    for (int first = 0; first < SLICES; first++) begin
+      for (int second = first + 1; second < SLICES; second++) begin
+        logic [SEQ_BITS-1:0] difference;
+        difference = candidate_seq[first] - candidate_seq[second];
+        older[first][second] = difference[SEQ_BITS-1];
+        older[second][first] = ~difference[SEQ_BITS-1];
+      end
+    end
+  end
+
+  // Issue the two oldest of each port, the oldest on lane 0
+  logic [SLICES-1:0][SLICES-1:0] ahead;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int other = 0; other < SLICES; other++) begin
+        ahead[slice][other] = (other != slice)
+                            && eligible[other]
+                            && (candidate_port[other] == candidate_port[slice])
+                            && older[other][slice];
+      end
+      issue[slice] = eligible[slice] && ((ahead[slice] & (ahead[slice] - 1'b1)) == '0);
+      lane[slice] = ahead[slice] != '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,88 @@
+// Landing buffer
+
+module rlu_landing_buffer
+  import rlu_pkg::*;
+#(
+  parameter int ENTRIES = 5,
+  parameter int SEQ_BITS = 6
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // From the spine stage
+  input  logic                in_valid,
+  input  logic [SLICES-1:0]   in_slice,
+  input  logic [SEQ_BITS-1:0] in_seq,
+  input  logic [REQ_BITS-1:0] in_request,
+
+  // Head toward the slice queues
+  output logic [SLICES-1:0]   head_want,
+  output logic [SEQ_BITS-1:0] head_seq,
+  output logic [REQ_BITS-1:0] head_request,
+  input  logic                pop,
+
+  // Landing credit back to the port end
+  output logic                credit_return
+);
+
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+  localparam int WIDTH = SLICES + SEQ_BITS + REQ_BITS;
+
+  logic [ENTRIES-1:0]            write_pointer;
+  logic [ENTRIES-1:0]            read_pointer;
+  logic [COUNT_BITS-1:0]         count;
+  logic [ENTRIES-1:0][WIDTH-1:0] entries;
+  logic [ENTRIES-1:0]            entry_clk;
+  logic [WIDTH-1:0]              head;
+
+  // Storage
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    rlu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_valid & write_pointer[entry]),
+      .test_enable (scan_en),
+      .gated_clock (entry_clk[entry])
+    );
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      word <= {in_slice, in_seq, in_request};
+    end
+
+    assign entries[entry] = word;
+  end
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= ENTRIES'(1);
+      read_pointer <= ENTRIES'(1);
+      count <= '0;
+      credit_return <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= {write_pointer[ENTRIES-2:0], write_pointer[ENTRIES-1]};
+      end
+      if (pop) begin
+        read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
+      end
+      count <= count + COUNT_BITS'(in_valid) - COUNT_BITS'(pop);
+      credit_return <= pop;
+    end
+  end
+
+  // Head
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      head = head | ({WIDTH{read_pointer[entry]}} & entries[entry]);
+    end
+  end
+
+  assign head_want = (count != '0) ? head[WIDTH-1 -: SLICES] : '0;
+  assign head_seq = head[REQ_BITS +: SEQ_BITS];
+  assign head_request = head[REQ_BITS-1:0];
+
+endmodule

@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module rlu_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // Assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Hand the pin to the tester in scan mode so that shift and capture control the reset
+  assign rst_sync_n = test_mode ? rst_n : second_stage;
+
+endmodule
