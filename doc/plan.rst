@@ -80,7 +80,7 @@ Edge           Register or macro read                           Place
 =============  ===============================================  ==============
 
 The count is 4 edges to reach the slice, 1 for the tenant read, 16 for eight trie levels of two cycles, 5 for the
-records, the group and the member, 1 for the slice output and 2 back to the port end, 28 in all against the
+records, the group, the member and the output register, and 2 back to the port end, 28 in all against the
 specification's 30. The landing buffer and the slice queue are passed in the same cycle when empty, otherwise the
 count does not hold.
 
