@@ -1,0 +1,54 @@
+# Partridge-RLU build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-pictures
+all: slice slice-pictures
+
+# Kit views
+SRAM_MASTERS := fakeram_32x46 fakeram7_128x64 fakeram_256x64 fakeram7_256x34
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# Slice sources and work folder
+SLICE_RTL := rtl/rlu_pkg.sv $(filter-out rtl/rlu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_SDC ?= constraints/rlu_slice.sdc
+SLICE_WORK ?= $(BUILD)/rlu_slice
+SLICE_NETLIST := $(SLICE_WORK)/synth/rlu_slice.v
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rlu_slice/base
+SLICE_FLOORPLAN := $(SLICE_WORK)/floorplan/floorplan.mk $(SLICE_WORK)/floorplan/macros.tcl
+SLICE_FLOW_FILES := flow/settings.mk $(wildcard flow/rlu_slice/*.mk flow/rlu_slice/*.tcl flow/rlu_slice/*.cfg)
+
+# Last stage that `make slice` reaches
+SLICE_STAGE ?= place
+
+include tools/tools.mk
+
+slice: slice-$(SLICE_STAGE)
+
+slice-synth: $(SLICE_NETLIST)
+
+slice-floorplan: $(SLICE_WORK)/def/2_floorplan.def
+
+slice-place: $(SLICE_WORK)/def/3_place.def $(SLICE_WORK)/reports/place_timing.rpt
+
+# Place the macros from the netlist's data flow
+$(SLICE_FLOORPLAN) &: $(SLICE_NETLIST) flow/rlu_slice/floorplan.py
+	@mkdir -p $(SLICE_WORK)/floorplan
+	$(PYTHON) flow/rlu_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	  --tcl $(SLICE_WORK)/floorplan/macros.tcl --mk $(SLICE_WORK)/floorplan/floorplan.mk
+
+# Pictures of the floorplan and the placement
+slice-pictures: runs/rlu_slice_floorplan.png runs/rlu_slice_place.png
+
+runs/rlu_slice_floorplan.png: $(SLICE_WORK)/def/2_floorplan.def flow/picture.tcl
+runs/rlu_slice_place.png: $(SLICE_WORK)/def/3_place.def flow/picture.tcl
+runs/rlu_slice_%.png:
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(SLICE_WORK)/def/picture_$*.log 2>&1
