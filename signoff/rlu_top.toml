@@ -60,6 +60,61 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
 
+# Resets, asynchronous at their pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset pin is released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+modes = ["func", "mbist"]
+reason = "the register-port reset pin is released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 clears the TAP directly; the tester holds TMS at 1 while trst_n rises, so the TAP stays in Test-Logic-Reset whichever edge takes the release"
+
+# Table controller handshake between csr_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_ctrl_csr.table_request"]
+reason = "the four-phase request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_ctrl_csr.table_write", "u_table_ctrl_csr.table_slice", "u_table_ctrl_csr.table_memory", "u_table_ctrl_csr.table_row", "u_table_ctrl_csr.table_wdata"]
+reason = "the command is held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_ctrl_core.table_acknowledge"]
+reason = "the four-phase acknowledge level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_ctrl_core.table_rdata"]
+reason = "the read word is held from before the acknowledge rises until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_ctrl_core.running", "u_mbist_seq.busy", "u_mbist_seq.done"]
+reason = "status levels for the STATUS register and the TAP"
+
+# MBIST handshake between tck and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+reason = "the start level is held until the synchronized done returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slice_*.bist_fail_map"]
+reason = "each slice holds its fail map once done is set, and the TAP captures it only after the synchronized done"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
