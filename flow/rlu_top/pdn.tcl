@@ -1,0 +1,42 @@
+# Top power grid
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Read the bump-aligned strap settings
+source $::env(TOP_GRID_TCL)
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
+
+# Rails and lower straps for the spine cells
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps over the whole die, landing on the slices' M6 supply pins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
+
+# M8 and M9 mesh under the bumps
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $upper_pitch \
+  -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $upper_pitch \
+  -offset $m9_offset -extend_to_boundary
+
+# Join the layers
+# Cut pitches above M6 keep the via arrays apart by the kit's cut spacing,
+# which the default arrays of pdngen break.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Join the slices' M6 supply pins from the M7 straps
+define_pdn_grid -name slices -macro -cells {rlu_slice} -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,44 @@
+# Top level targets
+
+TOP_BUILD := build/rlu_top
+TOP_SLICE_VIEWS ?= build/rlu_slice/views
+TOP_SDC ?= constraints/rlu_top.sdc
+TOP_THREADS ?= 4
+TOP_RTL ?= rtl/rlu_pkg.sv $(filter-out rtl/rlu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
+TOP_SYNTH := $(TOP_BUILD)/synth/rlu_top.v
+TOP_PLACED := $(TOP_BUILD)/def/3_place.def
+TOP_PICTURE := runs/rlu_top_place.png
+TOP_SOURCES := $(TOP_BUILD)/power_sources.toml
+TOP_FLOW_FILES := flow/settings.mk $(wildcard flow/rlu_top/*.mk flow/rlu_top/*.tcl)
+TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef
+
+.PHONY: top-synth top-floorplan top-place top-timing top-report top-picture top-power-sources
+
+top-synth: $(TOP_SYNTH)
+top-floorplan: $(TOP_BUILD)/def/2_floorplan.def
+top-place: $(TOP_PLACED) $(TOP_BUILD)/reports/place_timing.rpt
+top-picture: $(TOP_PICTURE)
+top-power-sources: $(TOP_SOURCES)
+
+# Floorplan, pins and grid settings from the slice's outline
+$(TOP_FLOORPLAN)/floorplan.mk: flow/rlu_top/floorplan.py flow/rlu_top/pin_order.cfg $(TOP_SLICE_VIEWS)/rlu_slice.lef
+	python3 flow/rlu_top/floorplan.py --slice-lef $(TOP_SLICE_VIEWS)/rlu_slice.lef \
+	  --pin-order flow/rlu_top/pin_order.cfg --out $(TOP_FLOORPLAN)
+
+# Channels, rows and utilization of the placed top
+top-report: $(TOP_PLACED)
+	python3 flow/rlu_top/report_floorplan.py --def $(TOP_PLACED) $(addprefix --lef ,$(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef)
+
+# Bump feed points for the IR analysis
+$(TOP_SOURCES): $(TOP_PLACED) flow/rlu_top/power_sources.py flow/rlu_top/floorplan.py
+	python3 flow/rlu_top/power_sources.py --def $(TOP_PLACED) --out $@
+
+# Layout picture, drawn large so that the spine cells show, then reduced
+$(TOP_PICTURE): $(TOP_PLACED) flow/rlu_top/picture.tcl
+	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$(TOP_PLACED) TOP_IMAGE=$(TOP_BUILD)/def/picture.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rlu_top/picture.tcl
+	convert $(TOP_BUILD)/def/picture.png -resize 1000x $@
+
+include tools/top.mk
