@@ -52,3 +52,6 @@ runs/rlu_slice_place.png: $(SLICE_WORK)/def/3_place.def flow/picture.tcl
 runs/rlu_slice_%.png:
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(SLICE_WORK)/def/picture_$*.log 2>&1
+
+# Top level: synthesis with the slice as a black box, floorplan, placement, pictures and bump feed points
+include flow/rlu_top/rlu_top.mk
