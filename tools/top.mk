@@ -1,13 +1,16 @@
 # Top level: synthesis and layout rules
 
-# Synthesize with the slice as a black box, timed by its own view
+# Synthesize with the slice as a black box, timed by its own view. The top's
+# synchronizers and TAP need the kit's only flop with a clear, which the
+# slice bars.
+TOP_DONT_USE = $(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE))
 $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/synth.tcl tools/top.mk
 	@mkdir -p $(@D)
 	@echo "synth: rlu_top from $(words $(TOP_RTL)) files, log in $(@D)/synth.log"
 	DESIGN_NAME=rlu_top SYNTH_DIR=$(@D) SYNTH_FILES="-blackbox rlu_slice $(TOP_RTL)" \
 	SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
-	SYNTH_LEFS="$(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LEFS="$(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) NUM_CORES=$(TOP_THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040|FLOW-046" $(@D)/synth.log
