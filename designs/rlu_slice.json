@@ -1,12 +1,46 @@
 {
   "top": "rlu_slice",
-  "files": ["rtl/rlu_pkg.sv"],
+  "files": [
+    "rtl/rlu_pkg.sv",
+    "rtl/rlu_clock_gate.sv",
+    "rtl/rlu_table_port.sv",
+    "rtl/rlu_mbist_ctrl.sv",
+    "rtl/rlu_mbist_collar.sv",
+    "rtl/rlu_sram_32x46.sv",
+    "rtl/rlu_sram_128x64.sv",
+    "rtl/rlu_sram_256x64.sv",
+    "rtl/rlu_sram_256x34.sv",
+    "rtl/rlu_memory.sv",
+    "rtl/rlu_tenant_stage.sv",
+    "rtl/rlu_node_search.sv",
+    "rtl/rlu_trie_level.sv",
+    "rtl/rlu_trie_leaf.sv",
+    "rtl/rlu_trie.sv",
+    "rtl/rlu_record_stage.sv",
+    "rtl/rlu_nexthop_stage.sv",
+    "rtl/rlu_slice.sv"
+  ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "rlu_tb",
-    "files": [],
+    "files": [
+      "rtl/rlu_sync.sv",
+      "rtl/rlu_tap.sv",
+      "rtl/rlu_reset_sync.sv",
+      "rtl/rlu_port_end.sv",
+      "rtl/rlu_spine_stage.sv",
+      "rtl/rlu_landing_buffer.sv",
+      "rtl/rlu_slice_queue.sv",
+      "rtl/rlu_issue_arbiter.sv",
+      "rtl/rlu_issue_register.sv",
+      "rtl/rlu_response_merge.sv",
+      "rtl/rlu_table_ctrl_csr.sv",
+      "rtl/rlu_table_ctrl_core.sv",
+      "rtl/rlu_mbist_seq.sv",
+      "rtl/rlu_top.sv"
+    ],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice_0",
