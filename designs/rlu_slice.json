@@ -39,7 +39,9 @@
       "rtl/rlu_table_ctrl_csr.sv",
       "rtl/rlu_table_ctrl_core.sv",
       "rtl/rlu_mbist_seq.sv",
-      "rtl/rlu_top.sv"
+      "rtl/rlu_top.sv",
+      "tb/rlu_tb_pkg.sv",
+      "tb/rlu_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],

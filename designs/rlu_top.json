@@ -48,7 +48,8 @@
   "bench": {
     "top": "rlu_tb",
     "files": [
-
+      "tb/rlu_tb_pkg.sv",
+      "tb/rlu_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
