@@ -6,10 +6,10 @@ module rlu_mbist_ctrl (
   input  logic       start,
 
   output logic       collar_select,
+  output logic       step_write,
+  output logic [7:0] step_address,
+  output logic       step_pattern,
   output logic       access,
-  output logic       write,
-  output logic [7:0] address,
-  output logic       pattern,
   output logic       expect_ones,
   output logic       done
 );
@@ -23,10 +23,9 @@ module rlu_mbist_ctrl (
   logic       second;
   logic [7:0] count;
   logic       two_steps;
-  logic       step_write;
   logic       step_down;
-  logic       step_pattern;
   logic       step_last;
+  logic       pattern;
   logic       last;
   logic       finish;
 
@@ -35,6 +34,7 @@ module rlu_mbist_ctrl (
   assign step_write = element == FIRST_ELEMENT || (two_steps && second);
   assign step_down = element == 3'd3 || element == 3'd4;
   assign step_last = element == LAST_ELEMENT && count == 8'd255;
+  assign step_address = step_down ? ~count : count;
 
   // Written value, or the value a read expects
   always_comb begin
@@ -67,7 +67,9 @@ module rlu_mbist_ctrl (
     end
   end
 
-  // Operation register towards the collars
+  // Step register
+  // The table port holds the step's row, data and write flag while collar_select is set, so that March steps
+  // reach the macros as table accesses.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       access <= 1'b0;
@@ -79,8 +81,6 @@ module rlu_mbist_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    write <= step_write;
-    address <= step_down ? ~count : count;
     pattern <= step_pattern;
   end
 

@@ -16,11 +16,7 @@ module rlu_memory #(
   input  logic [ADDRESS_BITS-1:0] table_row,
   input  logic [WIDTH-1:0]        table_data,
 
-  input  logic                    bist_select,
   input  logic                    bist_access,
-  input  logic                    bist_write,
-  input  logic [7:0]              bist_address,
-  input  logic                    bist_pattern,
   input  logic                    bist_expect,
   input  logic                    bist_clear,
   output logic                    bist_fail,
@@ -31,40 +27,25 @@ module rlu_memory #(
   logic                    chip_enable;
   logic                    write_enable;
   logic [ADDRESS_BITS-1:0] address;
-  logic                    ram_chip_enable;
-  logic                    ram_write_enable;
-  logic [ADDRESS_BITS-1:0] ram_address;
-  logic [WIDTH-1:0]        ram_write_data;
 
   // Share the port between lookups and table accesses
-  // The two never meet in one cycle, because an access takes a lookup's slot.
-  assign chip_enable = lookup_enable | table_access;
+  // An access takes a lookup's slot, so the two never meet. March steps arrive as table accesses too.
+  // Hold the macro idle in test mode, so that scan shift writes no random words and draws no macro current.
+  assign chip_enable = ~test_mode & (lookup_enable | table_access);
   assign write_enable = table_access & table_write;
   assign address = table_access ? table_row : lookup_address;
 
   rlu_mbist_collar #(
-    .ADDRESS_BITS (ADDRESS_BITS),
-    .WIDTH        (WIDTH)
+    .WIDTH (WIDTH)
   ) u_collar (
     .clk              (clk),
     .reset_n          (reset_n),
-    .test_mode        (test_mode),
-    .bist_select      (bist_select),
     .bist_access      (bist_access),
-    .bist_write       (bist_write),
-    .bist_address     (bist_address),
-    .bist_pattern     (bist_pattern),
     .bist_expect      (bist_expect),
     .bist_clear       (bist_clear),
     .bist_fail        (bist_fail),
-    .chip_enable      (chip_enable),
-    .write_enable     (write_enable),
-    .address          (address),
-    .write_data       (table_data),
-    .ram_chip_enable  (ram_chip_enable),
-    .ram_write_enable (ram_write_enable),
-    .ram_address      (ram_address),
-    .ram_write_data   (ram_write_data),
+    .ram_chip_enable  (chip_enable),
+    .ram_write_enable (write_enable),
     .ram_read_data    (read_data)
   );
 
@@ -72,37 +53,37 @@ module rlu_memory #(
   if (ADDRESS_BITS == 5 && WIDTH == 46) begin : gen_32x46
     rlu_sram_32x46 u_sram (
       .clk          (clk),
-      .chip_enable  (ram_chip_enable),
-      .write_enable (ram_write_enable),
-      .address      (ram_address),
-      .write_data   (ram_write_data),
+      .chip_enable  (chip_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (table_data),
       .read_data    (read_data)
     );
   end else if (ADDRESS_BITS == 7 && WIDTH == 64) begin : gen_128x64
     rlu_sram_128x64 u_sram (
       .clk          (clk),
-      .chip_enable  (ram_chip_enable),
-      .write_enable (ram_write_enable),
-      .address      (ram_address),
-      .write_data   (ram_write_data),
+      .chip_enable  (chip_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (table_data),
       .read_data    (read_data)
     );
   end else if (ADDRESS_BITS == 8 && WIDTH == 64) begin : gen_256x64
     rlu_sram_256x64 u_sram (
       .clk          (clk),
-      .chip_enable  (ram_chip_enable),
-      .write_enable (ram_write_enable),
-      .address      (ram_address),
-      .write_data   (ram_write_data),
+      .chip_enable  (chip_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (table_data),
       .read_data    (read_data)
     );
   end else if (ADDRESS_BITS == 8 && WIDTH == 34) begin : gen_256x34
     rlu_sram_256x34 u_sram (
       .clk          (clk),
-      .chip_enable  (ram_chip_enable),
-      .write_enable (ram_write_enable),
-      .address      (ram_address),
-      .write_data   (ram_write_data),
+      .chip_enable  (chip_enable),
+      .write_enable (write_enable),
+      .address      (address),
+      .write_data   (table_data),
       .read_data    (read_data)
     );
   end

@@ -14,9 +14,10 @@ module rlu_nexthop_stage
 
   logic [15:0] base;
   logic [7:0]  size;
-  logic [7:0]  product_high;
   logic [15:0] member_base;
-  logic [7:0]  offset;
+  logic [19:0] product_low;
+  logic [19:0] product_high;
+  logic [23:0] product;
 
   // Group word register, edge 24
   // An error result reads no group, so its base and size are cleared to give next hop 0.
@@ -26,14 +27,16 @@ module rlu_nexthop_stage
   end
 
   // Product register, edge 25
-  assign product_high = 8'((24'(hash) * 24'(size)) >> 16);
-
+  // The product is kept as two 16 x 4 partial products and summed in the next cycle, which has room for it
+  // beside the member add. A whole 16 x 8 multiply left no margin in one cycle.
   always_ff @(posedge stage25_clock) begin
     member_base <= base;
-    offset <= product_high;
+    product_low <= 20'(hash) * 20'(size[3:0]);
+    product_high <= 20'(hash) * 20'(size[7:4]);
   end
 
   // Member index
-  assign member = member_base + 16'(offset);
+  assign product = 24'(product_low) + {product_high, 4'd0};
+  assign member = member_base + 16'(product[23:16]);
 
 endmodule

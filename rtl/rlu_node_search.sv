@@ -7,16 +7,16 @@ module rlu_node_search
   input  logic [3:0]  nibble,
   output logic        internal_hit,
   output logic [3:0]  internal_count,
-  output logic [3:0]  internal_total,
+  output logic [4:0]  full_count,
   output logic        external_hit,
   output logic [3:0]  external_count
 );
 
-  function automatic logic [3:0] popcount(logic [15:0] bits);
-    logic [3:0] sum;
-    sum = 4'd0;
-    for (int index = 0; index < 16; index++)
-      sum = sum + 4'(bits[index]);
+  function automatic logic [4:0] popcount(logic [30:0] bits);
+    logic [4:0] sum;
+    sum = 5'd0;
+    for (int index = 0; index < 31; index++)
+      sum = sum + 5'(bits[index]);
     return sum;
   endfunction
 
@@ -42,7 +42,7 @@ module rlu_node_search
   for (genvar length = 0; length < 4; length++) begin : gen_length
     assign below[length] = (15'd1 << position[length]) - 15'd1;
     assign hit[length] = internal[position[length]];
-    assign count[length] = popcount({1'b0, internal & below[length]});
+    assign count[length] = 4'(popcount(31'(internal & below[length])));
   end
 
   // Longest match first
@@ -61,11 +61,12 @@ module rlu_node_search
     end
   end
 
-  assign internal_total = popcount({1'b0, internal});
-
   // Child bit of the nibble and the children below it
   assign external_below = (16'd1 << nibble) - 16'd1;
   assign external_hit = external[nibble];
-  assign external_count = popcount(external & external_below);
+  assign external_count = 4'(popcount(31'(external & external_below)));
+
+  // Every internal prefix and the children below the nibble, for a full-length match at the last level
+  assign full_count = popcount({internal, external & external_below});
 
 endmodule

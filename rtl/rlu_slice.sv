@@ -51,10 +51,10 @@ module rlu_slice
 
   logic             bist_start_q;
   logic             bist_select;
-  logic             bist_access;
   logic             bist_write;
   logic [7:0]       bist_address;
   logic             bist_pattern;
+  logic             bist_access;
   logic             bist_expect;
 
   logic             tenant_enable;
@@ -170,6 +170,11 @@ module rlu_slice
     .op_valid          (op_valid),
     .op_kind           (op_kind),
     .op_data           (op_data[76:0]),
+    .bist_select       (bist_select),
+    .bist_write        (bist_write),
+    .bist_address      (bist_address),
+    .bist_pattern      (bist_pattern),
+    .bist_access       (bist_access),
     .access            (table_access),
     .write             (table_write),
     .row               (table_row),
@@ -197,10 +202,10 @@ module rlu_slice
     .reset_n       (reset_n),
     .start         (bist_start_q),
     .collar_select (bist_select),
+    .step_write    (bist_write),
+    .step_address  (bist_address),
+    .step_pattern  (bist_pattern),
     .access        (bist_access),
-    .write         (bist_write),
-    .address       (bist_address),
-    .pattern       (bist_pattern),
     .expect_ones   (bist_expect),
     .done          (bist_done)
   );
@@ -219,11 +224,7 @@ module rlu_slice
     .table_write    (table_write),
     .table_row      (table_row[4:0]),
     .table_data     (table_data[45:0]),
-    .bist_select    (bist_select),
     .bist_access    (bist_access),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_pattern   (bist_pattern),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_start_q),
     .bist_fail      (bist_fail_map[MEM_TENANT]),
@@ -293,11 +294,7 @@ module rlu_slice
       .table_write    (table_write),
       .table_row      (table_row[6:0]),
       .table_data     (table_data),
-      .bist_select    (bist_select),
       .bist_access    (bist_access),
-      .bist_write     (bist_write),
-      .bist_address   (bist_address),
-      .bist_pattern   (bist_pattern),
       .bist_expect    (bist_expect),
       .bist_clear     (bist_start_q),
       .bist_fail      (bist_fail_map[MEM_DST_LEVEL0 + level]),
@@ -317,11 +314,7 @@ module rlu_slice
       .table_write    (table_write),
       .table_row      (table_row[6:0]),
       .table_data     (table_data),
-      .bist_select    (bist_select),
       .bist_access    (bist_access),
-      .bist_write     (bist_write),
-      .bist_address   (bist_address),
-      .bist_pattern   (bist_pattern),
       .bist_expect    (bist_expect),
       .bist_clear     (bist_start_q),
       .bist_fail      (bist_fail_map[MEM_SRC_LEVEL0 + level]),
@@ -375,11 +368,7 @@ module rlu_slice
     .table_write    (table_write),
     .table_row      (table_row),
     .table_data     (table_data),
-    .bist_select    (bist_select),
     .bist_access    (bist_access),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_pattern   (bist_pattern),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_start_q),
     .bist_fail      (bist_fail_map[MEM_ROUTE]),
@@ -399,11 +388,7 @@ module rlu_slice
     .table_write    (table_write),
     .table_row      (table_row),
     .table_data     (table_data[33:0]),
-    .bist_select    (bist_select),
     .bist_access    (bist_access),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_pattern   (bist_pattern),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_start_q),
     .bist_fail      (bist_fail_map[MEM_POLICY]),
@@ -452,11 +437,7 @@ module rlu_slice
     .table_write    (table_write),
     .table_row      (table_row[6:0]),
     .table_data     (table_data),
-    .bist_select    (bist_select),
     .bist_access    (bist_access),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_pattern   (bist_pattern),
     .bist_expect    (bist_expect),
     .bist_clear     (bist_start_q),
     .bist_fail      (bist_fail_map[MEM_GROUP]),

@@ -11,6 +11,12 @@ module rlu_table_port
   input  logic [1:0]          op_kind,
   input  logic [76:0]         op_data,
 
+  input  logic                bist_select,
+  input  logic                bist_write,
+  input  logic [7:0]          bist_address,
+  input  logic                bist_pattern,
+  input  logic                bist_access,
+
   output logic [19:0]         access,
   output logic                write,
   output logic [7:0]          row,
@@ -39,7 +45,9 @@ module rlu_table_port
   endfunction
 
   logic        take;
+  logic        hold;
   logic        hold_clock;
+  logic [19:0] in_range;
   logic [4:0]  memory;
   logic [23:4] token;
   logic [19:0] done;
@@ -48,20 +56,28 @@ module rlu_table_port
   logic [63:0] read_word;
 
   // Hold the access while its token runs down the pipeline
+  // While MBIST runs the same register holds each March step, which then goes to every macro at once.
   assign take = op_valid & (op_kind == OP_WRITE || op_kind == OP_READ);
+  assign hold = take | bist_select;
 
   rlu_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (hold),
     .test_enable (scan_en),
     .gated_clock (hold_clock)
   );
 
   always_ff @(posedge hold_clock) begin
     memory <= op_data[OP_MEMORY_HI:OP_MEMORY_LO];
-    row <= op_data[OP_ROW_HI:OP_ROW_LO];
-    data <= op_data[63:0];
-    write <= op_kind == OP_WRITE;
+    if (bist_select) begin
+      row <= bist_address;
+      data <= {64{bist_pattern}};
+      write <= bist_write;
+    end else begin
+      row <= op_data[OP_ROW_HI:OP_ROW_LO];
+      data <= op_data[63:0];
+      write <= op_kind == OP_WRITE;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -71,9 +87,15 @@ module rlu_table_port
       token <= {token[22:4], take};
   end
 
+  // March rows that each macro has
+  assign in_range[MEM_TENANT] = row[7:5] == 3'd0;
+  assign in_range[MEM_ROUTE - 1:MEM_DST_LEVEL0] = {16{~row[7]}};
+  assign in_range[MEM_POLICY:MEM_ROUTE] = 2'b11;
+  assign in_range[MEM_GROUP] = ~row[7];
+
   // Macro access as the token passes, answer one edge later
   for (genvar code = 0; code < MACROS_PER_SLICE; code++) begin : gen_code
-    assign access[code] = token[access_edge(code) - 1] && memory == 5'(code);
+    assign access[code] = (token[access_edge(code) - 1] && memory == 5'(code)) || (bist_access && in_range[code]);
     assign done[code] = token[access_edge(code)] && memory == 5'(code);
   end
 

@@ -21,9 +21,8 @@ module rlu_trie_leaf
   logic [7:0] index_node;
   logic       internal_hit;
   logic [3:0] internal_count;
-  logic [3:0] internal_total;
+  logic [4:0] full_count;
   logic       external_hit;
-  logic [3:0] external_count;
   logic       hit;
   logic [4:0] offset;
   logic [7:0] result_base;
@@ -44,14 +43,14 @@ module rlu_trie_leaf
     .nibble         (nibble),
     .internal_hit   (internal_hit),
     .internal_count (internal_count),
-    .internal_total (internal_total),
+    .full_count     (full_count),
     .external_hit   (external_hit),
-    .external_count (external_count)
+    .external_count ()
   );
 
   always_ff @(posedge search_clock) begin
     hit <= active & (internal_hit | external_hit);
-    offset <= external_hit ? 5'(internal_total) + 5'(external_count) : 5'(internal_count);
+    offset <= external_hit ? full_count : 5'(internal_count);
     result_base <= node_word[NODE_RESULT_HI:NODE_RESULT_LO];
     found_search <= found_node;
     index_search <= index_node;

@@ -49,7 +49,7 @@ module rlu_trie_level
     .nibble         (nibble),
     .internal_hit   (internal_hit),
     .internal_count (internal_count),
-    .internal_total (),
+    .full_count     (),
     .external_hit   (external_hit),
     .external_count (external_count)
   );
