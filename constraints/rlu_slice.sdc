@@ -10,8 +10,10 @@ if {$sdc_mode ni {func mbist shift capture}} {
   error "rlu_slice.sdc: unknown mode $sdc_mode"
 }
 
+set at_speed [expr {$sdc_mode in {func mbist}}]
+
 # Core clock
-if {$sdc_mode in {func mbist}} {
+if {$at_speed} {
   set core_period 833
 } else {
   set core_period 10000
@@ -34,20 +36,13 @@ if {[llength $sram_cells]} {
 }
 
 # Case analysis
-if {$sdc_mode in {shift capture}} {
-  set test_value 1
-} else {
-  set test_value 0
-}
-if {$sdc_mode eq "shift"} {
-  set shift_value 1
-} else {
-  set shift_value 0
-}
-# Hold test_mode to the mode, because the top drives it from a TAP register that stays put within a mode
+set scan_value [expr {$sdc_mode eq "shift"}]
+set test_value [expr {!$at_speed}]
+# Hold scan_en at the mode's value, because the tester keeps it steady through each shift and capture and the
+# functional modes never raise it.
+set_case_analysis $scan_value [get_ports scan_en]
+# Hold test_mode at the mode's value, because the top drives it from a TAP register that changes only between modes.
 set_case_analysis $test_value [get_ports test_mode]
-# Hold scan_en to the mode, so that only shift times the chains as shift paths
-set_case_analysis $shift_value [get_ports scan_en]
 
 # Find the collar select register of the MBIST controller
 set collar_select {}
@@ -61,13 +56,13 @@ if {[llength $collar_select] != 1} {
 }
 set collar_select_pin [get_pins -of_objects $collar_select -filter "direction == output"]
 if {$sdc_mode eq "func"} {
-  # Hold the collars on the functional path in func, because MBIST can't start there and its paths are timed in mbist.
-  # ASAP7 flops with a reset have only QN, so the held value is inverted on such a pin.
+  # Hold the collars on the functional path in func, because MBIST never runs there and its paths are timed in mbist.
+  # The kit's usable flops drive only QN, so the held value is inverted on such a pin.
   set_case_analysis [expr {[get_property $collar_select_pin lib_pin_name] eq "QN"}] $collar_select_pin
 }
 
 # Port drivers and loads
-if {![info exists ::slice_views]} {
+if {![info exists ::sdc_for_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]

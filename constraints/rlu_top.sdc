@@ -34,18 +34,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Case analysis
-if {$at_speed} {
-  set test_value 0
-} else {
-  set test_value 1
-}
-if {$sdc_mode eq "shift"} {
-  set shift_value 1
-} else {
-  set shift_value 0
-}
-# Hold scan_en to the mode, so that only shift times the chains as shift paths
-set_case_analysis $shift_value [get_ports scan_en]
+set scan_value [expr {$sdc_mode eq "shift"}]
+set test_value [expr {!$at_speed}]
+# Hold scan_en at the mode's value, because the tester keeps it steady through each shift and capture and the
+# functional modes never raise it.
+set_case_analysis $scan_value [get_ports scan_en]
 
 # Find the TAP's test mode register
 set test_mode_register {}
@@ -58,8 +51,8 @@ if {[llength $test_mode_register] != 1} {
   error "rlu_top.sdc: expected one test mode register, found [llength $test_mode_register]"
 }
 set test_mode_pin [get_pins -of_objects $test_mode_register -filter "direction == output"]
-# Hold test mode to the mode, because only the SCAN_MODE instruction sets it and the tester loads that before any pattern.
-# ASAP7 flops with a reset have only QN, so the held value is inverted on such a pin.
+# Hold the TAP's test mode at the mode's value, because only the SCAN_MODE instruction sets it and the tester loads
+# that before any pattern. The kit's flops with a clear drive only QN, so the held value is inverted on such a pin.
 set_case_analysis [expr {$test_value ^ ([get_property $test_mode_pin lib_pin_name] eq "QN")}] $test_mode_pin
 
 # Port drivers and loads
