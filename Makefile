@@ -50,7 +50,7 @@ slice-pictures: runs/rlu_slice_floorplan.png runs/rlu_slice_place.png
 runs/rlu_slice_floorplan.png: $(SLICE_WORK)/def/2_floorplan.def flow/picture.tcl
 runs/rlu_slice_place.png: $(SLICE_WORK)/def/3_place.def flow/picture.tcl
 runs/rlu_slice_%.png:
-	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=600 QT_QPA_PLATFORM=offscreen \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(SLICE_WORK)/def/picture_$*.log 2>&1
 
 # Top level: synthesis with the slice as a black box, floorplan, placement, pictures and bump feed points

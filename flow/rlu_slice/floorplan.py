@@ -85,19 +85,21 @@ def classify(macros):
 
 
 def area_by_block(instances, sizes):
-    """Standard-cell area of the destination trie, the source trie and the rest."""
-    area = {"dst": 0.0, "src": 0.0, "centre": 0.0}
+    """Cell area, and the register area of the destination trie, the source trie and the rest."""
+    cells = 0.0
+    registers = {"dst": 0.0, "src": 0.0, "centre": 0.0}
     flops = {}
     for master, name in instances:
         if master in MACRO_MASTERS or master not in sizes:
             continue
         width, height = sizes[master]
-        lower = name.lower()
-        block = "dst" if re.search(r"dst|dest", lower) else "src" if re.search(r"src|source", lower) else "centre"
-        area[block] += width * height
+        cells += width * height
         if master.startswith("DFFHQN"):
+            lower = name.lower()
+            block = "dst" if re.search(r"dst|dest", lower) else "src" if re.search(r"src|source", lower) else "centre"
+            registers[block] += width * height
             flops[master] = flops.get(master, 0) + 1
-    return area, flops
+    return cells, registers, flops
 
 
 def main():
@@ -120,7 +122,7 @@ def main():
     print(f"floorplan: {len(instances)} instances, {len(roles)} macros, each given its role")
 
     # Add up cells, scan and macros
-    cell_area, flops = area_by_block(instances, sizes)
+    cell_area, register_area, flops = area_by_block(instances, sizes)
     scan_area = 0.0
     for master, count in flops.items():
         twin = master.replace("DFFHQN", "SDFH")
@@ -128,9 +130,9 @@ def main():
     latch = sizes["DLLx1_ASAP7_75t_R"]
     scan_area += args.chains * latch[0] * latch[1]
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in roles.values())
-    logic_area = sum(cell_area.values()) + scan_area
+    logic_area = cell_area + scan_area
     total = logic_area + macro_area
-    print(f"floorplan: cells {sum(cell_area.values()):.0f} um2, scan {scan_area:.0f} um2, macros {macro_area:.0f} um2")
+    print(f"floorplan: cells {cell_area:.0f} um2, scan {scan_area:.0f} um2, macros {macro_area:.0f} um2")
 
     # Size the core for the utilization, with a 4:3 die around it
     core_area = total / args.utilization
@@ -139,9 +141,9 @@ def main():
     a = args.aspect
     b = 2 * margin * (a - 1)
     core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
-    core_height = snap_up(core_height, GRID_Y)
+    core_height = round(core_height / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
     die_height = core_height + 2 * margin
-    die_width = snap_up(a * die_height, GRID_X)
+    die_width = round(a * die_height / GRID_X) * GRID_X
     core_width = die_width - 2 * margin
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
           f"utilization {100 * total / (core_width * core_height):.1f}%")
@@ -153,12 +155,13 @@ def main():
     core_x0, core_y0 = margin, margin
     core_x1, core_y1 = margin + core_width, margin + core_height
 
-    # Share the free width between the two trie channels and the centre channel by their logic
+    # Share the free width between the two trie channels and the centre channel by their registers,
+    # which keep their hierarchical names where the gates between them do not
     columns = 4 * node_w + route_w + policy_w
     free = core_width - columns - 2 * args.gap
     if free <= 0:
         sys.exit("floorplan: the macro columns do not fit across the core")
-    share = {block: max(area, 0.15 * logic_area) for block, area in cell_area.items()}
+    share = {block: max(area, 0.15 * sum(register_area.values())) for block, area in register_area.items()}
     whole = sum(share.values())
     dst_channel = snap_down(free * share["dst"] / whole, GRID_X)
     src_channel = snap_down(free * share["src"] / whole, GRID_X)
@@ -173,7 +176,7 @@ def main():
     for level in range(4):
         places[f"dst{level}"] = (west_outer, core_y0 + level * node_h, "MY")
     for level in range(4, 8):
-        places[f"dst{level}"] = (west_inner, core_y1 - (level - 3) * node_h, "R0")
+        places[f"dst{level}"] = (west_inner, snap_down(core_y1 - (level - 3) * node_h, GRID_Y), "R0")
 
     # Source trie mirrors it in the east half
     east_outer = snap_down(core_x1 - node_w, GRID_X)
@@ -181,7 +184,7 @@ def main():
     for level in range(4):
         places[f"src{level}"] = (east_outer, core_y0 + level * node_h, "R0")
     for level in range(4, 8):
-        places[f"src{level}"] = (east_inner, core_y1 - (level - 3) * node_h, "MY")
+        places[f"src{level}"] = (east_inner, snap_down(core_y1 - (level - 3) * node_h, GRID_Y), "MY")
 
     # Centre column: tenant table, records facing each other, next-hop groups on top
     route_x = snap_up(west_inner + node_w + args.gap, GRID_X)

@@ -4,50 +4,43 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
 
-# Return the net that a port drives into the core, looking through a port buffer
-proc scan_inner_input {block port} {
+# Put a buffer at a port, as the other ports have, and return the net on its inner side
+proc scan_port_buffer {block port direction} {
   set bterm [$block findBTerm $port]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $port]
-    $bterm connect $net
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block $port]
+    $bterm connect $outer
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set inst [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
-# Give an output port a fresh net from the core, dropping the tie cell that held it low
-proc scan_output_net {block port} {
-  set bterm [$block findBTerm $port]
-  set old [$bterm getNet]
-  set fresh [odb::dbNet_create $block ${port}_scan]
-  set sink $bterm
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set sink [[$iterm getInst] findITerm A]
-        set old [$sink getNet]
+  set inner [odb::dbNet_create $block ${port}_scan]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] ${port}_scan_buffer]
+  if {$direction eq "input"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    # Drop the tie cell that held the output low in the netlist, and any buffer behind it
+    set net $outer
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      set name [[$driver getMaster] getName]
+      if {![string match TIE* $name] && ![string match BUF* $name]} {
+        break
       }
-    }
-  }
-  $sink disconnect
-  $sink connect $fresh
-  if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] <= 1} {
-    foreach iterm [$old getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+      set next [expr {[string match BUF* $name] ? [[$driver findITerm A] getNet] : "NULL"}]
+      odb::dbInst_destroy $driver
+      if {$net ne $outer} {
+        odb::dbNet_destroy $net
       }
+      set net $next
     }
-    odb::dbNet_destroy $old
+    [$buffer findITerm Y] connect $outer
+    [$buffer findITerm A] connect $inner
   }
-  return $fresh
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$pin xMin], [$core xMin])}] [expr {max([$pin yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 # Collect the scan flops with their places
@@ -82,7 +75,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat $up $down]
 
   # Link each flop's output to the next one's scan input
-  set from [scan_inner_input $block scan_in\[$chain\]]
+  set from [scan_port_buffer $block scan_in\[$chain\] input]
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $from
@@ -95,13 +88,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $report "$chain [$inst getName]"
   }
 
-  # End the chain in a lockup latch on the slice clock, next to its last flop
+  # End the chain in a lockup latch on the slice clock, next to the output's port buffer
   set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
   [$latch findITerm D] connect $from
   [$latch findITerm CLK] connect $clock
-  [$latch findITerm Q] connect [scan_output_net $block scan_out\[$chain\]]
-  lassign [lrange [lindex $order end] 1 2] x y
-  $latch setLocation $x $y
+  [$latch findITerm Q] connect [scan_port_buffer $block scan_out\[$chain\] output]
+  $latch setLocation {*}[[$block findInst scan_out\[$chain\]_scan_buffer] getLocation]
   $latch setPlacementStatus PLACED
   lappend lengths [llength $order]
 }
