@@ -27,7 +27,9 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_SRAM_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) NUM_CORES=$(NUM_CORES) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E "FLOW-040|^cells|^area" $(@D)/synth.log
+	@grep -E "FLOW-040" $(@D)/synth.log
+	@awk '/_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) fast += $$1 } \
+	  END { printf "synth: %d standard cells, %.1f%% of them SLVT\n", cells, 100 * fast / cells }' $(@D)/reports/cells.rpt
 
 # Layout through the stock flow's make, one stage at a time
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
