@@ -7,6 +7,7 @@ module rlu_issue_arbiter
 ) (
   input  logic [SLICES-1:0]               candidate_valid,
   input  logic [SLICES-1:0]               candidate_port,
+  input  logic [SLICES-1:0]               candidate_bypass,
   input  logic [SLICES-1:0][SEQ_BITS-1:0] candidate_seq,
   input  logic [SLICES-1:0]               table_issue,
   output logic [SLICES-1:0]               issue,
@@ -18,9 +19,12 @@ module rlu_issue_arbiter
 
   assign eligible = candidate_valid & ~table_issue;
 
-  // Compare ages by sequence number
-  // Fewer than half the sequence space is ever waiting, so the sign of the
-  // wrapped difference tells which of two words of one port is older.
+  // Compare ages
+  // A landing head offered past an empty queue is younger than every queued
+  // word of its port, so only queued words need their sequence numbers
+  // compared, and those come straight from flops. Fewer than half the
+  // sequence space is ever waiting, so the sign of the wrapped difference
+  // tells which of two queued words of one port is older.
   logic [SLICES-1:0][SLICES-1:0] older;
 
   always_comb begin
@@ -29,8 +33,16 @@ module rlu_issue_arbiter
       for (int second = first + 1; second < SLICES; second++) begin
         logic [SEQ_BITS-1:0] difference;
         difference = candidate_seq[first] - candidate_seq[second];
-        older[first][second] = difference[SEQ_BITS-1];
-        older[second][first] = ~difference[SEQ_BITS-1];
+        if (candidate_bypass[second]) begin
+          older[first][second] = 1'b1;
+          older[second][first] = 1'b0;
+        end else if (candidate_bypass[first]) begin
+          older[first][second] = 1'b0;
+          older[second][first] = 1'b1;
+        end else begin
+          older[first][second] = difference[SEQ_BITS-1];
+          older[second][first] = ~difference[SEQ_BITS-1];
+        end
       end
     end
   end

@@ -73,7 +73,7 @@ module rlu_landing_buffer
     end
   end
 
-  // Head
+  // Head request
   always_comb begin
     head = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -81,8 +81,40 @@ module rlu_landing_buffer
     end
   end
 
-  assign head_want = (count != '0) ? head[WIDTH-1 -: SLICES] : '0;
-  assign head_seq = head[REQ_BITS +: SEQ_BITS];
   assign head_request = head[REQ_BITS-1:0];
+
+  // Head slice and sequence number
+  // Keep the head's slice and sequence number in their own flops, loaded with
+  // the word that will be at the head after this edge, because the slice
+  // queues and the arbiter decide on them early in the cycle.
+  localparam int TAG_WIDTH = SLICES + SEQ_BITS;
+
+  logic [ENTRIES-1:0]   read_pointer_step;
+  logic [TAG_WIDTH-1:0] following;
+  logic [TAG_WIDTH-1:0] arriving;
+  logic [TAG_WIDTH-1:0] head_tag;
+
+  assign read_pointer_step = {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
+  assign arriving = in_valid ? {in_slice, in_seq} : '0;
+
+  always_comb begin
+    following = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      following = following | ({TAG_WIDTH{read_pointer_step[entry]}} & entries[entry][WIDTH-1 -: TAG_WIDTH]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_tag <= '0;
+    end else if (pop) begin
+      head_tag <= (count == COUNT_BITS'(1)) ? arriving : following;
+    end else if (count == '0) begin
+      head_tag <= arriving;
+    end
+  end
+
+  assign head_want = head_tag[TAG_WIDTH-1 -: SLICES];
+  assign head_seq = head_tag[SEQ_BITS-1:0];
 
 endmodule

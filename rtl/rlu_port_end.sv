@@ -35,10 +35,9 @@ module rlu_port_end
   output logic                         closed
 );
 
-  localparam int STORAGE = RESULT_ENTRIES - 1;
+  localparam int STORAGE = RESULT_ENTRIES;
   localparam int LANDING_BITS = $clog2(LANDING_CREDITS + 1);
   localparam int RESULT_BITS = $clog2(RESULT_ENTRIES + 1);
-  localparam int STORED_BITS = $clog2(STORAGE + 1);
 
   logic                    accept;
   logic                    deliver;
@@ -113,24 +112,44 @@ module rlu_port_end
   end
 
   // Result buffer storage
+  // Storage has one slot more than can ever be filled, because the output
+  // register holds a result whenever storage does. Equal pointers then mean
+  // empty, and the even slot count pairs the slots into two banks.
   logic [STORAGE-1:0]               write_pointer;
   logic [STORAGE-1:0]               write_pointer_second;
   logic [STORAGE-1:0]               read_pointer;
-  logic [STORED_BITS-1:0]           stored_count;
   logic [STORAGE-1:0][RES_BITS-1:0] storage;
   logic [STORAGE-1:0]               entry_write;
   logic [STORAGE-1:0]               entry_clk;
   logic                             both_lanes;
   logic                             any_lane;
+  logic                             write_odd;
   logic [RES_BITS-1:0]              first_result;
+  logic [1:0][RES_BITS-1:0]         bank_data;
+  logic [RES_BITS-1:0]              arriving_result;
 
   assign both_lanes = result_valid[0] & result_valid[1];
   assign any_lane = result_valid[0] | result_valid[1];
   assign first_result = result_valid[0] ? result_data[0] : result_data[1];
   assign write_pointer_second = {write_pointer[STORAGE-2:0], write_pointer[STORAGE-1]};
 
-  // Write lane 0 at the pointer and lane 1 behind it, so arrival order is kept
+  always_comb begin
+    write_odd = 1'b0;
+    for (int entry = 1; entry < STORAGE; entry += 2) begin
+      write_odd = write_odd | write_pointer[entry];
+    end
+  end
+
+  // Give each lane its own bank when both arrive, so that no slot needs a
+  // lane select. Two results of one cycle come from different slices, so
+  // their order is free.
+  assign bank_data[0] = both_lanes ? result_data[0] : first_result;
+  assign bank_data[1] = both_lanes ? result_data[1] : first_result;
+  assign arriving_result = bank_data[write_odd];
+
   for (genvar entry = 0; entry < STORAGE; entry++) begin : g_entry
+    logic [RES_BITS-1:0] word;
+
     assign entry_write[entry] = (write_pointer[entry] & any_lane) | (write_pointer_second[entry] & both_lanes);
 
     rlu_clock_gate u_entry_gate (
@@ -140,10 +159,8 @@ module rlu_port_end
       .gated_clock (entry_clk[entry])
     );
 
-    logic [RES_BITS-1:0] word;
-
     always_ff @(posedge entry_clk[entry]) begin
-      word <= write_pointer[entry] ? first_result : result_data[1];
+      word <= bank_data[entry % 2];
     end
 
     assign storage[entry] = word;
@@ -152,12 +169,18 @@ module rlu_port_end
   // Output register
   logic                load;
   logic                stored_any;
+  logic                next_any;
   logic                take;
   logic [RES_BITS-1:0] head_result;
+  logic [RES_BITS-1:0] next_result;
+  logic [STORAGE-1:0]  write_pointer_next;
+  logic [STORAGE-1:0]  read_pointer_step;
+  logic                stored_after_take;
+  logic                stored_after_hold;
 
+  assign next_any = stored_any | any_lane;
   assign load = ~rsp_valid | rsp_ready;
-  assign stored_any = stored_count != '0;
-  assign take = load & (stored_any | any_lane);
+  assign take = load & next_any;
 
   always_comb begin
     head_result = '0;
@@ -166,28 +189,41 @@ module rlu_port_end
     end
   end
 
+  assign next_result = stored_any ? head_result : arriving_result;
+
+  // Work out both outcomes of the empty flag ahead of rsp_ready
+  always_comb begin
+    if (both_lanes) begin
+      write_pointer_next = {write_pointer_second[STORAGE-2:0], write_pointer_second[STORAGE-1]};
+    end else if (any_lane) begin
+      write_pointer_next = write_pointer_second;
+    end else begin
+      write_pointer_next = write_pointer;
+    end
+  end
+
+  assign read_pointer_step = {read_pointer[STORAGE-2:0], read_pointer[STORAGE-1]};
+  assign stored_after_take = (read_pointer_step & write_pointer_next) == '0;
+  assign stored_after_hold = (read_pointer & write_pointer_next) == '0;
+
   // Pass an arriving result straight to the output when nothing is stored.
   // It is still written into storage, and the read pointer steps over it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= STORAGE'(1);
       read_pointer <= STORAGE'(1);
-      stored_count <= '0;
+      stored_any <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_data <= '0;
     end else begin
-      if (both_lanes) begin
-        write_pointer <= {write_pointer_second[STORAGE-2:0], write_pointer_second[STORAGE-1]};
-      end else if (any_lane) begin
-        write_pointer <= write_pointer_second;
-      end
+      write_pointer <= write_pointer_next;
+      stored_any <= take ? stored_after_take : stored_after_hold;
       if (take) begin
-        read_pointer <= {read_pointer[STORAGE-2:0], read_pointer[STORAGE-1]};
-        rsp_data <= stored_any ? head_result : first_result;
+        read_pointer <= read_pointer_step;
+        rsp_data <= next_result;
       end
-      stored_count <= stored_count + STORED_BITS'(any_lane) + STORED_BITS'(both_lanes) - STORED_BITS'(take);
       if (load) begin
-        rsp_valid <= stored_any | any_lane;
+        rsp_valid <= next_any;
       end
     end
   end

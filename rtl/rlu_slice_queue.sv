@@ -16,9 +16,11 @@ module rlu_slice_queue
   input  logic [1:0][REQ_BITS-1:0] head_request,
   output logic [1:0]               grant,
 
-  // Oldest word, which may be one entering this cycle
+  // Oldest word, which is a landing head when the queue is empty. The
+  // sequence number is that of the stored head alone.
   output logic                     candidate_valid,
   output logic                     candidate_port,
+  output logic                     candidate_bypass,
   output logic [SEQ_BITS-1:0]      candidate_seq,
   output logic [REQ_BITS-1:0]      candidate_request,
   input  logic                     issue,
@@ -29,22 +31,28 @@ module rlu_slice_queue
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int WIDTH = 1 + SEQ_BITS + REQ_BITS;
 
-  logic [COUNT_BITS-1:0]       count;
-  logic                        prefer;
-  logic [DEPTH-1:0][WIDTH-1:0] entries;
-  logic [DEPTH-1:0]            entry_change;
-  logic [DEPTH-1:0]            entry_clk;
+  function automatic logic [DEPTH-1:0] step(input logic [DEPTH-1:0] pointer);
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      step[slot] = pointer[(slot + DEPTH - 1) % DEPTH];
+    end
+  endfunction
+
+  logic [COUNT_BITS-1:0] count;
+  logic                  prefer;
+  logic [DEPTH-1:0]      write_pointer;
+  logic [DEPTH-1:0]      read_pointer;
 
   // Admission
   // Room is judged on the registered count alone, without the issue of this
   // cycle, to keep the landing buffer's pop off the arbiter's path.
-  logic                        want_preferred;
-  logic                        want_other;
-  logic                        room_one;
-  logic                        room_two;
-  logic                        grant_preferred;
-  logic                        grant_other;
-  logic [1:0]                  entering;
+  logic       want_preferred;
+  logic       want_other;
+  logic       room_one;
+  logic       room_two;
+  logic       grant_preferred;
+  logic       grant_other;
+  logic [1:0] entering;
+  logic       first_port;
 
   assign want_preferred = want[prefer];
   assign want_other = want[~prefer];
@@ -53,6 +61,7 @@ module rlu_slice_queue
   assign grant_preferred = want_preferred & room_one;
   assign grant_other = want_other & (room_two | (room_one & ~want_preferred));
   assign entering = 2'(grant_preferred) + 2'(grant_other);
+  assign first_port = want_preferred ? prefer : ~prefer;
 
   always_comb begin
     grant = '0;
@@ -60,69 +69,120 @@ module rlu_slice_queue
     grant[~prefer] = grant_other;
   end
 
-  // Words entering in order, preferred port first
-  logic             first_port;
-  logic [WIDTH-1:0] first_word;
-  logic [WIDTH-1:0] second_word;
+  // Storage
+  // Every entering word is written, also one that is issued at once from an
+  // empty queue, and the read pointer then steps over it. Issue so moves only
+  // the pointers.
+  logic [DEPTH-1:0]            write_pointer_second;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
 
-  assign first_port = want_preferred ? prefer : ~prefer;
-  assign first_word = {first_port, head_seq[first_port], head_request[first_port]};
-  assign second_word = {~prefer, head_seq[~prefer], head_request[~prefer]};
+  assign write_pointer_second = step(write_pointer);
 
-  // Queue followed by the entering words
-  logic [DEPTH:0][WIDTH-1:0] line;
-
-  always_comb begin
-    for (int position = 0; position <= DEPTH; position++) begin
-      if (position < DEPTH && COUNT_BITS'(position) < count) begin
-        line[position] = entries[position];
-      end else if (position == int'(count)) begin
-        line[position] = first_word;
-      end else begin
-        line[position] = second_word;
-      end
-    end
-  end
-
-  assign candidate_valid = (count != '0) | (entering != 2'd0);
-  assign {candidate_port, candidate_seq, candidate_request} = line[0];
-  assign empty = count == '0;
-
-  // Entries shift toward the head on issue
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (issue) begin
-        entry_change[entry] = (entry + 1) < (int'(count) + int'(entering));
-      end else begin
-        entry_change[entry] = (entry >= int'(count)) && (entry < int'(count) + int'(entering));
-      end
-    end
-  end
-
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    rlu_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_change[entry]),
-      .test_enable (scan_en),
-      .gated_clock (entry_clk[entry])
-    );
-
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+    logic             slot_write;
+    logic             slot_port;
+    logic             slot_clk;
     logic [WIDTH-1:0] word;
 
-    always_ff @(posedge entry_clk[entry]) begin
-      word <= issue ? line[entry + 1] : line[entry];
+    assign slot_write = (write_pointer[slot] & (entering != 2'd0)) | (write_pointer_second[slot] & (entering == 2'd2));
+    assign slot_port = write_pointer[slot] ? first_port : ~prefer;
+
+    rlu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clock (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= {slot_port, head_seq[slot_port], head_request[slot_port]};
     end
 
-    assign entries[entry] = word;
+    assign entries[slot] = word;
   end
 
-  // Count and turn for the last free place
+  // Head request
+  logic [WIDTH-1:0] stored;
+
+  always_comb begin
+    stored = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      stored = stored | ({WIDTH{read_pointer[slot]}} & entries[slot]);
+    end
+  end
+
+  assign empty = count == '0;
+  assign candidate_valid = ~empty | (entering != 2'd0);
+  assign candidate_bypass = empty;
+  assign candidate_request = empty ? head_request[first_port] : stored[REQ_BITS-1:0];
+
+  // Head port and sequence number
+  // Keep the stored head's port and sequence number in their own flops, loaded
+  // with the word that will be stored at the head after this edge, so that the
+  // arbiter compares ages straight from flops.
+  localparam int TAG_WIDTH = 1 + SEQ_BITS;
+
+  logic [DEPTH-1:0]              read_pointer_step;
+  logic [DEPTH-1:0][TAG_WIDTH-1:0] tags;
+  logic [TAG_WIDTH-1:0]          following;
+  logic [TAG_WIDTH-1:0]          first_tag;
+  logic [TAG_WIDTH-1:0]          second_tag;
+  logic [TAG_WIDTH-1:0]          head_tag;
+  logic [TAG_WIDTH-1:0]          head_tag_after_issue;
+  logic [TAG_WIDTH-1:0]          head_tag_after_hold;
+
+  assign read_pointer_step = step(read_pointer);
+  assign first_tag = {first_port, head_seq[first_port]};
+  assign second_tag = {~prefer, head_seq[~prefer]};
+
+  always_comb begin
+    following = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      tags[slot] = entries[slot][WIDTH-1 -: TAG_WIDTH];
+      following = following | ({TAG_WIDTH{read_pointer_step[slot]}} & tags[slot]);
+    end
+  end
+
+  // Pick the next head for both outcomes of issue
+  always_comb begin
+    if (count == '0) begin
+      head_tag_after_hold = first_tag;
+      head_tag_after_issue = second_tag;
+    end else if (count == COUNT_BITS'(1)) begin
+      head_tag_after_hold = head_tag;
+      head_tag_after_issue = first_tag;
+    end else begin
+      head_tag_after_hold = head_tag;
+      head_tag_after_issue = following;
+    end
+  end
+
+  assign candidate_port = empty ? first_port : head_tag[TAG_WIDTH-1];
+  assign candidate_seq = head_tag[SEQ_BITS-1:0];
+
+  // Pointers, count and turn for the last free place
+  logic [COUNT_BITS-1:0] count_entered;
+
+  assign count_entered = count + COUNT_BITS'(entering);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       prefer <= 1'b0;
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
+      head_tag <= '0;
     end else begin
-      count <= count + COUNT_BITS'(entering) - COUNT_BITS'(issue);
+      count <= issue ? count_entered - 1'b1 : count_entered;
+      head_tag <= issue ? head_tag_after_issue : head_tag_after_hold;
+      if (entering == 2'd2) begin
+        write_pointer <= step(write_pointer_second);
+      end else if (entering == 2'd1) begin
+        write_pointer <= write_pointer_second;
+      end
+      if (issue) begin
+        read_pointer <= read_pointer_step;
+      end
       if (want_preferred & want_other & room_one & ~room_two) begin
         prefer <= ~prefer;
       end

@@ -189,6 +189,7 @@ module rlu_top
   logic [SLICES-1:0][1:0]          queue_grant;
   logic [SLICES-1:0]               candidate_valid;
   logic [SLICES-1:0]               candidate_port;
+  logic [SLICES-1:0]               candidate_bypass;
   logic [SLICES-1:0][SEQ_BITS-1:0] candidate_seq;
   logic [SLICES-1:0][REQ_BITS-1:0] candidate_request;
   logic [SLICES-1:0]               issue;
@@ -206,6 +207,7 @@ module rlu_top
       .grant             (queue_grant[slice]),
       .candidate_valid   (candidate_valid[slice]),
       .candidate_port    (candidate_port[slice]),
+      .candidate_bypass  (candidate_bypass[slice]),
       .candidate_seq     (candidate_seq[slice]),
       .candidate_request (candidate_request[slice]),
       .issue             (issue[slice]),
@@ -227,12 +229,13 @@ module rlu_top
   logic [REQ_BITS-1:0] table_data;
 
   rlu_issue_arbiter #(.SEQ_BITS(SEQ_BITS)) u_issue_arbiter (
-    .candidate_valid (candidate_valid),
-    .candidate_port  (candidate_port),
-    .candidate_seq   (candidate_seq),
-    .table_issue     (table_issue),
-    .issue           (issue),
-    .lane            (issue_lane)
+    .candidate_valid  (candidate_valid),
+    .candidate_port   (candidate_port),
+    .candidate_bypass (candidate_bypass),
+    .candidate_seq    (candidate_seq),
+    .table_issue      (table_issue),
+    .issue            (issue),
+    .lane             (issue_lane)
   );
 
   // Issue registers and slices
