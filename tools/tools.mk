@@ -24,7 +24,7 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synth: rlu_slice from $(words $(SLICE_RTL)) files, log in $(@D)/synth.log"
 	DESIGN_NAME=rlu_slice SYNTH_DIR=$(@D) SYNTH_FILES="$(SLICE_RTL)" SYNTH_SDC=$(abspath $(SLICE_SDC)) \
-	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_SRAM_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) NUM_CORES=$(NUM_CORES) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep -E "FLOW-040" $(@D)/synth.log
