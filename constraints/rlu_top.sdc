@@ -100,13 +100,24 @@ set_output_delay {*}$jtag_outside -max $jtag_budget [get_ports tdo]
 set_output_delay {*}$jtag_outside -min 0 [get_ports tdo]
 
 # Core and register-port resets
+proc reset_synchronizer_pins {instance} {
+  set pins {}
+  foreach pin [all_registers -async_pins] {
+    if {[string match $instance* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
 if {$at_speed} {
-  # Bound rst_n to one core period and drop its removal check, because it is asynchronous at the pin and enters a
-  # reset synchronizer whose second stage absorbs a release that lands near the edge.
-  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+  # Bound rst_n to one core period at its reset synchronizer and drop its removal check, because it is asynchronous at
+  # the pin and the synchronizer's second stage absorbs a release that lands near the edge. The bound names the
+  # synchronizer alone, so that synthesis, which does not carry case analysis through logic, leaves the scan bypass free.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [reset_synchronizer_pins u_core_reset]
   set_false_path -hold -from [get_ports rst_n]
-  # Bound csr_rst_n to one register-port period and drop its removal check, for the same reason in the csr_clk domain.
-  set_max_delay $register_period -ignore_clock_latency -from [get_ports csr_rst_n]
+  # Bound csr_rst_n to one register-port period and drop its removal check, for the same reasons in the csr_clk domain.
+  set_max_delay $register_period -ignore_clock_latency -from [get_ports csr_rst_n] \
+    -to [reset_synchronizer_pins u_register_reset]
   set_false_path -hold -from [get_ports csr_rst_n]
 } else {
   set_input_delay {*}$core_outside -max [expr {0.2 * $core_period}] [get_ports rst_n]
