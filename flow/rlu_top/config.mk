@@ -19,6 +19,7 @@ export FAST_LIB_FILES += $(SLICE_VIEWS)/rlu_slice_FF.lib
 include $(WORK_HOME)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/pins.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_DIR)/spine_regions.tcl
 
 # Power grid
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
