@@ -100,6 +100,8 @@ set_output_delay {*}$jtag_outside -max $jtag_budget [get_ports tdo]
 set_output_delay {*}$jtag_outside -min 0 [get_ports tdo]
 
 # Core and register-port resets
+
+# Collect the clear pins of one reset synchronizer
 proc reset_synchronizer_pins {instance} {
   set pins {}
   foreach pin [all_registers -async_pins] {
@@ -109,6 +111,7 @@ proc reset_synchronizer_pins {instance} {
   }
   return $pins
 }
+
 if {$at_speed} {
   # Bound rst_n to one core period at its reset synchronizer and drop its removal check, because it is asynchronous at
   # the pin and the synchronizer's second stage absorbs a release that lands near the edge. The bound names the
@@ -132,8 +135,8 @@ if {$at_speed} {
   # a two-flop synchronizer, and the command is used only after it, so it must settle within the synchronizer's delay.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
-  # Bound the acknowledge level and the read-back to one core period and drop hold. The acknowledge crosses through a
-  # two-flop synchronizer, and the read-back is taken only after it.
+  # Bound the acknowledge and status levels and the read-back to one core period and drop hold. The levels cross
+  # through two-flop synchronizers, and the read-back is taken only after the acknowledge.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
   # Bound the MBIST start level to one core period and drop hold, because it crosses through a two-flop synchronizer.
