@@ -62,20 +62,34 @@ buffer's read logic at the west end, about 250 um and a deep fan-out in one
 cycle. The fix belongs in the RTL, as a registered copy of the core reset in
 each port end.
 
+The slice's timing model counts its arcs from its clock pin, so they carry
+its insertion delay (250 ps at SS in the abstract). While clocks are ideal,
+``flow/rlu_top/post_floorplan.tcl`` now clocks the slices' pins that much
+early, so that paths into and out of the slices read as they will behind the
+tree. Placed again so, the top has 18 failing endpoints, worst -50.3 ps and
+total -335.5 ps, all on the MBIST fail map of slices 0 and 3 crossing to the
+TAP at the east end. That crossing is bounded at one core period, which
+its 480 um cannot meet with the slice's clock-to-output. The reset paths
+pass in this placement.
+
 The placed top measures 536.5 x 309.2 um. Every channel is 10.37 um between
 slices and at the east and west edges, and 10.26 um at the north and south
-edges. The spine rows hold 22,620 cells (7,486 registers, latches and clock
-gates) in 3,658 um2, a utilization of 19.3% of 19,182 um2 of rows. SLVT
-cells are 2.3% of the total. Holding the port ends at the ends costs 12% of
+edges. In the last placement the spine rows hold 23,314 cells (7,486
+registers, latches and clock gates) in 3,753 um2, a utilization of 19.8% of
+19,182 um2 of rows. SLVT cells are 1.7% of the total. Holding the port ends at the ends costs 12% of
 wire length, which is expected, since the ports' buses now cross the spine
 as the plan intends.
 
 What was not checked
 --------------------
 
-No clock tree was built, so hold, skew and the balance against the slice's
-insertion delay are open. The slice's timing arcs are the plan's estimate,
-not a model of the hardened slice. Scan stitching of the top segments and
+A trial clock tree was built once, from the clock pin at the west end. The
+tree builder clocked the slices' pins 294 to 333 ps after the source and the
+spine's registers at 573 ps on average, which puts each slice's inner clock
+within 29 ps of the registers. After repair at both corners, setup was
+-34.6 ps and hold +11.8 ps. The tree's latency is long and has not been
+worked on. The slice's timing arcs are the plan's estimate, not a model of
+the hardened slice. Scan stitching of the top segments and
 lockup latches was not run. The power grid was checked for connectivity
 only. No IR analysis was run, although the bump feed points for it were
 generated.

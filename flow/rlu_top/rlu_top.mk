@@ -11,14 +11,17 @@ TOP_SYNTH := $(TOP_BUILD)/synth/rlu_top.v
 TOP_PLACED := $(TOP_BUILD)/def/3_place.def
 TOP_PICTURE := runs/rlu_top_place.png
 TOP_SOURCES := $(TOP_BUILD)/power_sources.toml
-TOP_FLOW_FILES := flow/settings.mk $(wildcard flow/rlu_top/*.mk flow/rlu_top/*.tcl)
+TOP_FLOW_FILES := flow/settings.mk flow/rlu_top/config.mk \
+  $(addprefix flow/rlu_top/,post_floorplan.tcl slice_clock.tcl spine_regions.tcl pdn.tcl)
+TOP_CTS_FILES := $(addprefix flow/rlu_top/,pre_cts.tcl post_cts.tcl slice_clock.tcl)
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef
 
-.PHONY: top-synth top-floorplan top-place top-timing top-report top-picture top-power-sources
+.PHONY: top-synth top-floorplan top-place top-cts top-report top-picture top-power-sources
 
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_BUILD)/def/2_floorplan.def
 top-place: $(TOP_PLACED) $(TOP_BUILD)/reports/place_timing.rpt
+top-cts: $(TOP_BUILD)/def/4_cts.def
 top-picture: $(TOP_PICTURE)
 top-power-sources: $(TOP_SOURCES)
 
