@@ -34,6 +34,9 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES)
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) do-place
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_FILES)
+	$(TOP_FLOW) do-cts
+
 # Write each stage's database as DEF
 $(TOP_BUILD)/def/%.def: $(TOP_RESULTS)/%.odb
 	@mkdir -p $(@D)
@@ -43,7 +46,7 @@ $(TOP_BUILD)/def/%.def: $(TOP_RESULTS)/%.odb
 # Time and route the placed top globally at the slow corner
 $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/rlu_top/report_timing.tcl
 	@mkdir -p $(@D)
-	TOP_ODB=$< TOP_SDC=$(abspath $(TOP_SDC)) TOP_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+	TOP_ODB=$< TOP_SDC=$(TOP_RESULTS)/3_place.sdc TOP_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
 	TOP_REPORT=$@ $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/report_timing.tcl \
 	  > $(@D)/place_timing.log 2>&1 || (tail $(@D)/place_timing.log; exit 1)
 	@grep -E "^(worst|tns|overflow)" $@
