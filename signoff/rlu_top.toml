@@ -28,7 +28,7 @@ sdc = ["constraints/rlu_top.sdc"]
 name = "capture"
 sdc = ["constraints/rlu_top.sdc"]
 
-# Port budgets beside the lookup and register ports: a fifth of the period of the port's clock
+# Other port budgets, a fifth of the period of the port's clock
 [[timing.port]]
 name = ["*"]
 input_pct = [0, 20]
@@ -76,7 +76,7 @@ reason = "the register-port reset pin is released through a two-flop reset synch
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 clears the TAP directly; the tester holds TMS at 1 while trst_n rises, so the TAP stays in Test-Logic-Reset whichever edge takes the release"
+reason = "IEEE 1149.1 clears the TAP directly, and the tester holds TMS at 1 while trst_n rises, so the TAP stays in Test-Logic-Reset whichever edge takes the release"
 
 # Table controller handshake between csr_clk and clk
 [[crossing]]
