@@ -1,16 +1,18 @@
 # Route lookup slice constraints
 
 # Pick the mode
+# The layout flow reads these constraints without a mode. It then gets the at-speed clock with scan_en, test_mode and
+# the collar select left free, so that repair also sees the shift and MBIST paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } else {
-  set sdc_mode func
+  set sdc_mode flow
 }
-if {$sdc_mode ni {func mbist shift capture}} {
+if {$sdc_mode ni {flow func mbist shift capture}} {
   error "rlu_slice.sdc: unknown mode $sdc_mode"
 }
 
-set at_speed [expr {$sdc_mode in {func mbist}}]
+set at_speed [expr {$sdc_mode in {flow func mbist}}]
 
 # Core clock
 if {$at_speed} {
@@ -40,9 +42,13 @@ set scan_value [expr {$sdc_mode eq "shift"}]
 set test_value [expr {!$at_speed}]
 # Hold scan_en at the mode's value, because the tester keeps it steady through each shift and capture and the
 # functional modes never raise it.
-set_case_analysis $scan_value [get_ports scan_en]
+if {$sdc_mode ne "flow"} {
+  set_case_analysis $scan_value [get_ports scan_en]
+}
 # Hold test_mode at the mode's value, because the top drives it from a TAP register that changes only between modes.
-set_case_analysis $test_value [get_ports test_mode]
+if {$sdc_mode ne "flow"} {
+  set_case_analysis $test_value [get_ports test_mode]
+}
 
 # Find the collar select register of the MBIST controller
 set collar_select {}
@@ -95,5 +101,12 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail_map*}]
 # Scan chains
 set_input_delay {*}$outside -max $port_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $port_budget [get_ports scan_out*]
+# Give scan_out a tenth of the period at speed, because each chain ends in a lockup latch that launches on the falling
+# edge, and the top's first segment flop stands beside the pin.
+if {$at_speed} {
+  set scan_out_budget [expr {0.1 * $core_period}]
+} else {
+  set scan_out_budget $port_budget
+}
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,15 +1,17 @@
 # Route lookup engine top constraints
 
 # Pick the mode
+# The layout flow reads these constraints without a mode. It then gets the at-speed clocks with scan_en and test mode
+# left free, so that repair also sees the shift paths.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } else {
-  set sdc_mode func
+  set sdc_mode flow
 }
-if {$sdc_mode ni {func mbist shift capture}} {
+if {$sdc_mode ni {flow func mbist shift capture}} {
   error "rlu_top.sdc: unknown mode $sdc_mode"
 }
-set at_speed [expr {$sdc_mode in {func mbist}}]
+set at_speed [expr {$sdc_mode in {flow func mbist}}]
 
 # Clocks
 if {$at_speed} {
@@ -38,7 +40,9 @@ set scan_value [expr {$sdc_mode eq "shift"}]
 set test_value [expr {!$at_speed}]
 # Hold scan_en at the mode's value, because the tester keeps it steady through each shift and capture and the
 # functional modes never raise it.
-set_case_analysis $scan_value [get_ports scan_en]
+if {$sdc_mode ne "flow"} {
+  set_case_analysis $scan_value [get_ports scan_en]
+}
 
 # Find the TAP's test mode register
 set test_mode_register {}
@@ -53,7 +57,9 @@ if {[llength $test_mode_register] != 1} {
 set test_mode_pin [get_pins -of_objects $test_mode_register -filter "direction == output"]
 # Hold the TAP's test mode at the mode's value, because only the SCAN_MODE instruction sets it and the tester loads
 # that before any pattern. The kit's flops with a clear drive only QN, so the held value is inverted on such a pin.
-set_case_analysis [expr {$test_value ^ ([get_property $test_mode_pin lib_pin_name] eq "QN")}] $test_mode_pin
+if {$sdc_mode ne "flow"} {
+  set_case_analysis [expr {$test_value ^ ([get_property $test_mode_pin lib_pin_name] eq "QN")}] $test_mode_pin
+}
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -142,9 +148,10 @@ if {$at_speed} {
   # Bound the MBIST start level to one core period and drop hold, because it crosses through a two-flop synchronizer.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
   set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-  # Bound the MBIST done level and the fail map to one core period and drop hold. The done level crosses through a
-  # two-flop synchronizer, and the fail map is captured only once the synchronized done is set.
-  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+  # Bound the MBIST done level and the fail map to half a JTAG period and drop hold. The done level crosses through a
+  # two-flop synchronizer, and the fail map is captured only once the synchronized done is set, at least one whole tck
+  # period after the map settled, so half a period leaves margin and lets the map cross the die from both rows.
+  set_max_delay [expr {0.5 * $jtag_period}] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 }
 

@@ -26,6 +26,15 @@ name = "capture"
 sdc = ["constraints/rlu_slice.sdc"]
 
 # Port budgets
+# Each chain ends in a lockup latch that launches on the falling edge, and the top's first segment flop stands beside
+# the pin, so scan_out leaves the top a tenth of the period at speed.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
+output_pct = [0, 10]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Every input is registered at the slice edge and every output leaves a flip-flop, so the top's one-cycle spine hop
 # to the slice can give each side 35% of the period.
 [[timing.port]]
