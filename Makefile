@@ -55,3 +55,50 @@ runs/rlu_slice_%.png:
 
 # Top level: synthesis with the slice as a black box, floorplan, placement, pictures and bump feed points
 include flow/rlu_top/rlu_top.mk
+
+# Netlist simulations: scan shift, four-state reset and MBIST
+include tools/sim.mk
+
+SIM_SLICE_NETLIST ?= build/rlu_slice/final/rlu_slice.v
+SIM_TOP_NETLIST ?= build/rlu_top/final/rlu_top.v
+SIM_SLICE_SYNTH ?= build/rlu_slice/synth/rlu_slice.v
+SIM_TOP_SYNTH ?= build/rlu_top/synth/rlu_top.v
+
+.PHONY: sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top sim-selftest sim-placed-netlists
+
+# Rejects a copy with chain 3 cut after 150 flip-flops, in the trace and in simulation (sim-selftest)
+sim-scan-slice:
+	$(PYTHON) scripts/scan_flush.py --level slice --netlist $(SIM_SLICE_NETLIST)
+
+sim-scan-top:
+	$(PYTHON) scripts/scan_flush.py --level top --netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST)
+
+# Rejects res_valid forced unknown on the slice RTL and csr_err on the top netlist (sim-selftest)
+sim-xcheck:
+	@status=0; \
+	$(PYTHON) scripts/xcheck.py --level slice --rtl || status=1; \
+	$(PYTHON) scripts/xcheck.py --level slice --netlist $(SIM_SLICE_SYNTH) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level top --rtl || status=1; \
+	$(PYTHON) scripts/xcheck.py --level top --netlist $(SIM_TOP_SYNTH) --slice-netlist $(SIM_SLICE_SYNTH) || status=1; \
+	exit $$status
+
+# Rejects a run that expects the planted fault of macro 12 with the fault left out of the model (sim-selftest)
+sim-mbist-slice:
+	$(PYTHON) scripts/mbist_netlist.py --level slice --netlist $(SIM_SLICE_NETLIST)
+
+sim-mbist-top:
+	$(PYTHON) scripts/mbist_netlist.py --level top --netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST) \
+	  --plant 4:6:33:9:0
+
+sim-selftest:
+	tests/scan/selftest.sh $(SIM_SLICE_NETLIST) $(SIM_TOP_SYNTH) $(SIM_SLICE_SYNTH)
+
+# Netlists of the placed layouts as they stand, for the checks before the final ones exist
+SIM_PLACED_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+SIM_PLACED_NETLIST = NETLIST_LEFS="$(1)" NETLIST_DEF=$(2) NETLIST_OUT=$(3) \
+  $(OPENROAD) -exit -no_splash tests/scan/def_netlist.tcl > $(3:.v=.log) 2>&1 || (tail $(3:.v=.log); exit 1)
+
+sim-placed-netlists:
+	@mkdir -p build/simchecks
+	$(call SIM_PLACED_NETLIST,$(SIM_PLACED_LEFS),$(SLICE_WORK)/def/3_place.def,build/simchecks/rlu_slice_place.v)
+	$(call SIM_PLACED_NETLIST,$(SIM_PLACED_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef,$(TOP_PLACED),build/simchecks/rlu_top_place.v)
