@@ -102,3 +102,77 @@ sim-placed-netlists:
 	@mkdir -p build/simchecks
 	$(call SIM_PLACED_NETLIST,$(SIM_PLACED_LEFS),$(SLICE_WORK)/def/3_place.def,build/simchecks/rlu_slice_place.v)
 	$(call SIM_PLACED_NETLIST,$(SIM_PLACED_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef,$(TOP_PLACED),build/simchecks/rlu_top_place.v)
+
+# Layout checks: floorplan and scan targets, SLVT share, chain balance and clock trees. Each reads the layout as it
+# stands and builds nothing, so run the level's flow to the stage first. A missing file fails the check.
+CHECK_WORK := build/checks
+CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
+CHECK_SLICE_DEF ?= $(SLICE_WORK)/def/3_place.def
+CHECK_SLICE_NETLIST ?= $(SLICE_WORK)/final/rlu_slice.v
+CHECK_TOP_DEF ?= $(TOP_PLACED)
+CHECK_TOP_NETLIST ?= $(TOP_PLACED)
+CHECK_SLICE_LEF = $(TOP_SLICE_VIEWS)/rlu_slice.lef
+
+.PHONY: check-slice-floorplan check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-selftest
+
+check-slice-floorplan:
+	$(PYTHON) scripts/check_floorplan.py slice $(CHECK_SLICE_DEF) flow/rlu_slice/config.mk --lef $(CHECK_LEFS) \
+	  --generated $(SLICE_WORK)/floorplan --limits signoff/rlu_slice.limits.toml
+
+check-top-floorplan:
+	$(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP_DEF) flow/rlu_top/config.mk --lef $(CHECK_LEFS) \
+	  $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) --limits signoff/rlu_top.limits.toml \
+	  --block rlu_slice=$(CHECK_SLICE_NETLIST)
+
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py $(CHECK_SLICE_DEF) --lef $(CHECK_LEFS)
+
+# Count the whole block, the top's cells and six times the slice's
+check-slvt-top:
+	$(PYTHON) scripts/slvt_share.py $(CHECK_TOP_DEF) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) \
+	  --block rlu_slice=$(CHECK_SLICE_NETLIST)
+
+# Both levels are traced even when the slice fails, and each level's chains are written out for the shift simulation
+check-chains:
+	@mkdir -p $(CHECK_WORK)
+	@status=0; \
+	$(PYTHON) scripts/chain_balance.py $(CHECK_SLICE_NETLIST) --lef $(CHECK_LEFS) --end-latch \
+	  --json $(CHECK_WORK)/rlu_slice_chains.json || status=1; \
+	$(PYTHON) scripts/chain_balance.py $(CHECK_TOP_NETLIST) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) \
+	  --block rlu_slice=$(CHECK_SLICE_NETLIST) --json $(CHECK_WORK)/rlu_top_chains.json || status=1; \
+	exit $$status
+
+# Clock trees at each corner, one session a corner. The kit has one set of extraction rules, so all corners read
+# the same parasitics. Without them the wires are estimated on the tree's layer. Run with make -k -j3 to see all six.
+CHECK_CORNERS := SS FF TT
+CHECK_LIBS_SS := $(SLOW_LIBS)
+CHECK_LIBS_FF := $(subst _SS_,_FF_,$(SLOW_LIBS))
+CHECK_LIBS_TT := $(subst _SS_,_TT_,$(SLOW_LIBS))
+CHECK_SLICE_TREE ?= $(SLICE_RESULTS)/6_final.def
+CHECK_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+CHECK_TOP_TREE ?= $(TOP_BUILD)/def/4_cts.def
+CHECK_TOP_SPEF ?=
+CHECK_TREE_LAYER := $(shell sed -n 's/^export CTS_WIRE_LAYER *= *//p' flow/rlu_slice/config.mk)
+CHECK_CLOCK = @mkdir -p $(CHECK_WORK)/clocks; \
+  CLOCK_CORNER=$(2) CLOCK_DEF=$(3) CLOCK_SPEF=$(4) CLOCK_LIBS="$(5)" CLOCK_LEFS="$(6)" CLOCK_SDC=$(7) \
+  CLOCK_RC=$(PLATFORM_DIR)/setRC.tcl CLOCK_WIRE_LAYER=$(CHECK_TREE_LAYER) CLOCK_OUT=$(CHECK_WORK)/clocks \
+  $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > $(CHECK_WORK)/clocks/$(1)_$(2).log 2>&1; \
+  status=$$?; grep '^clock_report' $(CHECK_WORK)/clocks/$(1)_$(2).log; exit $$status
+
+check-clocks: $(foreach corner,$(CHECK_CORNERS),check-clocks-slice-$(corner) check-clocks-top-$(corner))
+
+check-clocks-slice-%:
+	$(call CHECK_CLOCK,slice,$*,$(CHECK_SLICE_TREE),$(CHECK_SLICE_SPEF),$(CHECK_LIBS_$*),$(CHECK_LEFS),$(SLICE_SDC))
+
+check-clocks-top-%:
+	$(call CHECK_CLOCK,top,$*,$(CHECK_TOP_TREE),$(CHECK_TOP_SPEF),$(CHECK_LIBS_$*) $(TOP_SLICE_VIEWS)/rlu_slice_$*.lib,\
+	  $(CHECK_LEFS) $(CHECK_SLICE_LEF),$(TOP_SDC))
+
+# Each check against the placed slice and a top from its floorplan generator, which must pass, and against bad
+# copies written by tests/cases/checks/make_cases.py, each of which must fail on the item it breaks
+CHECK_CLOCK_CASE_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(or $(findstring _SEQ_RVT_,$(lib)),$(findstring _INVBUF_RVT_,$(lib))),$(lib)))
+
+check-selftest:
+	$(PYTHON) tests/cases/checks/selftest.py --slice-def $(CHECK_SLICE_DEF) --generated $(SLICE_WORK)/floorplan \
+	  --lef $(CHECK_LEFS) --cell-lef $(firstword $(CELL_LEFS)) --clock-libs $(CHECK_CLOCK_CASE_LIBS) \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(CHECK_WORK)/cases --jobs 4
