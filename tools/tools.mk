@@ -34,7 +34,8 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 # Layout through the stock flow's make, one stage at a time
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_DIR)/flow/rlu_slice/config.mk WORK_HOME=$(SLICE_WORK) SLICE_WORK=$(SLICE_WORK) \
-  SDC_FILE=$(abspath $(SLICE_SDC)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME)
+  SDC_FILE=$(abspath $(SLICE_SDC)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+  LAYER_PARASITICS_FILE=$(PROJECT_DIR)/tools/estimates.tcl
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOORPLAN)
 	@mkdir -p $(@D)
@@ -42,7 +43,7 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(SLICE_FLOORPLAN)
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
 	$(SLICE_FLOW) do-1_synth
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOW_FILES)
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_FLOW_FILES) tools/estimates.tcl
 	$(SLICE_FLOW) do-floorplan
 
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
@@ -61,3 +62,64 @@ $(SLICE_WORK)/reports/place_timing.rpt: $(SLICE_RESULTS)/3_place.odb flow/report
 	$(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES) flow/report_timing.tcl > $(@D)/place_timing.log 2>&1 \
 	  || (tail $(@D)/place_timing.log; exit 1)
 	@grep -E "^(wns|tns|setup|hold|utilization)" $@
+
+# Clock tree, with its timing repair in the hook after it
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_CTS_FILES)
+	$(SLICE_FLOW) do-cts
+
+# Global route with its repair, then detailed route and fill cells
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROUTE_FILES)
+	$(SLICE_FLOW) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and parasitics, then the merged GDS
+$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef &: \
+  $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_FLOW) do-finish
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
+	$(SLICE_FLOW) do-gds
+
+# Time a saved stage at both corners, the placed tree and global routes with all modes' paths together,
+# the final layout mode by mode on its extracted parasitics
+FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS)) $(SYNTH_SRAM_LIBS)
+SLICE_REPORT = ODB=$< SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SET_RC=$(PROJECT_DIR)/tools/estimates.tcl \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SLICE_DIR=$(PROJECT_DIR)/flow/rlu_slice SLICE_SDC_FILE=$(abspath $(SLICE_SDC)) REPORT=$@ \
+  $(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES) flow/rlu_slice/report_stage.tcl > $(@:.rpt=.log) 2>&1 \
+  || (tail $(@:.rpt=.log); exit 1)
+
+$(SLICE_WORK)/reports/cts_timing.rpt: $(SLICE_RESULTS)/4_cts.odb flow/rlu_slice/report_stage.tcl
+	@mkdir -p $(@D)
+	@echo "report: $(@F) from $(<F)"
+	@REPORT_MODE=repair REPORT_PARASITICS=placement CTS_WIRE_LAYER=M5 $(SLICE_REPORT)
+	@head -6 $@
+
+$(SLICE_WORK)/reports/grt_timing.rpt: $(SLICE_RESULTS)/5_1_grt.odb flow/rlu_slice/report_stage.tcl
+	@mkdir -p $(@D)
+	@echo "report: $(@F) from $(<F)"
+	@REPORT_MODE=repair REPORT_PARASITICS=global_routing $(SLICE_REPORT)
+	@head -6 $@
+
+$(SLICE_WORK)/reports/final_%.rpt: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/rlu_slice/report_stage.tcl
+	@mkdir -p $(@D)
+	@echo "report: $(@F) from $(<F)"
+	@REPORT_MODE=$* REPORT_PARASITICS=$(SLICE_RESULTS)/6_final.spef $(SLICE_REPORT)
+	@head -6 $@
+
+# Timing views, one session a corner, and the abstract with the slow one
+VIEW_LIBS_SS := $(SLOW_LIBS)
+VIEW_LIBS_FF := $(FAST_LIBS)
+VIEW_LIBS_TT := $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(SYNTH_SRAM_LIBS)
+$(SLICE_VIEWS)/rlu_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_SDC) \
+  flow/rlu_slice/write_views.tcl
+	@mkdir -p $(@D)
+	@echo "views: rlu_slice_$*.lib, log in $(@D)/views_$*.log"
+	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(VIEW_LIBS_$*)" ODB=$< SPEF=$(SLICE_RESULTS)/6_final.spef \
+	VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) $(if $(filter SS,$*),VIEW_LEF=1) \
+	$(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES) flow/rlu_slice/write_views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || (tail $(@D)/views_$*.log; exit 1)
+
+$(SLICE_VIEWS)/rlu_slice.lef: $(SLICE_VIEWS)/rlu_slice_SS.lib
