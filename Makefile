@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-.PHONY: all slice slice-synth slice-floorplan slice-place slice-pictures
+.PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views slice-pictures
 all: slice slice-pictures
 
 # Kit views
@@ -17,13 +17,21 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 SRAM_LEFS := $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
 
 # Slice sources and work folder
-SLICE_RTL := rtl/rlu_pkg.sv $(filter-out rtl/rlu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SLICE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rlu_slice.json"))["files"]))')
 SLICE_SDC ?= constraints/rlu_slice.sdc
 SLICE_WORK ?= $(BUILD)/rlu_slice
 SLICE_NETLIST := $(SLICE_WORK)/synth/rlu_slice.v
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rlu_slice/base
 SLICE_FLOORPLAN := $(SLICE_WORK)/floorplan/floorplan.mk $(SLICE_WORK)/floorplan/macros.tcl
-SLICE_FLOW_FILES := flow/settings.mk $(wildcard flow/rlu_slice/*.mk flow/rlu_slice/*.tcl flow/rlu_slice/*.cfg)
+SLICE_FLOW_FILES := flow/settings.mk flow/rlu_slice/config.mk flow/rlu_slice/pin_order.cfg \
+  $(addprefix flow/rlu_slice/,keepout.tcl macro_halo.tcl pdn.tcl pins.tcl post_floorplan.tcl post_global_place.tcl \
+  scan_swap.tcl scan_stitch.tcl)
+SLICE_CTS_FILES := $(addprefix flow/rlu_slice/,pre_cts.tcl post_cts.tcl repair_constraints.tcl)
+SLICE_ROUTE_FILES := flow/rlu_slice/pre_global_route.tcl flow/rlu_slice/repair_constraints.tcl
+SLICE_FINAL := $(SLICE_WORK)/final
+SLICE_VIEWS := $(SLICE_WORK)/views
+SLICE_VIEW_SDC := constraints/rlu_slice_views.sdc
+SLICE_MODES := func mbist shift capture
 
 # Last stage that `make slice` reaches
 SLICE_STAGE ?= place
@@ -38,6 +46,36 @@ slice-floorplan: $(SLICE_WORK)/def/2_floorplan.def
 
 slice-place: $(SLICE_WORK)/def/3_place.def $(SLICE_WORK)/reports/place_timing.rpt
 
+slice-cts: $(SLICE_WORK)/def/4_cts.def $(SLICE_WORK)/reports/cts_timing.rpt
+
+slice-grt: $(SLICE_WORK)/reports/grt_timing.rpt
+
+slice-route: slice-grt $(SLICE_WORK)/def/5_route.def
+
+slice-final: $(addprefix $(SLICE_FINAL)/rlu_slice,.def .gds .v .synth.v) \
+  $(foreach mode,$(SLICE_MODES),$(SLICE_WORK)/reports/final_$(mode).rpt)
+
+slice-views: $(addprefix $(SLICE_VIEWS)/rlu_slice,.lef _SS.lib _FF.lib _TT.lib .gds .v _SS.spef _FF.spef _TT.spef)
+
+# Files that sign-off reads
+COPY = @mkdir -p $(@D) && cp $< $@ && echo "copied $@"
+$(SLICE_FINAL)/rlu_slice.def: $(SLICE_RESULTS)/6_final.def
+	$(COPY)
+$(SLICE_FINAL)/rlu_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	$(COPY)
+$(SLICE_FINAL)/rlu_slice.v: $(SLICE_RESULTS)/6_final.v
+	$(COPY)
+$(SLICE_FINAL)/rlu_slice.synth.v: $(SLICE_NETLIST)
+	$(COPY)
+
+# Views for the top. The kit has one set of extraction rules, so every corner gets the same parasitics.
+$(SLICE_VIEWS)/rlu_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	$(COPY)
+$(SLICE_VIEWS)/rlu_slice.v: $(SLICE_RESULTS)/6_final.v
+	$(COPY)
+$(SLICE_VIEWS)/rlu_slice_%.spef: $(SLICE_RESULTS)/6_final.spef
+	$(COPY)
+
 # Place the macros from the netlist's data flow
 $(SLICE_FLOORPLAN) &: $(SLICE_NETLIST) flow/rlu_slice/floorplan.py
 	@mkdir -p $(SLICE_WORK)/floorplan
@@ -45,10 +83,11 @@ $(SLICE_FLOORPLAN) &: $(SLICE_NETLIST) flow/rlu_slice/floorplan.py
 	  --tcl $(SLICE_WORK)/floorplan/macros.tcl --mk $(SLICE_WORK)/floorplan/floorplan.mk
 
 # Pictures of the floorplan and the placement
-slice-pictures: runs/rlu_slice_floorplan.png runs/rlu_slice_place.png
+slice-pictures: runs/rlu_slice_floorplan.png runs/rlu_slice_place.png runs/rlu_slice_route.png
 
 runs/rlu_slice_floorplan.png: $(SLICE_WORK)/def/2_floorplan.def flow/picture.tcl
 runs/rlu_slice_place.png: $(SLICE_WORK)/def/3_place.def flow/picture.tcl
+runs/rlu_slice_route.png: $(SLICE_RESULTS)/6_final.def flow/picture.tcl
 runs/rlu_slice_%.png:
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(SLICE_WORK)/def/picture_$*.log 2>&1

@@ -24,3 +24,18 @@ export PIN_LAYER = M5
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/post_global_place.tcl
+
+# Clock tree. The stock flow drops SDC_FILE after the floorplan, so the hooks read the constraints under a
+# name of their own.
+export SLICE_SDC_FILE := $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_WIRE_LAYER = M5
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SLICE_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
+# Keep 10 ps of hold in hand at both corners, because hold inside a slice reads 4 to 6 ps worse in the
+# top's flat timing than here
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_global_route.tcl

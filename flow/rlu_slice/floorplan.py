@@ -170,21 +170,23 @@ def main():
 
     places = {}
 
-    # Destination trie as a U in the west half
+    # Destination trie as a U in the west half. Stacked macros keep a gap between them, because a pin at the foot
+    # of one abutting the macro below leaves the router a spacing fault on M4 that it cannot mend.
     west_outer = core_x0
     west_inner = snap_down(west_outer + node_w + dst_channel, GRID_X)
+    step = snap_up(node_h + args.gap, GRID_Y)
     for level in range(4):
-        places[f"dst{level}"] = (west_outer, core_y0 + level * node_h, "MY")
+        places[f"dst{level}"] = (west_outer, core_y0 + level * step, "MY")
     for level in range(4, 8):
-        places[f"dst{level}"] = (west_inner, snap_down(core_y1 - (level - 3) * node_h, GRID_Y), "R0")
+        places[f"dst{level}"] = (west_inner, snap_down(core_y1 - node_h - (level - 4) * step, GRID_Y), "R0")
 
     # Source trie mirrors it in the east half
     east_outer = snap_down(core_x1 - node_w, GRID_X)
     east_inner = snap_down(east_outer - src_channel - node_w, GRID_X)
     for level in range(4):
-        places[f"src{level}"] = (east_outer, core_y0 + level * node_h, "R0")
+        places[f"src{level}"] = (east_outer, core_y0 + level * step, "R0")
     for level in range(4, 8):
-        places[f"src{level}"] = (east_inner, snap_down(core_y1 - (level - 3) * node_h, GRID_Y), "MY")
+        places[f"src{level}"] = (east_inner, snap_down(core_y1 - node_h - (level - 4) * step, GRID_Y), "MY")
 
     # Centre column: tenant table, records facing each other, next-hop groups on top
     route_x = snap_up(west_inner + node_w + args.gap, GRID_X)

@@ -4,16 +4,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chains $::env(SCAN_CHAINS)
 
-# Put a buffer at a port, as the other ports have, and return the net on its inner side
+# Put a buffer at a port, as the other ports have, and return the net on its inner side. The new names carry no
+# brackets, because an instance named like a bus bit is written to SPEF under a name that the netlist does not
+# match, which leaves its nets without parasitics at sign-off.
 proc scan_port_buffer {block port direction} {
+  set base [string map {[ _ ] {}} $port]
   set bterm [$block findBTerm $port]
   set outer [$bterm getNet]
   if {$outer eq "NULL"} {
     set outer [odb::dbNet_create $block $port]
     $bterm connect $outer
   }
-  set inner [odb::dbNet_create $block ${port}_scan]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] ${port}_scan_buffer]
+  set inner [odb::dbNet_create $block ${base}_inner]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] ${base}_buffer]
   if {$direction eq "input"} {
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner
@@ -82,7 +85,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set output [$inst findITerm QN]
     set from [$output getNet]
     if {$from eq "NULL"} {
-      set from [odb::dbNet_create $block [$inst getName]_scan]
+      set from [odb::dbNet_create $block [string map {[ _ ] _} [$inst getName]]_scan]
       $output connect $from
     }
     puts $report "$chain [$inst getName]"
@@ -93,7 +96,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$latch findITerm D] connect $from
   [$latch findITerm CLK] connect $clock
   [$latch findITerm Q] connect [scan_port_buffer $block scan_out\[$chain\] output]
-  $latch setLocation {*}[[$block findInst scan_out\[$chain\]_scan_buffer] getLocation]
+  $latch setLocation {*}[[$block findInst scan_out_${chain}_buffer] getLocation]
   $latch setPlacementStatus PLACED
   lappend lengths [llength $order]
 }
