@@ -38,7 +38,7 @@ module rlu_issue_register
     end
   end
 
-  // Load the word whenever one is offered; op_valid says whether it went
+  // Load the word whenever one is offered, and let op_valid say whether it went
   assign load = table_issue | candidate_valid;
 
   rlu_clock_gate u_data_gate (

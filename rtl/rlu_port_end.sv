@@ -53,8 +53,8 @@ module rlu_port_end
   assign deliver = rsp_valid & rsp_ready;
 
   // Credits
-  // Ready is registered, so it looks one cycle ahead: a credit that comes home
-  // this cycle or stays above one after this acceptance keeps the port open.
+  // Ready is registered, so it looks one cycle ahead. A credit that comes home
+  // this cycle, or a count above one after this acceptance, keeps the port open.
   assign landing_ok = credit_return
                     | (landing_count > LANDING_BITS'(1))
                     | ((landing_count == LANDING_BITS'(1)) & ~accept);

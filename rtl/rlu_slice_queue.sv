@@ -71,8 +71,8 @@ module rlu_slice_queue
 
   // Storage
   // Every entering word is written, also one that is issued at once from an
-  // empty queue, and the read pointer then steps over it. Issue so moves only
-  // the pointers.
+  // empty queue, and the read pointer then steps over it. An issue then moves
+  // only the pointers.
   logic [DEPTH-1:0]            write_pointer_second;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
