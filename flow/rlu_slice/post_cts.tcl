@@ -26,6 +26,9 @@ puts "post_cts: [llength $::macro_clock_pins] macro clock pins on macro_clock"
 clock_tree_synthesis -clk_nets macro_clock -buf_list $::env(CTS_BUF_LIST)
 detailed_placement
 
+# Order the scan chains by clock leaf
+source $::env(SLICE_DIR)/scan_reorder.tcl
+
 # Time the tree with every mode's paths. Estimate the wires before the constraints, so that the port budgets count
 # from a mean clock arrival measured on them, and again after, so that the output loads reach the estimate.
 estimate_parasitics -placement
