@@ -71,3 +71,14 @@ reason = "the flow swaps the flip-flops for scan flip-flops and stitches the cha
 # Power, from one slice taking a lookup every cycle
 [power]
 workload = "test=hotslice"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch on the slice clock, so that the top's segment can take it on another tree"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[85]"]
+reason = "tenant bit 5 only steers a lookup to its slice at the top; inside the slice the row is tenant bits 4 to 0 and bits 7 and 6 mark an unserved tenant"
