@@ -52,6 +52,19 @@ module rlu_port_end
   assign accept = req_valid & req_ready;
   assign deliver = rsp_valid & rsp_ready;
 
+  // Reset copy
+  // The port end takes the core reset through a register of its own, held here
+  // at the spine end, so that its fan-out into the result buffer stays local. The
+  // units behind the port take theirs a cycle late as well. Ready and rsp_valid
+  // fall on the core reset itself, a cycle ahead of the logic behind them, and
+  // ready rises only after the copy has risen, when the slices leave reset too.
+  // The port is then closed at every edge at which logic behind it is in reset.
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Credits
   // Ready is registered, so it looks one cycle ahead. A credit that comes home
   // this cycle, or a count above one after this acceptance, keeps the port open.
@@ -63,13 +76,19 @@ module rlu_port_end
                    | ((result_count == RESULT_BITS'(1)) & ~accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       landing_count <= LANDING_BITS'(LANDING_CREDITS);
       result_count <= RESULT_BITS'(RESULT_ENTRIES);
-      req_ready <= 1'b0;
     end else begin
       landing_count <= landing_count - LANDING_BITS'(accept) + LANDING_BITS'(credit_return);
       result_count <= result_count - RESULT_BITS'(accept) + RESULT_BITS'(deliver);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !local_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
       req_ready <= ~close & landing_ok & result_ok;
     end
   end
@@ -78,7 +97,7 @@ module rlu_port_end
 
   // Input register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       spine_valid <= 1'b0;
       next_seq <= '0;
     end else begin
@@ -209,11 +228,10 @@ module rlu_port_end
   // Pass an arriving result straight to the output when nothing is stored.
   // It is still written into storage, and the read pointer steps over it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_pointer <= STORAGE'(1);
       read_pointer <= STORAGE'(1);
       stored_any <= 1'b0;
-      rsp_valid <= 1'b0;
       rsp_data <= '0;
     end else begin
       write_pointer <= write_pointer_next;
@@ -222,9 +240,14 @@ module rlu_port_end
         read_pointer <= read_pointer_step;
         rsp_data <= next_result;
       end
-      if (load) begin
-        rsp_valid <= next_any;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+    end else if (load) begin
+      rsp_valid <= next_any;
     end
   end
 

@@ -70,7 +70,7 @@ module rlu_top
   // Resets
   logic              core_rst_n;
   logic              register_rst_n;
-  logic              slice_reset_stage;
+  logic              spine_rst_n;
   logic [SLICES-1:0] slice_rst_n;
 
   rlu_reset_sync u_core_reset (
@@ -87,12 +87,17 @@ module rlu_top
     .rst_sync_n (register_rst_n)
   );
 
-  // Carry the core reset to the slices through two flops, the second one per
-  // slice, so that each tree is timed within a cycle. The slices then leave
-  // reset three cycles after the spine, before any operation can reach them.
+  // Core reset copies
+  // The units between the port ends and the slices take the core reset from a
+  // register of their own, as each port end does inside, so that no reset tree
+  // has to cross the spine within a cycle. Each slice has its own copy as well,
+  // which it registers once more, so its reset starts and ends a cycle after the
+  // spine's and every result that leaves a slice before its reset meets a spine
+  // still in reset. The table controller and the MBIST sequencer, whose
+  // synchronizers clear on the core reset itself, stay a cycle ahead of the spine.
   always_ff @(posedge clk) begin
-    slice_reset_stage <= core_rst_n;
-    slice_rst_n <= {SLICES{slice_reset_stage}};
+    spine_rst_n <= core_rst_n;
+    slice_rst_n <= {SLICES{core_rst_n}};
   end
 
   // Port ends
@@ -161,7 +166,7 @@ module rlu_top
   for (genvar port = 0; port < 2; port++) begin : g_spine
     rlu_spine_stage #(.WIDTH(SPINE_BITS)) u_spine_stage (
       .clk       (clk),
-      .rst_n     (core_rst_n),
+      .rst_n     (spine_rst_n),
       .scan_en   (scan_en),
       .in_valid  (spine_valid[port]),
       .in_data   ({spine_slice[port], spine_seq[port], spine_request[port]}),
@@ -171,7 +176,7 @@ module rlu_top
 
     rlu_landing_buffer #(.SEQ_BITS(SEQ_BITS)) u_landing_buffer (
       .clk           (clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (spine_rst_n),
       .scan_en       (scan_en),
       .in_valid      (landing_valid[port]),
       .in_slice      (landing_slice[port]),
@@ -199,7 +204,7 @@ module rlu_top
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
     rlu_slice_queue #(.DEPTH(QUEUE_DEPTH), .SEQ_BITS(SEQ_BITS)) u_slice_queue (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (spine_rst_n),
       .scan_en           (scan_en),
       .want              ({head_want[1][slice], head_want[0][slice]}),
       .head_seq          (head_seq),
@@ -256,7 +261,7 @@ module rlu_top
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_issue
     rlu_issue_register u_issue_register (
       .clk               (clk),
-      .rst_n             (core_rst_n),
+      .rst_n             (spine_rst_n),
       .scan_en           (scan_en),
       .table_issue       (table_issue[slice]),
       .table_kind        (table_kind),
@@ -415,7 +420,7 @@ module rlu_top
   // Response merge
   rlu_response_merge u_response_merge (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (spine_rst_n),
     .scan_en    (scan_en),
     .res_valid  (res_valid),
     .res_port   (res_port),
