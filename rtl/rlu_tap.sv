@@ -73,29 +73,35 @@ module rlu_tap
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
-      instruction <= IR_IDCODE;
       instruction_shift <= IR_IDCODE;
-      test_mode <= 1'b0;
     end else begin
       state <= next_state;
       case (state)
-        TEST_LOGIC_RESET: begin
-          instruction <= IR_IDCODE;
-          test_mode <= 1'b0;
-        end
         CAPTURE_IR: begin
           instruction_shift <= 4'b0001;
         end
         SHIFT_IR: begin
           instruction_shift <= {tdi, instruction_shift[3:1]};
         end
-        UPDATE_IR: begin
-          instruction <= instruction_shift;
-          test_mode <= instruction_shift == IR_SCAN_MODE;
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // Update the instruction on the falling edge in Update-IR and Test-Logic-Reset,
+  // as IEEE 1149.1 does. Test mode has a flop of its own, so that it changes only
+  // at that edge and never passes a glitch of the decode.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+      test_mode <= 1'b0;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+      test_mode <= 1'b0;
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
+      test_mode <= instruction_shift == IR_SCAN_MODE;
     end
   end
 
@@ -119,21 +125,30 @@ module rlu_tap
   assign start_update = (state == UPDATE_DR) && (instruction == IR_MBIST_START) && data_shift[0];
   assign done_rise = done_sync & ~done_previous;
 
-  // Keep the start level until the core reports done
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Set the start level on the falling edge in Update-DR, and drop it on the
+  // falling edge after the core's done has been seen
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_start <= 1'b0;
+    end else if (start_update) begin
+      mbist_start <= 1'b1;
+    end else if (done_seen) begin
+      mbist_start <= 1'b0;
+    end
+  end
+
+  // Note the start and the core's done for the status register
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       started <= 1'b0;
       done_seen <= 1'b0;
       done_previous <= 1'b0;
     end else begin
       done_previous <= done_sync;
       if (start_update) begin
-        mbist_start <= 1'b1;
         started <= 1'b1;
         done_seen <= 1'b0;
       end else if (mbist_start && done_rise) begin
-        mbist_start <= 1'b0;
         done_seen <= 1'b1;
       end
     end
