@@ -11,7 +11,11 @@ module rlu_issue_arbiter
   input  logic [SLICES-1:0][SEQ_BITS-1:0] candidate_seq,
   input  logic [SLICES-1:0]               table_issue,
   output logic [SLICES-1:0]               issue,
-  output logic [SLICES-1:0]               lane
+  output logic [SLICES-1:0]               lane,
+
+  // Stored heads, for the queues' room
+  input  logic [SLICES-1:0]               head_port,
+  output logic [SLICES-1:0]               head_issue
 );
 
   // A table access takes its slice's slot
@@ -60,6 +64,30 @@ module rlu_issue_arbiter
       end
       issue[slice] = eligible[slice] && ((ahead[slice] & (ahead[slice] - 1'b1)) == '0);
       lane[slice] = ahead[slice] != '0;
+    end
+  end
+
+  // Tell which stored heads issue
+  // Landing heads offered past empty queues are younger than every stored head
+  // of their port, so a stored head's issue follows from the stored heads and
+  // the table slots alone, all of them flops. This is the issue above for a
+  // stored head, found early enough for the queues to count its place as free
+  // before they admit.
+  logic [SLICES-1:0]             stored_eligible;
+  logic [SLICES-1:0][SLICES-1:0] stored_ahead;
+
+  assign stored_eligible = ~candidate_bypass & ~table_issue;
+
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int other = 0; other < SLICES; other++) begin
+        stored_ahead[slice][other] = (other != slice)
+                                   && stored_eligible[other]
+                                   && (head_port[other] == head_port[slice])
+                                   && older[other][slice];
+      end
+      head_issue[slice] = stored_eligible[slice]
+                        && ((stored_ahead[slice] & (stored_ahead[slice] - 1'b1)) == '0);
     end
   end
 

@@ -55,6 +55,14 @@ module rlu_landing_buffer
   end
 
   // Pointers and count
+  // Both outcomes of the count are formed ahead of the pop, which the slice
+  // queues decide late in the cycle.
+  logic [COUNT_BITS-1:0] count_held;
+  logic [COUNT_BITS-1:0] count_popped;
+
+  assign count_held = count + COUNT_BITS'(in_valid);
+  assign count_popped = count_held - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= ENTRIES'(1);
@@ -68,7 +76,7 @@ module rlu_landing_buffer
       if (pop) begin
         read_pointer <= {read_pointer[ENTRIES-2:0], read_pointer[ENTRIES-1]};
       end
-      count <= count + COUNT_BITS'(in_valid) - COUNT_BITS'(pop);
+      count <= pop ? count_popped : count_held;
       credit_return <= pop;
     end
   end

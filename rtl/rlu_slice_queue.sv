@@ -25,6 +25,10 @@ module rlu_slice_queue
   output logic [REQ_BITS-1:0]      candidate_request,
   input  logic                     issue,
 
+  // Stored head's port, and whether it issues in this cycle
+  output logic                     head_port,
+  input  logic                     head_issue,
+
   output logic                     empty
 );
 
@@ -43,8 +47,9 @@ module rlu_slice_queue
   logic [DEPTH-1:0]      read_pointer;
 
   // Admission
-  // Room is judged on the registered count alone, without the issue of this
-  // cycle, to keep the landing buffer's pop off the arbiter's path.
+  // Room counts the stored head's place as free when the head issues in this
+  // cycle. That term comes from the stored heads alone, not from the arbiter's
+  // full decision, so the landing buffer's pop stays off the arbiter's path.
   logic       want_preferred;
   logic       want_other;
   logic       room_one;
@@ -56,8 +61,9 @@ module rlu_slice_queue
 
   assign want_preferred = want[prefer];
   assign want_other = want[~prefer];
-  assign room_one = count < COUNT_BITS'(DEPTH);
-  assign room_two = (DEPTH > 1) && (count < COUNT_BITS'(DEPTH - 1));
+  assign room_one = (count < COUNT_BITS'(DEPTH)) | head_issue;
+  assign room_two = (DEPTH > 1)
+                  && ((count < COUNT_BITS'(DEPTH - 1)) | ((count < COUNT_BITS'(DEPTH)) & head_issue));
   assign grant_preferred = want_preferred & room_one;
   assign grant_other = want_other & (room_two | (room_one & ~want_preferred));
   assign entering = 2'(grant_preferred) + 2'(grant_other);
@@ -72,7 +78,8 @@ module rlu_slice_queue
   // Storage
   // Every entering word is written, also one that is issued at once from an
   // empty queue, and the read pointer then steps over it. An issue then moves
-  // only the pointers.
+  // only the pointers. A word that enters a full queue takes the place of the
+  // head that issues in the same cycle, which is read before the edge.
   logic [DEPTH-1:0]            write_pointer_second;
   logic [DEPTH-1:0][WIDTH-1:0] entries;
 
@@ -111,8 +118,10 @@ module rlu_slice_queue
     end
   end
 
+  // An empty queue always has room, so its landing head is offered on want
+  // alone, which keeps the arbiter off the admission logic
   assign empty = count == '0;
-  assign candidate_valid = ~empty | (entering != 2'd0);
+  assign candidate_valid = ~empty | (want != 2'b00);
   assign candidate_bypass = empty;
   assign candidate_request = empty ? head_request[first_port] : stored[REQ_BITS-1:0];
 
@@ -157,7 +166,8 @@ module rlu_slice_queue
     end
   end
 
-  assign candidate_port = empty ? first_port : head_tag[TAG_WIDTH-1];
+  assign head_port = head_tag[TAG_WIDTH-1];
+  assign candidate_port = empty ? first_port : head_port;
   assign candidate_seq = head_tag[SEQ_BITS-1:0];
 
   // Pointers, count and turn for the last free place

@@ -199,6 +199,8 @@ module rlu_top
   logic [SLICES-1:0][REQ_BITS-1:0] candidate_request;
   logic [SLICES-1:0]               issue;
   logic [SLICES-1:0]               issue_lane;
+  logic [SLICES-1:0]               head_port;
+  logic [SLICES-1:0]               head_issue;
   logic [SLICES-1:0]               queue_empty;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_queue
@@ -216,6 +218,8 @@ module rlu_top
       .candidate_seq     (candidate_seq[slice]),
       .candidate_request (candidate_request[slice]),
       .issue             (issue[slice]),
+      .head_port         (head_port[slice]),
+      .head_issue        (head_issue[slice]),
       .empty             (queue_empty[slice])
     );
   end
@@ -240,7 +244,9 @@ module rlu_top
     .candidate_seq    (candidate_seq),
     .table_issue      (table_issue),
     .issue            (issue),
-    .lane             (issue_lane)
+    .lane             (issue_lane),
+    .head_port        (head_port),
+    .head_issue       (head_issue)
   );
 
   // Issue registers and slices
