@@ -55,14 +55,19 @@ module rlu_port_end
   // Reset copy
   // The port end takes the core reset through a register of its own, held here
   // at the spine end, so that its fan-out into the result buffer stays local. The
-  // units behind the port take theirs a cycle late as well. Ready and rsp_valid
-  // fall on the core reset itself, a cycle ahead of the logic behind them, and
-  // ready rises only after the copy has risen, when the slices leave reset too.
-  // The port is then closed at every edge at which logic behind it is in reset.
+  // copy falls with the core reset and rises a cycle after it, when the units
+  // behind the port leave reset too. Ready and rsp_valid are cleared by the core
+  // reset, which falls with rst_n at once, so the port is closed and shows no
+  // result from the moment rst_n is asserted, and ready rises only after the
+  // copy has risen. These three flops have no scan twin and stay off the chains.
   logic local_rst_n;
 
-  always_ff @(posedge clk) begin
-    local_rst_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_rst_n <= 1'b0;
+    end else begin
+      local_rst_n <= 1'b1;
+    end
   end
 
   // Credits
@@ -85,11 +90,11 @@ module rlu_port_end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !local_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_ready <= 1'b0;
     end else begin
-      req_ready <= ~close & landing_ok & result_ok;
+      req_ready <= local_rst_n & ~close & landing_ok & result_ok;
     end
   end
 
@@ -243,7 +248,7 @@ module rlu_port_end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
     end else if (load) begin
