@@ -92,6 +92,14 @@ runs/rlu_slice_%.png:
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(SLICE_WORK)/def/picture_$*.log 2>&1
 
+# SRAM views for sign-off, with the specification's power in place of the kit's placeholder
+SRAM_POWER_VIEWS := $(foreach m,$(SRAM_MASTERS),$(BUILD)/views/sram/$(m).lib)
+.PHONY: sram-views
+sram-views: $(SRAM_POWER_VIEWS)
+
+$(SRAM_POWER_VIEWS) &: flow/sram_power_views.py
+	$(PYTHON) flow/sram_power_views.py --kit-lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(BUILD)/views/sram
+
 # Top level: synthesis with the slice as a black box, floorplan, placement, pictures and bump feed points
 include flow/rlu_top/rlu_top.mk
 

@@ -45,21 +45,27 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 # SRAMs
+# The views are the kit's with their placeholder internal power and leakage set to zero, so that [power] can give
+# each instance the specification's figure (flow/sram_power_views.py writes them).
 [[macro]]
 name = "fakeram_32x46"
 model = ["sim/fakeram_32x46.v"]
+lib = { slow = "build/views/sram/fakeram_32x46.lib", typical = "build/views/sram/fakeram_32x46.lib", fast = "build/views/sram/fakeram_32x46.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.v"]
+lib = { slow = "build/views/sram/fakeram7_128x64.lib", typical = "build/views/sram/fakeram7_128x64.lib", fast = "build/views/sram/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
+lib = { slow = "build/views/sram/fakeram_256x64.lib", typical = "build/views/sram/fakeram_256x64.lib", fast = "build/views/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x34"
 model = ["sim/fakeram7_256x34.v"]
+lib = { slow = "build/views/sram/fakeram7_256x34.lib", typical = "build/views/sram/fakeram7_256x34.lib", fast = "build/views/sram/fakeram7_256x34.lib" }
 
 # Scan
 [[inserted]]
@@ -71,6 +77,10 @@ reason = "the flow swaps the flip-flops for scan flip-flops and stitches the cha
 # Power, from one slice taking a lookup every cycle
 [power]
 workload = "test=hotslice"
+from_ns = "hotslice_start_ns"
+to_ns = "hotslice_end_ns"
+# The specification's SRAM power for IR analysis, each macro accessed every cycle
+macro_mw = { fakeram_32x46 = 1.5, fakeram7_128x64 = 1.5, fakeram_256x64 = 2.5, fakeram7_256x34 = 2.5 }
 
 # Structure
 [[allow]]
