@@ -1,0 +1,33 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slack is at the slow corner (SS)
+for setup and the worst corner for hold, in ps. Overflow is global-route overflow in tracks, DRC the router's
+violation count after detailed routing, and area the die. A dash means the stage did not produce the figure. Every
+figure before the slice's own views existed rests on an abstract made from the plan's estimate and is an estimate.
+Records of the runs are in this folder, named in the last column.
+
+Slice (``rlu_slice``)
+---------------------
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+S1      aadf77c   global placement      -20.7         -141.6     --         299       --     154.2 x 115.6         rlu_slice_place.rst
+S2      (trial)   global placement      -11.5         --         --         6,450     --     154.2 x 115.6         rlu_slice_place.rst
+S3      83759a0   clock tree            +27.1         0          +10.1      --        --     154.2 x 115.6         rlu_slice_clock_tree.rst
+S4      1bac87c   detailed route        +38.5         0          +10.9      87        0      154.2 x 115.6         rlu_slice_clock_tree.rst
+S5      83759a0   sign-off run 1        +32.7         0          -5.1       --        0      154.2 x 115.6         rlu_slice_signoff.rst
+S6      1bac87c   sign-off run 3        +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff.rst
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+
+Top (``rlu_top``)
+-----------------
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+T1      eb8bc62   detailed placement    -39.3         -1,336     --         11        --     536.5 x 309.2         rlu_top_place_regions.rst
+T2      b607f1e   detailed placement    -28.2         -218       --         0         --     536.5 x 309.2         rlu_top_place_regions.rst
+T3      08bf6f7   detailed placement    -50.3         -335       --         1         --     536.5 x 309.2         rlu_top_place_regions.rst
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
