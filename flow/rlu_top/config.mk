@@ -21,14 +21,21 @@ export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/floorplan.tcl
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/spine_regions.tcl
+export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export DONT_BUFFER_PORTS = 1
 
 # Power grid
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_GRID_TCL = $(WORK_HOME)/floorplan/grid.tcl
 
+# Scan segments, stitched after global placement behind the slices' traced chains
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
+export TOP_SLICE_CHAINS = $(WORK_HOME)/floorplan/slice_chains.json
+
 # Clock tree
 export TOP_SDC_FILE := $(SDC_FILE)
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) -max_skew 30
 export CTS_WIRE_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
@@ -37,3 +44,8 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing up to M7, with M8 and M9 left to the grid
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+
+# Final report and GDS, with the slice's layout merged in
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
+export ADDITIONAL_GDS += $(SLICE_VIEWS)/rlu_slice.gds

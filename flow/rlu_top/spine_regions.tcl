@@ -26,6 +26,30 @@ proc feeds_only {inst group} {
 }
 
 set block [ord::get_db_block]
+
+# Buffer the ports here rather than in global placement, so that the buffers of the ports at each end can join that
+# end's region. A region keeps every other cell out, and the buffers then sat at its inner edge, 75 um from their
+# pins, where they and their repeaters crowded the routes. Global placement would take them out again, unless they
+# are dont_touch until it is done.
+buffer_ports -buffer_cell $::env(TOP_PORT_BUFFER)
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::env(TOP_PORT_BUFFER)} {
+      set box [$bterm getBBox]
+      set die [$block getDieArea]
+      set side [expr {[$box xMin] == [$die xMin] ? "west" : ([$box xMax] == [$die xMax] ? "east" : "other")}]
+      lappend port_buffers [list $inst $side]
+    }
+  }
+}
+set_dont_touch [get_cells [lmap entry $port_buffers {[lindex $entry 0] getName}]]
+
 set rows [$block getRows]
 set low_y [lindex [lsort -integer [lmap row $rows {[$row getBBox] yMin}]] 0]
 set high_y [lindex [lsort -integer [lmap row $rows {[$row getBBox] yMax}]] end]
@@ -40,6 +64,17 @@ foreach {name first last patterns} $stretches {
   set x2 [expr {[$core xMin] + round($last * $length)}]
   odb::dbBox_create $region $x1 $low_y $x2 $high_y
   set group [odb::dbGroup_create $region $name]
+
+  # Add the buffers of the ports on this end's die edge
+  set side [expr {$first == 0 ? "west" : "east"}]
+  set port_count 0
+  foreach entry $port_buffers {
+    lassign $entry inst pin_side
+    if {$pin_side eq $side} {
+      $group addInst $inst
+      incr port_count
+    }
+  }
 
   # Add the units' registers and clock gates by name
   set members {}
@@ -83,5 +118,5 @@ foreach {name first last patterns} $stretches {
     set candidates $remaining
   }
   puts "spine_regions: $name from [ord::dbu_to_microns $x1] to [ord::dbu_to_microns $x2] um,\
-    [llength $members] named cells and $logic cells of their input logic"
+    [llength $members] named cells, $logic cells of their input logic and $port_count port buffers"
 }
