@@ -4,7 +4,7 @@
 # synchronizers and TAP need the kit's only flop with a clear, which the
 # slice bars.
 TOP_DONT_USE = $(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE))
-$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/synth.tcl tools/top.mk
+$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/synth.tcl
 	@mkdir -p $(@D)
 	@echo "synth: rlu_top from $(words $(TOP_RTL)) files, log in $(@D)/synth.log"
 	DESIGN_NAME=rlu_top SYNTH_DIR=$(@D) SYNTH_FILES="-blackbox rlu_slice $(TOP_RTL)" \
@@ -16,11 +16,11 @@ $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/sy
 	@grep -E "FLOW-040|FLOW-046" $(@D)/synth.log
 
 # Layout through the stock flow's make
-TOP_RESULTS := $(TOP_BUILD)/results/asap7/rlu_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rlu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME)
+  OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
+  LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH) $(TOP_SDC) $(TOP_FLOORPLAN)/floorplan.mk
 	@mkdir -p $(@D)
@@ -31,7 +31,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH) $(TOP_SDC) $(TOP_FLOORPLAN)/floorplan.m
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW_FILES)
 	$(TOP_FLOW) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_FILES)
 	$(TOP_FLOW) do-place
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_CTS_FILES)
@@ -50,3 +50,46 @@ $(TOP_BUILD)/reports/place_timing.rpt: $(TOP_RESULTS)/3_place.odb flow/rlu_top/r
 	TOP_REPORT=$@ $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/report_timing.tcl \
 	  > $(@D)/place_timing.log 2>&1 || (tail $(@D)/place_timing.log; exit 1)
 	@grep -E "^(worst|tns|overflow)" $@
+
+# Global route with its repair, then detailed route and fill cells
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES)
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and parasitics, then the GDS with the slices merged in
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef &: \
+  $(TOP_RESULTS)/5_route.odb flow/rlu_top/pre_final_report.tcl
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_VIEWS)/rlu_slice.gds
+	$(TOP_FLOW) do-gds
+
+# Time a saved stage at both corners: the tree and global routes with all modes' paths together, the final
+# layout mode by mode on its extracted parasitics
+TOP_FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_CELL_LIBS))
+TOP_REPORT = ODB=$< SLOW_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+  FAST_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" SET_RC=$(CURDIR)/tools/estimates.tcl \
+  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules TOP_DIR=$(CURDIR)/flow/rlu_top \
+  TOP_SDC=$(abspath $(TOP_SDC)) REPORT=$@ \
+  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/report_stage.tcl > $(@:.rpt=.log) 2>&1 \
+  || (tail $(@:.rpt=.log); exit 1)
+
+$(TOP_BUILD)/reports/cts_timing.rpt: $(TOP_RESULTS)/4_cts.odb flow/rlu_top/report_stage.tcl
+	@mkdir -p $(@D)
+	@echo "report: $(@F) from $(<F)"
+	@REPORT_MODE=repair REPORT_PARASITICS=placement $(TOP_REPORT)
+	@head -7 $@
+
+$(TOP_BUILD)/reports/grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/rlu_top/report_stage.tcl
+	@mkdir -p $(@D)
+	@echo "report: $(@F) from $(<F)"
+	@REPORT_MODE=repair REPORT_PARASITICS=global_routing $(TOP_REPORT)
+	@head -7 $@
+
+$(TOP_BUILD)/reports/final_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/rlu_top/report_stage.tcl
+	@mkdir -p $(@D)
+	@echo "report: $(@F) from $(<F)"
+	@REPORT_MODE=$* REPORT_PARASITICS=$(TOP_RESULTS)/6_final.spef $(TOP_REPORT)
+	@head -7 $@
