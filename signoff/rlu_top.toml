@@ -1,6 +1,6 @@
 # Route lookup engine top sign-off
 
-include = "signoff/rlu_top.limits.toml"
+include = ["signoff/rlu_top.limits.toml", "build/rlu_top/power_sources.toml"]
 design = "designs/rlu_top.json"
 
 # The tester drives all three clocks in phase in shift and capture, where the constraints time them together
