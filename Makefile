@@ -223,3 +223,112 @@ check-selftest:
 	$(PYTHON) tests/cases/checks/selftest.py --slice-def $(CHECK_SLICE_DEF) --generated $(SLICE_WORK)/floorplan \
 	  --lef $(CHECK_LEFS) --cell-lef $(firstword $(CELL_LEFS)) --clock-libs $(CHECK_CLOCK_CASE_LIBS) \
 	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(CHECK_WORK)/cases --jobs 4
+
+# Continuous integration. Each step writes its own log under build/ci/logs and prints its result and time. The
+# steps that read the placed slice wait for it, and the rest run beside it.
+CI_WORK := build/ci
+CI_LOGS := $(CI_WORK)/logs
+CI_JOBS ?= 8
+CI_THREADS ?= 4
+CI_SIGNOFF_CORES ?= 4
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
+CI_MODES := func mbist shift capture
+CI_STEPS := model top-function slice-function slice-place $(addprefix gate-,$(CI_MODES)) gate-selftest eqcheck \
+  early-slice top-synth early-top slice-floorplan slvt checks-selftest
+CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
+
+include tools/eqcheck.mk
+
+.PHONY: ci ci-gate $(addprefix ci-,$(CI_STEPS))
+
+# Run one step with its log, and print its result, its time and the log's lines that match the third argument
+CI_STEP = @mkdir -p $(CI_LOGS); start=$$(date +%s); echo "ci: $(1) started"; \
+  ( $(2) ) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; seconds=$$(($$(date +%s) - start)); \
+  if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+  echo "$$result $$seconds" > $(CI_LOGS)/$(1).result; \
+  report="ci: $(1) $$result in $$seconds s, log in $(CI_LOGS)/$(1).log"; \
+  lines=$$(grep -E '$(3)' $(CI_LOGS)/$(1).log | sed 's/^/ci:   /'); \
+  if [ $$status -ne 0 ] && [ -z "$$lines" ]; then lines=$$(tail -n 15 $(CI_LOGS)/$(1).log | sed 's/^/ci:   /'); fi; \
+  printf '%s\n' "$$report" $${lines:+"$$lines"}; exit $$status
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_STEPS)) steps, at most $(CI_JOBS) at a time, logs in $(CI_LOGS)"
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)); status=$$?; \
+	failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_LOGS)/$$step.result ]; then read result seconds < $(CI_LOGS)/$$step.result; \
+	  else result="not run"; seconds=-; fi; \
+	  [ "$$result" = PASS ] || failed=$$((failed + 1)); \
+	  printf 'ci: %-16s %-8s %6s s\n' $$step "$$result" $$seconds; \
+	done; \
+	seconds=$$(($$(date +%s) - start)); \
+	if [ $$failed -eq 0 ] && [ $$status -eq 0 ]; then echo "ci: PASS in $$seconds s"; \
+	else echo "ci: FAIL in $$seconds s, $$failed of $(words $(CI_STEPS)) steps failed or did not run"; exit 1; fi
+
+# Model and function
+ci-model:
+	$(call CI_STEP,model,$(PYTHON) model/test_model.py,MODEL TEST)
+
+ci-top-function:
+	$(call CI_STEP,top-function,signoff run signoff/rlu_top.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(CI_WORK)/top_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
+
+ci-slice-function:
+	$(call CI_STEP,slice-function,signoff run signoff/rlu_slice.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(CI_WORK)/slice_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
+
+# Slice layout through global placement
+ci-slice-place:
+	$(call CI_STEP,slice-place,$(MAKE) --no-print-directory slice-place NUM_CORES=$(CI_THREADS),^(wns|tns|utilization))
+
+# Take the clock gate's held-open fall arc condition off a copy of the sequential Liberty. With it, the timer passes
+# no rising edge through a gate whose test enable is held at 1 in shift, and leaves that gate's registers unclocked.
+CI_GATE_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(CI_WORK)/liberty/$(notdir $(lib)),$(lib)))
+
+$(CI_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}' $< > $@
+	@cmp -s $< $@ && { echo "ci: no clock gate arc changed in $@"; rm $@; exit 1; } || true
+
+# Flow gate in each mode: constraints matched and complete, macros legal, supplies connected
+CI_GATE = SIGNOFF_MODE=$(1) FLOW_GATE_DEF=$(CI_PLACED_DEF) FLOW_GATE_SDC=$(SLICE_SDC) FLOW_GATE_LEFS="$(CHECK_LEFS)" \
+  FLOW_GATE_LIBS="$(CI_GATE_LIBS)" $(OPENROAD) -no_init -no_splash -exit scripts/flow_gate.tcl
+
+ci-gate: $(addprefix ci-gate-,$(CI_MODES))
+
+$(addprefix ci-gate-,$(CI_MODES)): ci-gate-%: ci-slice-place $(CI_GATE_LIBS)
+	$(call CI_STEP,gate-$*,$(call CI_GATE,$*),^flow_gate: (PASS|FAIL))
+
+# The gate against bad copies of the placed slice and its constraints
+ci-gate-selftest: ci-slice-place $(CI_GATE_LIBS)
+	$(call CI_STEP,gate-selftest,$(PYTHON) tests/cases/ci/gate_cases.py --def $(CI_PLACED_DEF) --sdc $(SLICE_SDC) \
+	  --lef $(CHECK_LEFS) --lib $(CI_GATE_LIBS) --out $(CI_WORK)/gate_cases --openroad $(OPENROAD) --jobs 3,^gate_cases)
+
+# Placed netlist against the RTL
+ci-eqcheck: ci-slice-place
+	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck,^(Verdict|eqcheck: exit))
+
+# Early sign-off: the slice on its placed layout, the top on its synthesized netlist
+ci-early-slice: ci-slice-place
+	$(call CI_STEP,early-slice,signoff run signoff/rlu_slice.toml --early $(CI_PLACED_DEF) --out $(CI_WORK)/slice_early \
+	  -j 3,$(CI_VERDICTS))
+
+ci-top-synth: ci-slice-place
+	$(call CI_STEP,top-synth,$(MAKE) --no-print-directory top-synth NUM_CORES=$(CI_THREADS),^synth:)
+
+ci-early-top: ci-top-synth
+	$(call CI_STEP,early-top,signoff run signoff/rlu_top.toml --early $(TOP_SYNTH) --out $(CI_WORK)/top_early \
+	  -j 3,$(CI_VERDICTS))
+
+# Floorplan, scan and SLVT targets of the placed slice, and those checks against their own bad inputs
+ci-slice-floorplan: ci-slice-place
+	$(call CI_STEP,slice-floorplan,$(MAKE) --no-print-directory check-slice-floorplan,^check_floorplan: (PASS|FAIL)|: FAIL)
+
+ci-slvt: ci-slice-place
+	$(call CI_STEP,slvt,$(MAKE) --no-print-directory check-slvt,^slvt_share: SLVT .*: (PASS|FAIL))
+
+ci-checks-selftest: ci-slice-place
+	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory check-selftest,^selftest: (PASS|FAIL),|^selftest: [^:]*: FAIL)
