@@ -14,12 +14,17 @@ behind it and derives its sizes.
 Levels, clocks and modes
 ------------------------
 
-=======  =============  ===============================  ======================  ==========
-Level    Module         Instances                        Cells (estimate)        Macros
-=======  =============  ===============================  ======================  ==========
-top      ``rlu_top``    1                                17,000                  none
-slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each             20 each
-=======  =============  ===============================  ======================  ==========
+=======  =============  ===============================  ==============  =================  ==========
+Level    Module         Instances                        Cells planned   Cells synthesized  Macros
+=======  =============  ===============================  ==============  =================  ==========
+top      ``rlu_top``    1                                17,000          18,811             none
+slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each     9,338 each         20 each
+=======  =============  ===============================  ==============  =================  ==========
+
+The synthesized top counts each slice as one black box. Of the slice's synthesized cells, 20 are macros and 2,539
+are registers. The planned counts were upper estimates. The slice needs about a third of its estimate and the top a
+tenth more than its own, and no logic was added to reach either figure. As routed, with buffers, hold repair and
+clock trees, the block has 102,899 logic cells: 11,785 in each slice and 32,189 at the top.
 
 ===============  ===========================  =================  ===========
 Clock            Domain                       Functional period  Scan period
@@ -44,12 +49,7 @@ capture    ``scan_en`` 0, test mode 1
 
 Collar select is left free in ``mbist`` so that the path from its register to the macros is timed. Holding
 ``scan_en`` and test mode at 0 in ``func`` and ``mbist`` keeps the lockup-latch paths out of the functional crossings.
-
-``rst_n`` and ``csr_rst_n`` are synchronized in their own domains by ``rlu_reset_sync``, which asserts at once,
-releases after two flip-flops and is bypassed in test mode so that scan controls the reset. Logic behind them uses a
-synchronous reset, because the ASAP7 scan flip-flops have no asynchronous one. Only the synchronizers and the TAP
-state, instruction and MBIST start flip-flops reset asynchronously, and they are kept off the chains. ``trst_n``
-clears the TAP directly as IEEE 1149.1 requires, with recovery and removal timed against ``tck``.
+The resets are described under Resets and mode changes.
 
 Slice pipeline and latency budget
 ---------------------------------
@@ -165,10 +165,26 @@ cycle with random tenants.
 Queue depth
 ~~~~~~~~~~~
 
-``QUEUE_DEPTH`` (1 to 3, default 2) moves the top's size more than anything else. It is set after the first
-synthesis, to the depth whose top cell count lies nearest the planned 17,000 among the depths whose workload run
-reaches 1.99 lookups a cycle with tenants drawn uniformly from the 192 served tenants. The run figures and cell counts
-for each depth are recorded in the runs table.
+``QUEUE_DEPTH`` (1 to 3) moves the top's size more than anything else, so it was set after the first synthesis. Among
+the depths that reach the throughput goal (see Figures), with tenants drawn uniformly from the 192 served tenants on
+both ports, the one whose top lies nearest the planned 17,000 cells is taken. The rates below were measured on the
+RTL with 40,000 such lookups a port.
+
+=====  ==========================  ================
+Depth  Top cells, first synthesis  Lookups a cycle
+=====  ==========================  ================
+1      16,775                      1.833
+2      19,426                      1.9996
+3      21,020                      1.9999
+=====  ==========================  ================
+
+Depth 1 falls short of the goal, and depth 2 lies nearer 17,000 cells than depth 3, so ``QUEUE_DEPTH`` is 2. Later
+changes made the top smaller, chiefly the kept bypass cell of the reset synchronizers (see Resets and mode
+changes), as the first table shows.
+
+At depth 2 the rate was 1.9923 until a full slice queue was allowed to admit a word in the cycle its stored head
+issues. The arbiter forms that early issue from the stored heads and the table slots alone, and the landing buffer
+forms its count for both outcomes ahead of the pop, so that the pop does not wait for the arbiter's full decision.
 
 Memories
 --------
@@ -185,10 +201,13 @@ next-hop groups      128 x 64    ``fakeram7_128x64``    16.72 x 21.6     1      
 
 That is 20 macros and 7,285 um2 a slice, and 120 macros in all. Each macro stands in a wrapper (``rlu_sram_WxB``)
 inside an MBIST collar. ``fakeram7_128x64`` and ``fakeram7_256x34`` come with no usable simulation model, so the
-project writes its own for all four. The kit's views carry placeholder internal power, so every macro is made to draw
-exactly the specification's figure for IR analysis (2.5 mW for a 256-row macro and 1.5 mW for a smaller one, each
-accessed every cycle), which is 2 x 2.5 + 18 x 1.5 = 32 mW of SRAM a slice. Figures that rest on these models are
-estimates.
+project writes its own for all four. Figures that rest on these models are estimates.
+
+The kit's timing views carry placeholder internal power and leakage. For sign-off, ``flow/sram_power_views.py``
+writes copies of them with every internal energy table and the leakage set to zero (``make sram-views``), and the
+slice's sign-off configuration adds the specification's SRAM power to each instance: 2.5 mW for a 256-row macro and
+1.5 mW for a smaller one, each accessed every cycle. A slice then draws 2 x 2.5 + 18 x 1.5 = 32 mW of SRAM in its
+power and IR analysis, exactly the specified figure.
 
 Floorplan
 ---------
@@ -200,38 +219,49 @@ The slice is a 4:3 rectangle, routed on M1 to M6, with every port on its long ed
 keep-out, blocked for placement and for M1 to M6, stands at the corner away from the spine and holds the chip's
 process and voltage monitor.
 
-At about 0.13 um2 a cell, 27,000 cells need 3,500 um2. With 7,285 um2 of macros at 53% utilization and the 225 um2
-keep-out, the slice needs (3,500 + 7,285) / 0.53 + 225 = 20,570 um2, which is 165.6 x 124.2 um at 4:3. The first
-floorplan uses 165 x 124 um, and the outline is derived again from the synthesized cell area.
+The first estimate took the planned 27,000 cells at about 0.13 um2 each, 3,500 um2. With 7,285 um2 of macros at 53%
+utilization and the 225 um2 keep-out, that needed (3,500 + 7,285) / 0.53 + 225 = 20,570 um2, or 165.6 x 124.2 um
+at 4:3.
+
+The outline is now derived from the synthesized netlist, whose cells take 1,378 um2. Swapping its flip-flops for scan
+flip-flops and adding the lockup latches takes 187 um2 more, and the macros 7,285 um2, which is 8,850 um2 in all. At
+53% the core needs 16,698 um2. With a 2.16 um margin on every side and the core height a whole number of row pairs,
+the core is 149.904 x 111.240 um and the die 154.224 x 115.560 um, at 53.1% and within 0.1% of 4:3. The keep-out
+overlaps the core's north-east corner and is not added to its area. Placement, the clock tree and hold repair raise
+the routed slice to 1,813 um2 of cells, 55.0% of the core.
 
 Macro columns
 ~~~~~~~~~~~~~
 
-In its own frame the slice has its ports on the south edge and the keep-out at the north-east corner.
+In its own frame the slice has its ports on the south edge and the keep-out at the north-east corner. Stacked macros
+stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins that the router could not clear.
 
 * The destination trie forms a U in the west half. Levels 0 to 3 climb a column at the west edge (mirrored, pins
   east) and levels 4 to 7 come back down the next column (pins west), with the level logic in the channel between
-  them. Four 21.6 um macros with 2 um halos make a column of 92.4 um.
-* The source trie mirrors it in the east half. Its outer column ends below the keep-out, where 124 - 15 = 109 um of
-  height remains.
+  them. Four 21.6 um macros with their gaps make a column of 92.88 um.
+* The source trie mirrors it in the east half. Its outer column ends at 95.04 um, below the keep-out, which starts
+  at 100.56 um.
 * The centre column holds the route and policy records side by side (16.72 + 8.93 = 25.65 um wide) above the tenant
-  table, with the next-hop groups above them. The stack is 11.2 + 42.0 + 21.6 = 74.8 um, about 81 um with halos.
-  Stacking the four macros would take 116.8 um of the 124 um and leave no room for hold buffers.
+  table, with the next-hop groups above them. The stack is 11.2 + 42.0 + 21.6 = 74.8 um of macros and reaches 84.24
+  um with its gaps. Stacking all four in one line would take 116.8 um, more than the slice height.
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
-five macro columns take 4 x 16.72 + 25.65 = 92.5 um of the 165 um width, which leaves about 72 um for the two level
-channels, the channels beside the centre column and the halos.
+five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining
+53.05 um is shared among the three channels by the register area of each part: 13.39 um for the destination trie,
+25.84 um at the centre and 13.82 um for the source trie. Through global placement a strip 4.32 um wide along each
+macro's pin edge is held at 60% cell density, so that the hold buffers that the macro inputs need at both corners
+find room there after the clock tree.
 
-A slice has 251 signal pins on its south edge (114 in, 137 out), about one every 0.66 um, which the vertical layers
-take easily.
+A slice has 251 signal pins on its south edge (114 in, 137 out), about one every 0.6 um, which the vertical layers
+take easily. They stand in four groups, each above the logic that uses it. The integration notes give their places.
 
 Top
 ~~~
 
-The top is two rows of three slices around a horizontal spine of shared logic, routed to M7 with M8 and M9 for power
-only. The top row is placed R0 with its ports facing down and the bottom row MX with its ports facing up, so every
-keep-out is at an outer corner of the die. Channels between slices and between a slice and the die edge are 10 um
-(the specification allows 12 um).
+The top is two rows of three slices around a horizontal spine of shared logic. The top row is placed R0 with its
+ports facing down and the bottom row MX with its ports facing up, so every keep-out is at an outer corner of the die.
+Channels between slices and between a slice and the die edge are 10 um, rounded up to the site and row grids
+(10.368 um across and 10.26 um at the north and south edges), and the specification allows 12 um.
 
 The spine height follows from the horizontal wires at its busiest cut, just west of the centre.
 
@@ -249,36 +279,61 @@ total                                                  725
 =====================================================  =======
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 horizontal tracks a micron. At half use, 725 wires
-need 725 / 18.2 = 40 um, which is the spine height. The die is then 3 x 165 + 4 x 10 = 535 um wide and
-2 x 124 + 40 + 2 x 10 = 308 um high.
+need 725 / 18.2 = 40 um, which is the spine height (40.23 um on the row grid). In the routed top, 828 nets cross the
+spine in the channel between the west and centre slices. The die is then 3 x 154.224 + 4 x 10.368 = 504.144 um wide
+and 2 x 115.56 + 40.23 + 2 x 10.26 = 291.87 um high.
+
+Signals route on M2 to M6. The top's M7 straps leave few tracks over the spine, so only the clock trees and the nets
+of the scan ports, which cross their slices to reach the die edge, use M7. M8 and M9 carry power only.
 
 Port 0, the register port and the clock and reset pins are at the west end of the spine, and port 1 and JTAG at the
 east end. Each slice's scan pins are on the die edge beside it. The landing buffers, queues, arbiter and issue
 registers sit at the spine centre, so the arbiter's loop is local and each issue register reaches its slice in one
-cycle.
+cycle. Through global placement each port end, with the logic that feeds only it, is held in the outer 15% of the
+spine, because the placer otherwise pulled both port ends towards the centre and the paths from ``rspP_ready``
+missed. The centre units have no region, since one spread them over its whole width and their loops missed.
 
 Clocks
 ------
 
-``clk`` enters at the west end, runs a trunk along the spine to its centre, and branches in balance to the six slice
-clock pins and the spine flip-flops. Top flip-flops that talk to a slice are balanced against the slice's internal
-insertion delay, taken from its timing model. Macro clock pins hang on the slice's register tree. Clock gates with a
-test enable (``ICGx1`` behind ``rlu_clock_gate``) stop idle pipeline stages and result-buffer entries. ``csr_clk``
-serves only the table controller's half at the west end, and ``tck`` only the TAP at the east end. Every crossing
-between the three goes through a two-flip-flop synchronizer behind ``rlu_sync`` or a four-phase handshake.
+``clk`` enters at the west end, runs a trunk along the spine to its centre, and branches to the six slice clock pins
+and the spine flip-flops. Each slice's timing model gives its insertion delay, and the tree builder clocks every
+slice pin that much ahead of the spine's registers, so that the registers inside the slices and those of the spine
+see the clock together. In the routed top at SS the slice clock pins see the clock at 197 to 209 ps and the spine's
+registers at 423 ps on average, which puts the registers inside each slice 12 to 24 ps after the spine's. While
+clocks are still ideal, the slice pins are clocked early by the same delay, so that placement times the paths into
+and out of the slices as they will be behind the tree.
+
+Inside the slice the 20 macros have a clock tree of their own, fed from the clock port beside the root of the
+register tree. It reaches the macro clock pins about 30 ps ahead of the registers' mean (203 to 212 ps against a mean
+of 238 ps at SS in the routed slice). That gives the hold margin that the macro inputs need, while the paths into the
+macros have over 100 ps of setup to spare. The macro clock pins are taken off the clock net while the register tree
+is built, and their own tree is built after it.
+
+Clock gates with a test enable (``ICGx1`` behind ``rlu_clock_gate``) stop idle pipeline stages and result-buffer
+entries. At the top the tree builder may size them up, because each result-buffer entry gates 40 flip-flops spread
+over its port end. ``csr_clk`` serves only the table controller's half at the west end, and ``tck`` only the TAP at
+the east end. The ``csr_clk`` tree is delayed by a chain of the tree's own buffers to the core tree's mean arrival
+(433 ps at SS against the core mean above), because in shift and capture the two run in phase and the table
+controller's command paths into the core are timed for hold. Every crossing between the three clocks goes through a
+two-flip-flop synchronizer behind ``rlu_sync`` or a four-phase handshake.
 
 Power
 -----
 
-The slice grid has M1 rails and M5 and M6 straps that cross the macros' M4 straps, with its supply pins on M6. The
-top adds M7 straps over the slices onto those pins, and wide M8 and M9 straps. Bumps stand on a 50 um grid over the
-whole die, VDD and VSS in a checkerboard, which gives 11 x 6 = 66 bumps on 535 x 308 um and about four VDD bumps over
-each slice. The top's IR analysis feeds each bump at the M9 strap points under a 16 um landing pad.
+The slice grid has M1 and M2 rails, M5 straps every 2.16 um and M6 straps every 4.32 um that cross the macros' M4
+straps, with its supply pins on M6. The top adds M7 straps every 5.4 um over the whole die, which drop onto the
+slices' M6 pins, and M8 and M9 straps 1.6 um wide. The M8 and M9 straps come six to a bump pitch (8.333 um) and are
+offset so that every 16 um landing pad covers two straps of its own net.
+
+Bumps stand on a 50 um grid centred on the die, VDD and VSS in a checkerboard, which gives 10 x 6 = 60 bumps on
+504.144 x 291.87 um. The top's IR analysis feeds each bump at five points 3 um apart along each of the two M9 straps
+under its pad, 600 points in all, which ``make top-power-sources`` writes for the top's sign-off configuration.
 
 The specification allows 3% static drop per rail at 1.25 times the peak workload. Static drop is proportional to
 current, so that is 3 / 1.25 = 2.4% at the workload's own power. The drops of the two levels add, and the budget is
 shared as 0.6% for the slice (from its M6 pins to the rails) and 1.8% for the top (from the bumps to the slice pins
-and the spine). The slice's share is the tighter one, with 32 mW of SRAM in about 0.02 mm2 on M6 and below.
+and the spine). The slice's share is the tighter one, with 32 mW of SRAM in 0.018 mm2 on M6 and below.
 
 Two workloads are analysed: full-rate lookups, with the activity of a run that keeps one slice at one lookup a cycle
 from both ports, and all-macro MBIST, with every macro accessed every cycle. The first is the signed-off run and the
@@ -290,15 +345,40 @@ Test
 Every slice has 8 placement-ordered chains within 2% of each other, each ending in a lockup latch on the slice
 clock. The top has 48 chains. ``scan_in[k]`` feeds chain k mod 8 of slice k / 8, whose output enters a segment of
 spine flip-flops that ends at ``scan_out[k]``. A lockup latch stands wherever a chain passes between clock trees.
-The TAP state and instruction registers, which hold scan mode, are not on a chain.
+The flip-flops that clear asynchronously (see Resets and mode changes) are not on a chain.
 
-Each slice runs March C- over its 20 collars in parallel: 10 operations on each of 256 addresses, 2,560 operations,
-about 2,600 cycles counted from the first operation. With the synchronizers, the drain of 32 cycles and the port
-closing, a run stays well under the specification's 5,000 core cycles. The chains, the TAP and both procedures are
-described in the test specification.
+Each slice runs March C- over its 20 collars in parallel: 10 operations on each of 256 addresses, 2,560 operations
+counted from the first operation. With the synchronizers, the port closing and the drain of 32 cycles, a run stays
+well under the specification's limit. The test specification gives the chains as built, the TAP procedures and the
+measured MBIST count.
 
 Resets and mode changes
 -----------------------
+
+``rst_n`` and ``csr_rst_n`` are synchronized in their own domains by ``rlu_reset_sync``, which asserts at once and
+releases after two flip-flops. In test mode it passes the pin straight through, so that scan controls the reset.
+That select is a kit cell (``AO22x1``) instantiated in the synchronizer, which synthesis keeps whole, so case
+analysis on test mode stops the raw pin there. Written as logic, it was folded into the resets of about 430
+registers, and the raw pin then reached them past the case analysis.
+
+Logic behind the synchronizers resets synchronously, because the ASAP7 scan flip-flops have no asynchronous reset.
+The synchronized core reset is registered once more in each port end, once for the spine units and once for each
+slice, and each slice registers its copy again at its input edge. No reset tree then has to cross the spine in one
+cycle, and a slice leaves reset a cycle after the spine, so a result that leaves a slice before its reset meets a
+spine still in reset. The table controller and the MBIST sequencer take the synchronized reset itself.
+
+These flip-flops clear asynchronously and are kept off the scan chains:
+
+* the two flip-flops of each reset synchronizer and of each synchronizer behind ``rlu_sync``,
+* in each port end, ``reqP_ready``, ``rspP_valid`` and the port end's copy of the core reset, which the core reset
+  clears at once, so that the port is closed and shows no result from the edge at which ``rst_n`` falls,
+* the TAP's state, instruction and instruction shift registers, its test mode, the MBIST start level, the started
+  and done flags and ``tdo``, which ``trst_n`` clears directly as IEEE 1149.1 requires.
+
+``reqP_ready`` rises only once the port end's copy of the reset has risen. Recovery and removal of ``trst_n`` are
+timed against ``tck``. The TAP updates its instruction, test mode and the MBIST start level on the falling edge of
+``tck`` in Update-IR, Update-DR and Test-Logic-Reset, as IEEE 1149.1 does, and test mode has a flip-flop of its own
+so that it never passes a glitch of the instruction decode.
 
 No port accepts a transfer while the logic behind it is in reset. A core reset drops every lookup in flight without a
 result and keeps the tables. A register-port reset leaves the core running, and a TAP reset leaves the core and MBIST
@@ -313,4 +393,5 @@ The locked limits hold the periods, uncertainty, port budgets (375 ps in and 330
 each way on the register port), cell ceilings, IR shares, routing layers and three bench goals. The workload run
 prints ``FIGURE lookups_per_cycle`` (at least 1.99), the latency run ``FIGURE latency_cycles`` (at most 30) and the
 MBIST run ``FIGURE mbist_cycles`` (under 5,000). The project's own scripts measure utilization, channel width, SLVT
-share (at most 35%), chain balance, the MBIST workload's IR, flat timing, insertion delay and skew.
+share (at most 35%), chain balance, insertion delay and skew, and the test specification lists them. Flat timing
+across the two levels and the IR drop of the MBIST workload have no script yet, so they are not checked.
