@@ -234,8 +234,8 @@ CI_SIGNOFF_CORES ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
-CI_STEPS := model top-function slice-function slice-place $(addprefix gate-,$(CI_MODES)) gate-selftest eqcheck \
-  early-slice top-synth early-top slice-floorplan slvt checks-selftest
+CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
+  eqcheck early-slice early-top slice-floorplan slvt checks-selftest
 CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
 
 include tools/eqcheck.mk
@@ -272,17 +272,24 @@ ci:
 ci-model:
 	$(call CI_STEP,model,$(PYTHON) model/test_model.py,MODEL TEST)
 
-ci-top-function:
-	$(call CI_STEP,top-function,signoff run signoff/rlu_top.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out $(CI_WORK)/top_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
-
-ci-slice-function:
+ci-slice-function: $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,slice-function,signoff run signoff/rlu_slice.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(CI_WORK)/slice_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
+
+# The top's configuration includes the bump feed points, which are taken from its placed layout
+ci-top-function: ci-top-place $(SRAM_POWER_VIEWS)
+	$(call CI_STEP,top-function,signoff run signoff/rlu_top.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(CI_WORK)/top_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
 
 # Slice layout through global placement
 ci-slice-place:
 	$(call CI_STEP,slice-place,$(MAKE) --no-print-directory slice-place NUM_CORES=$(CI_THREADS),^(wns|tns|utilization))
+
+# Slice views, top synthesis and top placement with its feed points. The slice's view rules are written with its
+# absolute work folder, so the top is pointed at that folder too.
+ci-top-place: ci-slice-place
+	$(call CI_STEP,top-place,$(MAKE) --no-print-directory top-power-sources NUM_CORES=$(CI_THREADS) \
+	  TOP_THREADS=$(CI_THREADS) TOP_SLICE_VIEWS=$(SLICE_VIEWS),^(synth:|worst|tns|overflow|sources:))
 
 # Take the clock gate's held-open fall arc condition off a copy of the sequential Liberty. With it, the timer passes
 # no rising edge through a gate whose test enable is held at 1 in shift, and leaves that gate's registers unclocked.
@@ -312,14 +319,11 @@ ci-eqcheck: ci-slice-place
 	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck,^(Verdict|eqcheck: exit))
 
 # Early sign-off: the slice on its placed layout, the top on its synthesized netlist
-ci-early-slice: ci-slice-place
+ci-early-slice: ci-slice-place $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,early-slice,signoff run signoff/rlu_slice.toml --early $(CI_PLACED_DEF) --out $(CI_WORK)/slice_early \
 	  -j 3,$(CI_VERDICTS))
 
-ci-top-synth: ci-slice-place
-	$(call CI_STEP,top-synth,$(MAKE) --no-print-directory top-synth NUM_CORES=$(CI_THREADS),^synth:)
-
-ci-early-top: ci-top-synth
+ci-early-top: ci-top-place $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,early-top,signoff run signoff/rlu_top.toml --early $(TOP_SYNTH) --out $(CI_WORK)/top_early \
 	  -j 3,$(CI_VERDICTS))
 
@@ -331,4 +335,4 @@ ci-slvt: ci-slice-place
 	$(call CI_STEP,slvt,$(MAKE) --no-print-directory check-slvt,^slvt_share: SLVT .*: (PASS|FAIL))
 
 ci-checks-selftest: ci-slice-place
-	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory check-selftest,^selftest: (PASS|FAIL),|^selftest: [^:]*: FAIL)
+	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory check-selftest,^selftest: (PASS|FAIL)|: FAIL:)
