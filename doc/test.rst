@@ -9,48 +9,52 @@ Scan chains
 -----------
 
 Every slice has 8 chains, and the top has 48. Chain k of the top starts at ``scan_in[k]``, runs through chain k mod 8
-of slice k / 8, and then through a segment of spine flip-flops that ends at ``scan_out[k]``.
+of slice k / 8, and then through a segment of spine flip-flops that ends at ``scan_out[k]``. The chains as built are
+these.
 
-===============  ======================================================================================
-Level            Chains
-===============  ======================================================================================
-slice            8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, lengths within 2% of each other
-top              48 chains, each one slice chain and one top segment, lengths within 2% of each other
-===============  ======================================================================================
+=====  ======  ============  ======================================================================================
+Level  Chains  Flip-flops    Lockup latches
+=====  ======  ============  ======================================================================================
+slice  8       317 or 318    one ``DLLx1`` at the end of every chain, on the slice clock
+top    48      470 or 471    the slice chain's own, and one more in chains 5, 6, 7 and 24 (``csr_clk``) and 16, 17,
+                             40 and 41 (``tck``)
+=====  ======  ============  ======================================================================================
 
-Chains are stitched in placement order after the first global placement, so a chain follows the flip-flops as they
-lie around the macros and the keep-out. The six slices are identical, so every slice chain has the same length L, and
-the top's own T scan flip-flops are shared over the 48 segments in near-equal parts. A top chain then has about
-L + T / 48 flip-flops and lockup latches, which is also the number of shift cycles per pattern.
+The slice's 2,539 flip-flops are all on its chains, which differ by 0.31%. The top adds 7,338 scan flip-flops of
+its own, and its chains differ by 0.21%. A shift takes 471 cycles per pattern, the length of the longest chain,
+because the lockup latches add no cycle.
 
-The following flip-flops are not on a chain:
+The slice chains are stitched in placement order after the first global placement, so a chain follows the
+flip-flops as they lie around the macros and the keep-out. After the clock tree is built, each chain is relinked so
+that runs of flip-flops share a clock leaf, which keeps the hold buffers on the chains few. The top segments are
+stitched after the top's global placement, behind the slices' chains as traced in the slice netlist. The spine's
+flip-flops are cut into one strip for each slice by place, and the strips are shared so that the full chains come
+out within one flip-flop of each other.
 
-* the reset synchronizers and the two-flip-flop synchronizers behind ``rlu_sync``,
-* the TAP state and instruction registers, which hold scan mode,
-* the MBIST start level in the ``tck`` domain.
-
-They reset asynchronously, and scan controls their outputs through the test-mode bypass of the reset synchronizers.
+The 42 flip-flops of the top that clear asynchronously, listed in the design plan under Resets and mode changes,
+are not on a chain. The slice has none. In test mode ``rst_n`` passes the core reset synchronizer straight through,
+so a pattern can still clear the port ends' flip-flops among them.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-A lockup latch stands wherever a chain passes from one clock tree to another:
+A lockup latch stands wherever a chain passes from one clock tree to another. Every slice chain ends in a latch on
+the slice clock before it leaves the slice. A top segment that takes ``csr_clk`` or ``tck`` flip-flops takes them
+first, closes them with a latch on their own clock, and then runs through ``clk`` flip-flops to its scan output, so
+no chain changes clock more than twice.
 
-* at the end of every slice chain, on the slice clock, before the chain enters the top segment,
-* where a top segment passes between ``clk`` and ``csr_clk`` flip-flops,
-* where a top segment passes between ``clk`` or ``csr_clk`` and ``tck`` flip-flops.
+In shift all three clocks pulse together. The latch holds the last bit of one tree for half a period, so the skew
+between trees cannot cause a hold race. The ASAP7 scan flip-flop has only an inverted output, so whether a chain
+inverts depends on its flip-flops and buffers. The chain trace reports it for every chain.
 
-In shift all three clocks pulse together, and the latch holds the last bit of one tree for half a period, so the skew
-between trees cannot cause a hold race.
-
-Shift and capture
-~~~~~~~~~~~~~~~~~
+Entering scan mode
+~~~~~~~~~~~~~~~~~~
 
 Shift and capture run at 100 MHz on all three clocks. You enter scan mode as follows.
 
 1. Hold TMS at 1 and pulse ``trst_n``.
-2. Load the instruction SCAN_MODE (0010) and go to Run-Test/Idle. Test mode is now on, and the reset synchronizers
-   pass ``rst_n`` and ``csr_rst_n`` straight through.
+2. Load the instruction SCAN_MODE (0010) and go to Run-Test/Idle. Test mode rises on the falling edge of ``tck`` in
+   Update-IR, and the reset synchronizers then pass ``rst_n`` and ``csr_rst_n`` straight through.
 3. Hold TMS at 0 from now on. Every shift and capture cycle also pulses ``tck``, and TMS at 0 keeps the TAP in
    Run-Test/Idle with SCAN_MODE in its instruction register.
 4. Hold ``rst_n`` and ``csr_rst_n`` high unless a pattern uses them.
@@ -64,15 +68,23 @@ Each pattern then follows these steps.
    therefore need no alignment in capture.
 3. Set ``scan_en`` back to 1 for the next shift.
 
-Leaving scan mode requires ``trst_n``, ``rst_n`` and ``csr_rst_n``, as the integration notes describe, because the
-flip-flops still hold pattern data.
+Leaving scan mode
+~~~~~~~~~~~~~~~~~
 
-Scan shift simulation
-~~~~~~~~~~~~~~~~~~~~~
+After scan the flip-flops hold pattern data, valid bits and credit counters included. You must bring the block back
+to function as follows.
 
-The shift simulation runs on the final netlists with the kit's cell models. It enters scan mode through the TAP,
-shifts a pattern through all 48 chains and checks that each ``scan_out[k]`` returns it after the chain's length. It
-then leaves scan mode with the three resets and sends one lookup, which must give its result.
+1. Set ``scan_en`` to 0.
+2. Hold TMS at 1 and assert ``trst_n``, ``rst_n`` and ``csr_rst_n``. ``trst_n`` loads IDCODE into the instruction
+   register at once, so test mode falls and the reset synchronizers take over again. It also clears the MBIST start
+   level, which would otherwise start a run and erase the tables at a later core reset.
+3. Release ``trst_n``.
+4. Keep ``rst_n`` and ``csr_rst_n`` low with ``clk`` and ``csr_clk`` running at their functional rates, for the
+   lengths that the integration notes give in section Resets.
+5. Release ``rst_n`` and ``csr_rst_n``.
+
+You may also pulse ``rst_n`` and ``csr_rst_n`` while SCAN_MODE is still loaded and give ``trst_n`` last. The bypass
+then takes the pins straight to the logic, and the testbench's TAP run leaves scan mode that way.
 
 MBIST
 -----
@@ -87,29 +99,103 @@ Procedure
 ~~~~~~~~~
 
 1. Hold TMS at 1 and pulse ``trst_n``, or go to Test-Logic-Reset with TMS.
-2. Load MBIST_START (0011), shift a 1 into its data register and pass Update-DR. The start level is now set.
+2. Load MBIST_START (0011), shift a 1 into its data register and pass Update-DR. The start level is set on the
+   falling edge of ``tck`` in Update-DR.
 3. Load MBIST_STATUS (0100) and read its 122 bits. While the run is going, started (bit 0) is 1 and done (bit 1)
    is 0, and the fail map reads as zeros.
 4. Read MBIST_STATUS again until done is 1. Bits 121:2 then hold the fail map, and all zeros means that every macro
    passed.
 
-One read of MBIST_STATUS takes about 130 cycles of ``tck``, which is more than a whole run at 1.2 GHz. When you want
-to count the run, poll the STATUS register of the register port (bit 2, MBIST done) instead.
+One read of MBIST_STATUS takes about 130 cycles of ``tck``, which is longer than a whole run at 1.2 GHz. When you
+want to count the run, poll the STATUS register of the register port (bit 2, MBIST done) instead.
 
 Cycle count
 ~~~~~~~~~~~
 
-=============================================================  ==================
-Step                                                           Core cycles
-=============================================================  ==================
-start level through the ``tck`` to ``clk`` synchronizer        2 to 3
-ports closed, landing credits home, queues and slices empty    up to about 40
-drain of the slices                                            32
-March C-                                                       2,560
-collar read pipeline and done through the synchronizer         about 20
-total                                                          about 2,650
-=============================================================  ==================
+The testbench's MBIST run (``+test=mbist``) on the RTL starts a run with port 0 stalled and its result buffer full,
+and counts core cycles from the ``tck`` edge that enters Update-DR.
 
-Only the March C- count is exact. The other steps are estimates until the RTL is measured. The testbench reports ``FIGURE mbist_cycles`` as the number of ``clk`` cycles from the Update-DR of MBIST_START to
-the first read of STATUS on the register port that shows bit 2 set. That adds the polling interval of a few
-``csr_clk`` cycles, and the specification requires fewer than 5,000.
+===========================================================  ===========
+Event                                                        Core cycles
+===========================================================  ===========
+both lookup ports closed                                     16
+done set and ports open again                                2,614
+STATUS bit 2 read as 1 on the register port                  2,669
+===========================================================  ===========
+
+The last figure is the one that the run prints as ``FIGURE mbist_cycles``, and it includes the polling interval of
+the register port. In a slice alone, ``bist_done`` follows ``bist_start`` by 2,563 cycles, the March operations and
+the collars' read pipeline. The rest is the start level's crossing from ``tck``, the port closing, the drain of the
+slices and the done level's crossing back.
+
+Project checks
+--------------
+
+The sign-off command does not trace chains or simulate netlists, so the project checks those itself. Each check
+below prints its items as it runs, exits non-zero on any miss, and is shown to fail on a bad input by one of the
+self-test targets (``make sim-selftest`` or ``make check-selftest``). A missing input file fails the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 18 28
+
+   * - Check
+     - What it measures
+     - Target
+     - Bad input that must fail
+   * - Scan flush
+     - Every chain, traced in the netlist, shifts a pattern by its traced length, then one capture, the three resets
+       and one lookup give the expected result
+     - ``sim-scan-slice``, ``sim-scan-top``
+     - a slice copy with the scan input of chain 3's 151st flip-flop tied low
+   * - Reset check
+     - No control output is unknown after the resets, from an all-unknown start, on the RTL and the synthesized
+       netlists
+     - ``sim-xcheck``
+     - ``res_valid`` forced unknown in the slice RTL, ``csr_err`` in the top netlist
+   * - MBIST with a planted fault
+     - A clean run ends with a zero fail map, and a run with one stuck cell shows that macro's bit alone
+     - ``sim-mbist-slice``, ``sim-mbist-top``
+     - a run that expects macro 12 to fail with the fault left out of its model
+   * - Chain trace
+     - Chains from each scan input to its scan output, their balance, a lockup latch at each change of clock, and
+       every scan flip-flop on a chain
+     - ``check-chains``
+     - a cut chain, a flip-flop on another clock with no latch, an end latch bypassed
+   * - Floorplan
+     - Outline and utilization, keep-out blocked and empty, pins on their edges, macros and slices placed and turned
+       as generated, channels, routing layers and chains
+     - ``check-slice-floorplan``, ``check-top-floorplan``
+     - a pin off its edge, a cell in the keep-out, the keep-out open on M3, a turned macro, a wide outline, routing
+       to M7, a utilization target of 60%, an unflipped south slice, a wide channel, a JTAG pin at the west end
+   * - SLVT share
+     - SLVT cells among the logic cells, at the slice and over the whole block
+     - ``check-slvt``, ``check-slvt-top``
+     - two fifths of the cells swapped to SLVT
+   * - Clock report
+     - Every clock has a tree, and its insertion delay and spread at SS, TT and FF
+     - ``check-clocks``
+     - a clock with no tree
+   * - Flat timing
+     - Not written yet, so timing across the slice boundary is read only through the slice's timing model
+     - none
+     - none
+
+Most of these targets read the placed layouts by default, and their make variables name other files. On the final
+layouts the checks gave these results.
+
+=======================  =======================================================  ================================
+Check                    Slice                                                    Top
+=======================  =======================================================  ================================
+Scan flush               8 of 8 chains                                            48 of 48 chains
+Reset check              pass on the RTL and the synthesized netlist              pass on both
+MBIST                    clean and planted runs pass                              clean and planted runs pass
+Chain trace              spread 0.31%                                             spread 0.21%
+Floorplan                28 of 29 items, 55.0% utilization                        89 of 89 items
+SLVT share               4.3%                                                     5.4% of 102,899 cells
+Clock report, SS         registers 204.6 to 248.9 ps                              ``clk`` registers 411.3 to
+                                                                                  432.7 ps
+=======================  =======================================================  ================================
+
+The failing slice item is the keep-out's routing obstruction on M1 to M6, which the routed slice's final DEF no longer
+carries. No wire of the slice enters the keep-out, and the slice's abstract blocks M1 to M6 over the whole outline.
