@@ -3,8 +3,11 @@ Design review
 
 Before design work began, the plan was checked by working concrete cases through it: normal traffic, resets, errors
 and mode changes, and a recount of its budgets. Every fault below was shown with a failing case, and the plan was
-fixed for each. A second pass over the field-level decisions found the last six rows. The last column names the
-testbench run (``+test=NAME``) or the layout and sign-off run that shows the fix.
+fixed for each. A second pass over the field-level decisions found rows 18 to 23.
+
+The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S6 and T1 to T3 are
+runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is one of the
+project's own checks in the test specification, section Project checks.
 
 The recount found these sound: the request, result and address field widths, the 28-cycle latency, the macro area of
 7,285 um2 a slice and the slice outline, the trie columns beside the keep-out, the pin counts against the edges, the
@@ -25,82 +28,83 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
      - serious
      - The arbiter issues up to two lookups a port per cycle, one on each result lane, and each result buffer takes
        two writes a cycle. The queue depth is chosen among the depths that meet the throughput goal.
-     - workload (at least 1.99 lookups a cycle)
+     - ``+test=workload`` and the sign-off goals
    * - 2
      - With the slice queues two spine cycles from the ports, a freed entry was known at the port three cycles after
        issue. A port streaming to one slice got 1/6 to 1/3 of a lookup a cycle.
      - serious
      - Landing buffers of 5 entries, the slice queues, the arbiter and the issue registers sit at the spine centre.
        A port's ready comes from landing and result credits counted at the port end.
-     - twoslices (2.0 a cycle), onequeue (1.0 a cycle)
+     - ``+test=twoslices``, ``+test=onequeue``
    * - 3
      - With credits taken at issue and ``rsp0_ready`` held low, port 0's lookups filled the heads of the shared queues
        and port 1 stopped within about 100 cycles although its consumer was ready.
      - serious
      - The result credit is taken at acceptance and returned at delivery, so every lookup has a result-buffer entry.
        36 entries cover the 30-cycle loop and queue waits.
-     - backpressure
+     - ``+test=backpressure``
    * - 4
      - A /32 could not be stored. 10.1.2.3/32 under 10.0.0.0/8 returned the /8, because level 7 covered /28 to /31
        only.
      - serious
      - Level 7's external bitmap marks the 16 /32 prefixes, and its result index counts both bitmaps.
-     - vectors, tables, and the reference model's self-test
+     - ``+test=tables``, ``+test=vectors``, the reference model's self-test
    * - 5
      - A request for tenant 200 (bits 7:5 = 6) had no queue, slice or merge input, and never got a result.
      - moderate
      - Tenants 192 to 255 go to slice 0, which returns one error result without reading its tables.
-     - errors
+     - ``+test=errors``
    * - 6
      - A ``csr_rst_n`` pulse during a slow access left the old access in the core half, and its acknowledge was taken
        for the first access after the reset, which was lost. A toggle handshake also lost its parity.
      - serious
      - Four-phase handshake. After its reset the ``csr_clk`` half waits for the core half's synchronized idle, and
        the core half finishes an access in flight and discards its answer.
-     - resets (``csr_rst_n`` during a broadcast write under traffic, then a read in the first cycle after)
+     - ``+test=resets`` (``csr_rst_n`` during a broadcast write under traffic, then a read in the first cycle
+       after)
    * - 7
      - A table write during MBIST was acknowledged and lost, or overwrote March data and failed a good macro. A read
        returned March data.
      - serious
      - Table accesses are held without acknowledge while MBIST is pending or running. Top registers still answer.
-     - mbist
+     - ``+test=mbist`` (a write and a read held over a run)
    * - 8
      - With ``trst_n`` synchronized in the ``tck`` domain, the TAP ignored the first TMS edges after release and
        loaded no instruction.
      - serious
      - ``trst_n`` clears the TAP state and instruction registers asynchronously, with recovery and removal timed.
        The tester holds TMS at 1 while ``trst_n`` rises.
-     - tap, resets
+     - ``+test=tap``, ``+test=resets`` (IDCODE from the first ``tck`` edges after ``trst_n``)
    * - 9
      - MBIST_START given during a core reset was dropped, and done never rose.
      - moderate
      - The start is held as a level in the ``tck`` domain until the core answers. MBIST_STATUS has a started bit.
-     - mbist
+     - ``+test=mbist`` (second run, started during ``rst_n``)
    * - 10
      - A read with slice code 7 collected six answers over six cycles, and a stray one went to the next access.
      - moderate
      - A read with slice code 7 and any access with slice code 6 end with ``csr_err`` and issue nothing.
-     - errors
+     - ``+test=errors``
    * - 11
      - Route records, policy records, next-hop groups and tenant table stacked in one column took 116.8 um of the
        124 um slice height, with no room for hold buffers.
      - moderate
      - Route and policy records side by side above the tenant table, next-hop groups above them, about 81 um with
        halos.
-     - slice floorplan run
+     - run S1, ``check-slice-floorplan``
    * - 12
      - A next-hop read (0.24 ns) and a 16 x 8 product in one cycle needed about 0.62 ns of RVT logic against 0.49 ns.
      - moderate
      - The override decision addresses the next-hop macro in the record read's cycle, so the read, the product and
        the member sum each get a cycle. Latency stays 28.
-     - placed timing at SS, func
+     - run S1 (the product path passes), sign-off slack (run S6)
    * - 13
      - MBIST waited for the result buffers to empty, so a consumer holding ready low stopped it and its cycle count
        had no bound.
      - minor
      - MBIST waits only for the slices and the queues that feed them, and the count starts at the first March
        operation.
-     - mbist (with ``rsp0_ready`` low)
+     - ``+test=mbist`` (port 0 stalled with its result buffer full)
    * - 14
      - With ``scan_en`` and test mode free in ``func``, the lockup-latch paths showed as unlisted crossings.
      - minor
@@ -111,49 +115,106 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
        timed.
      - minor
      - ``mbist`` leaves collar select free.
-     - sign-off timing at SS and FF, mbist
+     - sign-off slack in ``mbist`` at SS and FF
    * - 16
      - Leaving scan mode kept pattern state, so valid bits and credit counters were random.
      - minor
      - Leaving scan mode requires ``rst_n`` and ``csr_rst_n``.
-     - scan shift simulation (ends with the resets and one lookup)
+     - ``sim-scan-top`` (ends with the resets and one lookup), ``+test=tap``
    * - 17
      - The fail map changed while ``tck`` captured it during a run.
      - minor
      - The fail map is captured only once the synchronized done is set.
-     - mbist (a status read during the run shows started and not done)
+     - ``+test=mbist`` (a status read during the run shows started and not done)
    * - 18
      - A start level left high after scan started MBIST at a later core reset and erased the tables.
      - serious
      - ``trst_n`` clears the start level, and leaving scan mode requires ``trst_n`` as well.
-     - tap, resets, scan shift simulation
+     - ``+test=tap``, ``sim-scan-top``
    * - 19
      - MBIST could start while accepted lookups were still on the request spine, which then met March operations in
        the slices.
      - serious
      - MBIST starts only when both port ends are closed with all landing credits home, and the queues, issue
        registers and slices are empty.
-     - mbist (start under full traffic)
+     - ``+test=mbist`` in part, because its traffic stops 40 cycles before the start and no lookup is on the spine then
    * - 20
      - The IR analysis took its activity at one third of a slice's lookup rate, so the slice grid was never checked
        at full rate.
      - moderate
      - The slice's activity comes from a run that keeps one slice at one lookup a cycle.
-     - hotslice, slice IR run, top IR run
+     - ``+test=hotslice``, sign-off power and ir (not yet run with the specified SRAM power)
    * - 21
      - With both ports on one slice, one port could be refused the last free queue entry in every cycle and locked
        out.
      - serious
      - The ports alternate for the last free entry of a slice queue.
-     - hotslice
+     - ``+test=hotslice`` (each port keeps at least 0.4 lookups a cycle)
    * - 22
      - A core reset during MBIST left the run with no defined end.
      - moderate
      - The start level is held until the synchronized done returns. A core reset restarts the run, and the ports
        stay closed until it completes.
-     - mbist, resets
+     - none yet, because no testbench run asserts ``rst_n`` during a run
    * - 23
      - Capture relied on the three clock pins being aligned within 8 ps.
      - moderate
      - The tester pulses one clock per capture cycle. Shift keeps common clocking with lockup latches.
-     - sign-off timing at SS and FF, capture
+     - sign-off slack in ``capture`` at SS and FF
+
+Changes during implementation
+-----------------------------
+
+Later work changed the plan in six places. Each change is listed with the case that failed before it, and the design
+plan describes the design as changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 24
+     - With the macro clock pins on the slice's register tree, the tree put 260 ps of skew between the macros and
+       their neighbouring flip-flops. Repair inserted 2,662 hold buffers, and hold still missed by 61 ps.
+     - serious
+     - The macros get a clock tree of their own from the clock port, which reaches them about 30 ps ahead of the
+       registers' mean. 562 hold buffers then closed hold.
+     - runs S3 and S4, sign-off slack (run S6)
+   * - 25
+     - Synthesis folded the reset synchronizers' scan bypass into the resets of about 430 registers, so the raw
+       ``rst_n`` and ``csr_rst_n`` reached them past the case analysis on test mode. The crossings check passed 16
+       of 18 items.
+     - serious
+     - The bypass select is a kit cell (``AO22x1``) instantiated in the synchronizer, which synthesis keeps whole.
+     - sign-off crossings on the synthesized top (18 of 18), ``+test=tap`` (SCRATCH cleared by ``csr_rst_n`` in
+       SCAN_MODE)
+   * - 26
+     - Both ports accepted a request at the first ``clk`` edge after ``rst_n`` fell, because their registered ready
+       was cleared only through the synchronous reset.
+     - serious
+     - The core reset clears ``reqP_ready``, ``rspP_valid`` and the port end's reset copy at once, and ready rises
+       only after the copy.
+     - ``+test=resets``
+   * - 27
+     - The TAP updated its instruction, test mode and MBIST start level on the rising edge that leaves Update-IR,
+       Update-DR and Test-Logic-Reset, half a ``tck`` cycle later than IEEE 1149.1.
+     - moderate
+     - They update on the falling edge of ``tck`` in those states, and still clear on ``trst_n`` at once.
+     - ``+test=tap`` checks the instructions, but no committed test checks the edge itself
+   * - 28
+     - On the placed top, 14 endpoints missed on paths from the core reset synchronizer near the spine centre to the
+       result buffer's read logic at the west end, about 250 um and a deep fan-out in one cycle.
+     - serious
+     - Each port end, the spine units and each slice take the core reset from a register of their own, and each
+       slice registers it once more. The worst core-reset path went from +1.5 to +70.5 ps when placed.
+     - runs T2 and T3, placed timing of the top, ``+test=resets``
+   * - 29
+     - At queue depth 2 the block sustained 1.9923 lookups a cycle over 40,000 uniform lookups a port, and the
+       testbench's workload run 1.9905, barely above the goal.
+     - moderate
+     - A full slice queue admits a word in the cycle its stored head issues. Depth 2 then sustains 1.9996.
+     - ``+test=workload`` and the sign-off goals
