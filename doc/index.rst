@@ -5,11 +5,9 @@ Partridge-RLU is the policy route lookup engine of an 800G DPU, built in ASAP7 a
 hardened slices. Start with the design plan for the structure and its sizes, and use the interface specification
 when you verify or drive the block.
 
-.. toctree::
-   :maxdepth: 2
-
-   plan
-   interface
-   test
-   integration
-   design_review
+* Design plan: levels, pipeline, spine, memories, floorplan, clocks, power, test structure and resets.
+* Interface specification: ports, formats, the lookup, the register map, the TAP and the outcome of requests that
+  meet.
+* Test specification: scan chains, scan and MBIST procedures, and the project's own checks.
+* Integration notes: clocks, resets, outline, pins, bumps and the hand-off views.
+* Design review: faults found in the plan and in later changes, with their fixes and the runs that show them.

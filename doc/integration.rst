@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Partridge-RLU (``rlu_top``) is a hard block of about 535 x 308 um in ASAP7 with six identical slices in two rows
+Partridge-RLU (``rlu_top``) is a hard block of 504.144 x 291.870 um in ASAP7 with six identical slices in two rows
 around a horizontal spine. It connects to the two 400G packet pipelines through its lookup ports, to the control
 processor through its register port, and to the chip's test controller through JTAG and 48 scan chains. Port
 behaviour is defined in the interface specification, and the chains and test procedures in the test specification.
@@ -40,77 +40,117 @@ Resets
 while ``trst_n`` rises.
 
 At power-up, assert all three, hold ``scan_en`` and ``scan_in`` at 0, start the clocks, and release the resets. The
-lookup ports open within 8 cycles of ``clk`` after ``rst_n`` rises. The tables are not cleared by a reset, so you
-must load them through the register port, or run MBIST and load them after, before lookups give routes.
+lookup ports open 4 cycles of ``clk`` after ``rst_n`` rises. The tables are not cleared by a reset, so you must load
+them through the register port, or run MBIST and load them after, before lookups give routes.
 
 Each reset may also be used alone, for example to recover the register port while traffic runs. The interface
-specification, section Resets of one domain, gives what each one does.
+specification, section Resets of one domain, gives what each one does. After scan you must bring the block back with
+all three resets as the test specification gives in section Leaving scan mode.
 
-Leaving scan mode
-~~~~~~~~~~~~~~~~~
+Outline and placement
+---------------------
 
-After scan the flip-flops hold pattern data, valid bits and credit counters included. You must bring the block back
-to function as follows.
+The top's outline holds the six slices at fixed places. The bottom row is mirrored about x (``FS`` in DEF), so every
+slice has its pins towards the spine and its keep-out at the die edge. Each keep-out is 15 x 15 um, blocked for
+placement and for M1 to M6, and holds the chip's process and voltage monitor, which you connect from M7 and above.
+Coordinates are in um from the die's south-west corner.
 
-1. Set ``scan_en`` to 0.
-2. Hold TMS at 1 and assert ``trst_n``, ``rst_n`` and ``csr_rst_n``. ``trst_n`` loads IDCODE into the instruction
-   register at once, so test mode falls and the reset synchronizers take over again. It also clears the MBIST start
-   level, which would otherwise start a run and erase the tables at a later core reset.
-3. Release ``trst_n``.
-4. Keep ``rst_n`` and ``csr_rst_n`` low with ``clk`` and ``csr_clk`` running at their functional rates for the
-   counts given above.
-5. Release ``rst_n`` and ``csr_rst_n``.
+=============  ===============  ===================  ===========  =====================  =====================
+Instance       Position         Origin               Orientation  Keep-out x             Keep-out y
+=============  ===============  ===================  ===========  =====================  =====================
+``u_slice_0``  north, west      10.368, 166.050      R0           149.592 to 164.592     266.610 to 281.610
+``u_slice_1``  north, centre    174.960, 166.050     R0           314.184 to 329.184     266.610 to 281.610
+``u_slice_2``  north, east      339.552, 166.050     R0           478.776 to 493.776     266.610 to 281.610
+``u_slice_3``  south, west      10.368, 10.260       MX           149.592 to 164.592     10.260 to 25.260
+``u_slice_4``  south, centre    174.960, 10.260      MX           314.184 to 329.184     10.260 to 25.260
+``u_slice_5``  south, east      339.552, 10.260      MX           478.776 to 493.776     10.260 to 25.260
+=============  ===============  ===================  ===========  =====================  =====================
 
-Process and voltage monitor
----------------------------
+The spine runs between y = 125.820 and 166.050 um over the whole width. The block routes signals on M2 to M7 and uses
+M8 and M9 for power only.
 
-Every slice has a 15 x 15 um keep-out at its corner away from the spine, blocked for placement and for M1 to M6. The
-chip places its process and voltage monitor there, one beside every slice, and connects it from M7 and above. The
-top row of slices is placed R0 and the bottom row MX, so the six keep-outs lie on the die's north and south edges.
-On the first floorplan (slices of 165 x 124 um, 10 um channels, a 40 um spine) they are at these places, in um from
-the die's south-west corner.
+Top pins
+~~~~~~~~
 
-=====================  ===============================  ===============================
-Slice position         Keep-out x                        Keep-out y
-=====================  ===============================  ===============================
-north row, west        160 to 175                        283 to 298
-north row, centre      335 to 350                        283 to 298
-north row, east        510 to 525                        283 to 298
-south row, west        160 to 175                        10 to 25
-south row, centre      335 to 350                        10 to 25
-south row, east        510 to 525                        10 to 25
-=====================  ===============================  ===============================
+=====================================================  ==========  =========  =======================================
+Pins                                                   Edge        Layer      Place
+=====================================================  ==========  =========  =======================================
+port 0, register port, ``clk``, ``rst_n``,             west        M4         along the spine, 292 pins
+``csr_clk``, ``csr_rst_n``
+port 1, JTAG, ``scan_en``                              east        M4         along the spine, 146 pins
+``scan_in`` and ``scan_out`` of slice s's 8 chains     north or    M5         centred on slice s, 16 pins over
+                                                       south                  about 30 um
+=====================================================  ==========  =========  =======================================
 
-The signed-off DEF of the top gives the final places.
+The order of the pins along each stretch is set by the top's pin order file (``flow/rlu_top/pin_order.cfg``).
 
-Pins and bumps
---------------
+Slice abstract
+~~~~~~~~~~~~~~
 
-Port 0, the register port and the clock and reset pins are on the west end of the spine, port 1 and JTAG on the
-east end, and the scan pins of each slice's eight chains on the die edge beside that slice. The block routes signals
-on M7 and below and uses M8 and M9 for power only.
+The slice (``rlu_slice``) is a block of 154.224 x 115.560 um. Its abstract blocks M1 to M6 over the whole outline,
+so the top crosses a slice only on M7. In the slice's own frame the keep-out lies at 139.224 to 154.224 um in x and
+100.560 to 115.560 um in y. Every signal pin is on M5 at the south edge (y = 0), 251 in all, in four groups.
 
-Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard, which is
-11 x 6 bumps on the first floorplan. The block's IR analysis assumes each bump lands on the M9 straps under a 16 um
-pad, and it holds its static drop within 2.4% of the supply at the workload's own power. That budget covers the
-block from the bumps down, so the chip's package and bump drop must be budgeted outside it.
+=====================  ====================================================================================
+x (um)                 Pins, west to east
+=====================  ====================================================================================
+3.888 to 49.008        ``op_valid``, ``op_kind``, ``op_port``, ``op_lane``, ``op_data[95:48]``
+52.608 to 95.424       ``res_valid``, ``res_port``, ``res_lane``, ``res_data``, ``clk``, ``rst_n``,
+                       ``tab_rvalid``, ``tab_rdata``
+98.976 to 129.264      ``op_data[47:0]``
+133.296 to 150.960     ``bist_start``, ``bist_done``, ``bist_fail_map``, ``test_mode``, ``scan_en``,
+                       ``scan_in``, ``scan_out``
+=====================  ====================================================================================
+
+The supply pins are 26 VDD and 26 VSS straps on M6, horizontal and 0.288 um wide. They come in pairs every 4.32 um,
+with VSS 0.384 um below VDD, from y = 4.176 um. Each runs from x = 2.16 to 152.064 um, except the three pairs beside
+the keep-out, which stop at 139.152 um. The top's M7 straps land on them.
+
+Power and bumps
+---------------
+
+Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard. The grid is
+centred on the die, 10 x 6 bumps with the first, a VDD bump, at (27.072, 20.935) um. Each bump needs a 16 um landing
+pad over two of the block's vertical M9 straps of its own net, which are 1.6 um wide and 8.333 um apart. The M8 straps
+run across them at the same pitch.
+
+The block's IR analysis feeds each bump at five points 3 um apart on each of those two straps, centred on the bump,
+and holds its static drop within 2.4% of the supply at the workload's own power. That budget covers the block from
+the bumps down, so the chip's package and bump drop must be budgeted outside it.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make`` builds every view from a clean checkout into ``build/``, which is not part of the repository.
 
-=====================  ==================================================================================
-View                   Content
-=====================  ==================================================================================
-GDS                    top with the six slices merged, and the slice alone
-LEF                    abstract of the top for the chip, and of the slice
-Liberty                timing models of the top and of the slice at SS and FF
-Netlist                final Verilog of the top and of the slice, scan chains stitched
-SPEF                   extracted parasitics of the top and of the slice at each corner
-SDC                    constraints of the top in ``func``, ``mbist``, ``shift`` and ``capture``
-Pin order              the slice's pin order as placed
-Test                   the test specification, and the shift and MBIST simulations on the final netlists
-=====================  ==================================================================================
+================================  =========================  ======================================================
+View                              Target                     File
+================================  =========================  ======================================================
+slice abstract                    ``slice-views``            ``build/rlu_slice/views/rlu_slice.lef``
+slice timing models               ``slice-views``            ``build/rlu_slice/views/rlu_slice_SS.lib``, ``_TT``,
+                                                             ``_FF``
+slice GDS and final netlist       ``slice-views``            ``build/rlu_slice/views/rlu_slice.gds``, ``.v``
+slice parasitics                  ``slice-views``            ``build/rlu_slice/views/rlu_slice_SS.spef``, ``_TT``,
+                                                             ``_FF``
+slice DEF and netlists            ``slice-final``            ``build/rlu_slice/final/rlu_slice.def``, ``.v``,
+                                                             ``.synth.v``
+top GDS, slices merged            ``top-final``              ``build/rlu_top/final/rlu_top.gds``
+top DEF and netlists              ``top-final``              ``build/rlu_top/final/rlu_top.def``, ``.v``,
+                                                             ``.synth.v``
+top parasitics                    ``top-final``              ``build/rlu_top/results/asap7/rlu_top/base/``
+                                                             ``6_final.spef``
+top scan segments                 ``top-place``              ``build/rlu_top/results/asap7/rlu_top/base/``
+                                                             ``scan_chains.txt``
+bump feed points                  ``top-power-sources``      ``build/rlu_top/power_sources.toml``
+================================  =========================  ======================================================
 
-Figures that rest on the kit's abstract or typical-only SRAM views are estimates, and the run records say which.
+The kit has one set of extraction rules, so the three slice parasitics files are the same extraction. The
+constraints are committed as ``constraints/rlu_top.sdc`` and ``constraints/rlu_slice.sdc``, one file for all four
+modes, which takes its mode from the environment variable ``SIGNOFF_MODE`` (``func``, ``mbist``, ``shift`` or
+``capture``). The slice's timing models are written from ``constraints/rlu_slice_views.sdc``, which leaves out the
+port drivers. The shift and MBIST simulations on the final netlists are ``make sim-scan-top`` and
+``make sim-mbist-top``.
+
+No abstract or timing model of the top is built yet. Until it is, you must time the block from its netlist, its
+parasitics and its constraints. Figures that rest on the kit's abstract or typical-only SRAM views are estimates,
+and the run records say which.

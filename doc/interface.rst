@@ -93,8 +93,9 @@ Latency and throughput
 
 Without contention, a request accepted at rising edge 0 of ``clk`` has its result on ``rspP_valid`` and
 ``rspP_data`` just after edge 28, so it can be delivered at edge 29 at the earliest. The latency is counted from
-the accepting edge to the edge that raises ``rspP_valid``, 28 cycles, and the specification allows at most 30. Each port accepts one request a cycle and each slice takes one lookup a cycle. With tenants drawn
-uniformly from the 192 served tenants on both ports, the block must sustain at least 1.99 lookups a cycle.
+the accepting edge to the edge that raises ``rspP_valid``, 28 cycles, and the specification allows at most 30.
+Each port accepts one request a cycle and each slice takes one lookup a cycle. With tenants drawn uniformly from the
+192 served tenants on both ports, the block must sustain at least 1.99 lookups a cycle.
 
 Results of one port return in any order across slices and in acceptance order within one slice, so you match them by
 tag. The block does not check tags, and you must keep the tags of a port's outstanding lookups distinct.
@@ -425,7 +426,7 @@ No port accepts a transfer while the logic behind it is in reset. Each reset can
        defined status.
    * - all three
      - Leaving scan mode: you must pulse ``trst_n``, ``rst_n`` and ``csr_rst_n``, because scan leaves every
-       flip-flop in pattern state. The procedure is in the integration notes.
+       flip-flop in pattern state. The procedure is in the test specification, section Leaving scan mode.
 
 Requests that meet
 ------------------
