@@ -225,7 +225,9 @@ check-selftest:
 	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(CHECK_WORK)/cases --jobs 4
 
 # Continuous integration. Each step writes its own log under build/ci/logs and prints its result and time. The
-# steps that read the placed slice wait for it, and the rest run beside it.
+# steps that read the placed slice wait for it, and the rest run beside it. The layout steps run their own make
+# with -j1, because the stock flow's route rule names several stages in one call, and a parallel make would run
+# them at once.
 CI_WORK := build/ci
 CI_LOGS := $(CI_WORK)/logs
 CI_JOBS ?= 8
@@ -283,12 +285,12 @@ ci-top-function: ci-top-place $(SRAM_POWER_VIEWS)
 
 # Slice layout through global placement
 ci-slice-place:
-	$(call CI_STEP,slice-place,$(MAKE) --no-print-directory slice-place NUM_CORES=$(CI_THREADS),^(wns|tns|utilization))
+	$(call CI_STEP,slice-place,$(MAKE) --no-print-directory -j1 slice-place NUM_CORES=$(CI_THREADS),^(wns|tns|utilization))
 
 # Slice views, top synthesis and top placement with its feed points. The slice's view rules are written with its
 # absolute work folder, so the top is pointed at that folder too.
 ci-top-place: ci-slice-place
-	$(call CI_STEP,top-place,$(MAKE) --no-print-directory top-power-sources NUM_CORES=$(CI_THREADS) \
+	$(call CI_STEP,top-place,$(MAKE) --no-print-directory -j1 top-power-sources NUM_CORES=$(CI_THREADS) \
 	  TOP_THREADS=$(CI_THREADS) TOP_SLICE_VIEWS=$(SLICE_VIEWS),^(synth:|worst|tns|overflow|sources:))
 
 # Take the clock gate's held-open fall arc condition off a copy of the sequential Liberty. With it, the timer passes
@@ -316,7 +318,7 @@ ci-gate-selftest: ci-slice-place $(CI_GATE_LIBS)
 
 # Placed netlist against the RTL
 ci-eqcheck: ci-slice-place
-	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck,^(Verdict|eqcheck: exit))
+	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck,^(Verdict|eqcheck: exit))
 
 # Early sign-off: the slice on its placed layout, the top on its synthesized netlist
 ci-early-slice: ci-slice-place $(SRAM_POWER_VIEWS)
@@ -329,10 +331,71 @@ ci-early-top: ci-top-place $(SRAM_POWER_VIEWS)
 
 # Floorplan, scan and SLVT targets of the placed slice, and those checks against their own bad inputs
 ci-slice-floorplan: ci-slice-place
-	$(call CI_STEP,slice-floorplan,$(MAKE) --no-print-directory check-slice-floorplan,^check_floorplan: (PASS|FAIL)|: FAIL)
+	$(call CI_STEP,slice-floorplan,$(MAKE) --no-print-directory -j1 check-slice-floorplan,^check_floorplan: (PASS|FAIL)|: FAIL)
 
 ci-slvt: ci-slice-place
-	$(call CI_STEP,slvt,$(MAKE) --no-print-directory check-slvt,^slvt_share: SLVT .*: (PASS|FAIL))
+	$(call CI_STEP,slvt,$(MAKE) --no-print-directory -j1 check-slvt,^slvt_share: SLVT .*: (PASS|FAIL))
 
 ci-checks-selftest: ci-slice-place
-	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory check-selftest,^selftest: (PASS|FAIL)|: FAIL:)
+	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory -j1 check-selftest,^selftest: (PASS|FAIL)|: FAIL:)
+
+# Flat timing of the whole hierarchy: both levels' final netlists and parasitics and the top's constraints, one mode
+# and one corner a session. The kit has one set of extraction rules, so each corner reads the same parasitics.
+FLAT_WORK := build/flat/timing
+FLAT_MODES := func mbist shift capture
+FLAT_CORNERS := SS FF
+FLAT_JOBS ?= 4
+FLAT_THREADS ?= 2
+FLAT_STA ?= sta
+FLAT_TOP_NETLIST ?= $(TOP_FINAL)/rlu_top.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_VIEWS)/rlu_slice.v
+FLAT_SLICE_SPEF ?= $(SLICE_VIEWS)/rlu_slice_CORNER.spef
+FLAT_SLICE_RUN ?= build/signoff/rlu_slice/report.json
+FLAT_TOP_RUN ?= build/signoff/rlu_top/report.json
+FLAT_MARGIN_PS ?= 0
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# Take the clock gate's held-open fall arc condition off copies of the sequential libraries, as for the CI gate, so
+# that the registers behind a gate whose test enable is held at 1 stay clocked
+FLAT_CELL_LIBS_SS := $(foreach lib,$(SYNTH_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(FLAT_WORK)/liberty/$(notdir $(lib)),$(lib)))
+FLAT_CELL_LIBS_FF := $(subst _SS_,_FF_,$(FLAT_CELL_LIBS_SS))
+FLAT_SEQ_LIBS := $(filter $(FLAT_WORK)/%,$(FLAT_CELL_LIBS_SS) $(FLAT_CELL_LIBS_FF))
+
+$(FLAT_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}' $< > $@
+	@cmp -s $< $@ && { echo "flat_timing: no clock gate arc changed in $@"; rm $@; exit 1; } || true
+
+.PHONY: check-flat-timing $(FLAT_SESSIONS)
+
+# Run every session, then print one table and the verdict. A session that stops without its line counts as failed.
+check-flat-timing: $(FLAT_SEQ_LIBS)
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_WORK)/*.summary
+	@echo "flat_timing: $(words $(FLAT_SESSIONS)) sessions, $(FLAT_JOBS) at a time, logs in $(FLAT_WORK)"
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(FLAT_SESSIONS); \
+	echo "flat_timing: slack in ps, each part's WNS from the worst path to each endpoint"; \
+	printf 'flat_timing: %-8s %-6s %8s %9s %8s %8s %8s %8s %9s %8s %8s %8s %s\n' mode corner setup TNS slice top across \
+	  hold TNS slice top across result; \
+	passed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  line=$$(cat $(FLAT_WORK)/$$(echo $${session#flat-timing-} | tr - _).summary 2>/dev/null) || \
+	    line="$$(echo $${session#flat-timing-} | tr - ' ') - - - - - - - - - - FAIL"; \
+	  printf 'flat_timing: %-8s %-6s %8s %9s %8s %8s %8s %8s %9s %8s %8s %8s %s\n' $$line; \
+	  case "$$line" in *PASS) passed=$$((passed + 1));; esac; \
+	done; \
+	if [ $$passed -eq $(words $(FLAT_SESSIONS)) ]; then echo "flat_timing: PASS"; \
+	else echo "flat_timing: FAIL, $$passed of $(words $(FLAT_SESSIONS)) sessions passed"; exit 1; fi
+
+$(FLAT_SESSIONS): flat-timing-%: $(FLAT_SEQ_LIBS)
+	@mkdir -p $(FLAT_WORK)
+	@echo "flat_timing: $(subst -, ,$*) started"
+	@corner=$(word 2,$(subst -, ,$*)); \
+	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_WORK) FLAT_SDC=$(TOP_SDC) \
+	FLAT_LIBS="$(FLAT_CELL_LIBS_$(word 2,$(subst -, ,$*))) $(SYNTH_SRAM_LIBS)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) FLAT_SLICE_RUN=$(FLAT_SLICE_RUN) \
+	FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_MARGIN_PS=$(FLAT_MARGIN_PS) \
+	$(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
+	status=$$?; grep '^flat_timing' $(FLAT_WORK)/$*.log; exit $$status
