@@ -3,6 +3,9 @@
 include = ["signoff/rlu_top.limits.toml", "build/rlu_top/power_sources.toml"]
 design = "designs/rlu_top.json"
 
+# The top simulates all six slices and times a die of 32,000 cells, so every tool gets three times its usual time
+patience = 3
+
 # The tester drives all three clocks in phase in shift and capture, where the constraints time them together
 related_clocks = [["clk", "csr_clk", "tck"]]
 
@@ -122,6 +125,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flip-flops for scan flip-flops and stitches the chains after placement"
 
-# Power, from both ports at full rate with tenants spread over every slice
+# Power, from both ports at full rate with tenants spread over every slice. The MBIST workload, all 120 macros at
+# once, is a second run of this configuration with -D workload=mbist.
+[vars]
+workload = "workload"
+
 [power]
-workload = "test=workload"
+workload = "test=$workload"
