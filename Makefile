@@ -287,11 +287,11 @@ ci-top-function: ci-top-place $(SRAM_POWER_VIEWS)
 ci-slice-place:
 	$(call CI_STEP,slice-place,$(MAKE) --no-print-directory -j1 slice-place NUM_CORES=$(CI_THREADS),^(wns|tns|utilization))
 
-# Slice views, top synthesis and top placement with its feed points. The slice's view rules are written with its
-# absolute work folder, so the top is pointed at that folder too.
+# Slice views, then top synthesis and placement with its feed points. The slice's views are built first, because
+# the top's rules name only some of them, and by another path.
 ci-top-place: ci-slice-place
-	$(call CI_STEP,top-place,$(MAKE) --no-print-directory -j1 top-power-sources NUM_CORES=$(CI_THREADS) \
-	  TOP_THREADS=$(CI_THREADS) TOP_SLICE_VIEWS=$(SLICE_VIEWS),^(synth:|worst|tns|overflow|sources:))
+	$(call CI_STEP,top-place,$(MAKE) --no-print-directory -j1 slice-views NUM_CORES=$(CI_THREADS) && \
+	  $(MAKE) --no-print-directory -j1 top-power-sources TOP_THREADS=$(CI_THREADS),^(synth:|worst|tns|overflow|sources:))
 
 # Take the clock gate's held-open fall arc condition off a copy of the sequential Liberty. With it, the timer passes
 # no rising edge through a gate whose test enable is held at 1 in shift, and leaves that gate's registers unclocked.
