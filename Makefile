@@ -227,10 +227,11 @@ check-selftest:
 # Continuous integration. Each step writes its own log under build/ci/logs and prints its result and time. The
 # steps that read the placed slice wait for it, and the rest run beside it. The layout steps run their own make
 # with -j1, because the stock flow's route rule names several stages in one call, and a parallel make would run
-# them at once.
+# them at once. Seven steps at a time hold the run to about 15 cores, since a function run, a layout and the check
+# self-test take four each, the early runs and the gate cases three, and the other steps one or two.
 CI_WORK := build/ci
 CI_LOGS := $(CI_WORK)/logs
-CI_JOBS ?= 8
+CI_JOBS ?= 7
 CI_THREADS ?= 4
 CI_SIGNOFF_CORES ?= 4
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -299,8 +300,9 @@ CI_GATE_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(CI_
 
 $(CI_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}' $< > $@
-	@cmp -s $< $@ && { echo "ci: no clock gate arc changed in $@"; rm $@; exit 1; } || true
+	@sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}' $< > $@
+	@if cmp -s $< $@; then echo "ci: no clock gate arc freed in $@"; rm $@; exit 1; fi
+	@echo "ci: clock gate fall arcs freed in $@"
 
 # Flow gate in each mode: constraints matched and complete, macros legal, supplies connected
 CI_GATE = SIGNOFF_MODE=$(1) FLOW_GATE_DEF=$(CI_PLACED_DEF) FLOW_GATE_SDC=$(SLICE_SDC) FLOW_GATE_LEFS="$(CHECK_LEFS)" \
@@ -318,7 +320,7 @@ ci-gate-selftest: ci-slice-place $(CI_GATE_LIBS)
 
 # Placed netlist against the RTL
 ci-eqcheck: ci-slice-place
-	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck,^(Verdict|eqcheck: exit))
+	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck EQ_THREADS=2,^(Verdict|eqcheck: exit))
 
 # Early sign-off: the slice on its placed layout, the top on its synthesized netlist
 ci-early-slice: ci-slice-place $(SRAM_POWER_VIEWS)
