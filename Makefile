@@ -342,19 +342,23 @@ ci-checks-selftest: ci-slice-place
 	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory -j1 check-selftest,^selftest: (PASS|FAIL)|: FAIL:)
 
 # Flat timing of the whole hierarchy: both levels' final netlists and parasitics and the top's constraints, one mode
-# and one corner a session. The kit has one set of extraction rules, so each corner reads the same parasitics.
+# and one corner a session. Each level is read as its last sign-off run wrote it, so that the parasitics are sign-off's
+# own extraction and the figures compare with that run's. The flow's extraction read a path inside the slice 7 ps
+# worse. Point FLAT_TOP_SIGNOFF or FLAT_SLICE_SIGNOFF at another run's folder to time that layout.
 FLAT_WORK := build/flat/timing
 FLAT_MODES := func mbist shift capture
 FLAT_CORNERS := SS FF
 FLAT_JOBS ?= 4
 FLAT_THREADS ?= 2
 FLAT_STA ?= sta
-FLAT_TOP_NETLIST ?= $(TOP_FINAL)/rlu_top.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-FLAT_SLICE_NETLIST ?= $(SLICE_VIEWS)/rlu_slice.v
-FLAT_SLICE_SPEF ?= $(SLICE_VIEWS)/rlu_slice_CORNER.spef
-FLAT_SLICE_RUN ?= build/signoff/rlu_slice/report.json
-FLAT_TOP_RUN ?= build/signoff/rlu_top/report.json
+FLAT_TOP_SIGNOFF ?= build/signoff/rlu_top
+FLAT_SLICE_SIGNOFF ?= build/signoff/rlu_slice
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP_SIGNOFF)/parasitics/CORNER.spef
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_SIGNOFF)/layout/final.v
+FLAT_SLICE_SPEF ?= $(FLAT_SLICE_SIGNOFF)/parasitics/CORNER.spef
+FLAT_SLICE_RUN ?= $(FLAT_SLICE_SIGNOFF)/report.json
+FLAT_TOP_RUN ?= $(FLAT_TOP_SIGNOFF)/report.json
 FLAT_MARGIN_PS ?= 0
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
@@ -396,7 +400,8 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_SEQ_LIBS)
 	@corner=$(word 2,$(subst -, ,$*)); \
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_WORK) FLAT_SDC=$(TOP_SDC) \
 	FLAT_LIBS="$(FLAT_CELL_LIBS_$(word 2,$(subst -, ,$*))) $(SYNTH_SRAM_LIBS)" \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	FLAT_SLICE_SPEF=$(subst CORNER,$$corner,$(FLAT_SLICE_SPEF)) FLAT_SLICE_RUN=$(FLAT_SLICE_RUN) \
 	FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_MARGIN_PS=$(FLAT_MARGIN_PS) \
 	$(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
