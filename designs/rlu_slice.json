@@ -46,7 +46,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_slice_0",
-    "plusargs": ["+test=hotslice"]
+    "plusargs": [
+      "+test=hotslice",
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=tables",
+      "+test=resets",
+      "+test=mbist +sram_faults",
+      "+test=tap",
+      "+test=errors",
+      "+test=onequeue",
+      "+test=twoslices",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rlu_model.py",
