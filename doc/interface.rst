@@ -414,8 +414,9 @@ No port accepts a transfer while the logic behind it is in reset. Each reset can
        performed again from the start after the reset, so a write lands once more with the same word and a read
        returns the word as it is then. An MBIST start level that is high is taken once the reset ends.
    * - ``csr_rst_n``
-     - The ``csr_clk`` half of the table controller and SCRATCH are reset, ``csr_ack`` and ``csr_err`` are low and
-       ``csr_req`` is ignored. The core goes on with lookups. An access in flight in the core is finished and its
+     - The ``csr_clk`` half of the table controller and SCRATCH are reset. From the first rising edge of ``csr_clk``
+       in the reset, ``csr_ack`` and ``csr_err`` are low and ``csr_req`` is ignored. An acknowledge that was high when
+       the reset came belongs to an access that has already completed. The core goes on with lookups. An access in flight in the core is finished and its
        answer discarded, so it may or may not have been performed, and it is never acknowledged. After the reset
        the port takes no request until the core half reports that it is idle. A request that you raise in the first
        cycle after the reset waits for that and is then performed normally.
