@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "instance": "dut.u_slice_0",
+    "instance": "dut.u_slice_2",
     "plusargs": [
       "+test=hotslice",
       "+test=workload",
