@@ -2,22 +2,6 @@
 
 source $::env(TOP_DIR)/slice_clock.tcl
 
-# Swap each DC clock gate for the plain gate of the same threshold. The tree builder and the repair pick them at
-# times although they are barred.
-proc plain_clock_gates {} {
-  set plain {x2p67DC x3 x4DC x4 x5p33DC x5 x6p67DC x5 x8DC x5}
-  set swapped 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^ICG(x\w+DC)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
-      $inst swapMaster [[ord::get_db] findMaster ICG[dict get $plain $size]_ASAP7_75t_$flavour]
-      incr swapped
-    }
-  }
-  puts "post_cts: $swapped DC clock gates swapped for plain ones"
-}
-plain_clock_gates
-set block [ord::get_db_block]
-
 # Time the tree with every mode's paths. Estimate the wires before the constraints, so that the port budgets count
 # from a mean clock arrival measured on them, and again after, so that the output loads reach the estimate.
 estimate_parasitics -placement
@@ -28,6 +12,7 @@ estimate_parasitics -placement
 # capture, where the table controller's command paths into the core are timed for hold, and the register port's
 # tree, a third as deep as the core's, clocked them 250 ps early at the fast corner. The chain uses the tree's own
 # cells, so that it follows the core tree across corners.
+set block [ord::get_db_block]
 set register_pin [[$block findBTerm csr_clk] getBBox]
 set core_x [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + 1}]
 set delay_location [list $core_x [ord::dbu_to_microns [$register_pin yMin]]]
@@ -76,7 +61,6 @@ report_worst_slack -min -digits 1
 
 # Repair setup and hold at both corners
 repair_timing_helper
-plain_clock_gates
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,9 +11,8 @@ unset_clock_latency -clock clk $slice_clock_pins
 puts "pre_cts: slice insertion delay [slice_insertion_delay $::env(SLOW_LIB_FILES)] ps at the slow corner"
 
 # Let the tree builder size the clock gates. Each result buffer entry gates 40 flops spread over its port end, and
-# the smallest gate put those branches 100 ps behind the rest of the tree. The DC gates stay barred, because two of
-# them stacked in neighbouring rows break the deck's rule that select layers enclose every active area.
-set ::env(DONT_USE_CELLS) [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) ICG*] ICGx*DC*]
+# the smallest gate put those branches 100 ps behind the rest of the tree.
+set ::env(DONT_USE_CELLS) [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) ICG*]
 
 # Estimate clock wires on the layer that the trunk and branches use
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
