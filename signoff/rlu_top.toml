@@ -132,3 +132,9 @@ workload = "workload"
 
 [power]
 workload = "test=$workload"
+
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a top chain segment changes clock tree through a lockup latch, from the core clock to csr_clk or tck"
