@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided something. Slack is at the slow corner (SS)
 for setup and the worst corner for hold, in ps. Overflow is global-route overflow in tracks, DRC the router's
 violation count after detailed routing, and area the die. A dash means the stage did not produce the figure. Every
-figure before the slice's own views existed rests on an abstract made from the plan's estimate and is an estimate.
+figure of T1 to T3 rests on a slice abstract made from the plan's estimate and is an estimate. Runs T1 to T3 used the
+plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 onwards share one layout.
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
@@ -19,6 +20,7 @@ S3      83759a0   clock tree            +27.1         0          +10.1      --  
 S4      1bac87c   detailed route        +38.5         0          +10.9      87        0      154.2 x 115.6         rlu_slice_clock_tree.rst
 S5      83759a0   sign-off run 1        +32.7         0          -5.1       --        0      154.2 x 115.6         rlu_slice_signoff.rst
 S6      1bac87c   sign-off run 3        +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff.rst
+S7      1bac87c   sign-off run 4, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_4.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -30,4 +32,9 @@ Run     Commit    Stage reached         WNS           TNS        Hold       Over
 T1      eb8bc62   detailed placement    -39.3         -1,336     --         11        --     536.5 x 309.2         rlu_top_place_regions.rst
 T2      b607f1e   detailed placement    -28.2         -218       --         0         --     536.5 x 309.2         rlu_top_place_regions.rst
 T3      08bf6f7   detailed placement    -50.3         -335       --         1         --     536.5 x 309.2         rlu_top_place_regions.rst
+T4      669383e   clock tree            +43.1         0          +10.0      --        --     504.1 x 291.9         rlu_top_clock_route.rst
+T5      669383e   global route          -44.8         -88        +6.8       346       --     504.1 x 291.9         rlu_top_clock_route.rst
+T6      d23c63d   detailed route        +31.4         0          +7.7       --        0      504.1 x 291.9         rlu_top_clock_route.rst
+T7      4129ff2   sign-off run 1        +34.6         0          +9.0       --        0      504.1 x 291.9         rlu_top_signoff_1.txt
+T8      d68c84d   flat timing           +36.2         0          +3.4       --        --     504.1 x 291.9         flat_timing.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
