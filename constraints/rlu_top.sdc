@@ -62,7 +62,11 @@ if {$sdc_mode ne "flow"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Leave the ports undriven when the timing views are written, because the model would otherwise count the clock
+# port's driver into every arc.
+if {![info exists ::sdc_for_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets from the mean clock arrival

@@ -18,10 +18,13 @@ TOP_PLACE_FILES := flow/rlu_top/post_global_place.tcl flow/rlu_top/scan_stitch.t
 TOP_CTS_FILES := $(addprefix flow/rlu_top/,pre_cts.tcl post_cts.tcl slice_clock.tcl repair_constraints.tcl static_test_mode.tcl)
 TOP_ROUTE_FILES := flow/rlu_top/pre_global_route.tcl flow/rlu_top/repair_constraints.tcl
 TOP_FINAL := $(TOP_BUILD)/final
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_SDC := constraints/rlu_top_views.sdc
 TOP_MODES := func mbist shift capture
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-picture top-power-sources
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-report top-picture \
+  top-power-sources
 
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_BUILD)/def/2_floorplan.def
@@ -31,6 +34,7 @@ top-grt: $(TOP_BUILD)/reports/grt_timing.rpt
 top-route: top-grt $(TOP_RESULTS)/5_route.odb
 top-final: $(addprefix $(TOP_FINAL)/rlu_top,.def .gds .v .synth.v) \
   $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reports/final_$(mode).rpt)
+top-views: $(addprefix $(TOP_VIEWS)/rlu_top,.lef _SS.lib _FF.lib _TT.lib .v _SS.spef _FF.spef _TT.spef)
 top-picture: $(TOP_PICTURE)
 top-power-sources: $(TOP_SOURCES)
 
@@ -47,6 +51,13 @@ $(TOP_FINAL)/rlu_top.gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_FINAL)/rlu_top.v: $(TOP_RESULTS)/6_final.v
 	$(COPY)
 $(TOP_FINAL)/rlu_top.synth.v: $(TOP_SYNTH)
+	$(COPY)
+
+# Netlist and parasitics for integration. The kit has one set of extraction rules, so every corner gets the same
+# parasitics.
+$(TOP_VIEWS)/rlu_top.v: $(TOP_RESULTS)/6_final.v
+	$(COPY)
+$(TOP_VIEWS)/rlu_top_%.spef: $(TOP_RESULTS)/6_final.spef
 	$(COPY)
 
 # Trace the slice's chains, whose lengths the top segments are balanced against
