@@ -406,3 +406,115 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_SEQ_LIBS)
 	FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_MARGIN_PS=$(FLAT_MARGIN_PS) \
 	$(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
 	status=$$?; grep '^flat_timing' $(FLAT_WORK)/$*.log; exit $$status
+
+# Hand-off set for chip integration: each level's views, the top's DEF, the constraints, the pin order files and the
+# test specification, copied afresh into one folder with a sha256 checksum of every file in MANIFEST
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SLICE := $(addprefix $(SLICE_VIEWS)/rlu_slice,.lef .gds .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+  flow/rlu_slice/pin_order.cfg
+HANDOFF_TOP := $(TOP_FINAL)/rlu_top.gds $(TOP_FINAL)/rlu_top.def \
+  $(addprefix $(TOP_VIEWS)/rlu_top,.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+  flow/rlu_top/pin_order.cfg
+HANDOFF_SDC := $(TOP_SDC) $(SLICE_SDC) $(TOP_VIEW_SDC) $(SLICE_VIEW_SDC)
+HANDOFF_DOC := doc/test.rst
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_DOC)
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/rlu_slice $(HANDOFF)/rlu_top $(HANDOFF)/constraints $(HANDOFF)/doc
+	@echo "handoff: copying into $(HANDOFF)"
+	cp $(HANDOFF_SLICE) $(HANDOFF)/rlu_slice/
+	cp $(HANDOFF_TOP) $(HANDOFF)/rlu_top/
+	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
+	cp $(HANDOFF_DOC) $(HANDOFF)/doc/
+
+# List every file with its checksum, in the format that sha256sum --check reads, and check the list at once
+	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST
+	@expected=$(words $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_DOC)); \
+	listed=$$(wc -l < $(HANDOFF)/MANIFEST); \
+	if [ $$listed -ne $$expected ]; then echo "handoff: FAIL, $$listed files listed, $$expected expected"; exit 1; fi
+	@cd $(HANDOFF) && sha256sum --check --quiet MANIFEST
+	@echo "handoff: PASS, $$(wc -l < $(HANDOFF)/MANIFEST) files and their checksums in $(HANDOFF)/MANIFEST"
+
+# Sign-off from a clean checkout: both levels to GDS and views, the sign-off command on the slice and then on the top,
+# whose levels check reads the slice's run, the top's MBIST workload for IR drop, and the project's own checks. Once
+# the build has passed, every step runs even when an earlier one fails, so that one run lists every failure. A full
+# sign-off run passes only on its own PASS, because OPEN also exits 0, with its misses on the pending list. The MBIST
+# run, cut to power and IR drop, passes on PARTIAL with no failed check.
+SIGNOFF_LOGS := build/signoff_steps
+SIGNOFF_JOBS ?= 8
+SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views
+SIGNOFF_BUILD_COMMAND = $(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD)
+SIGNOFF_RUN_LINES := ^(SIGNOFF|FAIL|ERROR)[ ]
+SIGNOFF_CHECK_LINES := ^[a-z_]+: (PASS|FAIL)
+SIGNOFF_MBIST_IR := signoff run signoff/rlu_top.toml -D workload=mbist --only power,ir --out build/signoff/rlu_top_mbist_ir \
+  -j $(SIGNOFF_JOBS)
+SIGNOFF_CHECKS := sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top check-slice-floorplan \
+  check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-flat-timing
+SIGNOFF_STEPS := build signoff-slice signoff-top signoff-top-mbist-ir $(SIGNOFF_CHECKS)
+
+# Run one step with its log and record its result: the step's name, its command, the pattern of the log lines to
+# print, and the verdict that a sign-off run must end on
+SIGNOFF_STEP = @start=$$(date +%s); echo "signoff: $(1) started, log in $(SIGNOFF_LOGS)/$(1).log"; \
+  ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; seconds=$$(($$(date +%s) - start)); \
+  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $(SIGNOFF_LOGS)/$(1).log | tail -n 1); \
+  if [ $$status -ne 0 ]; then result=FAIL; \
+  elif [ -z "$(4)" ]; then result=PASS; \
+  elif [ "$$verdict" = "$(4)" ] && ! grep -q -E '^(FAIL|ERROR) ' $(SIGNOFF_LOGS)/$(1).log; then result=PASS; \
+  else result=$${verdict:-FAIL}; fi; \
+  echo "$$result $$seconds" > $(SIGNOFF_LOGS)/$(1).result; \
+  echo "signoff: $(1) $$result in $$seconds s"; \
+  lines=$$(grep -E '$(3)' $(SIGNOFF_LOGS)/$(1).log | sed 's/^/signoff:   /'); \
+  if [ $$result != PASS ] && [ -z "$$lines" ]; then lines=$$(tail -n 15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/signoff:   /'); fi; \
+  if [ -n "$$lines" ]; then printf '%s\n' "$$lines"; fi
+
+SIGNOFF_CHECK = $(call SIGNOFF_STEP,$(1),$(MAKE) --no-print-directory $(2) $(1),$(SIGNOFF_CHECK_LINES))
+
+# Print one line a step, the sign-off verdicts and the overall result
+SIGNOFF_SUMMARY = failed=0; \
+  for step in $(SIGNOFF_STEPS); do \
+    if [ -f $(SIGNOFF_LOGS)/$$step.result ]; then read result seconds < $(SIGNOFF_LOGS)/$$step.result; \
+    else result="not run"; seconds=-; fi; \
+    [ "$$result" = PASS ] || failed=$$((failed + 1)); \
+    printf 'signoff: %-22s %-8s %6s s\n' $$step "$$result" $$seconds; \
+  done; \
+  grep -h '^SIGNOFF ' $(foreach step,signoff-slice signoff-top signoff-top-mbist-ir,$(SIGNOFF_LOGS)/$(step).log) \
+    2>/dev/null | sed 's/^/signoff: /'; \
+  if [ $$failed -eq 0 ]; then echo "signoff: PASS, every level signed off and every check passed"; \
+  else echo "signoff: FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi
+
+.PHONY: signoff
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS)"
+
+# Build every level one target at a time, because the stock flow's route rule names several stages in one call
+	$(call SIGNOFF_STEP,build,$(SIGNOFF_BUILD_COMMAND),^(synth|views|report|copied)[: ])
+	@read result seconds < $(SIGNOFF_LOGS)/build.result; if [ "$$result" != PASS ]; then \
+	  echo "signoff: the build failed, so nothing is judged on the older layouts"; $(SIGNOFF_SUMMARY); exit 1; fi
+
+# Sign off the slice, then the top and its MBIST workload
+	$(call SIGNOFF_STEP,signoff-slice,signoff run signoff/rlu_slice.toml -j $(SIGNOFF_JOBS),$(SIGNOFF_RUN_LINES),PASS)
+	$(call SIGNOFF_STEP,signoff-top,signoff run signoff/rlu_top.toml -j $(SIGNOFF_JOBS),$(SIGNOFF_RUN_LINES),PASS)
+	$(call SIGNOFF_STEP,signoff-top-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
+
+# Run the project's own checks on the final layouts
+	$(call SIGNOFF_CHECK,sim-scan-slice,-j1)
+	$(call SIGNOFF_CHECK,sim-scan-top,-j1)
+	$(call SIGNOFF_CHECK,sim-xcheck,-j1)
+	$(call SIGNOFF_CHECK,sim-mbist-slice,-j1)
+	$(call SIGNOFF_CHECK,sim-mbist-top,-j1)
+	$(call SIGNOFF_CHECK,check-slice-floorplan,-j1)
+	$(call SIGNOFF_CHECK,check-top-floorplan,-j1)
+	$(call SIGNOFF_CHECK,check-slvt,-j1)
+	$(call SIGNOFF_CHECK,check-slvt-top,-j1)
+	$(call SIGNOFF_CHECK,check-chains,-j1)
+	$(call SIGNOFF_CHECK,check-clocks,-k -j3)
+	$(call SIGNOFF_CHECK,check-flat-timing,-j1)
+
+# Print one line a step and the verdict
+	@$(SIGNOFF_SUMMARY)

@@ -134,14 +134,19 @@ slice parasitics                  ``slice-views``            ``build/rlu_slice/v
                                                              ``_FF``
 slice DEF and netlists            ``slice-final``            ``build/rlu_slice/final/rlu_slice.def``, ``.v``,
                                                              ``.synth.v``
+top abstract                      ``top-views``              ``build/rlu_top/views/rlu_top.lef``
+top timing models                 ``top-views``              ``build/rlu_top/views/rlu_top_SS.lib``, ``_TT``,
+                                                             ``_FF``
+top final netlist                 ``top-views``              ``build/rlu_top/views/rlu_top.v``
+top parasitics                    ``top-views``              ``build/rlu_top/views/rlu_top_SS.spef``, ``_TT``,
+                                                             ``_FF``
 top GDS, slices merged            ``top-final``              ``build/rlu_top/final/rlu_top.gds``
 top DEF and netlists              ``top-final``              ``build/rlu_top/final/rlu_top.def``, ``.v``,
                                                              ``.synth.v``
-top parasitics                    ``top-final``              ``build/rlu_top/results/asap7/rlu_top/base/``
-                                                             ``6_final.spef``
 top scan segments                 ``top-place``              ``build/rlu_top/results/asap7/rlu_top/base/``
                                                              ``scan_chains.txt``
 bump feed points                  ``top-power-sources``      ``build/rlu_top/power_sources.toml``
+hand-off set and checksums        ``handoff``                ``build/handoff/``, with ``MANIFEST``
 ================================  =========================  ======================================================
 
 The kit has one set of extraction rules, so the three slice parasitics files are the same extraction. The
