@@ -446,7 +446,8 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_DOC)
 SIGNOFF_LOGS := build/signoff_steps
 SIGNOFF_JOBS ?= 8
 SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views
-SIGNOFF_BUILD_COMMAND = $(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD)
+# The top names the slice's views by the path of their own rules, so that in a clean checkout it finds how to make them
+SIGNOFF_BUILD_COMMAND = $(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD) TOP_SLICE_VIEWS=$(SLICE_VIEWS)
 SIGNOFF_RUN_LINES := ^(SIGNOFF|FAIL|ERROR)[ ]
 SIGNOFF_CHECK_LINES := ^[a-z_]+: (PASS|FAIL)
 SIGNOFF_MBIST_IR := signoff run signoff/rlu_top.toml -D workload=mbist --only power,ir --out build/signoff/rlu_top_mbist_ir \
