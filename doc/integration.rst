@@ -22,7 +22,9 @@ itself. In scan the tester drives all three, in phase during shift. During captu
 in each capture cycle. The block does not rely on the three clock pins being aligned in capture, so you need not
 balance them against each other.
 
-The chip must meet these port budgets, relative to the clock of each group at the block's pins.
+The chip must meet these port budgets. They count from the mean arrival of each group's clock at the block's own
+registers, not from the clock pin, so add the block's clock latency (about 0.41 ns for ``clk`` at SS) when you budget
+from the pins. The top's timing models already count it.
 
 =====================================  ==============================  ========================================
 Ports                                  Input delay (outside)           Output delay (outside)
@@ -156,6 +158,8 @@ modes, which takes its mode from the environment variable ``SIGNOFF_MODE`` (``fu
 port drivers. The shift and MBIST simulations on the final netlists are ``make sim-scan-top`` and
 ``make sim-mbist-top``.
 
-No abstract or timing model of the top is built yet. Until it is, you must time the block from its netlist, its
-parasitics and its constraints. Figures that rest on the kit's abstract or typical-only SRAM views are estimates,
+The top's timing models are written from ``constraints/rlu_top_views.sdc`` in the same way. They leave out the
+bounds on the clock-domain crossings and the reset pins, so those read tighter in the models than in the block. The
+constraints source the sign-off command's helper for the mean clock arrival, so you need that helper, or the
+arrivals it computes, to read them elsewhere. Figures that rest on the kit's abstract or typical-only SRAM views are estimates,
 and the run records say which.
