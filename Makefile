@@ -382,13 +382,13 @@ check-flat-timing: $(FLAT_SEQ_LIBS)
 	@echo "flat_timing: $(words $(FLAT_SESSIONS)) sessions, $(FLAT_JOBS) at a time, logs in $(FLAT_WORK)"
 	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(FLAT_SESSIONS); \
 	echo "flat_timing: slack in ps, each part's WNS from the worst path to each endpoint"; \
-	printf 'flat_timing: %-8s %-6s %8s %9s %8s %8s %8s %8s %9s %8s %8s %8s %s\n' mode corner setup TNS slice top across \
-	  hold TNS slice top across result; \
+	printf 'flat_timing: %-7s %-6s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %s\n' mode corner setup TNS slice top across \
+	  ports hold TNS slice top across ports result; \
 	passed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  line=$$(cat $(FLAT_WORK)/$$(echo $${session#flat-timing-} | tr - _).summary 2>/dev/null) || \
-	    line="$$(echo $${session#flat-timing-} | tr - ' ') - - - - - - - - - - FAIL"; \
-	  printf 'flat_timing: %-8s %-6s %8s %9s %8s %8s %8s %8s %9s %8s %8s %8s %s\n' $$line; \
+	    line="$$(echo $${session#flat-timing-} | tr - ' ') - - - - - - - - - - - - FAIL"; \
+	  printf 'flat_timing: %-7s %-6s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %s\n' $$line; \
 	  case "$$line" in *PASS) passed=$$((passed + 1));; esac; \
 	done; \
 	if [ $$passed -eq $(words $(FLAT_SESSIONS)) ]; then echo "flat_timing: PASS"; \

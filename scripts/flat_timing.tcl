@@ -29,7 +29,7 @@ proc verdict {text ok} {
 proc give_up {message} {
   puts "flat_timing: $::label: cannot run: $message: FAIL"
   set stream [open $::summary w]
-  puts $stream "$::mode $::corner - - - - - - - - - - FAIL"
+  puts $stream "$::mode $::corner - - - - - - - - - - - - FAIL"
   close $stream
   exit 1
 }
@@ -72,7 +72,7 @@ if {[catch {
 }
 progress "read [llength $::env(FLAT_LIBS)] libraries and linked rlu_top"
 
-# Every slice instance must be the slice's netlist, and every leaf cell must have a library view
+# Require every slice instance to link to the slice netlist and every leaf cell to have a library view
 set slices [get_cells -quiet -filter "ref_name == rlu_slice" *]
 set slice_names [lsort [lmap cell $slices { get_full_name $cell }]]
 set flat_slices {}
@@ -114,21 +114,25 @@ if {[regexp -all {Found \d+} $annotation] != 2} {
   give_up "cannot read the parasitic annotation report"
 }
 set unannotated {}
+set unloaded 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set pin [get_pins -quiet $name]
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set pin [get_pins -quiet $pattern]
   if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
+    set pin [get_ports -quiet $pattern]
   }
   set loads [expr {$pin eq "" ? 1 : [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]]}]
   if {$loads > 0} {
     lappend unannotated $name
+  } else {
+    incr unloaded
   }
 }
-verdict "[llength $unannotated] loaded nets without parasitics (at most $unannotated_limit)[expr {[llength $unannotated] ? ": [lrange $unannotated 0 4]" : ""}]" \
+verdict "[llength $unannotated] loaded nets without parasitics (at most $unannotated_limit, $unloaded without a load left out)[expr {[llength $unannotated] ? ": [lrange $unannotated 0 4]" : ""}]" \
   [expr {[llength $unannotated] <= $unannotated_limit}]
 
 # Read the top's constraints in this mode, with the clocks through the built trees
@@ -176,16 +180,22 @@ proc block_of {name} {
   return top
 }
 
-# Sort each endpoint's worst path: inside one slice, inside the top, or across the slice boundary
+# Sort each endpoint's worst path: inside one slice, inside the top, across the slice boundary, or from or to a
+# port of the top. Port paths stand apart because their budgets count from the register nearest the mean clock
+# arrival, and here that mean takes in every register of the slices too.
 proc classify {side} {
   set worst {}
   set first {}
   foreach end [sta::find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
-    set from [get_full_name [get_property $end startpoint]]
-    set to [get_full_name [get_property $end endpoint]]
+    set start_pin [get_property $end startpoint]
+    set end_pin [get_property $end endpoint]
+    set from [get_full_name $start_pin]
+    set to [get_full_name $end_pin]
     set from_block [block_of $from]
     set to_block [block_of $to]
-    if {$from_block eq $to_block} {
+    if {[$start_pin is_top_level_port] || [$end_pin is_top_level_port]} {
+      set part ports
+    } elseif {$from_block eq $to_block} {
       set part [expr {$from_block eq "top" ? "top" : "slice"}]
     } else {
       set part across
@@ -199,7 +209,7 @@ proc classify {side} {
     }
   }
   set figures {}
-  foreach part {slice top across} {
+  foreach part {slice top across ports} {
     if {![dict exists $worst $part]} {
       dict set figures $part {}
       continue
@@ -233,7 +243,7 @@ package require json
 set slice_run [expr {[info exists ::env(FLAT_SLICE_RUN)] ? $::env(FLAT_SLICE_RUN) : ""}]
 set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : ""}]
 
-# Whole hierarchy, then by part, against each level alone
+# Report the whole hierarchy, then each part against its level alone
 set boundary {}
 foreach name $slice_names {
   foreach pin [get_pins $name/*] {
@@ -249,7 +259,7 @@ foreach {side check} {max setup min hold} {
   set parts [classify $side]
   progress "$check: WNS [ps $wns] ps, TNS [ps $tns] ps"
   lappend line [format %.1f $wns] [format %.1f $tns]
-  foreach part {slice top across} {
+  foreach part {slice top across ports} {
     set figures [dict get $parts $part]
     if {![llength $figures]} {
       set text "$check $part: no endpoint"
@@ -261,14 +271,14 @@ foreach {side check} {max setup min hold} {
     }
     if {$part eq "slice"} {
       append text ", slice alone [block_figure $slice_run ${check}_slack_${mode}_${corner}_ns] ps"
-    } elseif {$part eq "top"} {
-      append text ", top alone [block_figure $top_run ${check}_slack_${mode}_${corner}_ns] ps"
     }
     puts "flat_timing: $label: $text"
     if {[llength $figures]} {
       puts "flat_timing: $label: $check $part: worst from $from to $to"
     }
   }
+  puts "flat_timing: $label: $check of the top alone, slices by their timing model and ports included:\
+    [block_figure $top_run ${check}_slack_${mode}_${corner}_ns] ps"
 
   # List the worst paths that pass a slice pin, each slice's clock pin aside
   set crossing {}
