@@ -25,8 +25,10 @@ module rlu_mbist_seq
 );
 
   localparam int DRAIN_BITS = $clog2(DRAIN_CYCLES);
+  localparam int SETTLE_CYCLES = 3;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    SETTLE,
     IDLE,
     DRAIN,
     RUN,
@@ -38,6 +40,7 @@ module rlu_mbist_seq
   logic                  quiet;
   logic [DRAIN_BITS-1:0] drain_count;
   logic                  done_cleared;
+  logic [1:0]            settle_count;
 
   rlu_sync #(.WIDTH(1)) u_start_sync (
     .clk   (clk),
@@ -51,18 +54,35 @@ module rlu_mbist_seq
   // Run sequence
   // The slices hold bist_done until they see the next start, so the run waits
   // for every done to fall before it waits for them all to rise.
+  // A core reset leaves the ports closed until the start synchronizer has
+  // settled. A start level that is still high then restarts the run with the
+  // ports kept closed, rather than letting lookups in for a few cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
+      state <= SETTLE;
+      settle_count <= '0;
       drain_count <= '0;
       done_cleared <= 1'b0;
       bist_start <= 1'b0;
-      close_ports <= 1'b0;
+      close_ports <= 1'b1;
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
       bist_start <= 1'b0;
       case (state)
+        SETTLE: begin
+          settle_count <= settle_count + 1'b1;
+          if (settle_count == 2'(SETTLE_CYCLES - 1)) begin
+            if (start_sync) begin
+              busy <= 1'b1;
+              drain_count <= '0;
+              state <= DRAIN;
+            end else begin
+              close_ports <= 1'b0;
+              state <= IDLE;
+            end
+          end
+        end
         IDLE: begin
           if (start_sync) begin
             close_ports <= 1'b1;
