@@ -36,5 +36,6 @@ T4      669383e   clock tree            +43.1         0          +10.0      --  
 T5      669383e   global route          -44.8         -88        +6.8       346       --     504.1 x 291.9         rlu_top_clock_route.rst
 T6      d23c63d   detailed route        +31.4         0          +7.7       --        0      504.1 x 291.9         rlu_top_clock_route.rst
 T7      4129ff2   sign-off run 1        +34.6         0          +9.0       --        0      504.1 x 291.9         rlu_top_signoff_1.txt
-T8      d68c84d   flat timing           +36.2         0          +3.4       --        --     504.1 x 291.9         flat_timing.rst
+T8      e61b91d   flat timing           +41.5         0          +1.9       --        --     504.1 x 291.9         flat_timing.rst
+T9      dd794f7   sign-off run 2        +34.6         0          +9.0       --        0      504.1 x 291.9         rlu_top_signoff_2.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
