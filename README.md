@@ -22,21 +22,21 @@ names the run that gave it; the runs table gives each run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +45.2 ps setup, +10.6 ps hold; top +34.6 ps, +9.0 ps; flat +36.2 ps, +3.4 ps | S7, T7, T8 |
+| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +45.2 ps setup, +10.6 ps hold; top +34.6 ps, +9.0 ps; flat +41.5 ps, +1.9 ps | S7, T9, T8 |
 | Uncertainty, OCV | 25 ps setup, 8 ps hold, 5% | as specified in every mode; 10% on the typical-only SRAM views | constraints/ |
-| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 8.6 ps | T7 |
+| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 8.6 ps | T9 |
 | Lookups a cycle, tenants spread over 192 | at least 1.99 | 1.9995 | bench `workload` |
 | Latency, accepted to `rspP_valid` | at most 30 cycles | 28 | bench `latency` |
 | MBIST | under 5,000 core cycles | 2,669 | bench `mbist` |
 | Slice cells (limit 54,000) | 27,000 planned | 9,318 synthesized, 11,785 placed | S7 |
-| Top cells (limit 34,000) | 17,000 planned | 18,805 synthesized, 32,189 placed | T7 |
+| Top cells (limit 34,000) | 17,000 planned | 18,805 synthesized, 32,189 placed | T9 |
 | Whole block | about 179,000 cells, 120 macros | 102,899 logic cells as routed, 120 macros | doc/plan.rst |
 | Slice utilization | 53% | 54.0% placed, 55.0% routed | S1, S7 |
 | Top channels | at most 12 um | 10.26 to 10.37 um | `make check-top-floorplan` |
 | SLVT share | at most 35% of cells | slice 4.3%, top 5.4% | S7, T6 |
 | Chain balance | within 2% at each level | slice 0.31% (317 to 318), top 0.21% (470 to 471) | `make check-chains` |
 | Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.293% at one lookup a cycle, 41.7 mW | slice `--only power,ir`, hot slice |
-| Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.658% with the slices at 33.2 mW; **2.08%** with six slices at 41.7 mW, **1.85%** at MBIST power | runs/ir.rst |
+| Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.658% with the slices at 33.2 mW (T9); **2.08%** with six slices at 41.7 mW, **1.85%** at MBIST power | runs/ir.rst |
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 29/30, 19/20; top 99.7%, 99.7%, 29/30, 20/20 | function runs |
 | Scan shift, MBIST on final netlists | pass | 48 chains shift; MBIST clean and planted fault pass | `make sim-scan-top`, `sim-mbist-top` |
 
@@ -63,6 +63,10 @@ limits.
 
 ## Open
 
+- The routed top predates commit f324523, which keeps the ports closed after a core reset while an MBIST start is
+  pending (found by the testbench's mbist run). The top's layout and its sign-off have to be run again on that RTL;
+  its second full run (T9) failed only on the levels check for this reason and on exceptions read while the
+  constraints file was being edited, and the exceptions check alone on the committed file passes.
 - Top IR drop: 2.08% with all six slices at their hot-slice power, and 1.85% at their MBIST power, against the top's
   1.8% share (`signoff/pending`). The grid over the slices needs strengthening; it has not been changed yet.
 - The slice's passing sign-off run took its power from `u_slice_0`, which is idle in the hot-slice window. The
