@@ -137,7 +137,8 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
      - serious
      - MBIST starts only when both port ends are closed with all landing credits home, and the queues, issue
        registers and slices are empty.
-     - ``+test=mbist`` in part, because its traffic stops 40 cycles before the start and no lookup is on the spine then
+     - ``+test=mbist`` (fourth run, started while both ports run at full rate, so lookups accepted up to the
+       closing are still on the spine)
    * - 20
      - The IR analysis took its activity at one third of a slice's lookup rate, so the slice grid was never checked
        at full rate.
@@ -155,7 +156,8 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
      - moderate
      - The start level is held until the synchronized done returns. A core reset restarts the run, and the ports
        stay closed until it completes.
-     - none yet, because no testbench run asserts ``rst_n`` during a run
+     - ``+test=mbist`` (fifth run, ``rst_n`` pulsed in the March). It first found both ports open for a few cycles
+       after the release; the sequencer now keeps them closed until its start synchronizer has settled.
    * - 23
      - Capture relied on the three clock pins being aligned within 8 ps.
      - moderate
