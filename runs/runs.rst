@@ -21,6 +21,7 @@ S4      1bac87c   detailed route        +38.5         0          +10.9      87  
 S5      83759a0   sign-off run 1        +32.7         0          -5.1       --        0      154.2 x 115.6         rlu_slice_signoff.rst
 S6      1bac87c   sign-off run 3        +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff.rst
 S7      1bac87c   sign-off run 4, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_4.txt
+S8      381d5d0   sign-off run 5, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_5.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)

@@ -13,7 +13,7 @@ rlu_slice,excepted_endpoints,0
 rlu_slice,exceptions,3
 rlu_slice,hold_slack_ns,0.010595
 rlu_slice,period_ns,0.833
-rlu_slice,power_mw,33.211
+rlu_slice,power_mw,41.7341
 rlu_slice,setup_slack_ns,0.04519
 rlu_slice,synth_cells,9318
 rlu_slice,timed_endpoints,26559

@@ -13,7 +13,7 @@ The routed slice, 154.2 x 115.6 um: the destination trie's macros in the two wes
 two east columns, the records and tenant table in the centre, the keep-out at the north-east corner and every pin on
 the south edge. The top (504.1 x 291.9 um, `runs/rlu_top_route.png`) holds two rows of three slices around the spine.
 
-**Status: not signed off.** The slice gave SIGNOFF PASS (run S7 of `runs/runs.rst`). The top has passed every check
+**Status: not signed off.** The slice gives SIGNOFF PASS on the current RTL (run S8 of `runs/runs.rst`). The top has passed every check
 of its sign-off in one run or another, but its static IR drop misses the top's 1.8% share once the slices draw their
 peak power, so the block is not signed off. The open items are listed below and in `signoff/pending`. Each figure
 names the run that gave it; the runs table gives each run's commit.
@@ -22,20 +22,20 @@ names the run that gave it; the runs table gives each run's commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +45.2 ps setup, +10.6 ps hold; top +34.6 ps, +9.0 ps; flat +41.5 ps, +1.9 ps | S7, T9, T8 |
+| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +45.2 ps setup, +10.6 ps hold; top +34.6 ps, +9.0 ps; flat +41.5 ps, +1.9 ps | S8, T9, T8 |
 | Uncertainty, OCV | 25 ps setup, 8 ps hold, 5% | as specified in every mode; 10% on the typical-only SRAM views | constraints/ |
 | Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 8.6 ps | T9 |
 | Lookups a cycle, tenants spread over 192 | at least 1.99 | 1.9995 | bench `workload` |
 | Latency, accepted to `rspP_valid` | at most 30 cycles | 28 | bench `latency` |
 | MBIST | under 5,000 core cycles | 2,669 | bench `mbist` |
-| Slice cells (limit 54,000) | 27,000 planned | 9,318 synthesized, 11,785 placed | S7 |
+| Slice cells (limit 54,000) | 27,000 planned | 9,318 synthesized, 11,785 placed | S8 |
 | Top cells (limit 34,000) | 17,000 planned | 18,805 synthesized, 32,189 placed | T9 |
 | Whole block | about 179,000 cells, 120 macros | 102,899 logic cells as routed, 120 macros | doc/plan.rst |
-| Slice utilization | 53% | 54.0% placed, 55.0% routed | S1, S7 |
+| Slice utilization | 53% | 54.0% placed, 55.0% routed | S1, S8 |
 | Top channels | at most 12 um | 10.26 to 10.37 um | `make check-top-floorplan` |
-| SLVT share | at most 35% of cells | slice 4.3%, top 5.4% | S7, T6 |
+| SLVT share | at most 35% of cells | slice 4.3%, top 5.4% | S4, T6 |
 | Chain balance | within 2% at each level | slice 0.31% (317 to 318), top 0.21% (470 to 471) | `make check-chains` |
-| Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.293% at one lookup a cycle, 41.7 mW | slice `--only power,ir`, hot slice |
+| Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.293% at one lookup a cycle, 41.7 mW | S8 |
 | Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.658% with the slices at 33.2 mW (T9); **2.08%** with six slices at 41.7 mW, **1.85%** at MBIST power | runs/ir.rst |
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 29/30, 19/20; top 99.7%, 99.7%, 29/30, 20/20 | function runs |
 | Scan shift, MBIST on final netlists | pass | 48 chains shift; MBIST clean and planted fault pass | `make sim-scan-top`, `sim-mbist-top` |
@@ -66,12 +66,10 @@ limits.
 - The routed top predates commit f324523, which keeps the ports closed after a core reset while an MBIST start is
   pending (found by the testbench's mbist run). The top's layout and its sign-off have to be run again on that RTL;
   its second full run (T9) failed only on the levels check for this reason and on exceptions read while the
-  constraints file was being edited, and the exceptions check alone on the committed file passes.
+  constraints file was being edited, and the exceptions check alone on the committed file passes. The slice has
+  since passed on the new RTL (S8).
 - Top IR drop: 2.08% with all six slices at their hot-slice power, and 1.85% at their MBIST power, against the top's
   1.8% share (`signoff/pending`). The grid over the slices needs strengthening; it has not been changed yet.
-- The slice's passing sign-off run took its power from `u_slice_0`, which is idle in the hot-slice window. The
-  configuration now names `u_slice_2`; its power and IR run alone gives 41.7 mW and 0.293%, but the whole slice run has
-  not been repeated with it.
 - Global routing ends with overflow (87 tracks in the slice, 346 in the top, against a capacity cut to 75%), although
   detailed routing is clean at both levels. The slice's overflow comes from the table read-back bringing all 20 macro
   words to the centre.
