@@ -67,7 +67,8 @@ limits.
   pending (found by the testbench's mbist run). The top's layout and its sign-off have to be run again on that RTL;
   its second full run (T9) failed only on the levels check for this reason and on exceptions read while the
   constraints file was being edited, and the exceptions check alone on the committed file passes. The slice has
-  since passed on the new RTL (S8).
+  since passed on the new RTL (S8). Until the top is laid out again, its netlists fail the testbench's mbist run in
+  gate-level simulation on that bug.
 - Top IR drop: 2.08% with all six slices at their hot-slice power, and 1.85% at their MBIST power, against the top's
   1.8% share (`signoff/pending`). The grid over the slices needs strengthening; it has not been changed yet.
 - Global routing ends with overflow (87 tracks in the slice, 346 in the top, against a capacity cut to 75%), although
@@ -79,7 +80,9 @@ limits.
   and voltage monitor in a keep-out without an abstract that leaves it open.
 - Sign-off's DRC draws a sample of windows. In windows it did not draw, both levels show markers of three kinds
   (stacked clock gates, joins between decap cells, short M4 stubs).
-- One top mutant (the arbiter's age term) survives: no traffic tried so far reaches the state that shows it. The TAP's
+- One top mutant (the arbiter's age term) survives: it shows only when a broadcast write lands in one exact queue
+  state, which random traffic reached once in 500 writes and the committed runs do not reach. The new settle counter
+  of the MBIST sequencer is thinly tested. The TAP's
   falling-edge update has no check at the ports.
 - The equivalence check in CI proves the placed slice with registers matched freely; the one-to-one pairing gives no
   answer.
