@@ -113,7 +113,7 @@ Power and bumps
 
 Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard. The grid is
 centred on the die, 10 x 6 bumps with the first, a VDD bump, at (27.072, 20.935) um. Each bump needs a 16 um landing
-pad over two of the block's vertical M9 straps of its own net, which are 1.6 um wide and 8.333 um apart. The M8 straps
+pad over two of the block's vertical M9 straps of its own net, which are 2.0 um wide and 6.25 um apart. The M8 straps
 run across them at the same pitch.
 
 The block's IR analysis feeds each bump at five points 3 um apart on each of those two straps, centred on the bump,

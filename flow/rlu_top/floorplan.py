@@ -40,9 +40,13 @@ SLOTS = {
 # Bumps and the upper grid
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
-STRAPS_PER_BUMP = 6
-M9_WIDTH = 1.6
-M8_WIDTH = 1.6
+
+# Upper straps at the kit's widest M8 and M9 (2.0 um), as close as the 1.0 um
+# spacing of wide metal allows. At 1.6 um and six straps a bump the top dropped
+# 2.08% with all six slices at their peak power, against its 1.8% share.
+STRAPS_PER_BUMP = 8
+M9_WIDTH = 2.0
+M8_WIDTH = 2.0
 
 PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 PIN_EDGE_MARGIN = 1.0
