@@ -151,7 +151,8 @@ sim-placed-netlists:
 	$(call SIM_PLACED_NETLIST,$(SIM_PLACED_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef,$(TOP_PLACED),build/simchecks/rlu_top_place.v)
 
 # Layout checks: floorplan and scan targets, SLVT share, chain balance and clock trees. Each reads the layout as it
-# stands and builds nothing, so run the level's flow to the stage first. A missing file fails the check.
+# stands and builds nothing, so run the level's flow to the stage first. A missing file fails the check. The
+# floorplan checks also read each level's abstract, in which every keep-out must be open, so build the views too.
 CHECK_WORK := build/checks
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 CHECK_SLICE_DEF ?= $(SLICE_WORK)/def/3_place.def
@@ -159,17 +160,19 @@ CHECK_SLICE_NETLIST ?= $(SLICE_WORK)/final/rlu_slice.v
 CHECK_TOP_DEF ?= $(TOP_PLACED)
 CHECK_TOP_NETLIST ?= $(TOP_PLACED)
 CHECK_SLICE_LEF = $(TOP_SLICE_VIEWS)/rlu_slice.lef
+CHECK_SLICE_ABSTRACT ?= $(SLICE_VIEWS)/rlu_slice.lef
+CHECK_TOP_ABSTRACT ?= $(TOP_VIEWS)/rlu_top.lef
 
 .PHONY: check-slice-floorplan check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-selftest
 
 check-slice-floorplan:
 	$(PYTHON) scripts/check_floorplan.py slice $(CHECK_SLICE_DEF) flow/rlu_slice/config.mk --lef $(CHECK_LEFS) \
-	  --generated $(SLICE_WORK)/floorplan --limits signoff/rlu_slice.limits.toml
+	  --generated $(SLICE_WORK)/floorplan --limits signoff/rlu_slice.limits.toml --abstract $(CHECK_SLICE_ABSTRACT)
 
 check-top-floorplan:
 	$(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP_DEF) flow/rlu_top/config.mk --lef $(CHECK_LEFS) \
 	  $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) --limits signoff/rlu_top.limits.toml \
-	  --block rlu_slice=$(CHECK_SLICE_NETLIST)
+	  --block rlu_slice=$(CHECK_SLICE_NETLIST) --abstract $(CHECK_TOP_ABSTRACT)
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py $(CHECK_SLICE_DEF) --lef $(CHECK_LEFS)
@@ -331,8 +334,9 @@ ci-early-top: ci-top-place $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,early-top,signoff run signoff/rlu_top.toml --early $(TOP_SYNTH) --out $(CI_WORK)/top_early \
 	  -j 3,$(CI_VERDICTS))
 
-# Floorplan, scan and SLVT targets of the placed slice, and those checks against their own bad inputs
-ci-slice-floorplan: ci-slice-place
+# Floorplan, scan and SLVT targets of the placed slice, and those checks against their own bad inputs. The
+# floorplan check reads the slice's abstract, so it waits for the step that builds the slice's views.
+ci-slice-floorplan: ci-top-place
 	$(call CI_STEP,slice-floorplan,$(MAKE) --no-print-directory -j1 check-slice-floorplan,^check_floorplan: (PASS|FAIL)|: FAIL)
 
 ci-slvt: ci-slice-place

@@ -137,7 +137,7 @@ def check_layers(data, lef, settings, limits, verdict, supply_layer_required):
 
 # Check the slice
 
-def check_slice(data, lef, settings, limits, generated, verdict, utilization, tolerance):
+def check_slice(data, lef, settings, limits, generated, verdict, utilization, tolerance, abstract):
     die = data.die
     check_aspect(data, verdict)
 
@@ -187,7 +187,10 @@ def check_slice(data, lef, settings, limits, generated, verdict, utilization, to
     size_ok = abs(keepout[2] - keepout[0] - KEEPOUT_UM) < EPSILON and abs(keepout[3] - keepout[1] - KEEPOUT_UM) < EPSILON
     verdict.item(f"keep-out {fmt(keepout)} is {keepout[2] - keepout[0]:.3f} x {keepout[3] - keepout[1]:.3f} um at the "
                  f"north-east corner", corner_ok and size_ok, "")
-    check_keepout(data, lef, limits, keepout, verdict)
+    blocked = lef.layers[:layer_index(lef, limits["routing"]["top_layer"]) + 1]
+    check_keepout(data, lef, blocked, keepout, verdict)
+    if abstract:
+        check_abstract(abstract, data.design, {"keep-out": keepout}, blocked, blocked, verdict)
 
     # Find the signal pins on the south edge, facing the spine
     signal = {name: pin for name, pin in data.pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -233,24 +236,23 @@ def check_slice(data, lef, settings, limits, generated, verdict, utilization, to
     check_layers(data, lef, settings, limits, verdict, supply_layer_required=True)
 
 
-def check_keepout(data, lef, limits, keepout, verdict):
-    layers = lef.layers[:layer_index(lef, limits["routing"]["top_layer"]) + 1]
-
+def check_keepout(data, lef, layers, keepout, verdict, label="keep-out", blocks=()):
     placement = [b for b in data.blockages if b["kind"] == "placement" and covers(b["box"], keepout)]
-    verdict.item(f"keep-out covered by a placement blockage", bool(placement), "no placement blockage covers it")
+    verdict.item(f"{label} covered by a placement blockage", bool(placement), "no placement blockage covers it")
     covered = {b["layer"] for b in data.blockages if b["kind"] == "routing" and covers(b["box"], keepout)}
     missing = [layer for layer in layers if layer not in covered]
-    verdict.item(f"keep-out covered by routing obstructions on {layers[0]} to {layers[-1]}", not missing,
+    verdict.item(f"{label} covered by routing obstructions on {layers[0]} to {layers[-1]}", not missing,
                  f"none on {', '.join(missing)}")
 
+    # Look for instances and rows, passing over the blocks that hold the keep-out
     inside = [name for name, c in data.components.items()
-              if c["status"] and overlap(component_box(c, lef), keepout) > 0]
-    verdict.item(f"{len(inside)} instances in the keep-out", not inside, ", ".join(inside[:4]))
+              if c["status"] and name not in blocks and overlap(component_box(c, lef), keepout) > 0]
+    verdict.item(f"{len(inside)} instances in the {label}", not inside, ", ".join(inside[:4]))
     site_heights = {row["site"]: lef.sites[row["site"]][1] for row in data.rows}
     rows = [row["name"] for row in data.rows
             if overlap((row["x"], row["y"], row["x"] + row["count_x"] * row["step_x"],
                         row["y"] + site_heights[row["site"]]), keepout) > 0]
-    verdict.item(f"{len(rows)} rows in the keep-out", not rows, ", ".join(rows[:4]))
+    verdict.item(f"{len(rows)} rows in the {label}", not rows, ", ".join(rows[:4]))
 
     # Look for wires of any net on the blocked layers
     vias = dict(lef.via_layers) | data.vias
@@ -262,8 +264,83 @@ def check_keepout(data, lef, limits, keepout, verdict):
             for layer, box in routed_shapes(text, data.units, vias, widths):
                 if layer in layers and overlap(box, keepout) > 0:
                     hits.setdefault(f"{kind} net {name}", set()).add(layer)
-    verdict.item(f"{len(hits)} nets with wires on {layers[0]} to {layers[-1]} in the keep-out", not hits,
+    verdict.item(f"{len(hits)} nets with wires on {layers[0]} to {layers[-1]} in the {label}", not hits,
                  "; ".join(f"{net} on {', '.join(sorted(found))}" for net, found in list(hits.items())[:4]))
+
+
+def pin_shapes(path, master):
+    """Every pin shape of one macro of a LEF file, as (pin, layer, box in um)."""
+    text = Path(path).read_text()
+    body = re.search(rf"^MACRO {re.escape(master)}\n(.*?)^END {re.escape(master)}\b", text, re.M | re.S)
+    if not body:
+        raise CheckError(f"{path} has no macro {master}")
+    shapes = []
+    for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", body.group(1), re.M | re.S):
+        layer = None
+        for line in pin.group(2).splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((pin.group(1), layer, tuple(float(v) for v in words[-4:])))
+    return shapes
+
+
+def lef_file(paths, master):
+    """The LEF file among the given ones that defines a macro."""
+    for path in paths:
+        if re.search(rf"^MACRO {re.escape(master)}\s*$", Path(path).read_text(), re.M):
+            return path
+    raise CheckError(f"no LEF file given defines {master}")
+
+
+def uncovered(outline, holes, rects):
+    """Area of the outline, less the holes, that no rectangle covers, in um2."""
+    nm = lambda box: tuple(round(v * 1000) for v in box)
+    pieces = [nm(outline)]
+    for cut in [nm(box) for box in holes] + [nm(box) for box in rects]:
+        remaining = []
+        for x0, y0, x1, y1 in pieces:
+            a, b, c, d = max(cut[0], x0), max(cut[1], y0), min(cut[2], x1), min(cut[3], y1)
+            if a >= c or b >= d:
+                remaining.append((x0, y0, x1, y1))
+                continue
+            # Keep the strips below, above, west and east of the cut
+            strips = [(x0, y0, x1, b), (x0, d, x1, y1), (x0, b, a, d), (c, b, x1, d)]
+            remaining += [strip for strip in strips if strip[0] < strip[2] and strip[1] < strip[3]]
+        pieces = remaining
+    return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in pieces) / 1e6
+
+
+def check_abstract(path, master, keepouts, open_layers, blocked_layers, verdict):
+    """Each keep-out open in an abstract on the open layers, and the rest of its outline blocked."""
+    abstract = read_lef([path]).macros.get(master)
+    if abstract is None:
+        raise CheckError(f"{path} has no macro {master}")
+    width, height = abstract["size"]
+    outline = (0.0, 0.0, width, height)
+    label = f"abstract {Path(path).name}"
+    pins = pin_shapes(path, master)
+    for name, box in keepouts.items():
+        blocked = sorted({layer for layer, rect in abstract["obs"]
+                          if layer in open_layers and overlap(rect, box) > 0})
+        entered = sorted({f"{pin} on {layer}" for pin, layer, rect in pins
+                          if layer in open_layers and overlap(rect, box) > 0})
+        verdict.item(f"{label} leaves the {name} at {fmt(box)} open on {open_layers[0]} to {open_layers[-1]}",
+                     not blocked and not entered,
+                     "; ".join(([f"blocked on {', '.join(blocked)}"] if blocked else []) +
+                               ([f"pins {', '.join(entered[:4])}"] if entered else [])))
+
+    # Hold the rest of the outline blocked on every layer that the level uses
+    gaps = {}
+    for layer in blocked_layers:
+        holes = list(keepouts.values()) if layer in open_layers else []
+        area = uncovered(outline, holes, [rect for obs_layer, rect in abstract["obs"] if obs_layer == layer])
+        if area > 0:
+            gaps[layer] = area
+    verdict.item(f"{label} blocks {blocked_layers[0]} to {blocked_layers[-1]} over the rest of its "
+                 f"{width:.3f} x {height:.3f} um outline", not gaps,
+                 ", ".join(f"{area:.3f} um2 open on {layer}" for layer, area in gaps.items()))
 
 
 def place_box(box, component, width, height):
@@ -284,7 +361,7 @@ def covers(outer, inner):
 
 # Check the top
 
-def check_top(data, lef, settings, limits, generated, verdict, block_limits):
+def check_top(data, lef, lef_paths, settings, limits, generated, verdict, block_limits, abstract):
     die = data.die
     plan = json.loads((generated / "floorplan.json").read_text())
     same = all(abs(a - b) < EPSILON for a, b in zip(plan["die"], die))
@@ -319,22 +396,33 @@ def check_top(data, lef, settings, limits, generated, verdict, block_limits):
     verdict.item(f"{len(slices)} blocks placed as generated", not moved, "; ".join(moved[:3]))
 
     # Find each block's keep-out at an outer corner of the die
+    keepouts = {}
     for name in rows["north"] + rows["south"]:
         master = slices[name]["master"]
         width, height = lef.macros[master]["size"]
         local = (width - KEEPOUT_UM, height - KEEPOUT_UM, width, height)
         placed = place_box(local, slices[name], width, height)
+        keepouts[name] = (master, local, placed)
         outer = abs(placed[3] - boxes[name][3]) < EPSILON if name in rows["north"] else \
             abs(placed[1] - boxes[name][1]) < EPSILON
-        blocked_layers = lef.layers[:layer_index(lef, block_limits[master]["routing"]["top_layer"]) + 1]
-        open_layers = [layer for layer in blocked_layers
-                       if not any(covers(box, local) for obs_layer, box in lef.macros[master]["obs"] if obs_layer == layer)]
-        verdict.item(f"{name} keep-out at {fmt(placed)}, on the die-edge side, blocked on {blocked_layers[0]} to "
-                     f"{blocked_layers[-1]} in the abstract", outer and not open_layers,
-                     ("faces the spine" if not outer else "") + (f" open on {', '.join(open_layers)}" if open_layers else ""))
+        verdict.item(f"{name} keep-out at {fmt(placed)}, on the die-edge side", outer, "faces the spine")
         inside = [n for n, c in data.components.items() if n not in slices and c["status"]
                   and overlap(component_box(c, lef), placed) > 0]
         verdict.item(f"{len(inside)} top instances over the keep-out of {name}", not inside, ", ".join(inside[:3]))
+
+    # Follow the keep-outs through the block's abstract, the top's blockages and wires, and the top's abstract
+    if abstract:
+        block_layers = {}
+        for name, (master, local, placed) in keepouts.items():
+            layers = lef.layers[:layer_index(lef, block_limits[master]["routing"]["top_layer"]) + 1]
+            if master not in block_layers:
+                check_abstract(lef_file(lef_paths, master), master, {"keep-out": local}, layers, layers, verdict)
+                block_layers[master] = layers
+            check_keepout(data, lef, layers, placed, verdict, label=f"keep-out of {name}", blocks=set(slices))
+        open_layers = max(block_layers.values(), key=len)
+        top_layers = lef.layers[:layer_index(lef, limits["routing"]["top_supply_layer"]) + 1]
+        top_keepouts = {f"keep-out of {name}": box for name, (_, _, box) in keepouts.items()}
+        check_abstract(abstract, data.design, top_keepouts, open_layers, top_layers, verdict)
 
     # Measure the channels between the blocks and to the die edge
     widths = {}
@@ -433,6 +521,9 @@ def main():
     parser.add_argument("--limits", required=True, help="the level's locked limits")
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=FILE",
                         help="netlist or DEF of a hardened block, for the chains through it")
+    parser.add_argument("--abstract", help="the level's abstract, in which every keep-out must be open on the "
+                        "block's layers; at the top the keep-outs are then also held to the top's blockages and "
+                        "wires and to the block's abstract")
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, help="slice target, percent")
     parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE, help="points either side")
     args = parser.parse_args()
@@ -447,7 +538,8 @@ def main():
             limits = tomllib.load(stream)
         generated = Path(args.generated)
         if args.level == "slice":
-            check_slice(data, lef, settings, limits, generated, verdict, args.utilization, args.tolerance)
+            check_slice(data, lef, settings, limits, generated, verdict, args.utilization, args.tolerance,
+                        args.abstract)
         else:
             # Read each hardened block's limits from beside the level's
             block_limits = {}
@@ -456,7 +548,7 @@ def main():
                     block_limits[master] = tomllib.load(stream)
             if not block_limits:
                 raise CheckError("the top needs the netlist of its hardened block (--block)")
-            check_top(data, lef, settings, limits, generated, verdict, block_limits)
+            check_top(data, lef, args.lef, settings, limits, generated, verdict, block_limits, args.abstract)
         check_chains(data, lef, settings, args.block, verdict, args.level)
     except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         verdict.error(error)

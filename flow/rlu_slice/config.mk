@@ -39,3 +39,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(SLICE_DIR)/pre_final_report.tcl

@@ -1,5 +1,18 @@
 # Top power grid
 
+# Block each slice's keep-out for placement and on the slices' layers, so that the grid and every later step stay
+# out of it. This is the first step that sees the slices placed, and the keep-outs follow from their places.
+source $::env(TOP_DIR)/keepouts.tcl
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+dict for {name box} [slice_keepouts] {
+  odb::dbBlockage_create $block {*}$box
+  foreach layer $::keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+  }
+  puts "pdn: keep-out of $name at [lmap value $box { ord::dbu_to_microns $value }] um blocked"
+}
+
 # Connect supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -40,3 +53,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Join the slices' M6 supply pins from the M7 straps
 define_pdn_grid -name slices -macro -cells {rlu_slice} -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# Fail the grid if it puts a shape into a keep-out. The stock step calls pdngen after this file, so the check
+# runs as pdngen returns.
+source $::env(FLOW_DIR)/rlu_slice/keepout_shapes.tcl
+proc check_keepout_grid {args} {
+  dict for {name box} [slice_keepouts] {
+    set found [keepout_shapes $box $::keepout_layers {rlu_slice}]
+    if {[llength $found]} {
+      error "pdn: [llength $found] shapes in the keep-out of $name, such as [join [lrange $found 0 3] {, }]"
+    }
+  }
+  puts "pdn: no grid shape in a slice keep-out on $::keepout_layers"
+}
+trace add execution pdngen leave check_keepout_grid
