@@ -76,7 +76,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
 
 # Final database, DEF, netlist and parasitics, then the merged GDS
 $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef &: \
-  $(SLICE_RESULTS)/5_route.odb
+  $(SLICE_RESULTS)/5_route.odb flow/rlu_slice/pre_final_report.tcl
 	$(SLICE_FLOW) do-finish
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def
@@ -114,7 +114,7 @@ VIEW_LIBS_SS := $(SLOW_LIBS)
 VIEW_LIBS_FF := $(FAST_LIBS)
 VIEW_LIBS_TT := $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(SYNTH_SRAM_LIBS)
 $(SLICE_VIEWS)/rlu_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_SDC) \
-  flow/rlu_slice/write_views.tcl
+  flow/rlu_slice/write_views.tcl flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py
 	@mkdir -p $(@D)
 	@echo "views: rlu_slice_$*.lib, log in $(@D)/views_$*.log"
 	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(VIEW_LIBS_$*)" ODB=$< SPEF=$(SLICE_RESULTS)/6_final.spef \
