@@ -54,8 +54,9 @@ Outline and placement
 
 The top's outline holds the six slices at fixed places. The bottom row is mirrored about x (``FS`` in DEF), so every
 slice has its pins towards the spine and its keep-out at the die edge. Each keep-out is 15 x 15 um, blocked for
-placement and for M1 to M6, and holds the chip's process and voltage monitor, which you connect from M7 and above.
-Coordinates are in um from the die's south-west corner.
+placement and for M1 to M6 in the top's layout, and holds the chip's process and voltage monitor, which you connect
+from M7 and above. The top's abstract leaves the six keep-outs open on M1 to M6 and blocks M7 to M9 over the whole
+outline. Coordinates are in um from the die's south-west corner.
 
 =============  ===============  ===================  ===========  =====================  =====================
 Instance       Position         Origin               Orientation  Keep-out x             Keep-out y
@@ -89,8 +90,8 @@ The order of the pins along each stretch is set by the top's pin order file (``f
 Slice abstract
 ~~~~~~~~~~~~~~
 
-The slice (``rlu_slice``) is a block of 154.224 x 115.560 um. Its abstract blocks M1 to M6 over the whole outline,
-so the top crosses a slice only on M7. In the slice's own frame the keep-out lies at 139.224 to 154.224 um in x and
+The slice (``rlu_slice``) is a block of 154.224 x 115.560 um. Its abstract blocks M1 to M6 over the whole outline
+except the keep-out, which it leaves open, so the top crosses a slice only on M7 and must block the keep-out itself. In the slice's own frame the keep-out lies at 139.224 to 154.224 um in x and
 100.560 to 115.560 um in y. Every signal pin is on M5 at the south edge (y = 0), 251 in all, in four groups.
 
 =====================  ====================================================================================

@@ -177,9 +177,11 @@ self-test targets (``make sim-selftest`` or ``make check-selftest``). A missing 
      - ``check-clocks``
      - a clock with no tree
    * - Flat timing
-     - Not written yet, so timing across the slice boundary is read only through the slice's timing model
-     - none
-     - none
+     - Setup and hold of the whole hierarchy at SS and FF in all four modes, from both levels' sign-off netlists and
+       parasitics, split into paths inside a slice, inside the top, across the boundary and at the ports
+     - ``check-flat-timing``
+     - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (run by hand,
+       ``runs/flat_timing.rst``)
 
 Most of these targets read the placed layouts by default, and their make variables name other files. On the final
 layouts the checks gave these results.
@@ -196,6 +198,3 @@ SLVT share               4.3%                                                   
 Clock report, SS         registers 204.6 to 248.9 ps                              ``clk`` registers 411.3 to
                                                                                   432.7 ps
 =======================  =======================================================  ================================
-
-The failing slice item is the keep-out's routing obstruction on M1 to M6, which the routed slice's final DEF no longer
-carries. No wire of the slice enters the keep-out, and the slice's abstract blocks M1 to M6 over the whole outline.
