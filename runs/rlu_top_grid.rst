@@ -54,6 +54,23 @@ The slack figures of T10 are from ``--only slack,electrical`` on the same layout
 25 items. MBIST on the new top netlist passes in simulation, clean and with a planted fault (``make sim-mbist-top``),
 where the T9 netlist failed on the sequencer bug.
 
+Keep-outs (T11)
+---------------
+
+The slice's abstract now leaves its keep-out open on M1 to M6, and the top blocks each slice's keep-out for placement
+and on M1 to M6 before it builds its grid, so that the chip can place its monitor there from the top's abstract. The
+top was laid out again with the new slice views. The slack figures of both runs are sign-off's slack check on each
+layout; the overflow is the flow's own global-route figure.
+
+=============================================  ==========  ==========
+Figure                                         T10         T11
+=============================================  ==========  ==========
+Setup slack at SS, sign-off (ps)               +31.9       +26.8
+Hold slack at FF, sign-off (ps)                +6.2        +9.4
+Global-route overflow (tracks)                 545         103
+Routed top, floorplan check                    --          128 of 128
+=============================================  ==========  ==========
+
 DRC markers at window edges
 ---------------------------
 

@@ -39,4 +39,6 @@ T6      d23c63d   detailed route        +31.4         0          +7.7       --  
 T7      4129ff2   sign-off run 1        +34.6         0          +9.0       --        0      504.1 x 291.9         rlu_top_signoff_1.txt
 T8      e61b91d   flat timing           +41.5         0          +1.9       --        --     504.1 x 291.9         flat_timing.rst
 T9      dd794f7   sign-off run 2        +34.6         0          +9.0       --        0      504.1 x 291.9         rlu_top_signoff_2.txt
+T10     5933463   detailed route        +31.9         0          +6.2       545       0      504.1 x 291.9         rlu_top_grid.rst
+T11     6578a44   detailed route        +26.8         0          +9.4       103       0      504.1 x 291.9         rlu_top_grid.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
