@@ -158,6 +158,8 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
        stay closed until it completes.
      - ``+test=mbist`` (fifth run, ``rst_n`` pulsed in the March). It first found both ports open for a few cycles
        after the release; the sequencer now keeps them closed until its start synchronizer has settled.
+       ``+test=resets`` pulses ``rst_n`` 0 to 9 cycles after a start and twice with ``tck`` parked, and requires
+       the ports to accept nothing for a whole run after each release.
    * - 23
      - Capture relied on the three clock pins being aligned within 8 ps.
      - moderate
@@ -206,7 +208,8 @@ plan describes the design as changed.
        Update-DR and Test-Logic-Reset, half a ``tck`` cycle later than IEEE 1149.1.
      - moderate
      - They update on the falling edge of ``tck`` in those states, and still clear on ``trst_n`` at once.
-     - ``+test=tap`` checks the instructions, but no committed test checks the edge itself
+     - ``+test=tap`` parks ``tck`` low after the falling edge in Update-DR, and MBIST_START must still close the
+       ports, run and reopen them. The edge of the instruction update is not checked
    * - 28
      - On the placed top, 14 endpoints missed on paths from the core reset synchronizer near the spine centre to the
        result buffer's read logic at the west end, about 250 um and a deep fan-out in one cycle.
@@ -219,4 +222,5 @@ plan describes the design as changed.
        testbench's workload run 1.9905, barely above the goal.
      - moderate
      - A full slice queue admits a word in the cycle its stored head issues. Depth 2 then sustains 1.9996.
-     - ``+test=workload`` and the sign-off goals
+     - ``+test=workload`` and the sign-off goals. ``+test=twoslices`` gives a port three queued heads under
+       broadcast writes, of which only two may issue, and requires every lookup back once and in order
