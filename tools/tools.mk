@@ -2,7 +2,9 @@
 
 SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= /usr/local/bin/laypnr
-NUM_CORES ?= 8
+# The placer and router repeat a layout exactly only at the thread count that made it, and the signed-off slice
+# was laid out with 6
+NUM_CORES ?= 6
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
