@@ -3,7 +3,8 @@
 TOP_BUILD := build/rlu_top
 TOP_SLICE_VIEWS ?= build/rlu_slice/views
 TOP_SDC ?= constraints/rlu_top.sdc
-TOP_THREADS ?= 4
+# The signed-off top was laid out with 6 threads, the count at which the flow repeats it exactly
+TOP_THREADS ?= 6
 TOP_RTL ?= rtl/rlu_pkg.sv $(filter-out rtl/rlu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 TOP_FLOORPLAN := $(TOP_BUILD)/floorplan
