@@ -5,7 +5,9 @@ Each row is one run of the flow or of the sign-off command that decided somethin
 for setup and the worst corner for hold, in ps. Overflow is global-route overflow in tracks, DRC the router's
 violation count after detailed routing, and area the die. A dash means the stage did not produce the figure. Every
 figure of T1 to T3 rests on a slice abstract made from the plan's estimate and is an estimate. Runs T1 to T3 used the
-plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 onwards share one layout.
+plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the
+slice laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and
+T11 onwards use its views.
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
@@ -22,6 +24,7 @@ S5      83759a0   sign-off run 1        +32.7         0          -5.1       --  
 S6      1bac87c   sign-off run 3        +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff.rst
 S7      1bac87c   sign-off run 4, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_4.txt
 S8      381d5d0   sign-off run 5, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_5.txt
+S9      65a4663   sign-off run 6, PASS  +31.0         0          +11.1      88        0      154.2 x 115.6         rlu_slice_signoff_6.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
