@@ -193,8 +193,8 @@ Scan flush               8 of 8 chains                                          
 Reset check              pass on the RTL and the synthesized netlist              pass on both
 MBIST                    clean and planted runs pass                              clean and planted runs pass
 Chain trace              spread 0.31%                                             spread 0.21%
-Floorplan                28 of 29 items, 55.0% utilization                        89 of 89 items
-SLVT share               4.3%                                                     5.4% of 102,899 cells
-Clock report, SS         registers 204.6 to 248.9 ps                              ``clk`` registers 411.3 to
-                                                                                  432.7 ps
+Floorplan                31 of 31 items, 55.2% utilization                        128 of 128 items
+SLVT share               5.1% of 12,129 cells                                     6.0% of 104,051 cells
+Clock report, SS         registers 202.9 to 251.9 ps                              ``clk`` registers 403.0 to
+                                                                                  427.9 ps
 =======================  =======================================================  ================================
