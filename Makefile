@@ -237,7 +237,8 @@ CI_LOGS := $(CI_WORK)/logs
 CI_JOBS ?= 7
 CI_THREADS ?= 4
 CI_SIGNOFF_CORES ?= 4
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joins the function checks from RTL freeze on
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
 CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
