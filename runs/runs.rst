@@ -8,7 +8,7 @@ figure of T1 to T3 rests on a slice abstract made from the plan's estimate and i
 plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the
 slice laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and
 T11 onwards use its views.
-T12     e684c92   sign-off run 3, PASS  +26.8         0          +9.4       --        0      504.1 x 291.9         rlu_top_signoff_3.txt
+T12     340604d   sign-off run 3, PASS  +26.8         0          +9.4       --        0      504.1 x 291.9         rlu_top_signoff_3.txt
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
