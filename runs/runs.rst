@@ -8,7 +8,6 @@ figure of T1 to T3 rests on a slice abstract made from the plan's estimate and i
 plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the
 slice laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and
 T11 onwards use its views.
-T12     340604d   sign-off run 3, PASS  +26.8         0          +9.4       --        0      504.1 x 291.9         rlu_top_signoff_3.txt
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
@@ -45,4 +44,5 @@ T8      e61b91d   flat timing           +41.5         0          +1.9       --  
 T9      dd794f7   sign-off run 2        +34.6         0          +9.0       --        0      504.1 x 291.9         rlu_top_signoff_2.txt
 T10     5933463   detailed route        +31.9         0          +6.2       545       0      504.1 x 291.9         rlu_top_grid.rst
 T11     6578a44   detailed route        +26.8         0          +9.4       103       0      504.1 x 291.9         rlu_top_grid.rst
+T12     340604d   sign-off run 3, PASS  +26.8         0          +9.4       --        0      504.1 x 291.9         rlu_top_signoff_3.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
