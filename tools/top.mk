@@ -58,10 +58,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_FILES)
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Final database, DEF, netlist and parasitics, then the GDS with the slices merged in
+# Fill, then the hold ECO on the routed and filled database, kept beside it as it was, then the final database, DEF,
+# netlist and parasitics, then the GDS with the slices merged in
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef &: \
-  $(TOP_RESULTS)/5_route.odb flow/rlu_top/pre_final_report.tcl
-	$(TOP_FLOW) do-finish
+  $(TOP_RESULTS)/5_route.odb flow/rlu_top/pre_final_report.tcl flow/rlu_top/eco_hold.tcl
+	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_before_eco.odb
+	@echo "eco: hold ECO on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold.log"
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+	FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1 \
+	  || (tail $(TOP_BUILD)/logs/eco_hold.log; exit 1)
+	@grep -E "^eco_hold: |Number of violations" $(TOP_BUILD)/logs/eco_hold.log | tail -3
+	$(TOP_FLOW) do-6_final.sdc do-6_report
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_VIEWS)/rlu_slice.gds
 	$(TOP_FLOW) do-gds
