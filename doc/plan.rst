@@ -318,6 +318,12 @@ the east end. The ``csr_clk`` tree is delayed by a chain of the tree's own buffe
 controller's command paths into the core are timed for hold. Every crossing between the three clocks goes through a
 two-flip-flop synchronizer behind ``rlu_sync`` or a four-phase handshake.
 
+The port budgets count from the register nearest the mean clock arrival of the top's own registers. Taken over the
+whole hierarchy, that mean is about 50 ps earlier at FF, because the slices' registers are clocked ahead of the
+spine's. The top's input paths are held to both references. The one path that missed hold against the earlier one,
+from ``rsp0_ready`` into ``u_port_end_0.stored_any``, gets a delay buffer from a hold ECO on the routed top
+(``flow/rlu_top/eco_hold.tcl``), which runs between fill and the final database.
+
 Power
 -----
 
