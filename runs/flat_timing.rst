@@ -13,8 +13,24 @@ sets them as well: the 10% derate on the typical-only SRAM views, and in ``func`
 functional path. Each level is read as its last sign-off run wrote it (``layout/final.v`` and
 ``parasitics/CORNER.spef``), so that the parasitics are sign-off's own extraction.
 
-Results
--------
+Final layouts
+-------------
+
+On the slice of run S9 and the top of run T13, all eight sessions pass (``make check-flat-timing``). The run on the
+top of T12 had passed four of eight: hold at FF missed by 1.3 ps in every mode on one port path, from ``rsp0_ready``
+to ``u_port_end_0.stored_any``, which the hold ECO of ``rlu_top_eco.rst`` mended. Slack is in ps.
+
+===================  ======  =======  ======  ======  ======  ======  =====  ======  =====  ======  =====
+Modes                Corner  Setup    Slices  Top     Across  Ports   Hold   Slices  Top    Across  Ports
+===================  ======  =======  ======  ======  ======  ======  =====  ======  =====  ======  =====
+func, mbist          SS      +24.2    +32.9   +24.2   +52.5   +31.1   +32.9  +35.2   +32.9  +153.9  +43.9
+func, mbist          FF      +215.1   +246.7  +392.8  +227.2  +215.1  +4.1   +11.1   +9.5   +40.5   +4.1
+shift, capture       SS      +2762.6  +4694   +4133   +4418   +2763   +32.9  +35.2   +32.9  +153.9  +43.9
+shift, capture       FF      +2877.9  +4830   +4551   +4656   +2878   +4.1   +11.1   +9.5   +40.5   +4.1
+===================  ======  =======  ======  ======  ======  ======  =====  ======  =====  ======  =====
+
+First run (T8)
+--------------
 
 All eight sessions passed, each with TNS 0. Every slice instance linked to the slice netlist, and no loaded net
 lacked parasitics (the 11 drivers without any are unused carry outputs of full adders, whose nets have no load).

@@ -45,4 +45,5 @@ T9      dd794f7   sign-off run 2        +34.6         0          +9.0       --  
 T10     5933463   detailed route        +31.9         0          +6.2       545       0      504.1 x 291.9         rlu_top_grid.rst
 T11     6578a44   detailed route        +26.8         0          +9.4       103       0      504.1 x 291.9         rlu_top_grid.rst
 T12     340604d   sign-off run 3, PASS  +26.8         0          +9.4       --        0      504.1 x 291.9         rlu_top_signoff_3.txt
+T13     2e81f81   sign-off run 4, PASS  +24.2         0          +9.4       --        0      504.1 x 291.9         rlu_top_eco.rst, rlu_top_signoff_4.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

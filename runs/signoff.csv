@@ -25,7 +25,7 @@ rlu_top,bench_lookups_per_cycle,2
 rlu_top,bench_mbist_cycles,2669
 rlu_top,bench_workload_end_ns,35132.9
 rlu_top,bench_workload_start_ns,33466.5
-rlu_top,cell_area_um2,5071.41
+rlu_top,cell_area_um2,5071.48
 rlu_top,core_area_um2,18018.5
 rlu_top,die_area_um2,147145
 rlu_top,excepted_endpoints,2788
@@ -34,7 +34,7 @@ rlu_top,hold_slack_ns,0.009374
 rlu_top,max_delays_ns,10.833
 rlu_top,period_ns,0.833
 rlu_top,power_mw,254.253
-rlu_top,setup_slack_ns,0.026773
+rlu_top,setup_slack_ns,0.024205
 rlu_top,synth_cells,18800
 rlu_top,timed_endpoints,62948
-rlu_top,wire_length_um,476698
+rlu_top,wire_length_um,476700
