@@ -194,7 +194,7 @@ Reset check              pass on the RTL and the synthesized netlist            
 MBIST                    clean and planted runs pass                              clean and planted runs pass
 Chain trace              spread 0.31%                                             spread 0.21%
 Floorplan                31 of 31 items, 55.2% utilization                        128 of 128 items
-SLVT share               5.1% of 12,129 cells                                     6.0% of 104,051 cells
+SLVT share               5.1% of 12,129 cells                                     6.0% of 104,052 cells
 Clock report, SS         registers 202.9 to 251.9 ps                              ``clk`` registers 403.0 to
                                                                                   427.9 ps
 =======================  =======================================================  ================================
