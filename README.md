@@ -18,7 +18,8 @@ frozen RTL, the MBIST workload passes power and IR drop as a second run of the t
 own checks pass on the final layouts, flat timing of the whole hierarchy included. The top's final layout carries a
 scripted hold ECO on its routed database (`runs/rlu_top_eco.rst`). `signoff/pending` is empty. The RTL is frozen at
 commit f324523: from there on an RTL change needs a reason from a report, a review or a failing test, stated in its
-commit. Each figure names the run that gave it, and the runs table gives each run's commit.
+commit. The steps of `make signoff` were run one at a time on the working build, not as one run from a clean
+checkout. Each figure names the run that gave it, and the runs table gives each run's commit.
 
 ## Targets and results
 
