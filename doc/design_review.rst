@@ -144,7 +144,8 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
        at full rate.
      - moderate
      - The slice's activity comes from a run that keeps one slice at one lookup a cycle.
-     - ``+test=hotslice``, sign-off power and ir (not yet run with the specified SRAM power)
+     - ``+test=hotslice``, sign-off power and ir of the slice (run S9, 0.30%) and of the top with all six slices at
+       that power (run T13, 1.57%)
    * - 21
      - With both ports on one slice, one port could be refused the last free queue entry in every cycle and locked
        out.
