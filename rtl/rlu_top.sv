@@ -3,7 +3,7 @@
 module rlu_top
   import rlu_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 2
+  parameter int QUEUE_DEPTH = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
