@@ -444,22 +444,33 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_DOC)
 	@echo "handoff: PASS, $$(wc -l < $(HANDOFF)/MANIFEST) files and their checksums in $(HANDOFF)/MANIFEST"
 
 # Sign-off from a clean checkout: both levels to GDS and views, the sign-off command on the slice and then on the top,
-# whose levels check reads the slice's run, the top's MBIST workload for IR drop, and the project's own checks. Once
-# the build has passed, every step runs even when an earlier one fails, so that one run lists every failure. A full
-# sign-off run passes only on its own PASS, because OPEN also exits 0, with its misses on the pending list. The MBIST
-# run, cut to power and IR drop, passes on PARTIAL with no failed check.
+# whose levels check reads the slice's run, the top's MBIST workload for IR drop, and the project's own checks on the
+# final layouts. Once the build has passed, every step runs even when an earlier one fails, so that one run lists
+# every failure. While the top's run goes on, the MBIST run and the checks that need no sign-off run go beside it.
+# Flat timing reads both levels' sign-off parasitics, so it comes last. A full sign-off run passes only on its own
+# PASS, because OPEN also exits 0, with its misses on the pending list. The MBIST run, cut to power and IR drop, passes
+# on PARTIAL with no failed check. SIGNOFF_FLAGS passes --record or --release to both full runs.
 SIGNOFF_LOGS := build/signoff_steps
 SIGNOFF_JOBS ?= 8
+SIGNOFF_SIDE_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views
 # The top names the slice's views by the path of their own rules, so that in a clean checkout it finds how to make them
 SIGNOFF_BUILD_COMMAND = $(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD) TOP_SLICE_VIEWS=$(SLICE_VIEWS)
 SIGNOFF_RUN_LINES := ^(SIGNOFF|FAIL|ERROR)[ ]
 SIGNOFF_CHECK_LINES := ^[a-z_]+: (PASS|FAIL)
 SIGNOFF_MBIST_IR := signoff run signoff/rlu_top.toml -D workload=mbist --only power,ir --out build/signoff/rlu_top_mbist_ir \
-  -j $(SIGNOFF_JOBS)
-SIGNOFF_CHECKS := sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top check-slice-floorplan \
-  check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-flat-timing
+  -j $(SIGNOFF_SIDE_JOBS)
+SIGNOFF_SIDE_CHECKS := sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top check-slice-floorplan \
+  check-top-floorplan check-slvt check-slvt-top check-chains check-clocks
+SIGNOFF_CHECKS := $(SIGNOFF_SIDE_CHECKS) check-flat-timing
 SIGNOFF_STEPS := build signoff-slice signoff-top signoff-top-mbist-ir $(SIGNOFF_CHECKS)
+
+# The checks read the final layouts, not the placed ones that they read by default
+SIGNOFF_CHECK_VARS := CHECK_SLICE_DEF=$(SLICE_FINAL)/rlu_slice.def CHECK_TOP_DEF=$(TOP_FINAL)/rlu_top.def \
+  CHECK_TOP_NETLIST=$(TOP_FINAL)/rlu_top.v CHECK_TOP_TREE=$(TOP_RESULTS)/6_final.def \
+  CHECK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef CHECK_SLICE_TREE=$(SLICE_RESULTS)/6_final.def \
+  CHECK_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
 
 # Run one step with its log and record its result: the step's name, its command, the pattern of the log lines to
 # print, and the verdict that a sign-off run must end on
@@ -476,7 +487,7 @@ SIGNOFF_STEP = @start=$$(date +%s); echo "signoff: $(1) started, log in $(SIGNOF
   if [ $$result != PASS ] && [ -z "$$lines" ]; then lines=$$(tail -n 15 $(SIGNOFF_LOGS)/$(1).log | sed 's/^/signoff:   /'); fi; \
   if [ -n "$$lines" ]; then printf '%s\n' "$$lines"; fi
 
-SIGNOFF_CHECK = $(call SIGNOFF_STEP,$(1),$(MAKE) --no-print-directory $(2) $(1),$(SIGNOFF_CHECK_LINES))
+SIGNOFF_CHECK = $(call SIGNOFF_STEP,$(1),$(MAKE) --no-print-directory $(2) $(1) $(SIGNOFF_CHECK_VARS),$(SIGNOFF_CHECK_LINES))
 
 # Print one line a step, the sign-off verdicts and the overall result
 SIGNOFF_SUMMARY = failed=0; \
@@ -491,24 +502,32 @@ SIGNOFF_SUMMARY = failed=0; \
   if [ $$failed -eq 0 ]; then echo "signoff: PASS, every level signed off and every check passed"; \
   else echo "signoff: FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi
 
-.PHONY: signoff
+.PHONY: signoff signoff-top-branch signoff-side-branch
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS)"
+	@echo "signoff: $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS), commit $$(git rev-parse --short HEAD)"
 
 # Build every level one target at a time, because the stock flow's route rule names several stages in one call
 	$(call SIGNOFF_STEP,build,$(SIGNOFF_BUILD_COMMAND),^(synth|views|report|copied)[: ])
 	@read result seconds < $(SIGNOFF_LOGS)/build.result; if [ "$$result" != PASS ]; then \
 	  echo "signoff: the build failed, so nothing is judged on the older layouts"; $(SIGNOFF_SUMMARY); exit 1; fi
 
-# Sign off the slice, then the top and its MBIST workload
-	$(call SIGNOFF_STEP,signoff-slice,signoff run signoff/rlu_slice.toml -j $(SIGNOFF_JOBS),$(SIGNOFF_RUN_LINES),PASS)
-	$(call SIGNOFF_STEP,signoff-top,signoff run signoff/rlu_top.toml -j $(SIGNOFF_JOBS),$(SIGNOFF_RUN_LINES),PASS)
-	$(call SIGNOFF_STEP,signoff-top-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
+# Sign off the slice, then the top beside its MBIST workload and the checks, then flat timing
+	$(call SIGNOFF_STEP,signoff-slice,signoff run signoff/rlu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+	@$(MAKE) --no-print-directory -j2 signoff-top-branch signoff-side-branch
+	$(call SIGNOFF_CHECK,check-flat-timing,-j1)
 
-# Run the project's own checks on the final layouts
+# Print one line a step and the verdict
+	@$(SIGNOFF_SUMMARY)
+
+signoff-top-branch:
+	$(call SIGNOFF_STEP,signoff-top,signoff run signoff/rlu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+
+# The checks take one or two cores each, and the clock reports three
+signoff-side-branch:
+	$(call SIGNOFF_STEP,signoff-top-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
 	$(call SIGNOFF_CHECK,sim-scan-slice,-j1)
 	$(call SIGNOFF_CHECK,sim-scan-top,-j1)
 	$(call SIGNOFF_CHECK,sim-xcheck,-j1)
@@ -520,7 +539,20 @@ signoff:
 	$(call SIGNOFF_CHECK,check-slvt-top,-j1)
 	$(call SIGNOFF_CHECK,check-chains,-j1)
 	$(call SIGNOFF_CHECK,check-clocks,-k -j3)
-	$(call SIGNOFF_CHECK,check-flat-timing,-j1)
 
-# Print one line a step and the verdict
-	@$(SIGNOFF_SUMMARY)
+# More DRC windows: each seed draws another fifth of each die's windows, in a run of its own
+DRC_SEEDS ?= 2 3
+DRC_JOBS ?= 3
+DRC_RUNS := $(foreach seed,$(DRC_SEEDS),drc-slice-$(seed) drc-top-$(seed))
+
+.PHONY: drc-seeds $(DRC_RUNS)
+
+drc-seeds: $(DRC_RUNS)
+
+drc-slice-%:
+	signoff run signoff/rlu_slice.toml --only drc --seed $* --out build/signoff/drc_slice_seed$* -j $(DRC_JOBS) \
+	  > build/signoff/drc_slice_seed$*.log 2>&1; status=$$?; tail -n 3 build/signoff/drc_slice_seed$*.log; exit $$status
+
+drc-top-%:
+	signoff run signoff/rlu_top.toml --only drc --seed $* --out build/signoff/drc_top_seed$* -j $(DRC_JOBS) \
+	  > build/signoff/drc_top_seed$*.log 2>&1; status=$$?; tail -n 3 build/signoff/drc_top_seed$*.log; exit $$status
