@@ -165,26 +165,27 @@ cycle with random tenants.
 Queue depth
 ~~~~~~~~~~~
 
-``QUEUE_DEPTH`` (1 to 3) moves the top's size more than anything else, so it was set after the first synthesis. Among
-the depths that reach the throughput goal (see Figures), with tenants drawn uniformly from the 192 served tenants on
-both ports, the one whose top lies nearest the planned 17,000 cells is taken. The rates below were measured on the
-RTL with 40,000 such lookups a port.
+``QUEUE_DEPTH`` (1 to 3) moves the top's size more than anything else. It is set to the depth that brings the whole
+block nearest its specified size (about 179,000 cells and 120 macros as placed) among the depths that reach the
+throughput goal (see Figures), with tenants drawn uniformly from the 192 served tenants on both ports. The rates
+below were measured on the RTL with 40,000 such lookups a port.
 
-=====  ==========================  ================
-Depth  Top cells, first synthesis  Lookups a cycle
-=====  ==========================  ================
-1      16,775                      1.833
-2      19,426                      1.9996
-3      21,020                      1.9999
-=====  ==========================  ================
+=====  ==========================  ==========================  ================
+Depth  Top cells, first synthesis  Top cells, current RTL      Lookups a cycle
+=====  ==========================  ==========================  ================
+1      16,775                      --                          1.833
+2      19,426                      18,806                      1.9996
+3      21,020                      20,981                      1.9999
+=====  ==========================  ==========================  ================
 
-Depth 1 falls short of the goal, and depth 2 lies nearer 17,000 cells than depth 3, so ``QUEUE_DEPTH`` is 2. Later
-changes made the top smaller, chiefly the kept bypass cell of the reset synchronizers (see Resets and mode
-changes), as the first table shows.
+Depth 1 falls short of the goal. At depths 2 and 3 the block lies far below its specified size (104,052 cells as
+placed at depth 2), so the deeper queue comes nearer, and ``QUEUE_DEPTH`` is 3. At depth 3 the workload run of the
+testbench measures 2.0000 lookups a cycle, the hot-slice run gives each port 0.500 lookups a cycle on one slice, and
+the two-slice run gives each port 1.000 on its own slice.
 
-At depth 2 the rate was 1.9923 until a full slice queue was allowed to admit a word in the cycle its stored head
-issues. The arbiter forms that early issue from the stored heads and the table slots alone, and the landing buffer
-forms its count for both outcomes ahead of the pop, so that the pop does not wait for the arbiter's full decision.
+A full slice queue admits a word in the cycle its stored head issues, without which depth 2 gave only 1.9923. The
+arbiter forms that early issue from the stored heads and the table slots alone, and the landing buffer forms its count
+for both outcomes ahead of the pop, so that the pop does not wait for the arbiter's full decision.
 
 Memories
 --------
