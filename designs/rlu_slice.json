@@ -4,6 +4,7 @@
     "rtl/rlu_pkg.sv",
     "rtl/rlu_clock_gate.sv",
     "rtl/rlu_table_port.sv",
+    "rtl/rlu_table_readback.sv",
     "rtl/rlu_mbist_ctrl.sv",
     "rtl/rlu_mbist_collar.sv",
     "rtl/rlu_sram_32x46.sv",

@@ -13,6 +13,7 @@
     "rtl/rlu_issue_arbiter.sv",
     "rtl/rlu_issue_register.sv",
     "rtl/rlu_table_port.sv",
+    "rtl/rlu_table_readback.sv",
     "rtl/rlu_mbist_ctrl.sv",
     "rtl/rlu_mbist_collar.sv",
     "rtl/rlu_sram_32x46.sv",

@@ -18,10 +18,10 @@ Levels, clocks and modes
 Level    Module         Instances                        Cells planned   Cells synthesized  Macros
 =======  =============  ===============================  ==============  =================  ==========
 top      ``rlu_top``    1                                17,000          18,811             none
-slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each     9,338 each         20 each
+slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each     9,622 each         20 each
 =======  =============  ===============================  ==============  =================  ==========
 
-The synthesized top counts each slice as one black box. Of the slice's synthesized cells, 20 are macros and 2,539
+The synthesized top counts each slice as one black box. Of the slice's synthesized cells, 20 are macros and 2,670
 are registers. The planned counts were upper estimates. The slice needs about a third of its estimate and the top a
 tenth more than its own, and no logic was added to reach either figure. As routed, with buffers, hold repair and
 clock trees, the block has 102,899 logic cells: 11,785 in each slice and 32,189 at the top.
@@ -95,6 +95,20 @@ The override decision compares the two records in the cycle of their read and ad
 product after a macro read in one cycle would need about 0.62 ns of RVT logic (an estimate) against the 0.49 ns
 that remain.
 
+Table read-back
+~~~~~~~~~~~~~~~
+
+A table read returns the word that its memory gives at the edge at which the budget above reads that memory for a
+lookup (edge r). The tenant table, the records and the next-hop groups face the centre channel, and their word is
+taken into the answer register (``tab_rdata``) at edge r + 1. Each trie's eight level memories answer through a
+read-back register of their own in that trie's channel, which takes the finished level's word at edge r + 1 and
+passes it to the answer register at edge r + 2. ``tab_rvalid`` rises at edge r + 2 for every memory, so a read of
+the route records (r = 22) answers at edge 24. One access at a time is open in a slice, so the two paths never meet.
+
+The read-back registers keep the trie words out of the centre channel, which then receives two 64-bit buses from
+the tries instead of 1,024 wires. With one 20-way multiplexer in the centre, global routing of the slice ended 88
+tracks over capacity, most of it on these wires (``runs/rlu_slice_readback.rst``).
+
 Slice ports
 ~~~~~~~~~~~
 
@@ -109,8 +123,8 @@ Signal                        Direction  Description
 ``res_valid``                 out        result valid, from the output register at edge 26
 ``res_port``, ``res_lane``    out        copied from the operation
 ``res_data[39:0]``            out        result
-``tab_rvalid``                out        one pulse for every table access when done
-``tab_rdata[63:0]``           out        read word zero-extended, 0 for a write
+``tab_rvalid``                out        one pulse for every table access, two edges after its memory is read
+``tab_rdata[63:0]``           out        read word zero-extended, 0 for a write, valid with ``tab_rvalid``
 ``bist_start``                in         one-cycle start of March C-
 ``bist_done``                 out        all collars finished, held until the next start or reset
 ``bist_fail_map[19:0]``       out        sticky fail bit of macro m (m equals the memory code)

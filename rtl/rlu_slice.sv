@@ -48,6 +48,10 @@ module rlu_slice
   logic             table_write;
   logic [7:0]       table_row;
   logic [63:0]      table_data;
+  logic [7:0]       destination_select;
+  logic [7:0]       source_select;
+  logic [63:0]      destination_readback;
+  logic [63:0]      source_readback;
 
   logic             bist_start_q;
   logic             bist_select;
@@ -164,29 +168,31 @@ module rlu_slice
 
   // Table access port
   rlu_table_port u_table_port (
-    .clk               (clk),
-    .reset_n           (reset_n),
-    .scan_en           (scan_en),
-    .op_valid          (op_valid),
-    .op_kind           (op_kind),
-    .op_data           (op_data[76:0]),
-    .bist_select       (bist_select),
-    .bist_write        (bist_write),
-    .bist_address      (bist_address),
-    .bist_pattern      (bist_pattern),
-    .bist_access       (bist_access),
-    .access            (table_access),
-    .write             (table_write),
-    .row               (table_row),
-    .data              (table_data),
-    .tenant_word       (tenant_word),
-    .destination_words (destination_words),
-    .source_words      (source_words),
-    .route_word        (route_word),
-    .policy_word       (policy_word),
-    .group_word        (group_word),
-    .tab_rvalid        (tab_rvalid),
-    .tab_rdata         (tab_rdata)
+    .clk                (clk),
+    .reset_n            (reset_n),
+    .scan_en            (scan_en),
+    .op_valid           (op_valid),
+    .op_kind            (op_kind),
+    .op_data            (op_data[76:0]),
+    .bist_select        (bist_select),
+    .bist_write         (bist_write),
+    .bist_address       (bist_address),
+    .bist_pattern       (bist_pattern),
+    .bist_access        (bist_access),
+    .access             (table_access),
+    .write              (table_write),
+    .row                (table_row),
+    .data               (table_data),
+    .tenant_word        (tenant_word),
+    .route_word         (route_word),
+    .policy_word        (policy_word),
+    .group_word         (group_word),
+    .destination_select (destination_select),
+    .source_select      (source_select),
+    .destination_word   (destination_readback),
+    .source_word        (source_readback),
+    .tab_rvalid         (tab_rvalid),
+    .tab_rdata          (tab_rdata)
   );
 
   // MBIST controller
@@ -324,6 +330,27 @@ module rlu_slice
     assign destination_nodes[level] = destination_words[level][45:0];
     assign source_nodes[level] = source_words[level][45:0];
   end
+
+  // Trie read-back, one register beside each trie's columns
+  rlu_table_readback #(
+    .WORDS (TRIE_LEVELS)
+  ) u_destination_readback (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .select  (destination_select),
+    .words   (destination_words),
+    .word    (destination_readback)
+  );
+
+  rlu_table_readback #(
+    .WORDS (TRIE_LEVELS)
+  ) u_source_readback (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .select  (source_select),
+    .words   (source_words),
+    .word    (source_readback)
+  );
 
   // Destination and source tries
   rlu_trie u_destination_trie (

@@ -23,11 +23,14 @@ module rlu_table_port
   output logic [63:0]         data,
 
   input  logic [45:0]         tenant_word,
-  input  logic [7:0][63:0]    destination_words,
-  input  logic [7:0][63:0]    source_words,
   input  logic [63:0]         route_word,
   input  logic [33:0]         policy_word,
   input  logic [63:0]         group_word,
+
+  output logic [7:0]          destination_select,
+  output logic [7:0]          source_select,
+  input  logic [63:0]         destination_word,
+  input  logic [63:0]         source_word,
 
   output logic                tab_rvalid,
   output logic [63:0]         tab_rdata
@@ -51,8 +54,13 @@ module rlu_table_port
   logic [4:0]  memory;
   logic [23:4] token;
   logic [19:0] done;
-  logic        answer;
-  logic        answer_clock;
+  logic        centre_done;
+  logic [63:0] centre_word;
+  logic        answered;
+  logic        destination_answered;
+  logic        source_answered;
+  logic        load;
+  logic        load_clock;
   logic [63:0] read_word;
 
   // Hold the access while its token runs down the pipeline
@@ -93,49 +101,67 @@ module rlu_table_port
   assign in_range[MEM_POLICY:MEM_ROUTE] = 2'b11;
   assign in_range[MEM_GROUP] = ~row[7];
 
-  // Macro access as the token passes, answer one edge later
+  // Macro access as the token passes, word out one edge later
   for (genvar code = 0; code < MACROS_PER_SLICE; code++) begin : gen_code
     assign access[code] = (token[access_edge(code) - 1] && memory == 5'(code)) || (bist_access && in_range[code]);
     assign done[code] = token[access_edge(code)] && memory == 5'(code);
   end
 
-  // Read-back mux, one-hot on the finished access
+  // Trie words, registered beside their columns
+  assign destination_select = done[int'(MEM_DST_LEVEL0) +: TRIE_LEVELS];
+  assign source_select = done[int'(MEM_SRC_LEVEL0) +: TRIE_LEVELS];
+
+  // Centre memories, one-hot on the finished access
+  assign centre_done = done[MEM_TENANT] | done[MEM_ROUTE] | done[MEM_POLICY] | done[MEM_GROUP];
+
   always_comb begin
-    read_word = '0;
+    centre_word = '0;
     if (done[MEM_TENANT])
-      read_word = read_word | 64'(tenant_word);
-    for (int level = 0; level < TRIE_LEVELS; level++) begin
-      if (done[int'(MEM_DST_LEVEL0) + level])
-        read_word = read_word | destination_words[level];
-      if (done[int'(MEM_SRC_LEVEL0) + level])
-        read_word = read_word | source_words[level];
-    end
+      centre_word = centre_word | 64'(tenant_word);
     if (done[MEM_ROUTE])
-      read_word = read_word | route_word;
+      centre_word = centre_word | route_word;
     if (done[MEM_POLICY])
-      read_word = read_word | 64'(policy_word);
+      centre_word = centre_word | 64'(policy_word);
     if (done[MEM_GROUP])
-      read_word = read_word | group_word;
+      centre_word = centre_word | group_word;
   end
 
-  // Answer register
-  assign answer = |done;
-
+  // Answer two edges after the read
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
+      answered <= 1'b0;
+      destination_answered <= 1'b0;
+      source_answered <= 1'b0;
       tab_rvalid <= 1'b0;
-    else
-      tab_rvalid <= answer;
+    end else begin
+      answered <= |done;
+      destination_answered <= |destination_select;
+      source_answered <= |source_select;
+      tab_rvalid <= answered;
+    end
   end
 
-  rlu_clock_gate u_answer_gate (
+  // Read word
+  // A centre memory's word is taken as it leaves the macro, an edge before tab_rvalid, and a trie word from its
+  // read-back register together with tab_rvalid. Only one access is open at a time, so the two never meet.
+  assign load = centre_done | destination_answered | source_answered;
+
+  always_comb begin
+    read_word = centre_word;
+    if (destination_answered)
+      read_word = read_word | destination_word;
+    if (source_answered)
+      read_word = read_word | source_word;
+  end
+
+  rlu_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (answer),
+    .enable      (load),
     .test_enable (scan_en),
-    .gated_clock (answer_clock)
+    .gated_clock (load_clock)
   );
 
-  always_ff @(posedge answer_clock) begin
+  always_ff @(posedge load_clock) begin
     tab_rdata <= write ? 64'd0 : read_word;
   end
 
