@@ -76,10 +76,12 @@ $(SLICE_VIEWS)/rlu_slice.v: $(SLICE_RESULTS)/6_final.v
 $(SLICE_VIEWS)/rlu_slice_%.spef: $(SLICE_RESULTS)/6_final.spef
 	$(COPY)
 
-# Place the macros from the netlist's data flow
+# Place the macros from the netlist's data flow, in the outline sized for 53% at RTL freeze. The top is built
+# around that outline, so a later netlist keeps it.
+SLICE_DIE := 154.224 115.560
 $(SLICE_FLOORPLAN) &: $(SLICE_NETLIST) flow/rlu_slice/floorplan.py
 	@mkdir -p $(SLICE_WORK)/floorplan
-	$(PYTHON) flow/rlu_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) \
+	$(PYTHON) flow/rlu_slice/floorplan.py --netlist $(SLICE_NETLIST) --lef $(CELL_LEFS) $(SRAM_LEFS) --die $(SLICE_DIE) \
 	  --tcl $(SLICE_WORK)/floorplan/macros.tcl --mk $(SLICE_WORK)/floorplan/floorplan.mk
 
 # Pictures of the floorplan and the placement

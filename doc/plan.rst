@@ -237,12 +237,16 @@ The first estimate took the planned 27,000 cells at about 0.13 um2 each, 3,500 u
 utilization and the 225 um2 keep-out, that needed (3,500 + 7,285) / 0.53 + 225 = 20,570 um2, or 165.6 x 124.2 um
 at 4:3.
 
-The outline is now derived from the synthesized netlist, whose cells take 1,378 um2. Swapping its flip-flops for scan
-flip-flops and adding the lockup latches takes 187 um2 more, and the macros 7,285 um2, which is 8,850 um2 in all. At
-53% the core needs 16,698 um2. With a 2.16 um margin on every side and the core height a whole number of row pairs,
-the core is 149.904 x 111.240 um and the die 154.224 x 115.560 um, at 53.1% and within 0.1% of 4:3. The keep-out
-overlaps the core's north-east corner and is not added to its area. Placement, the clock tree and hold repair raise
-the routed slice to 1,813 um2 of cells, 55.0% of the core.
+The outline was derived from the netlist synthesized at RTL freeze, whose cells took 1,378 um2. Swapping its
+flip-flops for scan flip-flops and adding the lockup latches took 187 um2 more, and the macros 7,285 um2, which is
+8,850 um2 in all. At 53% the core needs 16,698 um2. With a 2.16 um margin on every side and the core height a whole
+number of row pairs, the core is 149.904 x 111.240 um and the die 154.224 x 115.560 um, at 53.1% and within 0.1% of
+4:3. The keep-out overlaps the core's north-east corner and is not added to its area. Placement, the clock tree and
+hold repair raised the routed slice to 1,813 um2 of cells, 55.0% of the core.
+
+The top is built around this outline, so it stays fixed (``SLICE_DIE`` in the Makefile). The trie read-back
+registers, added after the freeze, bring the cells to 1,427 um2 and the scan swap to 196 um2, which is 53.4% of the
+same core.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -261,10 +265,10 @@ stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins t
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
 five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining
-53.05 um is shared among the three channels by the register area of each part: 13.39 um for the destination trie,
-25.84 um at the centre and 13.82 um for the source trie. Through global placement a strip 4.32 um wide along each
-macro's pin edge is held at 60% cell density, so that the hold buffers that the macro inputs need at both corners
-find room there after the clock tree.
+53.05 um is shared among the three channels by the register area of each part, each trie's read-back register
+included: 14.26 um for the destination trie, 24.54 um at the centre and 14.26 um for the source trie. Through global
+placement a strip 4.32 um wide along each macro's pin edge is held at 60% cell density, so that the hold buffers that
+the macro inputs need at both corners find room there after the clock tree.
 
 A slice has 251 signal pins on its south edge (114 in, 137 out), about one every 0.6 um, which the vertical layers
 take easily. They stand in four groups, each above the logic that uses it. The integration notes give their places.

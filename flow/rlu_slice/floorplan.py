@@ -112,6 +112,8 @@ def main():
     parser.add_argument("--keepout", type=float, default=15.0)
     parser.add_argument("--gap", type=float, default=2.16)
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this outline instead of sizing one for the utilization")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--mk", required=True)
     args = parser.parse_args()
@@ -134,16 +136,20 @@ def main():
     total = logic_area + macro_area
     print(f"floorplan: cells {cell_area:.0f} um2, scan {scan_area:.0f} um2, macros {macro_area:.0f} um2")
 
-    # Size the core for the utilization, with a 4:3 die around it
-    core_area = total / args.utilization
+    # Size the core for the utilization, with a 4:3 die around it, unless the outline is given
     margin = args.margin
-    # Die width = aspect * die height, so core width = aspect * core height + 2 * margin * (aspect - 1)
-    a = args.aspect
-    b = 2 * margin * (a - 1)
-    core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
-    core_height = round(core_height / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
-    die_height = core_height + 2 * margin
-    die_width = round(a * die_height / GRID_X) * GRID_X
+    if args.die:
+        die_width, die_height = args.die
+        core_height = die_height - 2 * margin
+    else:
+        core_area = total / args.utilization
+        # Die width = aspect * die height, so core width = aspect * core height + 2 * margin * (aspect - 1)
+        a = args.aspect
+        b = 2 * margin * (a - 1)
+        core_height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
+        core_height = round(core_height / (2 * ROW_HEIGHT)) * 2 * ROW_HEIGHT
+        die_height = core_height + 2 * margin
+        die_width = round(a * die_height / GRID_X) * GRID_X
     core_width = die_width - 2 * margin
     print(f"floorplan: die {die_width:.3f} x {die_height:.3f} um, core {core_width:.3f} x {core_height:.3f} um, "
           f"utilization {100 * total / (core_width * core_height):.1f}%")
