@@ -18,10 +18,10 @@ Levels, clocks and modes
 Level    Module         Instances                        Cells planned   Cells synthesized  Macros
 =======  =============  ===============================  ==============  =================  ==========
 top      ``rlu_top``    1                                17,000          18,811             none
-slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each     9,338 each         20 each
+slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each     9,622 each         20 each
 =======  =============  ===============================  ==============  =================  ==========
 
-The synthesized top counts each slice as one black box. Of the slice's synthesized cells, 20 are macros and 2,539
+The synthesized top counts each slice as one black box. Of the slice's synthesized cells, 20 are macros and 2,670
 are registers. The planned counts were upper estimates. The slice needs about a third of its estimate and the top a
 tenth more than its own, and no logic was added to reach either figure. As routed, with buffers, hold repair and
 clock trees, the block has 102,899 logic cells: 11,785 in each slice and 32,189 at the top.
@@ -95,6 +95,20 @@ The override decision compares the two records in the cycle of their read and ad
 product after a macro read in one cycle would need about 0.62 ns of RVT logic (an estimate) against the 0.49 ns
 that remain.
 
+Table read-back
+~~~~~~~~~~~~~~~
+
+A table read returns the word that its memory gives at the edge at which the budget above reads that memory for a
+lookup (edge r). The tenant table, the records and the next-hop groups face the centre channel, and their word is
+taken into the answer register (``tab_rdata``) at edge r + 1. Each trie's eight level memories answer through a
+read-back register of their own in that trie's channel, which takes the finished level's word at edge r + 1 and
+passes it to the answer register at edge r + 2. ``tab_rvalid`` rises at edge r + 2 for every memory, so a read of
+the route records (r = 22) answers at edge 24. One access at a time is open in a slice, so the two paths never meet.
+
+The read-back registers keep the trie words out of the centre channel, which then receives two 64-bit buses from
+the tries instead of 1,024 wires. With one 20-way multiplexer in the centre, global routing of the slice ended 88
+tracks over capacity, most of it on these wires (``runs/rlu_slice_readback.rst``).
+
 Slice ports
 ~~~~~~~~~~~
 
@@ -109,8 +123,8 @@ Signal                        Direction  Description
 ``res_valid``                 out        result valid, from the output register at edge 26
 ``res_port``, ``res_lane``    out        copied from the operation
 ``res_data[39:0]``            out        result
-``tab_rvalid``                out        one pulse for every table access when done
-``tab_rdata[63:0]``           out        read word zero-extended, 0 for a write
+``tab_rvalid``                out        one pulse for every table access, two edges after its memory is read
+``tab_rdata[63:0]``           out        read word zero-extended, 0 for a write, valid with ``tab_rvalid``
 ``bist_start``                in         one-cycle start of March C-
 ``bist_done``                 out        all collars finished, held until the next start or reset
 ``bist_fail_map[19:0]``       out        sticky fail bit of macro m (m equals the memory code)
@@ -224,12 +238,16 @@ The first estimate took the planned 27,000 cells at about 0.13 um2 each, 3,500 u
 utilization and the 225 um2 keep-out, that needed (3,500 + 7,285) / 0.53 + 225 = 20,570 um2, or 165.6 x 124.2 um
 at 4:3.
 
-The outline is now derived from the synthesized netlist, whose cells take 1,378 um2. Swapping its flip-flops for scan
-flip-flops and adding the lockup latches takes 187 um2 more, and the macros 7,285 um2, which is 8,850 um2 in all. At
-53% the core needs 16,698 um2. With a 2.16 um margin on every side and the core height a whole number of row pairs,
-the core is 149.904 x 111.240 um and the die 154.224 x 115.560 um, at 53.1% and within 0.1% of 4:3. The keep-out
-overlaps the core's north-east corner and is not added to its area. Placement, the clock tree and hold repair raise
-the routed slice to 1,813 um2 of cells, 55.0% of the core.
+The outline was derived from the netlist synthesized at RTL freeze, whose cells took 1,378 um2. Swapping its
+flip-flops for scan flip-flops and adding the lockup latches took 187 um2 more, and the macros 7,285 um2, which is
+8,850 um2 in all. At 53% the core needs 16,698 um2. With a 2.16 um margin on every side and the core height a whole
+number of row pairs, the core is 149.904 x 111.240 um and the die 154.224 x 115.560 um, at 53.1% and within 0.1% of
+4:3. The keep-out overlaps the core's north-east corner and is not added to its area. Placement, the clock tree and
+hold repair raised the routed slice to 1,813 um2 of cells, 55.0% of the core.
+
+The top is built around this outline, so it stays fixed (``SLICE_DIE`` in the Makefile). The trie read-back
+registers, added after the freeze, bring the cells to 1,427 um2 and the scan swap to 196 um2, which is 53.4% of the
+same core.
 
 Macro columns
 ~~~~~~~~~~~~~
@@ -248,10 +266,10 @@ stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins t
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
 five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining
-53.05 um is shared among the three channels by the register area of each part: 13.39 um for the destination trie,
-25.84 um at the centre and 13.82 um for the source trie. Through global placement a strip 4.32 um wide along each
-macro's pin edge is held at 60% cell density, so that the hold buffers that the macro inputs need at both corners
-find room there after the clock tree.
+53.05 um is shared among the three channels by the register area of each part, each trie's read-back register
+included: 14.26 um for the destination trie, 24.54 um at the centre and 14.26 um for the source trie. Through global
+placement a strip 4.32 um wide along each macro's pin edge is held at 60% cell density, so that the hold buffers that
+the macro inputs need at both corners find room there after the clock tree.
 
 A slice has 251 signal pins on its south edge (114 in, 137 out), about one every 0.6 um, which the vertical layers
 take easily. They stand in four groups, each above the logic that uses it. The integration notes give their places.
