@@ -421,4 +421,5 @@ each way on the register port), cell ceilings, IR shares, routing layers and thr
 prints ``FIGURE lookups_per_cycle`` (at least 1.99), the latency run ``FIGURE latency_cycles`` (at most 30) and the
 MBIST run ``FIGURE mbist_cycles`` (under 5,000). The project's own scripts measure utilization, channel width, SLVT
 share (at most 35%), chain balance, insertion delay and skew, and the test specification lists them. Flat timing
-across the two levels and the IR drop of the MBIST workload have no script yet, so they are not checked.
+of the whole hierarchy runs in ``make check-flat-timing``, and the MBIST workload's IR drop in a second sign-off run
+of the top, both as steps of ``make signoff``.
