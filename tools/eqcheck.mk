@@ -5,6 +5,7 @@ EQ_PLACED_DEF ?= $(SLICE_WORK)/def/3_place.def
 EQ_STAGES ?= $(SLICE_WORK)/synth/stages
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 1200
+EQ_REGISTERS ?= free
 EQ_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_SRAM_LIBS)
 EQ_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 EQ_EMPTY :=
@@ -12,12 +13,20 @@ EQ_SPACE := $(EQ_EMPTY) $(EQ_EMPTY)
 EQ_COMMA := ,
 EQ_LIST = [$(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach file,$(1),'$(file)')))]
 
+# Register matching. The kit's flip-flops hold the complement of D in their Liberty model, so one-to-one pairing
+# needs polarity: either, which in turn needs plain controls. Each scan input reads a register under another clock
+# gate, which the control rule takes for a crossing that the RTL lacks, so the rule is off in that job. The
+# one-to-one job gives no answer on this RTL (tools/README.rst).
+EQ_MATCH_free := "mode: replace"
+EQ_MATCH_paired := "registers: paired" "polarity: either" "controls: plain" "control_rule: off"
+
 .PHONY: eqcheck-slice
 
 # eqcheck refuses a path through a symbolic link (build/ is one) and inputs in its working folder, so it runs in
 # the real folder with its inputs one folder below. The scan outputs are taken off both sides and scan_en is held
 # at 0, because the chains exist only in the layout.
 eqcheck-slice: $(EQ_PLACED_DEF) $(SLICE_NETLIST)
+	$(if $(EQ_MATCH_$(EQ_REGISTERS)),,$(error EQ_REGISTERS is free or paired, not $(EQ_REGISTERS)))
 	@rm -rf $(EQ_WORK)
 	@mkdir -p $(EQ_WORK)/in
 	@echo "eqcheck: reference of rlu_slice from $(words $(SLICE_RTL)) RTL files"
@@ -39,7 +48,7 @@ eqcheck-slice: $(EQ_PLACED_DEF) $(SLICE_NETLIST)
 	  "verilog_design1_top: 'rlu_slice'" \
 	  "verilog_design2_top: 'rlu_slice'" \
 	  "liberty_files: $(call EQ_LIST,$(EQ_LIBS))" \
-	  "mode: replace" \
+	  $(EQ_MATCH_$(EQ_REGISTERS)) \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
@@ -48,7 +57,7 @@ eqcheck-slice: $(EQ_PLACED_DEF) $(SLICE_NETLIST)
 	  "threads: $(EQ_THREADS)" \
 	  "budget_wall_s: $(EQ_BUDGET_S)" \
 	  "report_json: 'report.json'" > $(EQ_WORK)/job.yaml
-	@echo "eqcheck: proving, log in $(EQ_WORK)/eqcheck.log"
+	@echo "eqcheck: proving with registers $(EQ_REGISTERS), log in $(EQ_WORK)/eqcheck.log"
 	@cd -P $(EQ_WORK) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -o 'Verdict: .*' eqcheck.log || tail eqcheck.log; \
 	  echo "eqcheck: exit $$status, only 0 passes"; exit $$status
