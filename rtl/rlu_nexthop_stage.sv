@@ -15,7 +15,7 @@ module rlu_nexthop_stage
   logic [15:0] base;
   logic [7:0]  size;
   logic [15:0] member_base;
-  logic [19:0] product_low;
+  logic [19:4] product_low;
   logic [19:0] product_high;
   logic [23:0] product;
 
@@ -28,15 +28,16 @@ module rlu_nexthop_stage
 
   // Product register, edge 25
   // The product is kept as two 16 x 4 partial products and summed in the next cycle, which has room for it
-  // beside the member add. A whole 16 x 8 multiply left no margin in one cycle.
+  // beside the member add. A whole 16 x 8 multiply left no margin in one cycle. The low product's bits 3:0 never
+  // carry into the member index, so they are not stored.
   always_ff @(posedge stage25_clock) begin
     member_base <= base;
-    product_low <= 20'(hash) * 20'(size[3:0]);
+    product_low <= 16'((20'(hash) * 20'(size[3:0])) >> 4);
     product_high <= 20'(hash) * 20'(size[7:4]);
   end
 
   // Member index
-  assign product = 24'(product_low) + {product_high, 4'd0};
+  assign product = {4'd0, product_low, 4'd0} + {product_high, 4'd0};
   assign member = member_base + 16'(product[23:16]);
 
 endmodule
