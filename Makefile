@@ -324,9 +324,11 @@ ci-gate-selftest: ci-slice-place $(CI_GATE_LIBS)
 	$(call CI_STEP,gate-selftest,$(PYTHON) tests/cases/ci/gate_cases.py --def $(CI_PLACED_DEF) --sdc $(SLICE_SDC) \
 	  --lef $(CHECK_LEFS) --lib $(CI_GATE_LIBS) --out $(CI_WORK)/gate_cases --openroad $(OPENROAD) --jobs 3,^gate_cases)
 
-# Placed netlist against the RTL
+# Placed netlist against the RTL, with registers matched freely and then one to one
 ci-eqcheck: ci-slice-place
-	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck EQ_THREADS=2,^(Verdict|eqcheck: exit))
+	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck EQ_THREADS=2 && \
+	  $(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck_paired EQ_THREADS=2 EQ_REGISTERS=paired,\
+	  ^(Verdict|eqcheck: (exit|proving)))
 
 # Early sign-off: the slice on its placed layout, the top on its synthesized netlist
 ci-early-slice: ci-slice-place $(SRAM_POWER_VIEWS)

@@ -15,8 +15,8 @@ EQ_LIST = [$(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach file,$(1
 
 # Register matching. The kit's flip-flops hold the complement of D in their Liberty model, so one-to-one pairing
 # needs polarity: either, which in turn needs plain controls. Each scan input reads a register under another clock
-# gate, which the control rule takes for a crossing that the RTL lacks, so the rule is off in that job. The
-# one-to-one job gives no answer on this RTL (tools/README.rst).
+# gate, which the control rule takes for a crossing that the RTL lacks, so the rule is off in that job, and the free
+# job, which keeps it, runs as well (tools/README.rst).
 EQ_MATCH_free := "mode: replace"
 EQ_MATCH_paired := "registers: paired" "polarity: either" "controls: plain" "control_rule: off"
 
