@@ -36,6 +36,9 @@ export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
 # Keep 10 ps of hold in hand at both corners, because hold inside a slice reads 4 to 6 ps worse in the
 # top's flat timing than here
 export HOLD_SLACK_MARGIN = 10
+# Repair setup to 30 ps, because repair otherwise stops at zero slack and leaves the rest to placement. Without
+# it, a destination trie leaf path to the route records kept only 14.9 ps at global route.
+export SETUP_SLACK_MARGIN = 30
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_DIR)/pre_global_route.tcl
