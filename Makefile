@@ -24,8 +24,8 @@ SLICE_NETLIST := $(SLICE_WORK)/synth/rlu_slice.v
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rlu_slice/base
 SLICE_FLOORPLAN := $(SLICE_WORK)/floorplan/floorplan.mk $(SLICE_WORK)/floorplan/macros.tcl
 SLICE_FLOW_FILES := flow/settings.mk flow/rlu_slice/config.mk flow/rlu_slice/pin_order.cfg \
-  $(addprefix flow/rlu_slice/,keepout.tcl macro_halo.tcl pdn.tcl pins.tcl post_floorplan.tcl post_global_place.tcl \
-  scan_swap.tcl scan_stitch.tcl)
+  $(addprefix flow/rlu_slice/,keepout.tcl macro_halo.tcl readback_regions.tcl post_macro_place.tcl pdn.tcl pins.tcl \
+  post_floorplan.tcl post_global_place.tcl scan_swap.tcl scan_stitch.tcl)
 SLICE_CTS_FILES := $(addprefix flow/rlu_slice/,pre_cts.tcl post_cts.tcl scan_reorder.tcl repair_constraints.tcl)
 SLICE_ROUTE_FILES := flow/rlu_slice/pre_global_route.tcl flow/rlu_slice/repair_constraints.tcl
 SLICE_FINAL := $(SLICE_WORK)/final

@@ -16,7 +16,7 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/rlu_slice.sdc
 include $(SLICE_WORK)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(SLICE_WORK)/floorplan/macros.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_DIR)/post_floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/macro_halo.tcl
+export POST_MACRO_PLACE_TCL = $(SLICE_DIR)/post_macro_place.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl
 export PIN_ORDER_FILE = $(SLICE_DIR)/pin_order.cfg
