@@ -265,10 +265,16 @@ stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins t
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
 five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining
-53.05 um is shared among the three channels by the register area of each part, each trie's read-back register
-included: 14.26 um for the destination trie, 24.54 um at the centre and 14.26 um for the source trie. Through global
-placement a strip 4.32 um wide along each macro's pin edge is held at 60% cell density, so that the hold buffers that
-the macro inputs need at both corners find room there after the clock tree.
+53.05 um is shared among the three channels by the cell area of each part. Registers, clock gates and macros keep
+the names of their part through synthesis, and every other cell counts with the part whose registers and macros it
+feeds most. The parts take 428, 568 and 431 um2, which gives 15.55 um for the destination trie, 21.52 um at the
+centre and 15.98 um for the source trie. Through global placement a strip 4.32 um wide along each macro's pin edge
+is held at 60% cell density, so that the hold buffers that the macro inputs need at both corners find room there
+after the clock tree.
+
+Each trie's read-back register and its clock gate are held in a strip under the trie's inner column, sized for them
+at half density (11 rows). Its word then reaches the centre below the macros, where every horizontal layer is free,
+rather than over them on M6 alone.
 
 A slice has 251 signal pins on its south edge (114 in, 137 out), about one every 0.6 um, which the vertical layers
 take easily. They stand in four groups, each above the logic that uses it. The integration notes give their places.

@@ -42,6 +42,35 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    """Output pins of every cell and macro."""
+    outputs = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif macro and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[macro].add(pin)
+    return outputs
+
+
+def read_connections(path):
+    """Pins and nets of every instance."""
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+    pin = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+    with open(path) as netlist:
+        text = netlist.read()
+    body = text[text.index(");") + 2:]
+    return {match.group(2).lstrip("\\"): pin.findall(match.group(3)) for match in instance.finditer(body)}
+
+
 def read_instances(path):
     instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     keywords = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
@@ -84,10 +113,14 @@ def classify(macros):
     return roles
 
 
-def area_by_block(instances, sizes):
-    """Cell area, and the register area of the destination trie, the source trie and the rest."""
+def block_of(name):
+    lower = name.lower()
+    return "dst" if re.search(r"dst|dest", lower) else "src" if re.search(r"src|source", lower) else "centre"
+
+
+def count_cells(instances, sizes):
+    """Cell area, and the flip-flops of each size."""
     cells = 0.0
-    registers = {"dst": 0.0, "src": 0.0, "centre": 0.0}
     flops = {}
     for master, name in instances:
         if master in MACRO_MASTERS or master not in sizes:
@@ -95,11 +128,49 @@ def area_by_block(instances, sizes):
         width, height = sizes[master]
         cells += width * height
         if master.startswith("DFFHQN"):
-            lower = name.lower()
-            block = "dst" if re.search(r"dst|dest", lower) else "src" if re.search(r"src|source", lower) else "centre"
-            registers[block] += width * height
             flops[master] = flops.get(master, 0) + 1
-    return cells, registers, flops
+    return cells, flops
+
+
+def part_areas(instances, connections, outputs, sizes):
+    """Cell area of each part. Registers, clock gates and macros belong to a part by their names, which they keep
+    through synthesis, and every other cell to the part whose registers and macros it feeds most."""
+    masters = dict((name, master) for master, name in instances)
+    named = {name for name, master in masters.items() if master.startswith(("DFF", "ICG")) or master in MACRO_MASTERS}
+    loads = {}
+    driven = {}
+    for name, pins in connections.items():
+        driven[name] = [net for pin, net in pins if net and pin in outputs.get(masters[name], ())]
+        for pin, net in pins:
+            if net and pin not in outputs.get(masters[name], ()):
+                loads.setdefault(net, []).append(name)
+
+    # Count the named cells that each cell reaches through logic
+    reached = {}
+
+    def reach(name):
+        if name not in reached:
+            reached[name] = {}
+            count = {}
+            for net in driven[name]:
+                for load in loads.get(net, ()):
+                    found = {block_of(load): 1} if load in named else reach(load)
+                    for block, number in found.items():
+                        count[block] = count.get(block, 0) + number
+            reached[name] = count
+        return reached[name]
+
+    areas = {"dst": 0.0, "src": 0.0, "centre": 0.0}
+    for name, master in masters.items():
+        if master in MACRO_MASTERS or master not in sizes:
+            continue
+        if name in named:
+            block = block_of(name)
+        else:
+            count = reach(name)
+            block = max(count, key=count.get) if count else "centre"
+        areas[block] += sizes[master][0] * sizes[master][1]
+    return areas
 
 
 def main():
@@ -124,7 +195,7 @@ def main():
     print(f"floorplan: {len(instances)} instances, {len(roles)} macros, each given its role")
 
     # Add up cells, scan and macros
-    cell_area, register_area, flops = area_by_block(instances, sizes)
+    cell_area, flops = count_cells(instances, sizes)
     scan_area = 0.0
     for master, count in flops.items():
         twin = master.replace("DFFHQN", "SDFH")
@@ -161,13 +232,16 @@ def main():
     core_x0, core_y0 = margin, margin
     core_x1, core_y1 = margin + core_width, margin + core_height
 
-    # Share the free width between the two trie channels and the centre channel by their registers,
-    # which keep their hierarchical names where the gates between them do not
+    # Share the free width between the two trie channels and the centre channel by the cells of each part
     columns = 4 * node_w + route_w + policy_w
     free = core_width - columns - 2 * args.gap
     if free <= 0:
         sys.exit("floorplan: the macro columns do not fit across the core")
-    share = {block: max(area, 0.15 * sum(register_area.values())) for block, area in register_area.items()}
+    sys.setrecursionlimit(10000)
+    areas = part_areas(instances, read_connections(args.netlist), read_lef_outputs(args.lef), sizes)
+    print(f"floorplan: cells by part {areas['dst']:.0f} (destination), {areas['centre']:.0f} (centre), "
+          f"{areas['src']:.0f} (source) um2")
+    share = {block: max(area, 0.15 * sum(areas.values())) for block, area in areas.items()}
     whole = sum(share.values())
     dst_channel = snap_down(free * share["dst"] / whole, GRID_X)
     src_channel = snap_down(free * share["src"] / whole, GRID_X)
