@@ -265,10 +265,11 @@ stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins t
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
 five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining
-53.05 um is shared among the three channels by the cell area of each part. Registers, clock gates and macros keep
-the names of their part through synthesis, and every other cell counts with the part whose registers and macros it
-feeds most. The parts take 428, 568 and 431 um2, which gives 15.55 um for the destination trie, 21.52 um at the
-centre and 15.98 um for the source trie. Through global placement a strip 4.32 um wide along each macro's pin edge
+53.05 um is shared among the three channels by the connected pins of each part, which set the wiring that each
+channel carries. Registers, clock gates and macros keep the names of their part through synthesis, every other cell
+counts with the part whose registers and macros it feeds most, and each macro's pins face its part's channel. The
+parts have 11,367, 12,564 and 11,436 pins, which gives 16.85 um for the destination trie, 19.36 um at the centre
+and 16.85 um for the source trie. Through global placement a strip 4.32 um wide along each macro's pin edge
 is held at 60% cell density, so that the hold buffers that the macro inputs need at both corners find room there
 after the clock tree.
 

@@ -132,9 +132,10 @@ def count_cells(instances, sizes):
     return cells, flops
 
 
-def part_areas(instances, connections, outputs, sizes):
-    """Cell area of each part. Registers, clock gates and macros belong to a part by their names, which they keep
-    through synthesis, and every other cell to the part whose registers and macros it feeds most."""
+def part_sizes(instances, connections, outputs, sizes):
+    """Cell area and connected pins of each part, macros' pins included. Registers, clock gates and macros belong to
+    a part by their names, which they keep through synthesis, and every other cell to the part whose registers and
+    macros it feeds most."""
     masters = dict((name, master) for master, name in instances)
     named = {name for name, master in masters.items() if master.startswith(("DFF", "ICG")) or master in MACRO_MASTERS}
     loads = {}
@@ -161,16 +162,19 @@ def part_areas(instances, connections, outputs, sizes):
         return reached[name]
 
     areas = {"dst": 0.0, "src": 0.0, "centre": 0.0}
+    pins = {"dst": 0, "src": 0, "centre": 0}
     for name, master in masters.items():
-        if master in MACRO_MASTERS or master not in sizes:
+        if master not in sizes:
             continue
         if name in named:
             block = block_of(name)
         else:
             count = reach(name)
             block = max(count, key=count.get) if count else "centre"
-        areas[block] += sizes[master][0] * sizes[master][1]
-    return areas
+        pins[block] += sum(1 for _, net in connections[name] if net)
+        if master not in MACRO_MASTERS:
+            areas[block] += sizes[master][0] * sizes[master][1]
+    return areas, pins
 
 
 def main():
@@ -232,16 +236,17 @@ def main():
     core_x0, core_y0 = margin, margin
     core_x1, core_y1 = margin + core_width, margin + core_height
 
-    # Share the free width between the two trie channels and the centre channel by the cells of each part
+    # Share the free width between the two trie channels and the centre channel by the pins of each part, which
+    # set the wiring that each channel carries. The macros' pins face the channel of their part.
     columns = 4 * node_w + route_w + policy_w
     free = core_width - columns - 2 * args.gap
     if free <= 0:
         sys.exit("floorplan: the macro columns do not fit across the core")
     sys.setrecursionlimit(10000)
-    areas = part_areas(instances, read_connections(args.netlist), read_lef_outputs(args.lef), sizes)
+    areas, pins = part_sizes(instances, read_connections(args.netlist), read_lef_outputs(args.lef), sizes)
     print(f"floorplan: cells by part {areas['dst']:.0f} (destination), {areas['centre']:.0f} (centre), "
-          f"{areas['src']:.0f} (source) um2")
-    share = {block: max(area, 0.15 * sum(areas.values())) for block, area in areas.items()}
+          f"{areas['src']:.0f} (source) um2, with {pins['dst']}, {pins['centre']} and {pins['src']} pins")
+    share = {block: max(count, 0.15 * sum(pins.values())) for block, count in pins.items()}
     whole = sum(share.values())
     dst_channel = snap_down(free * share["dst"] / whole, GRID_X)
     src_channel = snap_down(free * share["src"] / whole, GRID_X)
