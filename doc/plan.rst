@@ -260,8 +260,11 @@ stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins t
 * The source trie mirrors it in the east half. Its outer column ends at 95.04 um, below the keep-out, which starts
   at 100.56 um.
 * The centre column holds the route and policy records side by side (16.72 + 8.93 = 25.65 um wide) above the tenant
-  table, with the next-hop groups above them. The stack is 11.2 + 42.0 + 21.6 = 74.8 um of macros and reaches 84.24
-  um with its gaps. Stacking all four in one line would take 116.8 um, more than the slice height.
+  table, with the next-hop groups above them. The stack is 11.2 + 42.0 + 21.6 = 74.8 um of macros. Stacking all
+  four in one line would take 116.8 um, more than the slice height.
+* The next-hop groups stand level with level 5 of the inner destination column, 7.68 um above the route records,
+  so the gap between levels 5 and 6 runs on to the centre channel. Wires between the centre and the destination
+  channel, such as the table write data, cross there on every horizontal layer rather than over the macros on M6.
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
 five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining

@@ -273,7 +273,10 @@ def main():
     for level in range(4, 8):
         places[f"src{level}"] = (east_inner, snap_down(core_y1 - node_h - (level - 4) * step, GRID_Y), "MY")
 
-    # Centre column: tenant table, records facing each other, next-hop groups on top
+    # Centre column: tenant table, records facing each other, next-hop groups on top. The groups stand level with
+    # level 5 of the inner destination column, so that the gap below level 5 runs on between the records and the
+    # groups, and wires between the centre and the destination channel cross there on every layer rather than over
+    # the macros on M6 alone.
     route_x = snap_up(west_inner + node_w + args.gap, GRID_X)
     policy_x = snap_down(east_inner - args.gap - policy_w, GRID_X)
     tenant_x = snap_down(route_x + route_w - tenant_w, GRID_X)
@@ -281,7 +284,8 @@ def main():
     places["tenant"] = (tenant_x, core_y0, "MY")
     places["route"] = (route_x, record_y, "MY")
     places["policy"] = (policy_x, record_y, "R0")
-    places["nexthop"] = (route_x, snap_up(record_y + route_h + args.gap, GRID_Y), "MY")
+    nexthop_y = max(snap_up(record_y + route_h + args.gap, GRID_Y), places["dst5"][1])
+    places["nexthop"] = (route_x, nexthop_y, "MY")
 
     # Check that every macro is inside the core, clear of the keep-out and of the others
     keepout = (die_width - args.keepout, die_height - args.keepout, die_width, die_height)
