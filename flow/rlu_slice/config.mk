@@ -33,9 +33,9 @@ export CTS_WIRE_LAYER = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SLICE_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/post_cts.tcl
-# Keep 14 ps of hold in hand at both corners, because hold inside a slice reads 4 to 6 ps worse in the
-# top's flat timing than here, and sign-off read it 2.7 ps under the global route's figure in run S13
-export HOLD_SLACK_MARGIN = 14
+# Keep 17 ps of hold in hand at both corners, because hold inside a slice reads 4 to 6 ps worse in the
+# top's flat timing than here, and sign-off read it up to 4.4 ps under the global route's figure (run S16)
+export HOLD_SLACK_MARGIN = 17
 # Repair setup to 30 ps, because repair otherwise stops at zero slack and leaves the rest to placement. Without
 # it, a destination trie leaf path to the route records kept only 14.9 ps at global route.
 export SETUP_SLACK_MARGIN = 30
