@@ -7,7 +7,8 @@ violation count after detailed routing, and area the die. A dash means the stage
 figure of T1 to T3 rests on a slice abstract made from the plan's estimate and is an estimate. Runs T1 to T3 used the
 plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the
 slice laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and
-T11 onwards use its views.
+T11 onwards use its views. S10 to S17 carry the trie read-back registers and were laid out with 5 threads. From S10
+on, overflow gives the first global route and, after the slash, the end of that stage after repair.
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
@@ -25,6 +26,14 @@ S6      1bac87c   sign-off run 3        +45.2         0          +10.6      --  
 S7      1bac87c   sign-off run 4, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_4.txt
 S8      381d5d0   sign-off run 5, PASS  +45.2         0          +10.6      --        0      154.2 x 115.6         rlu_slice_signoff_5.txt
 S9      65a4663   sign-off run 6, PASS  +31.0         0          +11.1      88        0      154.2 x 115.6         rlu_slice_signoff_6.txt
+S10     216133f   global route          +14.9         0          +9.6       2 / 1     --     154.2 x 115.6         rlu_slice_readback.rst
+S11     2542d2f   global route          +66.3         0          +10.6      7 / 1     --     154.2 x 115.6         rlu_slice_readback.rst
+S12     a068494   global route          +70.0         0          +11.0      2 / 1     --     154.2 x 115.6         rlu_slice_readback.rst
+S13     268c6ce   sign-off slack        +96.9         0          +8.6       2 / 0     0      154.2 x 115.6         rlu_slice_readback.rst
+S14     9d734ae   global route          +85.4         0          +14.4      5 / 1     --     154.2 x 115.6         rlu_slice_readback.rst
+S15     457f960   global route          +79.2         0          +14.2      2 / 0     --     154.2 x 115.6         rlu_slice_readback.rst
+S16     8dc0482   sign-off slack        +99.4         0          +9.4       1 / 0     0      154.2 x 115.6         rlu_slice_readback.rst
+S17     18fc396   sign-off slack        +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         rlu_slice_readback.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
