@@ -101,7 +101,7 @@ Table read-back
 A table read returns the word that its memory gives at the edge at which the budget above reads that memory for a
 lookup (edge r). The tenant table, the records and the next-hop groups face the centre channel, and their word is
 taken into the answer register (``tab_rdata``) at edge r + 1. Each trie's eight level memories answer through a
-read-back register of their own in that trie's channel, which takes the finished level's word at edge r + 1 and
+read-back register of their own beside the trie's columns, which takes the finished level's word at edge r + 1 and
 passes it to the answer register at edge r + 2. ``tab_rvalid`` rises at edge r + 2 for every memory, so a read of
 the route records (r = 22) answers at edge 24. One access at a time is open in a slice, so the two paths never meet.
 
