@@ -91,6 +91,7 @@ Not checked
 -----------
 
 The layouts were made with 5 threads, not the 6 that the final layout uses. S17 laid out again with 4 threads gave
-the same netlist, guides and global-route report, but 6 threads were not tried. S10 to S15 stopped at global route. Sign-off ran only its slack and electrical checks on S13, S16 and S17,
-and the bench and coverage on the RTL; mutants, equivalence, IR, DRC, LVS and the top with the new slice views were
-not run. The 30 ps setup margin costs buffers that a smaller one may not need, which was not tried.
+the same netlist, guides and global-route report, but 6 threads were not tried. S10 to S15 stopped at global route.
+Sign-off ran only its slack and electrical checks on S13, S16 and S17, and the bench and coverage on the RTL;
+mutants, equivalence, IR, DRC, LVS and the top with the new slice views were not run. The 30 ps setup margin costs
+buffers that a smaller one may not need, which was not tried.
