@@ -101,7 +101,7 @@ Table read-back
 A table read returns the word that its memory gives at the edge at which the budget above reads that memory for a
 lookup (edge r). The tenant table, the records and the next-hop groups face the centre channel, and their word is
 taken into the answer register (``tab_rdata``) at edge r + 1. Each trie's eight level memories answer through a
-read-back register of their own in that trie's channel, which takes the finished level's word at edge r + 1 and
+read-back register of their own beside the trie's columns, which takes the finished level's word at edge r + 1 and
 passes it to the answer register at edge r + 2. ``tab_rvalid`` rises at edge r + 2 for every memory, so a read of
 the route records (r = 22) answers at edge 24. One access at a time is open in a slice, so the two paths never meet.
 
@@ -261,15 +261,25 @@ stand 2.16 um apart, because abutted ones left M4 spacing faults at their pins t
 * The source trie mirrors it in the east half. Its outer column ends at 95.04 um, below the keep-out, which starts
   at 100.56 um.
 * The centre column holds the route and policy records side by side (16.72 + 8.93 = 25.65 um wide) above the tenant
-  table, with the next-hop groups above them. The stack is 11.2 + 42.0 + 21.6 = 74.8 um of macros and reaches 84.24
-  um with its gaps. Stacking all four in one line would take 116.8 um, more than the slice height.
+  table, with the next-hop groups above them. The stack is 11.2 + 42.0 + 21.6 = 74.8 um of macros. Stacking all
+  four in one line would take 116.8 um, more than the slice height.
+* The next-hop groups stand level with level 5 of the inner destination column, 7.68 um above the route records,
+  so the gap between levels 5 and 6 runs on to the centre channel. Wires between the centre and the destination
+  channel, such as the table write data, cross there on every horizontal layer rather than over the macros on M6.
 
 Both tries end at level 7 near the south edge beside their records, and the result leaves at the south centre. The
 five macro columns take 4 x 16.72 + 25.65 = 92.53 um of the 149.904 um core width. After the gaps, the remaining
-53.05 um is shared among the three channels by the register area of each part, each trie's read-back register
-included: 14.26 um for the destination trie, 24.54 um at the centre and 14.26 um for the source trie. Through global
-placement a strip 4.32 um wide along each macro's pin edge is held at 60% cell density, so that the hold buffers that
-the macro inputs need at both corners find room there after the clock tree.
+53.05 um is shared among the three channels by the connected pins of each part, which set the wiring that each
+channel carries. Registers, clock gates and macros keep the names of their part through synthesis, every other cell
+counts with the part whose registers and macros it feeds most, and each macro's pins face its part's channel. The
+parts have 11,367, 12,564 and 11,436 pins, which gives 16.85 um for the destination trie, 19.36 um at the centre
+and 16.85 um for the source trie. Through global placement a strip 4.32 um wide along each macro's pin edge
+is held at 60% cell density, so that the hold buffers that the macro inputs need at both corners find room there
+after the clock tree.
+
+Each trie's read-back register and its clock gate are held in a strip under the trie's inner column, sized for them
+at half density (11 rows). Its word then reaches the centre below the macros, where every horizontal layer is free,
+rather than over them on M6 alone.
 
 A slice has 251 signal pins on its south edge (114 in, 137 out), about one every 0.6 um, which the vertical layers
 take easily. They stand in four groups, each above the logic that uses it. The integration notes give their places.
