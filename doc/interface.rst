@@ -395,6 +395,10 @@ Test mode comes from the TAP instruction SCAN_MODE. In normal operation you must
 ``scan_in`` at 0, and ``scan_out`` has no meaning. Chain ``k`` runs from ``scan_in[k]`` through slice k / 8 and the
 spine to ``scan_out[k]``. The chain structure and the shift and capture procedure are in the test specification.
 
+Every SRAM macro is held idle while test mode is on, so shift and capture leave the tables as they were. A table
+write made while SCAN_MODE is loaded is acknowledged and stores nothing, and a table read or a lookup made then
+returns an undefined word.
+
 Resets of one domain
 --------------------
 
