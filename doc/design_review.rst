@@ -170,7 +170,7 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
 Changes during implementation
 -----------------------------
 
-Later work changed the plan in six places. Each change is listed with the case that failed before it, and the design
+Later work changed the plan in nine places. Each change is listed with the case that failed before it, and the design
 plan describes the design as changed.
 
 .. list-table::
@@ -225,3 +225,25 @@ plan describes the design as changed.
      - A full slice queue admits a word in the cycle its stored head issues. Depth 2 then sustains 1.9996.
      - ``+test=workload`` and the sign-off goals. ``+test=twoslices`` gives a port three queued heads under
        broadcast writes, of which only two may issue, and requires every lookup back once and in order
+   * - 30
+     - The specification sizes the whole block at about 179,000 cells and 120 macros as placed. At queue depth 2 the
+       block had 104,052 cells as placed (runs S9 and T13), far below it, while depth 3 also meets the throughput
+       goal and comes nearer.
+     - moderate
+     - ``QUEUE_DEPTH`` is 3. The plan gives the table of depths (section Queue depth) and the size of each level
+       beside the specification's estimate (section Levels, clocks and modes).
+     - ``+test=workload``, ``+test=hotslice``, ``+test=twoslices`` at depth 3, and the sign-off goals
+   * - 31
+     - Global routing of the slice ended 88 tracks over capacity (run S9), because the table read-back brought all
+       20 macros' words into the centre channel. An ECO would have started from a route that did not fit.
+     - moderate
+     - Each trie reduces its eight level words to one registered word beside its columns (``rlu_table_readback``),
+       so ``tab_rvalid`` comes two edges after the read instead of one. The top gives a slice its next table access
+       only after ``tab_rvalid``, so no other unit changes.
+     - runs S10 to S17, ``+test=tables`` (every memory of every slice read back), ``+test=errors``
+   * - 32
+     - Bits 3:0 of the next-hop stage's low partial product never carry into the member index. Synthesis removed
+       them, and the one-to-one equivalence job stopped on them as registers without a partner.
+     - minor
+     - The stage registers bits 19:4 alone.
+     - the one-to-one equivalence job in CI, ``+test=workload``

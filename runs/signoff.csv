@@ -4,20 +4,20 @@ rlu_slice,bench_hotslice_start_ns,2846.4
 rlu_slice,bench_latency_cycles,28
 rlu_slice,bench_lookups_per_cycle,2
 rlu_slice,bench_mbist_cycles,2669
-rlu_slice,bench_workload_end_ns,35132.9
-rlu_slice,bench_workload_start_ns,33466.5
-rlu_slice,cell_area_um2,1813.37
+rlu_slice,bench_workload_end_ns,35142.9
+rlu_slice,bench_workload_start_ns,33476.5
+rlu_slice,cell_area_um2,1881.23
 rlu_slice,core_area_um2,16675.3
 rlu_slice,die_area_um2,17822.1
 rlu_slice,excepted_endpoints,0
 rlu_slice,exceptions,3
-rlu_slice,hold_slack_ns,0.010595
+rlu_slice,hold_slack_ns,0.014684
 rlu_slice,period_ns,0.833
-rlu_slice,power_mw,41.7341
-rlu_slice,setup_slack_ns,0.04519
-rlu_slice,synth_cells,9318
-rlu_slice,timed_endpoints,26559
-rlu_slice,wire_length_um,191793
+rlu_slice,power_mw,41.4757
+rlu_slice,setup_slack_ns,0.092626
+rlu_slice,synth_cells,9602
+rlu_slice,timed_endpoints,27615
+rlu_slice,wire_length_um,146914
 rlu_top,bench_hotslice_end_ns,4262.8
 rlu_top,bench_hotslice_start_ns,2846.4
 rlu_top,bench_latency_cycles,28
