@@ -73,8 +73,18 @@ $(SLICE_VIEWS)/rlu_slice.gds: $(SLICE_RESULTS)/6_final.gds
 	$(COPY)
 $(SLICE_VIEWS)/rlu_slice.v: $(SLICE_RESULTS)/6_final.v
 	$(COPY)
-$(SLICE_VIEWS)/rlu_slice_%.spef: $(SLICE_RESULTS)/6_final.spef
+$(SLICE_VIEWS)/rlu_slice_%.spef: $(SLICE_VIEWS)/rlu_slice.spef
 	$(COPY)
+
+# Extract the final layout with OpenROAD and the platform's via resistances, as sign-off does, for the timing views
+# and the hand-off. The flow's own extraction read the top's clock tree 12 ps faster than sign-off's, and the views
+# written on it were optimistic at the ports (runs/timing_models.rst).
+EXTRACT = @mkdir -p $(@D) && EXTRACT_LEFS="$(1)" EXTRACT_DEF=$(2) EXTRACT_RC=$(PLATFORM_DIR)/setRC.tcl \
+  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_SPEF=$@ $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
+  > $(@:.spef=_extract.log) 2>&1 || (tail $(@:.spef=_extract.log); exit 1); grep '^extract: wrote' $(@:.spef=_extract.log)
+
+$(SLICE_VIEWS)/rlu_slice.spef: $(SLICE_RESULTS)/6_final.def flow/extract.tcl
+	$(call EXTRACT,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),$<)
 
 # Place the macros from the netlist's data flow
 $(SLICE_FLOORPLAN) &: $(SLICE_NETLIST) flow/rlu_slice/floorplan.py

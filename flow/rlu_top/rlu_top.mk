@@ -59,8 +59,12 @@ $(TOP_FINAL)/rlu_top.synth.v: $(TOP_SYNTH)
 # parasitics.
 $(TOP_VIEWS)/rlu_top.v: $(TOP_RESULTS)/6_final.v
 	$(COPY)
-$(TOP_VIEWS)/rlu_top_%.spef: $(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS)/rlu_top_%.spef: $(TOP_VIEWS)/rlu_top.spef
 	$(COPY)
+
+# Extract the final layout as sign-off does, for the timing views and the hand-off
+$(TOP_VIEWS)/rlu_top.spef: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_VIEWS)/rlu_slice.lef flow/extract.tcl
+	$(call EXTRACT,$(TOP_LEFS),$<)
 
 # Trace the slice's chains, whose lengths the top segments are balanced against
 $(TOP_FLOORPLAN)/slice_chains.json: $(TOP_SLICE_VIEWS)/rlu_slice.v scripts/chain_balance.py
