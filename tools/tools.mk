@@ -111,15 +111,15 @@ $(SLICE_WORK)/reports/final_%.rpt: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)
 	@REPORT_MODE=$* REPORT_PARASITICS=$(SLICE_RESULTS)/6_final.spef $(SLICE_REPORT)
 	@head -6 $@
 
-# Timing views, one session a corner, and the abstract with the slow one
+# Timing views, one session a corner, on the parasitics that sign-off extracts, and the abstract with the slow one
 VIEW_LIBS_SS := $(SLOW_LIBS)
 VIEW_LIBS_FF := $(FAST_LIBS)
 VIEW_LIBS_TT := $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(SYNTH_SRAM_LIBS)
-$(SLICE_VIEWS)/rlu_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEW_SDC) \
+$(SLICE_VIEWS)/rlu_slice_%.lib: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rlu_slice.spef $(SLICE_VIEW_SDC) \
   flow/rlu_slice/write_views.tcl flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py
 	@mkdir -p $(@D)
 	@echo "views: rlu_slice_$*.lib, log in $(@D)/views_$*.log"
-	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(VIEW_LIBS_$*)" ODB=$< SPEF=$(SLICE_RESULTS)/6_final.spef \
+	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(VIEW_LIBS_$*)" ODB=$< SPEF=$(SLICE_VIEWS)/rlu_slice.spef \
 	VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) $(if $(filter SS,$*),VIEW_LEF=1) \
 	$(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES) flow/rlu_slice/write_views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || (tail $(@D)/views_$*.log; exit 1)

@@ -107,12 +107,12 @@ $(TOP_BUILD)/reports/final_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fi
 TOP_VIEW_LIBS_SS = $(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib
 TOP_VIEW_LIBS_FF = $(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib
 TOP_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(TOP_SLICE_VIEWS)/rlu_slice_TT.lib
-$(TOP_VIEWS)/rlu_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_VIEW_SDC) $(TOP_SDC) \
+$(TOP_VIEWS)/rlu_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/rlu_top.spef $(TOP_VIEW_SDC) $(TOP_SDC) \
   $(TOP_SLICE_VIEWS)/rlu_slice_%.lib flow/rlu_top/write_views.tcl flow/rlu_top/keepouts.tcl \
   flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py
 	@mkdir -p $(@D)
 	@echo "views: rlu_top_$*.lib, log in $(@D)/views_$*.log"
-	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" ODB=$< SPEF=$(TOP_RESULTS)/6_final.spef \
+	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" ODB=$< SPEF=$(TOP_VIEWS)/rlu_top.spef \
 	VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) $(if $(filter SS,$*),VIEW_LEF=1) \
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/write_views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || (tail $(@D)/views_$*.log; exit 1)
