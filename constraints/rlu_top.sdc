@@ -122,7 +122,9 @@ proc reset_synchronizer_pins {instance} {
   return $pins
 }
 
-if {$at_speed} {
+# Give the timing views the scan modes' delays on the resets, so that the one model keeps the resets' hold arcs,
+# which shift and capture time
+if {$at_speed && ![info exists ::sdc_for_views]} {
   # Bound rst_n to one core period at its reset synchronizer and drop its removal check, because it is asynchronous at
   # the pin and the synchronizer's second stage absorbs a release that lands near the edge. The bound names the
   # synchronizer alone, so that synthesis, which does not carry case analysis through logic, leaves the scan bypass free.
