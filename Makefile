@@ -422,36 +422,8 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_SEQ_LIBS)
 	$(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
 	status=$$?; grep '^flat_timing' $(FLAT_WORK)/$*.log; exit $$status
 
-# Hand-off set for chip integration: each level's views, the top's DEF, the constraints, the pin order files and the
-# test specification, copied afresh into one folder with a sha256 checksum of every file in MANIFEST
-HANDOFF := build/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_SLICE := $(addprefix $(SLICE_VIEWS)/rlu_slice,.lef .gds .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
-  flow/rlu_slice/pin_order.cfg
-HANDOFF_TOP := $(TOP_FINAL)/rlu_top.gds $(TOP_FINAL)/rlu_top.def \
-  $(addprefix $(TOP_VIEWS)/rlu_top,.lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
-  flow/rlu_top/pin_order.cfg
-HANDOFF_SDC := $(TOP_SDC) $(SLICE_SDC) $(TOP_VIEW_SDC) $(SLICE_VIEW_SDC)
-HANDOFF_DOC := doc/test.rst
-
-.PHONY: handoff
-
-handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_DOC)
-	@rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/rlu_slice $(HANDOFF)/rlu_top $(HANDOFF)/constraints $(HANDOFF)/doc
-	@echo "handoff: copying into $(HANDOFF)"
-	cp $(HANDOFF_SLICE) $(HANDOFF)/rlu_slice/
-	cp $(HANDOFF_TOP) $(HANDOFF)/rlu_top/
-	cp $(HANDOFF_SDC) $(HANDOFF)/constraints/
-	cp $(HANDOFF_DOC) $(HANDOFF)/doc/
-
-# List every file with its checksum, in the format that sha256sum --check reads, and check the list at once
-	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | LC_ALL=C sort | xargs sha256sum > MANIFEST
-	@expected=$(words $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_DOC)); \
-	listed=$$(wc -l < $(HANDOFF)/MANIFEST); \
-	if [ $$listed -ne $$expected ]; then echo "handoff: FAIL, $$listed files listed, $$expected expected"; exit 1; fi
-	@cd $(HANDOFF) && sha256sum --check --quiet MANIFEST
-	@echo "handoff: PASS, $$(wc -l < $(HANDOFF)/MANIFEST) files and their checksums in $(HANDOFF)/MANIFEST"
+# Port constraints, timing model check and the hand-off set for chip integration
+include handoff.mk
 
 # Sign-off from a clean checkout: both levels to GDS and views, the sign-off command on the slice and then on the top,
 # whose levels check reads the slice's run, the top's MBIST workload for IR drop, and the project's own checks. Once
