@@ -13,6 +13,7 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/rlu_top/base
 TOP_PLACED := $(TOP_BUILD)/def/3_place.def
 TOP_PICTURE := runs/rlu_top_place.png
 TOP_SOURCES := $(TOP_BUILD)/power_sources.toml
+TOP_CONGESTION := $(TOP_BUILD)/reports/grt_congestion.txt
 TOP_FLOW_FILES := flow/settings.mk flow/rlu_top/config.mk \
   $(addprefix flow/rlu_top/,post_floorplan.tcl slice_clock.tcl scan_swap.tcl static_test_mode.tcl spine_regions.tcl pdn.tcl \
   keepouts.tcl) flow/rlu_slice/keepout_shapes.tcl
@@ -26,7 +27,7 @@ TOP_MODES := func mbist shift capture
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-report top-picture \
-  top-power-sources
+  top-power-sources top-congestion
 
 top-synth: $(TOP_SYNTH)
 top-floorplan: $(TOP_BUILD)/def/2_floorplan.def
@@ -39,6 +40,7 @@ top-final: $(addprefix $(TOP_FINAL)/rlu_top,.def .gds .v .synth.v) \
 top-views: $(addprefix $(TOP_VIEWS)/rlu_top,.lef _SS.lib _FF.lib _TT.lib .v _SS.spef _FF.spef _TT.spef)
 top-picture: $(TOP_PICTURE)
 top-power-sources: $(TOP_SOURCES)
+top-congestion: $(TOP_CONGESTION)
 
 # Floorplan, pins and grid settings from the slice's outline
 $(TOP_FLOORPLAN)/floorplan.mk: flow/rlu_top/floorplan.py flow/rlu_top/pin_order.cfg $(TOP_SLICE_VIEWS)/rlu_slice.lef
@@ -85,5 +87,10 @@ runs/rlu_top_route.png: $(TOP_RESULTS)/6_final.def flow/rlu_top/picture.tcl
 	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$< TOP_IMAGE=$(TOP_BUILD)/def/route_picture.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rlu_top/picture.tcl
 	convert $(TOP_BUILD)/def/route_picture.png -resize 1000x $@
+
+# Congestion picture of the spine after global routing, beside an earlier run's map when one is given
+TOP_CONGESTION_BEFORE ?=
+runs/rlu_top_congestion.png: $(TOP_CONGESTION) scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(TOP_CONGESTION_BEFORE) $< --floorplan $(TOP_FLOORPLAN)/floorplan.json --png $@
 
 include tools/top.mk
