@@ -97,6 +97,13 @@ $(TOP_BUILD)/reports/grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/rlu_top/rep
 	@REPORT_MODE=repair REPORT_PARASITICS=global_routing $(TOP_REPORT)
 	@head -7 $@
 
+# Capacity and usage of every gcell after global routing and its repair
+$(TOP_CONGESTION): $(TOP_RESULTS)/5_1_grt.odb flow/rlu_top/congestion_map.tcl scripts/congestion_map.py
+	@mkdir -p $(@D)
+	@ODB=$< MAP=$@ $(PNR_TOOL) -exit -no_splash flow/rlu_top/congestion_map.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail $(@:.txt=.log); exit 1)
+	python3 scripts/congestion_map.py $@ --floorplan $(TOP_FLOORPLAN)/floorplan.json
+
 $(TOP_BUILD)/reports/final_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/rlu_top/report_stage.tcl
 	@mkdir -p $(@D)
 	@echo "report: $(@F) from $(<F)"
