@@ -48,6 +48,11 @@ STRAPS_PER_BUMP = 8
 M9_WIDTH = 2.0
 M8_WIDTH = 2.0
 
+# Spine straps. The spine's cells draw little, and every M6 strap pair costs
+# about twelve horizontal tracks across the spine's whole length.
+M6_WIDTH = 0.288
+M6_SPACING = 0.096
+
 PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 PIN_EDGE_MARGIN = 1.0
 SCAN_PIN_PITCH = 2.0
@@ -156,6 +161,19 @@ def bump_grid(plan):
     return {"pitch": BUMP_PITCH, "pad": BUMP_PAD, "first": [first_x, first_y], "count": [count_x, count_y], "bumps": bumps}
 
 
+def spine_straps(plan):
+    # Set one M6 pair in each halo row band of the spine, where no cell stands,
+    # so that the pairs take no horizontal track among the spine's cells.
+    core = plan["core"]
+    spine = plan["spine"]
+    pair_half = (2 * M6_WIDTH + M6_SPACING) / 2
+    low = spine[1] + SLICE_ROW_HALO / 2 - pair_half + M6_WIDTH / 2
+    high = spine[3] - SLICE_ROW_HALO / 2 - pair_half + M6_WIDTH / 2
+    pitch = round(high - low, 3)
+    return {"m6_pitch": pitch, "m6_offset": round((low - core[1]) % pitch, 3),
+            "m6_width": M6_WIDTH, "m6_spacing": M6_SPACING}
+
+
 def upper_grid(plan, bumps):
     # Set straps a quarter pitch either side of every bump column, so that
     # each 16 um pad covers two straps of each net.
@@ -249,7 +267,12 @@ def write_outputs(plan, places, out):
         f"set m9_offset {grid['m9_offset']}\n"
         f"set m8_width {grid['m8_width']}\n"
         f"set m8_spacing {grid['m8_spacing']}\n"
-        f"set m8_offset {grid['m8_offset']}\n")
+        f"set m8_offset {grid['m8_offset']}\n"
+        "# M6 pairs in the spine's row halos\n"
+        f"set m6_pitch {grid['m6_pitch']}\n"
+        f"set m6_width {grid['m6_width']}\n"
+        f"set m6_spacing {grid['m6_spacing']}\n"
+        f"set m6_offset {grid['m6_offset']}\n")
 
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
 
@@ -280,7 +303,7 @@ def main():
 
     bumps = bump_grid(plan)
     plan["bumps"] = bumps
-    plan["upper_grid"] = upper_grid(plan, bumps)
+    plan["upper_grid"] = upper_grid(plan, bumps) | spine_straps(plan)
     print(f"floorplan: die {plan['die'][2]:.3f} x {plan['die'][3]:.3f} um, "
           f"{bumps['count'][0]} x {bumps['count'][1]} bumps, upper straps every {plan['upper_grid']['pitch']:.3f} um")
 

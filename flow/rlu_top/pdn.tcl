@@ -28,8 +28,12 @@ define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins M9
 # Rails and lower straps for the spine cells
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Keep the lower straps off the spine's horizontal tracks. Every M5 strap stacks a via onto each rail of its net, and
+# the stacks cut M2 and M4 in the strap's gcell column, so VDD and VSS stand half a pitch apart rather than side by
+# side. The M6 pairs lie in the row halos at the spine's edges, where they cost no track among the spine's cells.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # M7 straps over the whole die, landing on the slices' M6 supply pins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
