@@ -28,6 +28,11 @@ export DONT_BUFFER_PORTS = 1
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export TOP_GRID_TCL = $(WORK_HOME)/floorplan/grid.tcl
 
+# Global placement on the routing layers of global routing, with the layout tool's own settings that the make
+# include names
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
+export TOOL_PLACE_TCL
+
 # Scan segments, stitched after global placement behind the slices' traced chains
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export TOP_SLICE_CHAINS = $(WORK_HOME)/floorplan/slice_chains.json
