@@ -20,7 +20,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rlu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
-  LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
+  LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl TOOL_PLACE_TCL=$(CURDIR)/tools/top_place.tcl
+TOP_PLACE_FILES += tools/top_place.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH) $(TOP_SDC) $(TOP_FLOORPLAN)/floorplan.mk
 	@mkdir -p $(@D)
