@@ -66,7 +66,8 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_before_eco.odb
 	@echo "eco: hold ECO on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold.log"
-	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" \
+	ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1 \
 	  || (tail $(TOP_BUILD)/logs/eco_hold.log; exit 1)
