@@ -84,7 +84,7 @@ Utilization                         55.2%           55.4%           55.4%
 
 ``rlu_slice_readback.png`` shows S9 and S17 at global route: the share of tracks that the guides use in each gcell
 on M2 to M6, from white through yellow to red at the adjusted capacity, with every gcell over capacity in black and
-the macros in blue. ``scripts/congestion_map.py`` draws it from the DEF, the router's guides and its congestion
+the macros in blue. ``scripts/slice_congestion_map.py`` draws it from the DEF, the router's guides and its congestion
 report. S17 left no congestion report of its own, so it is drawn without one.
 
 Not checked

@@ -1,176 +1,130 @@
 #!/usr/bin/env python3
-"""Global-route congestion map of one or more slice layouts, side by side in one PNG"""
+# Global-route congestion map of the top
 
 import argparse
-import re
+import json
 import struct
 import sys
 import zlib
-from collections import Counter
 from pathlib import Path
 
-LAYERS = ("M2", "M3", "M4", "M5", "M6")
-# Tracks a micron on each routing layer, less the quarter that global routing keeps back
-TRACKS_PER_UM = {"M2": 1 / 0.039, "M3": 1 / 0.036, "M4": 1 / 0.048, "M5": 1 / 0.048, "M6": 1 / 0.064}
-ROUTED_SHARE = 0.75
+import numpy as np
+
+SPINE_MARGIN_UM = 4.0
+BAND_UM = 10.0
+GAP_PIXELS = 6
 
 
-def read_outline(def_path):
-    """Die size and macro boxes of a DEF, in microns."""
-    units = 1000
-    die = None
-    macros = []
-    sizes = {}
-    in_components = False
-    for line in Path(def_path).read_text().splitlines():
-        words = line.split()
-        if not words:
-            continue
-        if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-            units = int(words[3])
-        elif words[0] == "DIEAREA":
-            numbers = [int(n) for n in re.findall(r"-?\d+", line)]
-            die = (numbers[2] / units, numbers[3] / units)
-        elif words[0] == "COMPONENTS":
-            in_components = True
-        elif words[:2] == ["END", "COMPONENTS"]:
-            break
-        elif in_components and words[0] == "-" and words[2].startswith("fakeram"):
-            place = re.search(r"\( (-?\d+) (-?\d+) \) (\S+)", line)
-            macros.append((words[2], int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)))
-    return die, macros
+def read_map(path):
+    """Capacity and usage a layer, each an array of gcell rows by columns, with the gcell edges in microns."""
+    layers = {}
+    with open(path) as text:
+        dbu = float(text.readline().split()[1])
+        grid_x = np.array([int(value) for value in text.readline().split()[1].split(",")]) / dbu
+        grid_y = np.array([int(value) for value in text.readline().split()[1].split(",")]) / dbu
+        for line in text:
+            name, direction, row, capacity, usage = line.split()
+            if name not in layers:
+                layers[name] = {"direction": direction,
+                                "capacity": np.zeros((len(grid_y), len(grid_x))),
+                                "usage": np.zeros((len(grid_y), len(grid_x)))}
+            layers[name]["capacity"][int(row)] = [float(value) for value in capacity.split(",")]
+            layers[name]["usage"][int(row)] = [float(value) for value in usage.split(",")]
+    return grid_x, grid_y, layers
 
 
-def read_sizes(lef_paths):
-    sizes = {}
-    for path in lef_paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
+def overflow_table(path, grid_x, grid_y, layers, spine):
+    print(f"congestion_map: {path}")
+    print(f"  {'layer':6s} {'dir':4s} {'overflow':>8s} {'gcells':>6s} {'in spine':>8s}  where (um)")
+    total = 0
+    for name, layer in layers.items():
+        over = np.clip(layer["usage"] - layer["capacity"], 0, None)
+        rows, columns = np.nonzero(over)
+        amount = int(round(over.sum()))
+        total += amount
+        inside = np.sum((grid_y[rows] >= spine[0]) & (grid_y[rows] < spine[1]))
+        where = ""
+        if len(rows):
+            where = (f"x {grid_x[columns].min():.1f} to {grid_x[columns].max():.1f}, "
+                     f"y {grid_y[rows].min():.1f} to {grid_y[rows].max():.1f}")
+        print(f"  {name:6s} {layer['direction'][0]:4s} {amount:8d} {len(rows):6d} {inside:8d}  {where}")
+    print(f"  {'total':11s} {total:8d}")
+
+    # Horizontal usage of the spine in bands along its length, to show where the wires crowd
+    horizontal = [layer for layer in layers.values() if layer["direction"] == "HORIZONTAL"]
+    rows = (grid_y >= spine[0]) & (grid_y < spine[1])
+    north = rows & (grid_y >= (spine[0] + spine[1]) / 2)
+    south = rows & ~north
+    capacity = sum(layer["capacity"] for layer in horizontal)
+    usage = sum(layer["usage"] for layer in horizontal)
+    bands = []
+    for start in np.arange(0, grid_x[-1], BAND_UM):
+        columns = (grid_x >= start) & (grid_x < start + BAND_UM)
+        shares = [usage[half][:, columns].sum() / capacity[half][:, columns].sum() for half in (north, south)]
+        bands.append((start, *shares))
+    busiest = sorted(bands, key=lambda band: -band[1])[:3]
+    print("  busiest bands of horizontal tracks, north half of the spine: "
+          + ", ".join(f"x {start:.0f} to {start + BAND_UM:.0f} um {north_share:.1%} (south {south_share:.1%})"
+                      for start, north_share, south_share in busiest))
+    return total
 
 
-def read_demand(guide_path, gcell):
-    """Nets using each gcell on M2 to M6, from the global router's guides."""
-    demand = Counter()
-    for line in Path(guide_path).read_text().splitlines():
-        words = line.split()
-        if len(words) != 5 or words[4] not in LAYERS:
-            continue
-        x0, y0, x1, y1 = (int(w) for w in words[:4])
-        for gx in range(x0 // gcell, (x1 - 1) // gcell + 1):
-            for gy in range(y0 // gcell, (y1 - 1) // gcell + 1):
-                demand[gx, gy, words[4]] += 1
-    return demand
+def layer_picture(layer, rows):
+    """Grey from half to full usage, red where a gcell is over its capacity, north at the top."""
+    capacity = layer["capacity"][rows][::-1]
+    usage = layer["usage"][rows][::-1]
+    share = np.where(capacity > 0, usage / np.maximum(capacity, 1e-9), 1.0)
+    grey = np.clip((share - 0.5) / 0.5, 0, 1) * 255
+    picture = np.repeat(grey[:, :, None], 3, axis=2)
+    picture[usage > capacity] = (255, 0, 0)
+    return picture
 
 
-def read_overflow(report_path):
-    """Gcells that the congestion report lists, with their overflow."""
-    text = Path(report_path).read_text()
-    found = []
-    for match in re.finditer(r"congestion:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text):
-        found.append((int(match.group(1)), *(float(match.group(k)) for k in range(2, 6))))
-    return found
-
-
-def colour(ratio):
-    """White through yellow to red as the used share of tracks rises to 100%."""
-    ratio = max(0.0, min(ratio, 1.0))
-    if ratio < 0.5:
-        return (255, 255, int(255 * (1 - 2 * ratio)))
-    return (255, int(255 * (2 - 2 * ratio)), 0)
-
-
-def draw(panel, args, sizes):
-    die, macros = read_outline(panel["def"])
-    gcell_um = args.gcell
-    gcell = round(gcell_um * 1000)
-    demand = read_demand(panel["guide"], gcell)
-    capacity = sum(TRACKS_PER_UM[layer] * gcell_um * ROUTED_SHARE for layer in LAYERS)
-    columns = int(die[0] / gcell_um) + 1
-    rows = int(die[1] / gcell_um) + 1
-    scale = args.scale
-    width = columns * scale
-    height = rows * scale
-    pixels = [[(255, 255, 255)] * width for _ in range(height)]
-
-    def fill(x0, y0, x1, y1, rgb):
-        for py in range(max(0, int(y0)), min(height, int(y1))):
-            row = pixels[height - 1 - py]
-            for px in range(max(0, int(x0)), min(width, int(x1))):
-                row[px] = rgb
-
-    # Shade each gcell by its use of M2 to M6
-    use = Counter()
-    for (gx, gy, _), count in demand.items():
-        use[gx, gy] += count
-    for (gx, gy), count in use.items():
-        fill(gx * scale, gy * scale, (gx + 1) * scale, (gy + 1) * scale, colour(count / capacity))
-
-    # Outline the macros in blue
-    for master, x, y, orient in macros:
-        w, h = sizes[master]
-        x0, y0, x1, y1 = (v / gcell_um * scale for v in (x, y, x + w, y + h))
-        for px in range(int(x0), int(x1)):
-            fill(px, y0, px + 1, y0 + 1, (0, 0, 200))
-            fill(px, y1 - 1, px + 1, y1, (0, 0, 200))
-        fill(x0, y0, x0 + 1, y1, (0, 0, 200))
-        fill(x1 - 1, y0, x1, y1, (0, 0, 200))
-
-    # Mark each overflowed gcell in black, widened by a gcell on every side so that a single one shows
-    overflow = read_overflow(panel["report"])
-    for _, x0, y0, x1, y1 in overflow:
-        fill((x0 / gcell_um - 1) * scale, (y0 / gcell_um - 1) * scale, (x1 / gcell_um + 1) * scale,
-             (y1 / gcell_um + 1) * scale, (0, 0, 0))
-    print(f"congestion_map: {panel['def']}: {len(overflow)} overflowed gcells, "
-          f"{sum(o[0] for o in overflow)} tracks over")
-    return pixels
-
-
-def write_png(path, pixels):
-    height = len(pixels)
-    width = len(pixels[0])
-    raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
+def write_png(path, picture):
+    height, width, _ = picture.shape
+    raw = b"".join(b"\x00" + picture[row].astype(np.uint8).tobytes() for row in range(height))
 
     def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
 
-    with open(path, "wb") as png:
-        png.write(b"\x89PNG\r\n\x1a\n")
-        png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        png.write(chunk(b"IEND", b""))
+    Path(path).write_bytes(b"\x89PNG\r\n\x1a\n"
+                           + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+                           + chunk(b"IDAT", zlib.compress(raw, 9))
+                           + chunk(b"IEND", b""))
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw global-route congestion of slice layouts side by side")
-    parser.add_argument("--panel", nargs=3, action="append", required=True, metavar=("DEF", "GUIDE", "REPORT"),
-                        help="a placed or routed DEF, the global router's guides and its congestion report")
-    parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the macros")
-    parser.add_argument("--gcell", type=float, default=0.57, help="gcell size, um")
-    parser.add_argument("--scale", type=int, default=2, help="pixels a gcell")
-    parser.add_argument("--png", required=True)
+    parser = argparse.ArgumentParser(description="Reports global-route overflow by layer and draws the spine.")
+    parser.add_argument("maps", nargs="+", help="maps written by flow/rlu_top/congestion_map.tcl")
+    parser.add_argument("--floorplan", required=True, help="floorplan.json of the top")
+    parser.add_argument("--png", help="picture of the horizontal layers in the spine, one panel a map")
     args = parser.parse_args()
 
-    sizes = read_sizes(args.lef)
-    panels = [draw({"def": d, "guide": g, "report": r}, args, sizes) for d, g, r in args.panel]
-    gap = [(255, 255, 255)] * 12
-    height = max(len(p) for p in panels)
-    joined = []
-    for row in range(height):
-        line = []
-        for index, panel in enumerate(panels):
+    spine = json.loads(Path(args.floorplan).read_text())["spine"]
+    spine = (spine[1], spine[3])
+    panels = []
+    for path in args.maps:
+        grid_x, grid_y, layers = read_map(path)
+        if not layers:
+            sys.exit(f"congestion_map: {path} holds no layer")
+        overflow_table(path, grid_x, grid_y, layers, spine)
+
+        # Stack the horizontal layers of one map, with a grey line between layers and a black band between maps
+        rows = (grid_y >= spine[0] - SPINE_MARGIN_UM) & (grid_y < spine[1] + SPINE_MARGIN_UM)
+        if panels:
+            panels.append(np.zeros((GAP_PIXELS * 2, len(grid_x), 3)))
+        pictures = [np.repeat(layer_picture(layer, rows), 2, axis=0)
+                    for layer in layers.values() if layer["direction"] == "HORIZONTAL"]
+        for index, picture in enumerate(pictures):
             if index:
-                line += gap
-            line += panel[row] if row < len(panel) else [(255, 255, 255)] * len(panel[0])
-        joined.append(line)
-    write_png(args.png, joined)
-    print(f"congestion_map: wrote {args.png}, {len(joined[0])} x {height} pixels")
+                panels.append(np.full((GAP_PIXELS // 2, len(grid_x), 3), 96))
+            panels.append(picture)
+
+    if args.png:
+        picture = np.concatenate(panels)
+        write_png(args.png, picture)
+        print(f"congestion_map: wrote {args.png}, {picture.shape[1]} x {picture.shape[0]} pixels")
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    main()

@@ -20,7 +20,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/rlu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
-  LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl
+  LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl TOOL_PLACE_TCL=$(CURDIR)/tools/top_place.tcl
+TOP_PLACE_FILES += tools/top_place.tcl
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH) $(TOP_SDC) $(TOP_FLOORPLAN)/floorplan.mk
 	@mkdir -p $(@D)
@@ -65,7 +66,8 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_before_eco.odb
 	@echo "eco: hold ECO on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold.log"
-	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" \
+	ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1 \
 	  || (tail $(TOP_BUILD)/logs/eco_hold.log; exit 1)
@@ -96,6 +98,13 @@ $(TOP_BUILD)/reports/grt_timing.rpt: $(TOP_RESULTS)/5_1_grt.odb flow/rlu_top/rep
 	@echo "report: $(@F) from $(<F)"
 	@REPORT_MODE=repair REPORT_PARASITICS=global_routing $(TOP_REPORT)
 	@head -7 $@
+
+# Capacity and usage of every gcell after global routing and its repair
+$(TOP_CONGESTION): $(TOP_RESULTS)/5_1_grt.odb flow/rlu_top/congestion_map.tcl scripts/congestion_map.py
+	@mkdir -p $(@D)
+	@ODB=$< MAP=$@ $(PNR_TOOL) -exit -no_splash flow/rlu_top/congestion_map.tcl > $(@:.txt=.log) 2>&1 \
+	  || (tail $(@:.txt=.log); exit 1)
+	python3 scripts/congestion_map.py $@ --floorplan $(TOP_FLOORPLAN)/floorplan.json
 
 $(TOP_BUILD)/reports/final_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/rlu_top/report_stage.tcl
 	@mkdir -p $(@D)
