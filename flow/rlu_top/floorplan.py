@@ -52,6 +52,8 @@ M8_WIDTH = 2.0
 # about twelve horizontal tracks across the spine's whole length.
 M6_WIDTH = 0.288
 M6_SPACING = 0.096
+M5_WIDTH = 0.12
+M5_PITCH = 10.8
 
 PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 PIN_EDGE_MARGIN = 1.0
@@ -163,15 +165,17 @@ def bump_grid(plan):
 
 def spine_straps(plan):
     # Set one M6 pair in each halo row band of the spine, where no cell stands,
-    # so that the pairs take no horizontal track among the spine's cells.
+    # and one midway between them, so that the M5 straps carry the rows'
+    # current over at most a quarter of the spine's height.
     core = plan["core"]
     spine = plan["spine"]
     pair_half = (2 * M6_WIDTH + M6_SPACING) / 2
     low = spine[1] + SLICE_ROW_HALO / 2 - pair_half + M6_WIDTH / 2
     high = spine[3] - SLICE_ROW_HALO / 2 - pair_half + M6_WIDTH / 2
-    pitch = round(high - low, 3)
+    pitch = round((high - low) / 2, 3)
     return {"m6_pitch": pitch, "m6_offset": round((low - core[1]) % pitch, 3),
-            "m6_width": M6_WIDTH, "m6_spacing": M6_SPACING}
+            "m6_width": M6_WIDTH, "m6_spacing": M6_SPACING,
+            "m5_pitch": M5_PITCH, "m5_width": M5_WIDTH, "m5_spacing": round(M5_PITCH / 2 - M5_WIDTH, 3)}
 
 
 def upper_grid(plan, bumps):
@@ -268,7 +272,10 @@ def write_outputs(plan, places, out):
         f"set m8_width {grid['m8_width']}\n"
         f"set m8_spacing {grid['m8_spacing']}\n"
         f"set m8_offset {grid['m8_offset']}\n"
-        "# M6 pairs in the spine's row halos\n"
+        "# Spine straps, M5 with VDD and VSS half a pitch apart\n"
+        f"set m5_pitch {grid['m5_pitch']}\n"
+        f"set m5_width {grid['m5_width']}\n"
+        f"set m5_spacing {grid['m5_spacing']}\n"
         f"set m6_pitch {grid['m6_pitch']}\n"
         f"set m6_width {grid['m6_width']}\n"
         f"set m6_spacing {grid['m6_spacing']}\n"

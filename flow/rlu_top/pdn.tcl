@@ -31,8 +31,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 # Keep the lower straps off the spine's horizontal tracks. Every M5 strap stacks a via onto each rail of its net, and
 # the stacks cut M2 and M4 in the strap's gcell column, so VDD and VSS stand half a pitch apart rather than side by
-# side. The M6 pairs lie in the row halos at the spine's edges, where they cost no track among the spine's cells.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 0.3
+# side. Two M6 pairs lie in the row halos at the spine's edges, where they cost no track among the spine's cells, and
+# one in its middle, because with M6 at the edges alone the M5 straps dropped 1.3% in the middle rows.
+add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
 # M7 straps over the whole die, landing on the slices' M6 supply pins
