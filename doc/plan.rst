@@ -328,14 +328,14 @@ Power
 -----
 
 The slice grid has M1 and M2 rails, M5 straps every 2.16 um and M6 straps every 4.32 um that cross the macros' M4
-straps, with its supply pins on M6. The top adds M7 straps every 5.4 um over the whole die, which drop onto the
-slices' M6 pins, and M8 and M9 straps 2.0 um wide, the widest that the kit allows on those layers. The spine's own
-cells draw little, so its grid is kept off the horizontal tracks that its buses need: M5 straps stand every 10.8 um
-with VDD and VSS half a pitch apart, because each strap's via stacks onto the rails cut M2 and M4 in its gcell column,
-and one M6 pair lies in each row halo at the spine's edges (``runs/rlu_top_congestion.rst``). The M8 and M9
+straps, with its supply pins on M6. The top adds M7 straps every 5.4 um over the whole die, which drop onto the slices'
+M6 pins, and M8 and M9 straps 2.0 um wide, the widest that the kit allows on those layers. The spine's own cells draw
+little, so its grid is kept off the horizontal tracks that its buses need: M5 straps stand every 10.8 um with VDD and
+VSS half a pitch apart, because each strap's via stacks onto the rails cut M2 and M4 in its gcell column, and the M6
+pairs lie in the row halos at the spine's edges and once in its middle (``runs/rlu_top_congestion.rst``). The M8 and M9
 straps come eight to a bump pitch (6.25 um), which leaves the 1.0 um that wide metal needs between straps, and are
-offset so that every 16 um landing pad covers two straps of its own net. With straps of 1.6 um, six to a bump pitch,
-the top dropped 2.08% with all six slices at their peak power, against its 1.8% share (``runs/ir.rst``).
+offset so that every 16 um landing pad covers two straps of its own net. With straps of 1.6 um, six to a bump pitch, the
+top dropped 2.08% with all six slices at their peak power, against its 1.8% share (``runs/ir.rst``).
 
 Bumps stand on a 50 um grid centred on the die, VDD and VSS in a checkerboard, which gives 10 x 6 = 60 bumps on
 504.144 x 291.87 um. The top's IR analysis feeds each bump at five points 3 um apart along each of the two M9 straps

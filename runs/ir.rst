@@ -34,6 +34,8 @@ lookups, all six slices at 41.7 mW                       253.9 mW    2.081%     
 lookups, all six slices at 41.7 mW                       254.2 mW    1.573%      T10, 2.0 um M8 and M9 straps
 MBIST, all six slices at 41.8 mW                         253.7 mW    1.573%      T13, ``-D workload=mbist``
 lookups, all six slices at 41.8 mW                       254.3 mW    1.574%      T12 and T13, top sign-off runs
+spine alone, slices at 0 mW, depth 3                     3.6 mW      1.334%      T15, M6 at the spine's edges only
+lookups, all six slices at 41.8 mW, depth 3              254.1 mW    1.581%      T16, M6 also in the spine's middle
 =======================================================  ==========  ==========  =================================
 
 The first full run's figure is not meaningful, since the slice had no power figure then. On the T9 grid, with 1.6 um

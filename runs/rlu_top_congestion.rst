@@ -1,7 +1,7 @@
 Top global-route congestion
 ===========================
 
-Runs T14 and T15 of the runs table. Global routing of the top ended over capacity in every run since T10, 103 tracks
+Runs T14 to T16 of the runs table. Global routing of the top ended over capacity in every run since T10, 103 tracks
 in T13, although detailed routing was clean. With ``QUEUE_DEPTH`` at 3 the top has 20,981 cells at synthesis against
 18,806, and the first global route of the unchanged scripts (T14) ended 630 tracks over.
 
@@ -40,11 +40,12 @@ Fix
 ==============================================  ==============================================================
 Change                                          Where
 ==============================================  ==============================================================
-M5 VDD and VSS straps half a pitch apart, at    ``flow/rlu_top/pdn.tcl``
-10.8 um, so that each via column cuts only one
+M5 VDD and VSS straps half a pitch apart, at    ``flow/rlu_top/pdn.tcl``, with the spine's strap settings from
+10.8 um, so that each via column cuts only one  ``flow/rlu_top/floorplan.py``
 net's rails
-M6 pairs in the spine's row halos only, where   ``flow/rlu_top/pdn.tcl``, pitch and offset from
-no cell stands                                  ``flow/rlu_top/floorplan.py``
+M6 pairs in the spine's two row halos, where    ``flow/rlu_top/pdn.tcl``, ``flow/rlu_top/floorplan.py``
+no cell stands, and one in its middle, for the
+spine's IR drop
 Register port's pins in the middle of the west  ``flow/rlu_top/pin_order.cfg``
 edge, between port 0's response and request
 Global placement judges routability on the      ``flow/rlu_top/pre_global_place.tcl``
@@ -68,77 +69,95 @@ d      c      placement density 0.45                                       37   
 e      c      register port's pins in the middle of the west edge          39           30            -47.2
 f      e      global placement on the routing layers                       27           22            +17.5
 g      f      no buffering against switching neighbours                    42           17            +7.9
-T15    g      M6 pairs in the row halos                                    29           21            +28.7
+T15    g      M6 pairs in the row halos only                               29           21            +28.7
 h      e      M6 pairs in the row halos, read-back logic held to the       41           34            +13.5
               middle rows in global placement
 i      T15    read-back logic held to the middle rows                      59           47            +21.8
 j      T15    placement density 0.48                                       21           13            +18.9
 k      j      placement seed 2                                             31           27            +36.9
+l      T15    M5 straps 0.408 um wide with stacks as wide, and an M6 pair  63           44            --
+              in the middle of the spine
+m      T15    M5 straps 0.408 um wide with stacks of 3 cuts                105          88            --
+T16    T15    an M6 pair in the middle of the spine                        26           14            +11.3
 =====  =====  ===========================================================  ===========  ============  ==========
 
 The setup figures are the flow's own timing of the global routes (``grt_timing.rpt``) at SS with all four modes'
 paths, before detailed routing. Trials a, d and e lost their slack on the long paths of the table read-back and the
-outer slices' operation buses, and e's loss did not recur in f to T15, which keep its pin order. Lower density
-gained less than the spread of one setting once the grid had changed, and holding the read-back logic to the middle
-rows only moved the crowding there, so neither was kept.
+outer slices' operation buses, and e's loss did not recur in f to T16, which keep its pin order. Lower density gained
+less than the spread of one setting once the grid had changed, and holding the read-back logic to the middle rows
+only moved the crowding there, so neither was kept.
+
+T15 was routed to its final database and passed sign-off's slack check (setup +41.6 ps, hold +5.3 ps), but with M6
+only at the spine's edges its grid failed the spine's own cells. Sign-off's power and IR checks, run in a build that
+had no slice run and so counted the slices at 0 mW, read 3.6 mW and a drop of 1.27% on VDD and 1.33% on VSS, worst in
+the spine's middle rows, where the first full run (T7) had read 0.37% at 5.2 mW on the old grid::
+
+    ir drop/VDD 1.2733 % (at most 1.8), 8.91 mV at clkbuf_leaf_26_clk (48.276, 148.23)
+    ir drop/VSS 1.3337 % (at most 1.8), 9.34 mV at clkbuf_leaf_30_clk (464.13, 146.88)
+
+The 0.12 um M5 straps carried the middle rows' current over half the spine's height. Wider M5 straps (trials l and m)
+cut M3 with their stacks, or routed worse for reasons not traced, so T16 adds one M6 pair in the middle of the spine
+instead, which halves that length.
 
 Results
 -------
 
-T15 was laid out to its final database at commit c349a46 with the hold ECO of commit 207eef6, and timed by
-``signoff run signoff/rlu_top.toml --only slack,electrical``, which passed 96 of 96 and all electrical items.
+T16 was laid out to its final database at commit 413f5fd and checked by ``signoff run signoff/rlu_top.toml --only
+slack,electrical,power,ir``, which passed all four checks. The slices count with the 41.78 mW of the slice's own
+sign-off run (S9), whose report was copied into the working build.
 
 ==================================================  ==============  ==============  ==============
-Figure                                              T13 (depth 2)   T14 (depth 3)   T15 (depth 3)
+Figure                                              T13 (depth 2)   T14 (depth 3)   T16 (depth 3)
 ==================================================  ==============  ==============  ==============
-First global route, M2 / M4 / M6 (tracks)           15 / 68 / 20    138 / 266 /     7 / 15 / 7
+First global route, M2 / M4 / M6 (tracks)           15 / 68 / 20    138 / 266 /     4 / 12 / 10
                                                                     226
-First global route, total                           103             630             29
-After the repair, M2 / M4 / M6                      15 / 57 / 11    89 / 97 / 38    6 / 13 / 2
-After the repair, total                             83              225             21
-Global-route wire (um)                              529,074         547,019         550,500
-Cells after global route (buffers)                  31,253          34,311          29,852
-                                                    (12,360)        (13,252)        (5,728)
-Detailed-route wire (um)                            476,697         --              479,009
+First global route, total                           103             630             26
+After the repair, M2 / M4 / M6                      15 / 57 / 11    89 / 97 / 38    6 / 6 / 2
+After the repair, total                             83              225             14
+Global-route wire (um)                              529,074         547,019         549,857
+Cells after global route (buffers)                  31,253          34,311          30,061
+                                                    (12,360)        (13,252)        (5,934)
+Detailed-route wire (um)                            476,697         --              477,841
 Router DRC                                          0               --              0
-Setup at SS, sign-off (ps)                          +24.2           --              +41.6
-Hold at FF, sign-off's hold figure (ps)             +9.4            --              +5.3
-Hold checks alone at FF (ps)                        --              --              +8.8
+Setup at SS, sign-off (ps)                          +24.2           --              +44.7
+Hold at FF, sign-off (ps)                           +9.4            --              +8.6
+Power, six slices at 41.8 mW (mW)                   254.3           --              254.1
+Static drop, worst rail                             1.574%          --              1.581%
+Static drop, worst spine cell, VDD / VSS            0.68% / 0.71%   --              0.81% / 0.98%
 Hold ECO                                            one buffer      --              none needed
 ==================================================  ==============  ==============  ==============
 
-Sign-off's worst setup path runs from ``req1_valid`` into ``u_port_end_1.result_count[4]``. Its hold figure is the
-removal check of ``csr_rst_n`` at ``u_register_reset.first_stage`` in shift and capture, +5.3 ps, which the clock
-tree step pads with six buffers. The worst hold check proper runs from ``csr_addr[1]`` into
-``u_table_ctrl_csr.table_row[1]`` at +8.8 ps. The ECO timed ``stored_any``'s data pin at +46.4 ps
-and left the database as it was. Run on T13's filled database, the same script still inserts its buffer and routes it
-with 0 violations.
+Sign-off's worst setup path runs from ``rsp0_ready`` into ``u_port_end_0.result_count[4]``, and its worst hold path
+is a scan hop from ``g_queue[2]`` into ``g_queue[1]``. The worst drop is on VSS at the pins of ``u_slice_4``, where T13
+had it too::
+
+    ir drop/VDD 1.4266 % (at most 1.8), 9.99 mV at u_slice_1 (251.327, 224.754)
+    ir drop/VSS 1.5809 % (at most 1.8), 11.1 mV at u_slice_4 (251.327, 67.5)
+
+The ECO timed ``stored_any``'s data pin at +39.7 ps and left the database as it was. Run on T13's filled database,
+the same script still inserts its buffer and routes it with 0 violations.
 
 .. image:: rlu_top_congestion.png
 
-The picture shows the spine of T13 (upper three panels) and of T15 (lower three), each with M2, M4 and M6 from the
+The picture shows the spine of T13 (upper three panels) and of T16 (lower three), each with M2, M4 and M6 from the
 top, a gcell's grey from half to full use of its tracks and red where it is over capacity.
 
 Open
 ----
 
-- Global route still ends over capacity. The first route ended 21 to 59 tracks over in the trials with the new grid
-  (29 in T15), all in the centre of the spine beside the west part of the centre slices' operation pins (x 180 to
-  300 um). Every such gcell has free tracks
-  and detailed routing is clean. The spine's horizontal tracks there are about 90% used in the north half and 82% in
-  the south half.
+- Global route still ends over capacity. The first route ended 21 to 105 tracks over in the trials with the new grid
+  (26 in T16), all in the centre of the spine beside the west part of the centre slices' operation pins (x 180 to
+  300 um). Every such gcell has free tracks and detailed routing is clean. The spine's horizontal tracks there are
+  about 90% used in the north half and 81% in the south half.
 - The read-back joins the six slices' 64-bit words in a chain of AND-OR gates whose order synthesis chooses. The gates
   sit at the centre slices' read pins, so the west slices' read data cross the centre and the result returns west.
   Joining the slices in the order of their places along the spine would carry 64 wires through any cut instead of 192.
-- The layout was made with 5 threads. The signed-off layout is made with 6, which gives another placement, so its
+- The layouts were made with 5 threads. The signed-off layout is made with 6, which gives another placement, so its
   overflow will differ within the spread above.
-- Power and static IR drop were not run on T15. The spine's M5 and M6 straps now are half as dense as before and the
-  M6 pairs lie only at the spine's edges, which bears on the spine's own cells; the slices' supply runs through M7 to
-  M9, which did not change.
-- Flat timing of the hierarchy was not run on T15, so the ECO's margin was not checked against it on this layout.
-- The flow's own final report of T15 (``final_shift.rpt``) reads hold at FF in shift and capture 7.9 ps short on the
+- Flat timing of the hierarchy was not run on T16, so the ECO's margin was not checked against it on this layout.
+- The MBIST workload's power and IR drop were not run on T16.
+- The flow's own final report of T15 (``final_shift.rpt``) read hold at FF in shift and capture 7.9 ps short on the
   read-back from ``u_table_ctrl_core.table_rdata[48]`` into ``u_table_ctrl_csr.csr_rdata[48]``, a crossing from
-  ``clk`` to ``csr_clk`` that the functional modes do not time for hold. Sign-off's slack check reads every hold check
-  of those modes at +8.8 ps or more. The difference was not traced.
-- Sign-off's hold figure fell from +9.4 ps in T13 to +5.3 ps, now set by the removal check of ``csr_rst_n`` in shift
-  and capture.
+  ``clk`` to ``csr_clk`` that the functional modes do not time for hold, where sign-off read every hold check of those
+  modes at +8.8 ps or more. The difference was not traced. T16's report reads +2.1 ps on the same kind of path
+  (``table_rdata[33]`` into ``csr_rdata[33]``), its worst hold in those modes.

@@ -7,8 +7,8 @@ violation count after detailed routing, and area the die. A dash means the stage
 figure of T1 to T3 rests on a slice abstract made from the plan's estimate and is an estimate. Runs T1 to T3 used the
 plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the
 slice laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and
-T11 onwards use its views. T14 and T15 are laid out at ``QUEUE_DEPTH`` 3 with 5 threads. T14's slack is the flow's own
-timing of its global routes, and T15's comes from sign-off's slack check alone.
+T11 onwards use its views. T14 to T16 are laid out at ``QUEUE_DEPTH`` 3 with 5 threads. T14's slack is the flow's own
+timing of its global routes, and the slack of T15 and T16 comes from sign-off's slack check without a whole run.
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
@@ -48,5 +48,6 @@ T11     6578a44   detailed route        +26.8         0          +9.4       103 
 T12     340604d   sign-off run 3, PASS  +26.8         0          +9.4       --        0      504.1 x 291.9         rlu_top_signoff_3.txt
 T13     2e81f81   sign-off run 4, PASS  +24.2         0          +9.4       --        0      504.1 x 291.9         rlu_top_eco.rst, rlu_top_signoff_4.txt
 T14     9a7c037   global route          +27.4         0          +6.6       630       --     504.1 x 291.9         rlu_top_congestion.rst
-T15     207eef6   detailed route        +41.6         0          +5.3       29        0      504.1 x 291.9         rlu_top_congestion.rst
+T15     207eef6   detailed route, IR    +41.6         0          +5.3       29        0      504.1 x 291.9         rlu_top_congestion.rst
+T16     413f5fd   detailed route        +44.7         0          +8.6       26        0      504.1 x 291.9         rlu_top_congestion.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
