@@ -109,7 +109,7 @@ DOC_FIGURE_INPUTS = $(SLICE_VIEWS)/rlu_slice.lef $(SLICE_FINAL)/rlu_slice.def $(
   $(CHAIN_WORK)/rlu_slice_chains.json $(CHAIN_WORK)/rlu_top_chains.json $(PORT_SDC) scripts/doc_figures.py
 DOC_FIGURES = $(PYTHON) scripts/doc_figures.py --slice-run $(DOC_SLICE_RUN) --top-run $(DOC_TOP_RUN) \
   --slice-lef $(SLICE_VIEWS)/rlu_slice.lef --slice-def $(SLICE_FINAL)/rlu_slice.def --top-def $(TOP_FINAL)/rlu_top.def \
-  --top-floorplan $(TOP_FLOORPLAN)/floorplan.json --ports $(PORT_WORK) \
+  --top-floorplan $(TOP_FLOORPLAN)/floorplan.json --ports $(PORT_WORK) --model-bound $(MODEL_BOUND_PS) \
   --slice-chains $(CHAIN_WORK)/rlu_slice_chains.json --top-chains $(CHAIN_WORK)/rlu_top_chains.json \
   $(foreach target,$(DOC_SIM_TARGETS),--sim-log $(target)=$(DOC_SIM_LOGS)/$(target).log)
 

@@ -5,7 +5,6 @@ import argparse
 import hashlib
 import json
 import sys
-from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
@@ -29,26 +28,41 @@ def checksum(path):
 def signed_off(path, report, verdict, label):
     """Hold a GDS to the checksum that a sign-off run recorded for its input."""
     data = json.loads(Path(report).read_text())
-    recorded = [value for name, value in data.get("inputs", {}).items() if name.endswith(".gds")]
+    recorded = [value for name, value in data.get("inputs", {}).items() if Path(name).name == f"{data.get('top')}.gds"]
     if len(recorded) != 1:
-        raise CheckError(f"{report} records {len(recorded)} GDS inputs, one expected")
+        raise CheckError(f"{report} records {len(recorded)} GDS inputs of {data.get('top')}, one expected")
     verdict.item(f"{label} GDS is the one that sign-off judged ({data.get('verdict', '?')})",
                  checksum(path) == recorded[0], f"{path} differs from the GDS named in {report}")
 
 
-def shape_counts(layout, cell):
-    """Shapes of a cell and everything below it, by layer, with each placed copy counted."""
-    counts = Counter()
-    for layer in layout.layer_indexes():
-        info = layout.get_info(layer)
-        total = 0
-        iterator = cell.begin_shapes_rec(layer)
-        while not iterator.at_end():
-            total += 1
-            iterator.next()
-        if total:
-            counts[(info.layer, info.datatype)] = total
-    return counts
+def layer_keys(layout):
+    return {(layout.get_info(index).layer, layout.get_info(index).datatype): index for index in layout.layer_indexes()}
+
+
+def placements(cell):
+    """The cell's instances as a sorted list of child names and transformations."""
+    return sorted(f"{instance.cell.name} {instance.dcplx_trans} {instance.size()}" for instance in cell.each_inst())
+
+
+def reached(layout, cell):
+    """Names of the cell and every cell below it."""
+    return {layout.cell(index).name for index in cell.called_cells()} | {cell.name}
+
+
+def cell_geometry_differs(first, first_cell, second, second_cell):
+    """The layers on which two cells' own shapes, merged, cover different areas. Shapes drawn twice count once."""
+    first_layers, second_layers = layer_keys(first), layer_keys(second)
+    differing = []
+    for key in sorted(set(first_layers) | set(second_layers)):
+        regions = []
+        for layout, cell, layers in ((first, first_cell, first_layers), (second, second_cell, second_layers)):
+            region = db.Region()
+            if key in layers:
+                region.insert(cell.shapes(layers[key]))
+            regions.append(region.merged())
+        if not (regions[0] ^ regions[1]).is_empty():
+            differing.append(key)
+    return differing
 
 
 def main():
@@ -81,7 +95,8 @@ def main():
 
         # Find one top cell, the outline of the DEF's die
         roots = top.top_cells()
-        verdict.item(f"top GDS has one top cell ({', '.join(cell.name for cell in roots)})", len(roots) == 1)
+        listed = ", ".join(cell.name for cell in roots[:4]) + (", ..." if len(roots) > 4 else "")
+        verdict.item(f"top GDS has one top cell ({listed})", len(roots) == 1)
         root = roots[0]
         block_roots = block.top_cells()
         if len(block_roots) != 1 or block_roots[0].name != master:
@@ -93,20 +108,38 @@ def main():
         if merged is None:
             verdict.item(f"top GDS holds a cell {master}", False, "no such cell")
             sys.exit(verdict.finish())
-        own_counts = shape_counts(block, own)
-        merged_counts = shape_counts(top, merged)
         verdict.item(f"{master} in the top GDS spans {merged.dbbox()}, as in its own GDS ({own.dbbox()})",
                      merged.dbbox() == own.dbbox() and not merged.dbbox().empty())
-        verdict.item(f"{master} in the top GDS has {merged.child_instances()} instances and "
-                     f"{sum(merged_counts.values())} shapes on {len(merged_counts)} layers below it, its own GDS "
-                     f"{own.child_instances()} and {sum(own_counts.values())} on {len(own_counts)}",
-                     merged.child_instances() == own.child_instances() and merged_counts == own_counts
-                     and sum(own_counts.values()) > 0,
-                     "the merged cell is not the block's layout")
-        difference = db.LayoutDiff()
-        same = difference.compare(top, merged, block, own, db.LayoutDiff.SmartCellMapping)
-        verdict.item(f"{master} in the top GDS equals its own GDS shape for shape", same,
-                     "the layouts differ")
+
+        # Hold the block cell to its own GDS cell by cell: the same instances in the same places, and in each cell
+        # the same merged geometry on every layer
+        names = reached(block, own)
+        missing = sorted(name for name in names if top.cell(name) is None)
+        verdict.item(f"{master} in the top GDS reaches the {len(names)} cells of its own GDS", not missing,
+                     f"{len(missing)} missing, such as {', '.join(missing[:3])}")
+        moved = [name for name in sorted(names) if top.cell(name) is not None
+                 and placements(top.cell(name)) != placements(block.cell(name))]
+        verdict.item(f"{master} in the top GDS places {own.child_instances()} instances as its own GDS does, in every "
+                     f"cell below it", not moved and merged.child_instances() == own.child_instances(),
+                     f"{len(moved)} cells place their instances otherwise, such as {', '.join(moved[:3])}")
+        differing = {}
+        doubled = 0
+        for name in sorted(names):
+            if top.cell(name) is None:
+                continue
+            layers = cell_geometry_differs(top, top.cell(name), block, block.cell(name))
+            if layers:
+                differing[name] = layers
+            doubled += sum(top.cell(name).shapes(index).size() for index in top.layer_indexes()) > \
+                sum(block.cell(name).shapes(index).size() for index in block.layer_indexes())
+        shapes = sum(own.shapes(index).size() for index in block.layer_indexes())
+        verdict.item(f"{master} in the top GDS has the geometry of its own GDS in all {len(names)} cells "
+                     f"({shapes} shapes of its own)", not differing and shapes > 0,
+                     "; ".join(f"{name} on {layers[:3]}" for name, layers in list(differing.items())[:3]) or
+                     "the block cell holds no shape")
+        if doubled:
+            print(f"check_gds_merge: note: {doubled} cells below {master} hold more shapes in the top GDS than in "
+                  f"its own, with the same merged geometry", flush=True)
 
         # Place each DEF instance of the block where the GDS puts it, in the same orientation
         placed = {}

@@ -11,6 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_files import CheckError, read_def  # noqa: E402
 
+ROOT = Path(__file__).resolve().parents[1]
 # A gap wider than this between neighbouring pins on an edge starts a new pin group
 GROUP_GAP_UM = 2.0
 TOLERANCE_UM = 0.001
@@ -31,6 +32,10 @@ def table(header, rows):
 
 def um(value):
     return f"{value:.3f}"
+
+
+def ps(value):
+    return f"{round(value, 1) + 0.0:+.1f}"
 
 
 def bus(name):
@@ -237,17 +242,21 @@ def model_check(args, runs):
                 entries = groups.get((level, corner, kind))
                 if not entries:
                     continue
-                top = max(entries)
+                top = max(entries, key=lambda entry: (entry[0], -MODES.index(entry[3])))
                 worst = top + (level, corner, kind) if worst is None or top[0] > worst[0] else worst
                 rows.append((f"``{level}`` ({runs[level]})", corner, kind, len(entries),
-                             f"{min(entries)[0]:+.1f} to {top[0]:+.1f}", f"``{top[1]}`` {top[2]}, {top[3]}"))
+                             f"{ps(min(entries)[0])} to {ps(top[0])}", f"``{top[1]}`` {top[2]}, {top[3]}"))
     lines = [".. Written by scripts/doc_figures.py (make doc-figures) from build/ports/model_check.tsv "
              "(make check-models).", "",
              table(["Level (run)", "Corner", "Arc", "Arcs", "Model less layout (ps)", "Most optimistic arc, mode"],
                    rows), ""]
     if worst:
+        arcs = sum(len(entries) for entries in groups.values())
+        over = sum(1 for entries in groups.values() for entry in entries if entry[0] > args.model_bound)
+        verdict = "passes" if not over else f"fails on {over:,} of {arcs:,} arcs"
         lines += [f"The most optimistic arc over all modes is ``{worst[1]}`` {worst[2]} ({worst[6]}) of "
-                  f"``{worst[4]}`` at {worst[5]} in {worst[3]} mode, {worst[0]:+.1f} ps.", ""]
+                  f"``{worst[4]}`` at {worst[5]} in {worst[3]} mode, {ps(worst[0])} ps, so the check {verdict} at "
+                  f"the bound of {args.model_bound:g} ps.", ""]
     return "\n".join(lines)
 
 
@@ -282,7 +291,8 @@ def simulations(args):
         if not path or not log.exists():
             lines += [f"``make {target}``: {PLACEHOLDER}.", ""]
             continue
-        quoted = [line for line in log.read_text().splitlines() if line.strip()][-args.sim_lines:]
+        quoted = [line.replace(f"{ROOT}/", "") for line in log.read_text().splitlines() if line.strip()]
+        quoted = quoted[-args.sim_lines:]
         lines += [f"``make {target}`` on the final netlists of runs {args.slice_run} and {args.top_run}, log "
                   f"``{path}``:", "", "::", ""] + [f"    {line}" for line in quoted] + [""]
     return "\n".join(lines)
@@ -303,6 +313,7 @@ def main():
     parser.add_argument("--top-chains", required=True)
     parser.add_argument("--sim-log", action="append", default=[], metavar="TARGET=LOG")
     parser.add_argument("--sim-lines", type=int, default=4, help="closing lines quoted from each log")
+    parser.add_argument("--model-bound", type=float, required=True, help="the model check's bound in ps")
     parser.add_argument("--compare", help="folder of committed tables that must equal the ones written")
     args = parser.parse_args()
 

@@ -83,7 +83,7 @@ def signoff_layout(report):
     """The signed-off DEF named in a sign-off report, its checksum and the verdict."""
     data = json.loads(Path(report).read_text())
     for path, checksum in data.get("inputs", {}).items():
-        if path.endswith(".def"):
+        if Path(path).name == f"{data.get('top')}.def":
             return path, checksum, data.get("verdict", "?"), data.get("figures", {})
     raise PortError(f"{report} names no DEF among its inputs")
 

@@ -119,7 +119,7 @@ def main():
     print("selftest: top GDS with the rlu_slice cell emptied", flush=True)
     status, output = run([sys.executable, str(SCRIPTS / "check_gds_merge.py"), str(case / "rlu_top.gds"), "--def",
                           args.top_def, "--block", f"rlu_slice={args.slice_gds}"], case / "check.log")
-    caught = status != 0 and re.search(r"rlu_slice in the top GDS has 0 instances.*FAIL", output)
+    caught = status != 0 and re.search(r"rlu_slice in the top GDS places \d+ instances as its own GDS does.*: FAIL", output)
     results.append(("merged GDS check rejects an empty slice cell", bool(caught), case / "check.log"))
 
     failed = 0
