@@ -8,6 +8,8 @@ when you verify or drive the block.
 * Design plan: levels, pipeline, spine, memories, floorplan, clocks, power, test structure and resets.
 * Interface specification: ports, formats, the lookup, the register map, the TAP and the outcome of requests that
   meet.
-* Test specification: scan chains, scan and MBIST procedures, and the project's own checks.
-* Integration notes: clocks, resets, outline, pins, bumps and the hand-off views.
+* Test specification: scan chains as built, the TAP, scan and MBIST procedures, the netlist simulations and the
+  project's own checks.
+* Integration notes: outline, pins, keep-outs, bumps, clocks, resets, port budgets, timing models and the
+  hand-off set.
 * Design review: faults found in the plan and in later changes, with their fixes and the runs that show them.

@@ -1,10 +1,52 @@
 Integration notes
 =================
 
-Partridge-RLU (``rlu_top``) is a hard block of 504.144 x 291.870 um in ASAP7 with six identical slices in two rows
-around a horizontal spine. It connects to the two 400G packet pipelines through its lookup ports, to the control
-processor through its register port, and to the chip's test controller through JTAG and 48 scan chains. Port
-behaviour is defined in the interface specification, and the chains and test procedures in the test specification.
+Partridge-RLU (``rlu_top``) is a hard block in ASAP7 with six identical slices (``rlu_slice``) in two rows around a
+horizontal spine. It connects to the two 400G packet pipelines through its lookup ports, to the control processor
+through its register port, and to the chip's test controller through JTAG and 48 scan chains. Port behaviour is
+defined in the interface specification, and the chains, the TAP and the test procedures in the test specification.
+
+The tables on this page that come from a layout are written by ``make doc-figures`` from the build, and each names
+the run of the runs table (``runs/runs.rst``) that made the layout. The hand-off set at the end of the page is built
+from the same runs.
+
+Outline and placement
+---------------------
+
+The top's outline holds the six slices at fixed places. The bottom row is mirrored about x (``FS`` in DEF), so every
+slice has its pins towards the spine and its keep-out at the die edge. Coordinates are in um from the die's
+south-west corner.
+
+.. include:: figures/top_outline.rst
+
+Each keep-out is 15 x 15 um, blocked for placement and for M1 to M6 in the top's layout, and holds the chip's process
+and voltage monitor, which you connect from M7 and above. The top's abstract leaves the six keep-outs open on M1 to M6
+and blocks M7 to M9 over the whole outline, so your monitor and its wiring must stay inside the keep-out below M7.
+The block routes signals on M2 to M7 and uses M8 and M9 for power only.
+
+Pins
+----
+
+Every signal pin is on the die edge. The lookup ports, the register port and the clocks stand at the two ends of the
+spine, and each slice's scan pins stand on the die edge beside it.
+
+.. include:: figures/top_pins.rst
+
+The order of the pins along each stretch is set by the top's pin order file, which the hand-off set holds as
+``rlu_top_pin_order.cfg``. The abstract gives every pin's shape.
+
+Power and bumps
+---------------
+
+Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard, centred on
+the die. Each bump needs a 16 um landing pad over two of the block's vertical M9 straps of its own net, and the M8
+straps run across them at the same pitch.
+
+.. include:: figures/bumps.rst
+
+The block's IR analysis feeds each bump at five points 3 um apart on each of those two straps, centred on the bump,
+and holds its static drop within 2.4% of the supply at the workload's own power. That budget covers the block from
+the bumps down, so you must budget the chip's package and bump drop outside it.
 
 Clocks
 ------
@@ -22,17 +64,6 @@ itself. In scan the tester drives all three, in phase during shift. During captu
 in each capture cycle. The block does not rely on the three clock pins being aligned in capture, so you need not
 balance them against each other.
 
-The chip must meet these port budgets. They count from the mean arrival of each group's clock at the block's own
-registers, not from the clock pin, so add the block's clock latency (about 0.41 ns for ``clk`` at SS) when you budget
-from the pins. The top's timing models already count it.
-
-=====================================  ==============================  ========================================
-Ports                                  Input delay (outside)           Output delay (outside)
-=====================================  ==============================  ========================================
-``req*``, ``rsp*``                     375 ps                          330 ps
-``csr_*``                              5 ns                            5 ns
-=====================================  ==============================  ========================================
-
 Resets
 ------
 
@@ -42,125 +73,143 @@ Resets
 while ``trst_n`` rises.
 
 At power-up, assert all three, hold ``scan_en`` and ``scan_in`` at 0, start the clocks, and release the resets. The
-lookup ports open 4 cycles of ``clk`` after ``rst_n`` rises. The tables are not cleared by a reset, so you must load
-them through the register port, or run MBIST and load them after, before lookups give routes.
+lookup ports open within 8 cycles of ``clk`` after ``rst_n`` rises. The tables are not cleared by a reset, so you
+must load them through the register port, or run MBIST and load them after, before lookups give routes.
 
 Each reset may also be used alone, for example to recover the register port while traffic runs. The interface
 specification, section Resets of one domain, gives what each one does. After scan you must bring the block back with
 all three resets as the test specification gives in section Leaving scan mode.
 
-Outline and placement
----------------------
+Port budgets
+------------
 
-The top's outline holds the six slices at fixed places. The bottom row is mirrored about x (``FS`` in DEF), so every
-slice has its pins towards the spine and its keep-out at the die edge. Each keep-out is 15 x 15 um, blocked for
-placement and for M1 to M6 in the top's layout, and holds the chip's process and voltage monitor, which you connect
-from M7 and above. The top's abstract leaves the six keep-outs open on M1 to M6 and blocks M7 to M9 over the whole
-outline. Coordinates are in um from the die's south-west corner.
+The chip must meet these port budgets, which are the specification's.
 
-=============  ===============  ===================  ===========  =====================  =====================
-Instance       Position         Origin               Orientation  Keep-out x             Keep-out y
-=============  ===============  ===================  ===========  =====================  =====================
-``u_slice_0``  north, west      10.368, 166.050      R0           149.592 to 164.592     266.610 to 281.610
-``u_slice_1``  north, centre    174.960, 166.050     R0           314.184 to 329.184     266.610 to 281.610
-``u_slice_2``  north, east      339.552, 166.050     R0           478.776 to 493.776     266.610 to 281.610
-``u_slice_3``  south, west      10.368, 10.260       MX           149.592 to 164.592     10.260 to 25.260
-``u_slice_4``  south, centre    174.960, 10.260      MX           314.184 to 329.184     10.260 to 25.260
-``u_slice_5``  south, east      339.552, 10.260      MX           478.776 to 493.776     10.260 to 25.260
-=============  ===============  ===================  ===========  =====================  =====================
+=====================================  ==============================  ========================================
+Ports                                  Input delay (outside)           Output delay (outside)
+=====================================  ==============================  ========================================
+``req*``, ``rsp*``                     375 ps                          330 ps
+``csr_*``                              5 ns                            5 ns
+``tms``, ``tdi``, ``trst_n``, ``tdo``  a fifth of the ``tck`` period   a fifth of the ``tck`` period
+``scan_in``, ``scan_out``              a fifth of the ``clk`` period   a fifth of the ``clk`` period
+=====================================  ==============================  ========================================
 
-The spine runs between y = 125.820 and 166.050 um over the whole width. The block routes signals on M2 to M7 and uses
-M8 and M9 for power only.
+In shift and capture the lookup and register ports also get a fifth of their clock's period. A budget counts from the
+clock's mean arrival at the block's own registers, not from the clock pin. The block's constraints take that arrival
+at one register, the one nearest the mean at every corner, and the table below gives that register and its clock
+arrival for the layouts of the hand-off set. To budget from the clock pins, add the arrival to the input delay and
+subtract it from the output delay. The late arrival counts for the maximum delays and the early one for the minimum
+delays, and the arrival differs between SS and FF.
 
-Top pins
-~~~~~~~~
+.. include:: figures/port_arrivals.rst
 
-=====================================================  ==========  =========  =======================================
-Pins                                                   Edge        Layer      Place
-=====================================================  ==========  =========  =======================================
-port 0, register port, ``clk``, ``rst_n``,             west        M4         along the spine, 292 pins
-``csr_clk``, ``csr_rst_n``
-port 1, JTAG, ``scan_en``                              east        M4         along the spine, 146 pins
-``scan_in`` and ``scan_out`` of slice s's 8 chains     north or    M5         centred on slice s, 16 pins over
-                                                       south                  about 30 um
-=====================================================  ==========  =========  =======================================
+The hand-off set holds each mode's constraints at SS and at FF with these arrivals already in the port delays, so
+that any timer reads them without the helper that the committed constraints source. Each file says in its header
+which layout and corner it belongs to, and it is true of that layout alone. A new layout moves the arrivals, so you
+must take the files that came with the views you use. ``make handoff-constraints`` writes them from the signed-off
+layouts, and then times each layout with the written file and requires every port's slack to equal the slack that
+the committed constraints give.
 
-The order of the pins along each stretch is set by the top's pin order file (``flow/rlu_top/pin_order.cfg``).
+Timing models
+-------------
 
-Slice abstract
-~~~~~~~~~~~~~~
+Each level has a Liberty model at SS, TT and FF, written by the layout tool's model extraction from the final
+layout, one corner to a session, on the parasitics that sign-off extracts and with the constraints of
+``constraints/rlu_*_views.sdc``. Those read the committed constraints without a mode and without port drivers, so
+``scan_en`` and test mode are free and the one model holds the paths of all four modes. For every signal port the
+model gives its setup and hold constraints against the clock pin that captures it and its clock-to-output delays,
+early and late, and for each clock pin its insertion delay and minimum period.
 
-The slice (``rlu_slice``) is a block of 154.224 x 115.560 um. Its abstract blocks M1 to M6 over the whole outline
-except the keep-out, which it leaves open, so the top crosses a slice only on M7 and must block the keep-out itself. In the slice's own frame the keep-out lies at 139.224 to 154.224 um in x and
-100.560 to 115.560 um in y. Every signal pin is on M5 at the south edge (y = 0), 251 in all, in four groups.
+Time the models as you time any cell, with your on-chip variation derate on their delay arcs. The clock-to-output
+delays hold no derate of their own, while the setup and hold constraints hold the derate of the paths inside the
+block. The top's sign-off timed the slice's model that way, and the model check below times both models that way.
 
-=====================  ====================================================================================
-x (um)                 Pins, west to east
-=====================  ====================================================================================
-3.888 to 49.008        ``op_valid``, ``op_kind``, ``op_port``, ``op_lane``, ``op_data[95:48]``
-52.608 to 95.424       ``res_valid``, ``res_port``, ``res_lane``, ``res_data``, ``clk``, ``rst_n``,
-                       ``tab_rvalid``, ``tab_rdata``
-98.976 to 129.264      ``op_data[47:0]``
-133.296 to 150.960     ``bist_start``, ``bist_done``, ``bist_fail_map``, ``test_mode``, ``scan_en``,
-                       ``scan_in``, ``scan_out``
-=====================  ====================================================================================
+The models leave out the following.
 
-The supply pins are 26 VDD and 26 VSS straps on M6, horizontal and 0.288 um wide. They come in pairs every 4.32 um,
-with VSS 0.384 um below VDD, from y = 4.176 um. Each runs from x = 2.16 to 152.064 um, except the three pairs beside
-the keep-out, which stop at 139.152 um. The top's M7 straps land on them.
+* Exceptions that end inside the block. In function and MBIST, ``rst_n`` and ``csr_rst_n`` are bounded to one
+  period of their clocks at the reset synchronizers, and the crossings between the clocks are bounded likewise. The
+  model instead gives ``rst_n`` and ``csr_rst_n`` setup and hold constraints to their clocks, which shift and
+  capture need, and times the crossings as ordinary paths, so they read tighter than in the block. Bound and
+  false-path them in your constraints as the committed ones do.
+* The resistance of a port's net. A pin's capacitance is that of its whole net, lumped. A driver placed at a pin
+  whose net is long, such as a scan input that crosses its slice on M7, reaches it sooner than through the real net,
+  which reads hold at that input up to 5.6 ps optimistic with a ``BUFx2`` at the pin.
+* Power. The models have no internal or leakage power. The power figures of the runs table come from the sign-off
+  runs on the layouts.
+* The keep-outs and the pin shapes, which are in the abstracts.
 
-Power and bumps
----------------
+The slices' SRAMs are timed by the kit's typical-only views with a 10% derate, so every figure that depends on them,
+the models included, is an estimate.
 
-Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard. The grid is
-centred on the die, 10 x 6 bumps with the first, a VDD bump, at (27.072, 20.935) um. Each bump needs a 16 um landing
-pad over two of the block's vertical M9 straps of its own net, which are 2.0 um wide and 6.25 um apart. The M8 straps
-run across them at the same pitch.
+``make check-models`` compares every port arc of each level's model at SS and FF with the signed-off layout in all
+four modes. It times the layout with the committed constraints as sign-off does, and a wrapper around the model with
+the written constraints of the same layout and corner, and takes the difference of each port's worst slack, rising
+and falling, early and late. A model that reads more than 3 ps optimistic on any arc fails the check. With the
+parasitics that sign-off extracts, the slice's model agrees with its layout within 1 ps, so 3 ps leaves room for
+table interpolation and still catches a model written on other parasitics or at another corner, which moved arcs by
+10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+4.1 ps at FF,
+run T13). The record is ``runs/timing_models.rst``.
 
-The block's IR analysis feeds each bump at five points 3 um apart on each of those two straps, centred on the bump,
-and holds its static drop within 2.4% of the supply at the workload's own power. That budget covers the block from
-the bumps down, so the chip's package and bump drop must be budgeted outside it.
+.. include:: figures/model_check.rst
 
-Hand-off views
---------------
+Slice
+-----
 
-``make`` builds every view from a clean checkout into ``build/``, which is not part of the repository.
+The slice is hardened once and placed six times. Its abstract blocks M1 to M6 over the whole outline except the
+keep-out, which it leaves open, so the top crosses a slice only on M7 and blocks the keep-out itself. Every signal pin
+is on the south edge in four groups, each above the logic that uses it, and the supply pins are horizontal M6 straps
+onto which the top's M7 straps land. The straps beside the keep-out stop short of it.
 
-================================  =========================  ======================================================
-View                              Target                     File
-================================  =========================  ======================================================
-slice abstract                    ``slice-views``            ``build/rlu_slice/views/rlu_slice.lef``
-slice timing models               ``slice-views``            ``build/rlu_slice/views/rlu_slice_SS.lib``, ``_TT``,
-                                                             ``_FF``
-slice GDS and final netlist       ``slice-views``            ``build/rlu_slice/views/rlu_slice.gds``, ``.v``
-slice parasitics                  ``slice-views``            ``build/rlu_slice/views/rlu_slice_SS.spef``, ``_TT``,
-                                                             ``_FF``
-slice DEF and netlists            ``slice-final``            ``build/rlu_slice/final/rlu_slice.def``, ``.v``,
-                                                             ``.synth.v``
-top abstract                      ``top-views``              ``build/rlu_top/views/rlu_top.lef``
-top timing models                 ``top-views``              ``build/rlu_top/views/rlu_top_SS.lib``, ``_TT``,
-                                                             ``_FF``
-top final netlist                 ``top-views``              ``build/rlu_top/views/rlu_top.v``
-top parasitics                    ``top-views``              ``build/rlu_top/views/rlu_top_SS.spef``, ``_TT``,
-                                                             ``_FF``
-top GDS, slices merged            ``top-final``              ``build/rlu_top/final/rlu_top.gds``
-top DEF and netlists              ``top-final``              ``build/rlu_top/final/rlu_top.def``, ``.v``,
-                                                             ``.synth.v``
-top scan segments                 ``top-place``              ``build/rlu_top/results/asap7/rlu_top/base/``
-                                                             ``scan_chains.txt``
-bump feed points                  ``top-power-sources``      ``build/rlu_top/power_sources.toml``
-hand-off set and checksums        ``handoff``                ``build/handoff/``, with ``MANIFEST``
-================================  =========================  ======================================================
+.. include:: figures/slice_abstract.rst
 
-The kit has one set of extraction rules, so the three slice parasitics files are the same extraction. The
-constraints are committed as ``constraints/rlu_top.sdc`` and ``constraints/rlu_slice.sdc``, one file for all four
-modes, which takes its mode from the environment variable ``SIGNOFF_MODE`` (``func``, ``mbist``, ``shift`` or
-``capture``). The slice's timing models are written from ``constraints/rlu_slice_views.sdc``, which leaves out the
-port drivers. The shift and MBIST simulations on the final netlists are ``make sim-scan-top`` and
-``make sim-mbist-top``.
+Hand-off set
+------------
 
-The top's timing models are written from ``constraints/rlu_top_views.sdc`` in the same way. They leave out the
-bounds on the clock-domain crossings and the reset pins, so those read tighter in the models than in the block. The
-constraints source the sign-off command's helper for the mean clock arrival, so you need that helper, or the
-arrivals it computes, to read them elsewhere. Figures that rest on the kit's abstract or typical-only SRAM views are estimates,
-and the run records say which.
+``make handoff`` copies the set into ``build/handoff`` from a build that ``make signoff`` has run, and writes
+``MANIFEST`` with the sha256 checksum of every file in the form that ``sha256sum --check`` reads. It also checks that
+the top's GDS is the one that sign-off judged and that it holds the signed-off slice layout, shape for shape, at each
+place where the top's DEF puts a slice. Run ``make check-models`` first, since the hand-off does not repeat it.
+
+=========================================  ==================================================  =====================
+File in ``build/handoff``                  Content                                             Made by
+=========================================  ==================================================  =====================
+``rlu_top/rlu_top.lef``                    top abstract                                        ``top-views``
+``rlu_top/rlu_top_SS.lib``, ``_TT``,       top timing models                                   ``top-views``
+``_FF``
+``rlu_top/rlu_top.gds``                    top GDS with the six slices merged                  ``top-final``
+``rlu_top/rlu_top.def``                    top final DEF                                       ``top-final``
+``rlu_top/rlu_top.v``                      top final netlist, slices as instances              ``top-views``
+``rlu_top/rlu_top_SS.spef``, ``_TT``,      top parasitics from sign-off's extraction           ``signoff``
+``_FF``
+``rlu_top/rlu_top_pin_order.cfg``          top pin order                                       committed
+``rlu_top/rlu_top_chains.json``            top chain file                                      ``handoff``
+``rlu_slice/rlu_slice.lef``                slice abstract                                      ``slice-views``
+``rlu_slice/rlu_slice_SS.lib``, ``_TT``,   slice timing models                                 ``slice-views``
+``_FF``
+``rlu_slice/rlu_slice.gds``                slice GDS                                           ``slice-views``
+``rlu_slice/rlu_slice.v``                  slice final netlist                                 ``slice-views``
+``rlu_slice/rlu_slice_SS.spef``, ``_TT``,  slice parasitics from sign-off's extraction         ``signoff``
+``_FF``
+``rlu_slice/rlu_slice_pin_order.cfg``      slice pin order                                     committed
+``rlu_slice/rlu_slice_chains.json``        slice chain file                                    ``handoff``
+``constraints/LEVEL_MODE_CORNER.sdc``      each level's constraints in each of ``func``,       ``handoff-constraints``
+                                           ``mbist``, ``shift`` and ``capture`` at SS and FF,
+                                           with the clock arrivals resolved
+``doc/``                                   this page, the interface and test specifications    committed
+                                           and the tables that they include
+=========================================  ==================================================  =====================
+
+The kit has one set of extraction rules, so the three parasitics files of a level are the same extraction. To rebuild
+every view from a clean checkout, run these in order.
+
+::
+
+    make signoff                # both levels to GDS and views, sign-off and the project's checks
+    make handoff-constraints    # each mode's constraints with the arrivals resolved
+    make check-models           # the timing models against the layouts
+    make doc-figures            # the tables of these pages, to be committed with the views they describe
+    make handoff                # the set, its checks and MANIFEST
+
+Each view has its own target too (``slice-views``, ``top-final``, ``top-views``), which builds the level's layout up
+to it. ``make handoff`` fails when a table of these pages differs from what ``make doc-figures`` writes from the
+build, so the pages in the set always describe the views beside them.

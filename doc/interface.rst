@@ -333,37 +333,7 @@ Port           Direction  Description
 ``trst_n``     in         asynchronous TAP reset
 =============  =========  ============================================
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Every data and instruction register shifts its least
-significant bit out first. ``tdo`` has no enable, and its value outside Shift-IR and Shift-DR is not defined.
-``trst_n`` clears the state and instruction registers at once, and the TAP takes TMS from the first rising edge of
-``tck`` after ``trst_n`` rises. You must hold TMS at 1 while ``trst_n`` rises.
-
-============  =======  =====  ====================================================================
-Instruction   Code     DR     Description
-============  =======  =====  ====================================================================
-IDCODE        0001     32     32'h0524_C001, loaded into IR at reset and Test-Logic-Reset
-SCAN_MODE     0010     1      test mode is on while IR holds this code (DR captures 0)
-MBIST_START   0011     1      Update-DR with 1 sets the MBIST start level (DR captures 0)
-MBIST_STATUS  0100     122    run status and fail map, below
-BYPASS        1111     1      captures 0
-other codes            1      act as BYPASS
-============  =======  =====  ====================================================================
-
-Capture-IR loads 0001.
-
-MBIST_STATUS is captured at Capture-DR:
-
-==========  =========  ==================================================================================
-Bits        Field      Description
-==========  =========  ==================================================================================
-0           started    set by an MBIST_START with 1, cleared by ``trst_n``
-1           done       set when the synchronized done is seen, cleared by the next start and by ``trst_n``
-121:2       fail map   bit 2 + 20s + m is macro m of slice s, 1 for a failing macro
-==========  =========  ==================================================================================
-
-The macro index m equals the memory code of the register port (0 tenant table, 1 to 8 destination levels, 9 to 16
-source levels, 17 route records, 18 policy records, 19 next-hop groups). The fail map is taken into the ``tck``
-domain only once the synchronized done is seen, so it is stable whenever you read it. Before that it reads as zeros.
+.. include:: tap_registers.inc
 
 MBIST
 ~~~~~

@@ -1,56 +1,80 @@
 Test specification
 ==================
 
-Partridge-RLU is tested with full scan and with a March C- self-test of every SRAM macro. Both are controlled through
-the TAP, whose instructions, registers and bit order are given in the interface specification, section TAP. The
-shift and the MBIST procedure are shown by simulation on the final netlists.
+Partridge-RLU is tested with full scan and with a March C- self-test of every SRAM macro. Both are controlled
+through the IEEE 1149.1 TAP, which this page describes together with the chains, so that you can build scan patterns
+and MBIST sequences from it. The shift and the MBIST procedure are shown by simulation on the final netlists.
 
 Scan chains
 -----------
 
 Every slice has 8 chains, and the top has 48. Chain k of the top starts at ``scan_in[k]``, runs through chain k mod 8
-of slice k / 8, and then through a segment of spine flip-flops that ends at ``scan_out[k]``. The chains as built are
-these.
+of slice k / 8, and then through a segment of spine flip-flops that ends at ``scan_out[k]``. The slice chains are
+stitched in placement order after the first global placement, so a chain follows the flip-flops as they lie around
+the macros and the keep-out. After the clock tree is built, each chain is relinked so that runs of flip-flops share
+a clock leaf, which keeps the hold buffers on the chains few. The top segments are stitched after the top's global
+placement, behind the slices' chains as traced in the slice netlist, and their lengths are shared so that the full
+chains come out within one flip-flop of each other.
 
-=====  ======  ============  ======================================================================================
-Level  Chains  Flip-flops    Lockup latches
-=====  ======  ============  ======================================================================================
-slice  8       317 or 318    one ``DLLx1`` at the end of every chain, on the slice clock
-top    48      470 or 471    the slice chain's own, and one more in chains 5, 6, 7 and 24 (``csr_clk``) and 16, 17,
-                             40 and 41 (``tck``)
-=====  ======  ============  ======================================================================================
+The chains as built are below, traced in the final netlists. Each row gives the chain's flip-flops in shift order
+from the scan input: the runs of flip-flops on one clock tree and the lockup latches between them. A shift needs as
+many cycles as the longest chain has flip-flops, because the lockup latches add no cycle.
 
-The slice's 2,539 flip-flops are all on its chains, which differ by 0.31%. The top adds 7,338 scan flip-flops of
-its own, and its chains differ by 0.21%. A shift takes 471 cycles per pattern, the length of the longest chain,
-because the lockup latches add no cycle.
+.. include:: figures/slice_chains.rst
 
-The slice chains are stitched in placement order after the first global placement, so a chain follows the
-flip-flops as they lie around the macros and the keep-out. After the clock tree is built, each chain is relinked so
-that runs of flip-flops share a clock leaf, which keeps the hold buffers on the chains few. The top segments are
-stitched after the top's global placement, behind the slices' chains as traced in the slice netlist. The spine's
-flip-flops are cut into one strip for each slice by place, and the strips are shared so that the full chains come
-out within one flip-flop of each other.
+.. include:: figures/top_chains.rst
 
-The 42 flip-flops of the top that clear asynchronously, listed in the design plan under Resets and mode changes,
-are not on a chain. The slice has none. In test mode ``rst_n`` passes the core reset synchronizer straight through,
-so a pattern can still clear the port ends' flip-flops among them.
+The hand-off set holds the same trace as a chain file for each level (``rlu_slice_chains.json`` and
+``rlu_top_chains.json``), written by ``scripts/chain_file.py``. Each chain in it has these fields.
+
+==================  ============================================================================================
+Field               Content
+==================  ============================================================================================
+``scan_in``         the scan input port
+``scan_out``        the scan output port
+``length``          flip-flops on the chain, which is the number of shift cycles it needs
+``lockup_latches``  lockup latches on the chain
+``inverting``       true when the chain returns its input inverted
+``segments``        runs of flip-flops on one clock tree (``clock``, ``tree``, ``flops``, ``first``, ``last``) and
+                    lockup latches (``lockup_latch``, ``clock``), in shift order from the scan input
+``elements``        every flip-flop and latch instance in shift order, the first after ``scan_in`` first
+==================  ============================================================================================
+
+The instance names are those of the final netlists in the hand-off set. In a top chain the slice's elements carry
+their slice instance as a prefix (``u_slice_0/``). ``clock`` names the top's clock port at the root of the tree,
+and ``tree`` names a slice's own tree by its clock pin.
+
+The ASAP7 scan flip-flop has only an inverted output, so whether a chain inverts depends on its flip-flops and
+buffers. The 42 flip-flops of the top that clear asynchronously, listed in the design plan under Resets and mode
+changes, are not on a chain, and the slice has none. In test mode ``rst_n`` passes the core reset synchronizer
+straight through, so a pattern can still clear the port ends' flip-flops among them.
 
 Lockup latches
 ~~~~~~~~~~~~~~
 
-A lockup latch stands wherever a chain passes from one clock tree to another. Every slice chain ends in a latch on
-the slice clock before it leaves the slice. A top segment that takes ``csr_clk`` or ``tck`` flip-flops takes them
-first, closes them with a latch on their own clock, and then runs through ``clk`` flip-flops to its scan output, so
-no chain changes clock more than twice.
+A lockup latch (``DLLx1``, transparent while its clock is low) stands wherever a chain passes from one clock tree to
+another. Every slice chain ends in a latch on the slice clock before it leaves the slice. A top segment that takes
+``csr_clk`` or ``tck`` flip-flops takes them first, closes them with a latch on their own clock, and then runs through
+``clk`` flip-flops to its scan output, so no chain changes clock more than twice.
 
 In shift all three clocks pulse together. The latch holds the last bit of one tree for half a period, so the skew
-between trees cannot cause a hold race. The ASAP7 scan flip-flop has only an inverted output, so whether a chain
-inverts depends on its flip-flops and buffers. The chain trace reports it for every chain.
+between trees cannot cause a hold race.
+
+TAP
+---
+
+The TAP has the ports ``tck``, ``tms``, ``tdi``, ``tdo`` and ``trst_n``. ``tdo`` changes on the falling edge of
+``tck``.
+
+.. include:: tap_registers.inc
+
+Scan mode
+---------
+
+Shift and capture run at 100 MHz on all three clocks.
 
 Entering scan mode
 ~~~~~~~~~~~~~~~~~~
-
-Shift and capture run at 100 MHz on all three clocks. You enter scan mode as follows.
 
 1. Hold TMS at 1 and pulse ``trst_n``.
 2. Load the instruction SCAN_MODE (0010) and go to Run-Test/Idle. Test mode rises on the falling edge of ``tck`` in
@@ -59,10 +83,14 @@ Shift and capture run at 100 MHz on all three clocks. You enter scan mode as fol
    Run-Test/Idle with SCAN_MODE in its instruction register.
 4. Hold ``rst_n`` and ``csr_rst_n`` high unless a pattern uses them.
 
-Each pattern then follows these steps.
+Patterns
+~~~~~~~~
+
+Each pattern follows these steps.
 
 1. Set ``scan_en`` to 1 and pulse ``clk``, ``csr_clk`` and ``tck`` together for the length of the longest chain,
-   while driving ``scan_in[47:0]`` and comparing ``scan_out[47:0]``.
+   while driving ``scan_in[47:0]`` and comparing ``scan_out[47:0]``. The first bit that you drive into a chain
+   reaches its last element, and ``scan_out`` shows the last element's bit first.
 2. Set ``scan_en`` to 0 and give the capture pulses. Each capture cycle pulses exactly one of ``clk``, ``csr_clk``
    and ``tck``, so paths between the clock trees are never captured by two clocks at once. The three clock pins
    therefore need no alignment in capture.
@@ -79,8 +107,8 @@ to function as follows.
    register at once, so test mode falls and the reset synchronizers take over again. It also clears the MBIST start
    level, which would otherwise start a run and erase the tables at a later core reset.
 3. Release ``trst_n``.
-4. Keep ``rst_n`` and ``csr_rst_n`` low with ``clk`` and ``csr_clk`` running at their functional rates, for the
-   lengths that the integration notes give in section Resets.
+4. Keep ``rst_n`` low for at least 16 cycles of ``clk`` and ``csr_rst_n`` low for at least 4 cycles of ``csr_clk``,
+   with both clocks running at their functional rates.
 5. Release ``rst_n`` and ``csr_rst_n``.
 
 You may also pulse ``rst_n`` and ``csr_rst_n`` while SCAN_MODE is still loaded and give ``trst_n`` last. The bypass
@@ -93,7 +121,7 @@ Each slice has one March C- controller that drives the collars of its 20 macros 
 March elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0) over 256 addresses, and a
 collar ignores addresses at or beyond the depth of its macro. That is 10 operations an address and 2,560 operations,
 one a cycle. A fail bit per macro is set on the first wrong read and stays set until the next start. The tables hold
-zeros after a run.
+zeros after a run, so you must load them again before lookups give routes.
 
 Procedure
 ~~~~~~~~~
@@ -106,8 +134,11 @@ Procedure
 4. Read MBIST_STATUS again until done is 1. Bits 121:2 then hold the fail map, and all zeros means that every macro
    passed.
 
-One read of MBIST_STATUS takes about 130 cycles of ``tck``, which is longer than a whole run at 1.2 GHz. When you
-want to count the run, poll the STATUS register of the register port (bit 2, MBIST done) instead.
+The start level falls by itself once the core's done has been seen, and the lookup ports open again when done is set.
+``clk`` must run at its functional rate for the whole run, and ``rst_n`` must stay high. A core reset during the run
+restarts it once the reset ends, because the start level is still set. One read of MBIST_STATUS takes about 130
+cycles of ``tck``, which is longer than a whole run at 1.2 GHz. When you want to count the run, poll the STATUS
+register of the register port (bit 2, MBIST done) instead.
 
 Cycle count
 ~~~~~~~~~~~
@@ -128,12 +159,27 @@ the register port. In a slice alone, ``bist_done`` follows ``bist_start`` by 2,5
 the collars' read pipeline. The rest is the start level's crossing from ``tck``, the port closing, the drain of the
 slices and the done level's crossing back.
 
+Simulations on the final netlists
+---------------------------------
+
+The sign-off command does not trace chains or simulate netlists, so the project does both itself. ``make
+sim-scan-slice`` and ``make sim-scan-top`` trace every chain in the final netlist and shift a pattern through all of
+them at once, with scan mode loaded through the TAP at the top. Each chain must return its pattern after exactly its
+traced length, and after one capture, the three resets and a table load one lookup must give the expected result.
+``make sim-mbist-slice`` and ``make sim-mbist-top`` run MBIST to done, once clean and once with one macro cell stuck,
+and the fail map must be zero in the first run and show the planted macro alone in the second. The netlist
+simulations are described in full in ``tests/scan/README.rst``. Their closing lines are below, each with the run
+whose netlists it simulated. ``make doc-figures`` takes them from the logs that ``make signoff`` writes, so they are
+refreshed from the final run with the other tables.
+
+.. include:: figures/simulations.rst
+
 Project checks
 --------------
 
-The sign-off command does not trace chains or simulate netlists, so the project checks those itself. Each check
-below prints its items as it runs, exits non-zero on any miss, and is shown to fail on a bad input by one of the
-self-test targets (``make sim-selftest`` or ``make check-selftest``). A missing input file fails the check.
+Each check below prints its items as it runs, exits non-zero on any miss, and is shown to fail on a bad input by one
+of the self-test targets (``make sim-selftest`` or ``make check-selftest``) or, where the last column says so, by
+hand. A missing input file fails the check.
 
 .. list-table::
    :header-rows: 1
@@ -180,11 +226,25 @@ self-test targets (``make sim-selftest`` or ``make check-selftest``). A missing 
      - Setup and hold of the whole hierarchy at SS and FF in all four modes, from both levels' sign-off netlists and
        parasitics, split into paths inside a slice, inside the top, across the boundary and at the ports
      - ``check-flat-timing``
-     - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (run by hand,
+     - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (by hand,
        ``runs/flat_timing.rst``)
+   * - Port constraints
+     - Each mode's constraints, written with the clock arrivals as numbers, time every port of the signed-off layout
+       exactly as the committed constraints do, and the session gives sign-off's worst slack
+     - ``handoff-constraints``
+     - a written file with one arrival left out (by hand, ``runs/timing_models.rst``)
+   * - Timing models
+     - Every port arc of each level's timing model at SS and FF, in every mode, against the signed-off layout
+     - ``check-models``
+     - a model with one setup arc made 10 ps smaller (by hand, ``runs/timing_models.rst``)
+   * - Merged GDS
+     - The top's GDS is the one sign-off judged and holds the signed-off slice layout, shape for shape, six times where
+       the top's DEF places it
+     - ``handoff``
+     - a copy with the slice cell emptied (by hand, ``runs/timing_models.rst``)
 
 Most of these targets read the placed layouts by default, and their make variables name other files. On the final
-layouts the checks gave these results.
+layouts of runs S9 and T13 the checks gave these results.
 
 =======================  =======================================================  ================================
 Check                    Slice                                                    Top

@@ -1,0 +1,106 @@
+Timing models and port constraints
+==================================
+
+Runs S9 and T13 of the runs table: the slice and top layouts that their sign-off runs passed, with those runs'
+databases and parasitics. ``make handoff-constraints`` and ``make check-models`` were run on them, with the top
+timed by the slice models that its sign-off run read (``PORT_TOP_SLICE_VIEWS``).
+
+Port constraints
+----------------
+
+Each of the 16 sessions (two levels, four modes, SS and FF) gave sign-off's worst setup and hold slack to 0.1 ps,
+and the constraints written with the clock arrivals as numbers timed every port of the layout as the committed
+constraints do, to within 0.001 ps::
+
+    port_timing: rlu_top_func_SS: worst setup +24.2 ps, sign-off +24.2 ps: PASS
+    port_timing: rlu_top_func_SS: worst hold +32.9 ps, sign-off +32.9 ps: PASS
+    port_timing: rlu_top_func_SS: 531 ports timed alike with build/ports/rlu_top_func_SS.sdc.new, largest difference 0.000 ps: PASS
+
+The timer takes a reference pin's late clock arrival for a maximum port delay and its early arrival for a minimum
+one, and adds no clock reconvergence credit to such a path, so the written numbers are the budget plus those
+arrivals. A written file with the late arrival taken out of one delay of ``op_data[3]`` failed by 237.3 ps at that
+port (``make handoff-selftest``).
+
+Timing models
+-------------
+
+The first comparison, of the views as S9 and T13 had written them, failed on both levels::
+
+    port_timing: rlu_top_func_SS   scan_in      hold                  96 arcs    +6.8 to   +25.3, worst scan_in[5] early rise
+    port_timing: rlu_top_func_SS   rsp0_data    clock to output, max  80 arcs    +6.0 to   +10.8, worst rsp0_data[2] late rise
+    port_timing: rlu_slice_func_SS tab_rdata    clock to output, min 128 arcs    +5.5 to   +10.5, worst tab_rdata[8] early fall
+    port_timing: worst optimism +25.3 ps at rlu_top_func_SS scan_in[5] early rise (hold), bound 3.0 ps: FAIL
+
+The views were written on the flow's own extraction (``6_final.spef``), while sign-off extracts the layout afresh
+with OpenROAD and the platform's via resistances. The two disagree: the flow's file gives the top 85.1 pF of net
+capacitance against 77.5 pF, and with it the clock reaches ``u_port_end_0.rsp_data[2]`` at 417.8 ps at SS against
+429.4 ps. The model's clock to ``rsp0_data[2]`` was then 595.9 ps against 606.7 ps in the layout, and the top's input
+hold arcs were short by about as much as its clock tree. The slice's extraction went the other way by a few ps, which
+made its early clock-to-output arcs optimistic. Neither the driving cell nor the corners were at fault: the views
+are written without port drivers and one corner to a session, and their delay arcs hold no derate of their own, so
+that the top's 5% derate applies to them as it does to any cell.
+
+``flow/extract.tcl`` now extracts each final layout as sign-off does, and its files equal sign-off's own apart from
+the date line at both levels. The views are written on them and handed off with them. A second cause showed in
+shift and capture: the top's model had no hold arc on ``rst_n`` or ``csr_rst_n``, because the views read the at-speed
+constraints, which drop those checks. ``constraints/rlu_top.sdc`` now gives the views the scan modes' delays on the
+two resets. In function and MBIST the two are bounded by exceptions that end on the synchronizers, which a model
+cannot hold, so the check lists them and leaves them out.
+
+The bound is 3 ps. With the parasitics that sign-off extracts, the slice's model agrees with its layout within 0.9 ps
+on every arc, so 3 ps leaves room for table interpolation and still catches a model written on other parasitics or
+at another corner, which moved arcs by 10 to 25 ps here. It is also below the top's least port hold slack in flat
+timing (+4.1 ps at FF), so a model within it cannot hide a miss there. A slice model with the setup constraints of
+``op_data[3]`` made 10 ps smaller failed at that arc by +10.4 ps (``make handoff-selftest``).
+
+Worst optimism in ps, model slack less layout slack over all four modes, positive where the model is optimistic:
+
+==========  ======  ====================  ======================  ======================
+Level       Corner  Arc                   Views as first written  Views on the new files
+==========  ======  ====================  ======================  ======================
+slice       SS      setup                 +5.8                    +0.5
+slice       SS      hold                  +2.7                    0.0
+slice       SS      clock to output, max  -1.5                    -0.4
+slice       SS      clock to output, min  +10.5                   +0.7
+slice       FF      setup                 +3.4                    +0.7
+slice       FF      hold                  +0.8                    -0.2
+slice       FF      clock to output, max  +0.1                    -0.8
+slice       FF      clock to output, min  +4.6                    +0.9
+top         SS      setup                 +1.9                    0.0
+top         SS      hold                  +25.3                   +5.6
+top         SS      clock to output, max  +15.8                   +0.1
+top         SS      clock to output, min  +12.7                   +0.1
+top         FF      setup                 -0.1                    +0.1
+top         FF      hold                  +20.2                   +5.2
+top         FF      clock to output, max  +14.8                   +0.1
+top         FF      clock to output, min  +5.8                    +0.1
+==========  ======  ====================  ======================  ======================
+
+What still fails
+----------------
+
+The check still fails, on 544 of 24,816 arcs, all of them input hold at the top::
+
+    port_timing: rlu_top_func_SS   scan_in      hold                  96 arcs    +0.9 to    +5.6, worst scan_in[25] early fall
+    port_timing: rlu_top_func_FF   csr_wdata    hold                 128 arcs    -3.6 to    +3.1, worst csr_wdata[58] early fall
+    port_timing: rlu_top_func_FF   req1_valid   hold                   2 arcs    +0.2 to    +3.2, worst req1_valid early rise
+    port_timing: worst optimism +5.6 ps at rlu_top_func_SS scan_in[25] early fall (hold), bound 3.0 ps: FAIL
+
+Most are ports with long pin nets. A scan input crosses its slice on M7 to the spine, and ``scan_in[25]`` carries
+15.5 fF of net capacitance and ``csr_wdata[58]`` 9.0 fF, against under 1 fF at a lookup data port. A Liberty model
+gives the pin one lumped capacitance, and the specification's ``BUFx2`` driving that capacitance reaches the pin 8 ps
+earlier than it does through the extracted net. Timed with no driver at either end, the model and the layout agree on
+``scan_in[25]`` within 0.1 ps (131.6 against 131.5 ps of hold slack), so the model's arcs are right there and the
+difference comes from the driver against the lumped pin, which no view writer removes. A buffer at each scan input
+beside its pin would leave the pin a short net, which is a change of the top's layout for the next run.
+``req1_valid`` (1.7 fF) is the exception: with no driver its early rise still reads 2.6 ps optimistic at SS, so
+that arc of the model is off by about 3 ps of its own. The layout's hold slack on every failing arc is at least
+14.7 ps (``csr_wdata[58]`` at FF).
+
+Not checked
+-----------
+
+The TT models are not compared, nor the models' minimum period and pulse width arcs. The top's model was written
+with the slice models that S9 first had, because its layout and sign-off read those; a clean build writes both from
+the same extraction. The merged GDS holds each standard cell's shapes twice in the cells below the slice, with the
+same merged geometry as the slice's own GDS (``make handoff`` notes it), which the stock flow's merge leaves.
