@@ -21,13 +21,19 @@ PORT_SCRIPTS := scripts/port_timing.py scripts/port_timing.tcl
 # Largest optimism of a timing model against its layout, in ps
 MODEL_BOUND_PS ?= 3
 
+# Every step below reads the sign-off runs of both levels, which make signoff leaves
+PORT_RUNS := $(PORT_SLICE_SIGNOFF)/report.json $(PORT_TOP_SIGNOFF)/report.json
+
+$(PORT_RUNS):
+	@echo "handoff: no sign-off run at $@, so run make signoff first"; exit 1
+
 # Stem MODE_CORNER to the session's mode and corner
 port_mode = $(firstword $(subst _, ,$(1)))
 port_corner = $(lastword $(subst _, ,$(1)))
 
 .PHONY: handoff-constraints check-models
 
-handoff-constraints: $(PORT_SDC)
+handoff-constraints: $(PORT_RUNS) $(PORT_SDC)
 
 $(PORT_SLICE_NAMES:%=$(PORT_WORK)/%.sdc): $(PORT_WORK)/rlu_slice_%.sdc: $(PORT_SLICE_SIGNOFF)/report.json $(SLICE_SDC) \
   $(PORT_SCRIPTS) $(FLAT_SEQ_LIBS) $(SRAM_POWER_VIEWS)
@@ -57,7 +63,7 @@ $(PORT_TOP_NAMES:%=$(PORT_WORK)/%.model.tsv): $(PORT_WORK)/rlu_top_%.model.tsv: 
 	  --out $(PORT_WORK) --sta $(FLAT_STA)
 
 # Build the sessions a few at a time, then compare every arc. A session that fails leaves its comparison failed.
-check-models:
+check-models: $(PORT_RUNS)
 	@$(MAKE) --no-print-directory -k -j $(PORT_JOBS) $(PORT_MODEL_SLACK); \
 	$(PYTHON) scripts/port_timing.py compare --out $(PORT_WORK) --bound $(MODEL_BOUND_PS) \
 	  --names $(PORT_SLICE_NAMES) $(PORT_TOP_NAMES)
@@ -115,14 +121,14 @@ DOC_FIGURES = $(PYTHON) scripts/doc_figures.py --slice-run $(DOC_SLICE_RUN) --to
 
 .PHONY: doc-figures
 
-doc-figures: $(DOC_FIGURE_INPUTS)
+doc-figures: $(PORT_RUNS) $(DOC_FIGURE_INPUTS)
 	$(DOC_FIGURES) --out doc/figures
 
 .PHONY: handoff
 
 # Hold the documents' tables to this build, copy, check that the top's GDS holds the signed-off slice where its DEF
 # places it, list every file with its checksum in the format that sha256sum --check reads, and check the list at once
-handoff: $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
+handoff: $(PORT_RUNS) $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
 	$(DOC_FIGURES) --out build/doc_figures --compare doc/figures
 	@rm -rf $(HANDOFF)
 	@echo "handoff: copying $(words $(HANDOFF_MAP)) files into $(HANDOFF)"
@@ -149,7 +155,7 @@ handoff: $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
 .PHONY: handoff-selftest
 
 # The model check, the written constraints check and the merged GDS check against bad copies of their inputs
-handoff-selftest: $(PORT_WORK)/rlu_slice_func_SS.sdc $(SLICE_VIEWS)/rlu_slice_SS.lib
+handoff-selftest: $(PORT_RUNS) $(PORT_WORK)/rlu_slice_func_SS.sdc $(SLICE_VIEWS)/rlu_slice_SS.lib
 	$(PYTHON) tests/cases/handoff/selftest.py --ports $(PORT_WORK) --session rlu_slice_func_SS \
 	  --model $(SLICE_VIEWS)/rlu_slice_SS.lib --libs $(FLAT_CELL_LIBS_SS) --layout-libs $(FLAT_CELL_LIBS_SS) \
 	  $(SRAM_POWER_VIEWS) --odb $(PORT_SLICE_SIGNOFF)/layout/final.odb --spef $(PORT_SLICE_SIGNOFF)/parasitics/SS.spef \
