@@ -1,7 +1,8 @@
 # Top level targets
 
 TOP_BUILD := build/rlu_top
-TOP_SLICE_VIEWS ?= build/rlu_slice/views
+# The slice's views by the path of their own rules, so that a clean checkout finds how to make them
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
 TOP_SDC ?= constraints/rlu_top.sdc
 # The signed-off top was laid out with 6 threads, the count at which the flow repeats it exactly
 TOP_THREADS ?= 6
