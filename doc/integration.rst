@@ -20,9 +20,11 @@ south-west corner.
 .. include:: figures/top_outline.rst
 
 Each keep-out is 15 x 15 um, blocked for placement and for M1 to M6 in the top's layout, and holds the chip's process
-and voltage monitor, which you connect from M7 and above. The top's abstract leaves the six keep-outs open on M1 to M6
-and blocks M7 to M9 over the whole outline, so your monitor and its wiring must stay inside the keep-out below M7.
-The block routes signals on M2 to M7 and uses M8 and M9 for power only.
+and voltage monitor. The top's abstract leaves the six keep-outs open on M1 to M6 and blocks M7 to M9 over the whole
+outline, the keep-outs included, because the top's M7 straps and its M8 and M9 grid run over them. The abstract
+therefore offers a monitor no way out of its keep-out on any layer: around it the block's own M1 to M6 wiring is
+blocked, and above it the grid. Note that the block has no pin for a monitor either. The block routes signals on M2
+to M7 and uses M8 and M9 for power only.
 
 Pins
 ----
