@@ -52,10 +52,10 @@ straight through, so a pattern can still clear the port ends' flip-flops among t
 Lockup latches
 ~~~~~~~~~~~~~~
 
-A lockup latch (``DLLx1``, transparent while its clock is low) stands wherever a chain passes from one clock tree to
-another. Every slice chain ends in a latch on the slice clock before it leaves the slice. A top segment that takes
-``csr_clk`` or ``tck`` flip-flops takes them first, closes them with a latch on their own clock, and then runs through
-``clk`` flip-flops to its scan output, so no chain changes clock more than twice.
+A lockup latch (``DLLx1`` or ``DLLx2``, transparent while its clock is low) stands wherever a chain passes from one
+clock tree to another. Every slice chain ends in a latch on the slice clock before it leaves the slice. A top segment
+that takes ``csr_clk`` or ``tck`` flip-flops takes them first, closes them with a latch on their own clock, and then
+runs through ``clk`` flip-flops to its scan output, so no chain changes clock more than twice.
 
 In shift all three clocks pulse together. The latch holds the last bit of one tree for half a period, so the skew
 between trees cannot cause a hold race.
