@@ -14,17 +14,31 @@ behind it and derives its sizes.
 Levels, clocks and modes
 ------------------------
 
-=======  =============  ===============================  ==============  =================  ==========
-Level    Module         Instances                        Cells planned   Cells synthesized  Macros
-=======  =============  ===============================  ==============  =================  ==========
-top      ``rlu_top``    1                                17,000          18,811             none
-slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   27,000 each     9,622 each         20 each
-=======  =============  ===============================  ==============  =================  ==========
+=======  =============  ===============================  ===============  ===========  ========  ========
+Level    Module         Instances                        Specification    Synthesized  Placed    Macros
+=======  =============  ===============================  ===============  ===========  ========  ========
+top      ``rlu_top``    1                                about 17,000     20,981       29,953    none
+slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   about 27,000     9,602        12,231    20 each
+block                                                    about 179,000    78,593       103,339   120
+=======  =============  ===============================  ===============  ===========  ========  ========
 
-The synthesized top counts each slice as one black box. Of the slice's synthesized cells, 20 are macros and 2,670
-are registers. The planned counts were upper estimates. The slice needs about a third of its estimate and the top a
-tenth more than its own, and no logic was added to reach either figure. As routed, with buffers, hold repair and
-clock trees, the block has 102,899 logic cells: 11,785 in each slice and 32,189 at the top.
+The specification's figures are estimates, and the design is built to its function, with no logic added to reach a
+size. The synthesized top counts each slice as one black box, and the placed counts include the clock trees, hold
+and timing repair, port buffers and lockup latches but no fill, tap or decap cells. The slice counts come from its
+sign-off run, and the top's from its final layout (see the runs table).
+
+The counts follow from these parts of the design (``scripts/size_breakdown.py`` on the final layouts):
+
+- Flip-flops. The slice has 2,670, of which 1,094 hold the two tries' pipelines, 592 the flow hash and tenant
+  delay lines, 220 the carry of each lookup's fields, 166 the table port and 128 the two trie read-back registers.
+  The top has 8,013: 1,950 in the six slice queues, 3,348 in the two port ends with their 36-entry result buffers,
+  1,350 in the spine stages and 606 in the issue registers.
+- Inverters. The kit's flip-flops give only QN, and synthesis keeps every register's polarity, so each flip-flop
+  brings an inverter (2,695 in the synthesized slice).
+- Collars and read-back. Synthesized alone, a 64-bit MBIST collar takes 48 cells, about 1,000 for the slice's 20
+  memories, and each trie's read-back register with its gating 467.
+- Buffers. Hold repair adds 1,559 buffers to the slice and 3,108 to the top, timing repair 615 and 4,394, and the
+  clock trees 243 and 693.
 
 ===============  ===========================  =================  ===========
 Clock            Domain                       Functional period  Scan period
