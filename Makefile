@@ -535,10 +535,10 @@ DRC_RUNS := $(foreach seed,$(DRC_SEEDS),drc-slice-$(seed) drc-top-$(seed))
 
 drc-seeds: $(DRC_RUNS)
 
-drc-slice-%:
+$(filter drc-slice-%,$(DRC_RUNS)): drc-slice-%:
 	signoff run signoff/rlu_slice.toml --only drc --seed $* --out build/signoff/drc_slice_seed$* -j $(DRC_JOBS) \
 	  > build/signoff/drc_slice_seed$*.log 2>&1; status=$$?; tail -n 3 build/signoff/drc_slice_seed$*.log; exit $$status
 
-drc-top-%:
+$(filter drc-top-%,$(DRC_RUNS)): drc-top-%:
 	signoff run signoff/rlu_top.toml --only drc --seed $* --out build/signoff/drc_top_seed$* -j $(DRC_JOBS) \
 	  > build/signoff/drc_top_seed$*.log 2>&1; status=$$?; tail -n 3 build/signoff/drc_top_seed$*.log; exit $$status
