@@ -69,12 +69,15 @@ limits.
 
 ## Open
 
-- One top mutant survives (the arbiter's age term, `rtl/rlu_issue_arbiter.sv` line 84, for one pair of queues). The
-  `twoslices` run now reaches that state class with bursts under broadcast writes and catches the same fault on every
-  pair of queues, but the drawn mutant needs one exact queue state that the run reaches too rarely. The message of commit 006b211,
-  which added that traffic, says that it kills the mutant; that holds only for the fault on every pair, shown on a
-  patched copy of the RTL. Two slice mutants survive as before (a policy macro's enable held on, one table port range
-  bit).
+- One top mutant survives, the arbiter's age term between stored heads (`rtl/rlu_issue_arbiter.sv` line 84) held at 0
+  for queues 0 and 5. It can only let a word into a full queue whose stored head has two older stored heads of the
+  same port. At queue depth 3 no traffic was found that reaches this state: a port holds three stored heads only in
+  the cycle after a table slot, and the youngest of them then stands in a queue of at most two words. This was found
+  by analysis and by random traffic, with and without table slots, on a cycle model of the spine that gives the RTL's
+  issue order, and is not proved. All twelve bench runs also pass on a copy of the RTL with that term held at
+  0 for every pair of queues, so no run reaches the state. At depth 2 the `twoslices` run reached it for the other
+  pairs, and the message of commit 006b211 says that this traffic kills the mutant, which held only for the fault on
+  every pair.
 - The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START alone, since an instruction
   update has no port-visible effect of its own.
 - Global routing ends with overflow (88 tracks in the slice, 103 in the top, against a capacity cut to 75%), although
