@@ -10,7 +10,8 @@ slice laid out again from its floorplan, with 6 threads, once its final step kep
 T11 onwards use its views. S10 to S17 carry the trie read-back registers and were laid out with 5 threads. From S10
 on, overflow gives the first global route and, after the slash, the end of that stage after repair. T14 to T16 are
 laid out at ``QUEUE_DEPTH`` 3 with 5 threads. T14's slack is the flow's own timing of its global routes, and the slack
-of T15 and T16 comes from sign-off's slack check without a whole run.
+of T15 and T16 comes from sign-off's slack check without a whole run. From S18 and T17 on, every layout is made with
+6 threads, and S19, T18 and later ``make signoff`` rows come from one run each from a clean checkout.
 Records of the runs are in this folder, named in the last column.
 
 Slice (``rlu_slice``)
@@ -36,6 +37,9 @@ S14     9d734ae   global route          +85.4         0          +14.4      5 / 
 S15     457f960   global route          +79.2         0          +14.2      2 / 0     --     154.2 x 115.6         rlu_slice_readback.rst
 S16     8dc0482   sign-off slack        +99.4         0          +9.4       1 / 0     0      154.2 x 115.6         rlu_slice_readback.rst
 S17     18fc396   sign-off slack        +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         rlu_slice_readback.rst
+S18     cae3fbd   sign-off run 7, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         rlu_slice_signoff_7.txt
+S19     3fb1b11   make signoff 1, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst
+S20     ebf8a49   make signoff 2, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_8.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -60,4 +64,8 @@ T13     2e81f81   sign-off run 4, PASS  +24.2         0          +9.4       --  
 T14     9a7c037   global route          +27.4         0          +6.6       630       --     504.1 x 291.9         rlu_top_congestion.rst
 T15     207eef6   detailed route, IR    +41.6         0          +5.3       29        0      504.1 x 291.9         rlu_top_congestion.rst
 T16     413f5fd   detailed route        +44.7         0          +8.6       26        0      504.1 x 291.9         rlu_top_congestion.rst
+T17     3fb1b11   sign-off slack, FAIL  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst
+T18     3fb1b11   make signoff 1, FAIL  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst
+T19     ebf8a49   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst
+T20     ebf8a49   make signoff 2, PASS  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_5.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

@@ -23,18 +23,18 @@ rlu_top,bench_hotslice_start_ns,2846.4
 rlu_top,bench_latency_cycles,28
 rlu_top,bench_lookups_per_cycle,2
 rlu_top,bench_mbist_cycles,2669
-rlu_top,bench_workload_end_ns,35132.9
-rlu_top,bench_workload_start_ns,33466.5
-rlu_top,cell_area_um2,5071.48
+rlu_top,bench_workload_end_ns,35142.9
+rlu_top,bench_workload_start_ns,33476.5
+rlu_top,cell_area_um2,5228.58
 rlu_top,core_area_um2,18018.5
 rlu_top,die_area_um2,147145
-rlu_top,excepted_endpoints,2788
+rlu_top,excepted_endpoints,2780
 rlu_top,exceptions,14
-rlu_top,hold_slack_ns,0.009374
+rlu_top,hold_slack_ns,0.00557
 rlu_top,max_delays_ns,10.833
 rlu_top,period_ns,0.833
-rlu_top,power_mw,254.253
-rlu_top,setup_slack_ns,0.024205
-rlu_top,synth_cells,18800
-rlu_top,timed_endpoints,62948
-rlu_top,wire_length_um,476700
+rlu_top,power_mw,252.409
+rlu_top,setup_slack_ns,0.038305
+rlu_top,synth_cells,21004
+rlu_top,timed_endpoints,68008
+rlu_top,wire_length_um,481531
