@@ -1,0 +1,127 @@
+Sign-off from a clean checkout
+==============================
+
+Runs S19 and T18 (commit 3fb1b11) and S20 and T20 (commit ebf8a49) of the runs table. Each is one ``make signoff``
+from a fresh clone with an empty build folder, with ``SIGNOFF_FLAGS=--record``. The build step lays out both levels
+with 6 threads, the top's ECO stage included, then the slice's sign-off runs, then the top's beside its MBIST
+workload and the project's checks, and flat timing last. T17 and T19 are the same top layouts timed on the working
+build before and after the fix, by ``signoff run signoff/rlu_top.toml --only slack,electrical``.
+
+First run
+---------
+
+The build took 468 s and the slice passed (S19). The top failed one item of ``electrical`` (T18)::
+
+    FAIL  electrical   21 of 25 items passed, 836 s
+            fail slew/func/SS: 1 pins over; worst rebuffer5680/A 0.3362 ns (at most 0.32)
+
+``rebuffer5680`` is the first buffer of ``scan_in[38]``. The scan inputs' pins stand on the die's north and south
+edges, their nets cross a slice on M7 to the spine, and the flow leaves them untouched (repeaters in the spine only
+added delay). This buffer stood 68 um east of its pin, 196 um of wire from it, and the layout tool read its input at
+300 ps where sign-off read 336 ps. Every other check of the first run passed, the project's checks included.
+
+Fix
+---
+
+A scripted ECO on the routed and filled top (``flow/rlu_top/eco_slew.tcl``, commit a5642a1) runs before the hold
+ECO. It times the scan inputs' loads at SS on the routed wires and moves any load whose slew passes 85% of the 320 ps
+limit to the spine row nearest its port, then routes the nets of the moved cells again. On this layout it moved two
+buffers::
+
+    eco_slew: scan_in[38] reads 299.5 ps at rebuffer5680/A, over 85% of 320 ps
+    eco_slew: scan_in[34] reads 275.2 ps at rebuffer5674/A, over 85% of 320 ps
+    eco_slew: rebuffer5680/A now reads 134.3 ps
+    eco_slew: rebuffer5674/A now reads 136.4 ps
+
+The router left 0 violations, and on the working build sign-off's slack and electrical checks then passed (T19).
+
+Second run
+----------
+
+The second run, on the commit with the ECO, took 1 h 59 min (7,153 s) from the clone to the summary. Its layouts
+repeat those of the working build exactly (the DEFs are equal byte for byte, and the slice's GDS is equal to the first
+run's by ``strmcmp``), so S20's layout is S18's and S19's, and T20's is T19's.
+
+The summary of the run::
+
+    signoff: build                  PASS        547 s
+    signoff: signoff-slice          PASS        982 s
+    signoff: signoff-top            PASS       5026 s
+    signoff: signoff-top-mbist-ir   PASS       1320 s
+    signoff: sim-scan-slice         PASS          6 s
+    signoff: sim-scan-top           PASS         15 s
+    signoff: sim-xcheck             PASS          9 s
+    signoff: sim-mbist-slice        PASS          9 s
+    signoff: sim-mbist-top          PASS         49 s
+    signoff: check-slice-floorplan  PASS         19 s
+    signoff: check-top-floorplan    PASS        151 s
+    signoff: check-slvt             PASS          4 s
+    signoff: check-slvt-top         PASS          7 s
+    signoff: check-chains           PASS         18 s
+    signoff: check-clocks           PASS        253 s
+    signoff: check-flat-timing      FAIL        597 s
+    signoff: SIGNOFF PASS rlu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS rlu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: FAIL, 1 of 16 steps did not pass
+
+Flat timing of the whole hierarchy, worst slack in ps (``make check-flat-timing``)::
+
+    mode     corner    setup     hold  result
+    func     SS         48.1     31.1  PASS
+    func     FF        227.2     -0.9  FAIL
+    mbist    SS         48.1     31.1  PASS
+    mbist    FF        227.2     -0.9  FAIL
+    shift    SS       2822.8     31.1  PASS
+    shift    FF       2909.8     -0.9  FAIL
+    capture  SS       2822.8     31.1  PASS
+    capture  FF       2909.8     -0.9  FAIL
+
+Against the last signed-off runs of the depth-2 design:
+
+====================================  ==================  ==================
+Figure                                S9 and T13          S20 and T20
+====================================  ==================  ==================
+Slice setup, hold at sign-off (ps)    +31.0, +11.1        +92.6, +14.7
+Slice cells placed, utilization       12,129, 55.2%       12,231, 55.4%
+Slice power, IR drop                  41.8 mW, 0.300%     41.5 mW, 0.216%
+Slice global-route overflow           88                  0
+Slice mutants                         29/30, 19/20        30/30, 20/20
+Top setup, hold at sign-off (ps)      +24.2, +9.4         +38.3, +5.6
+Top port skew                         13.9 ps             19.0 ps
+Top cells placed                      31,278              29,953
+Top power, IR drop (lookups)          254.3 mW, 1.574%    252.4 mW, 1.570%
+Top IR drop (MBIST)                   1.573%              1.569%
+Top global-route overflow             103                 17
+Top mutants                           29/30, 20/20        29/30, 20/20
+Flat timing, setup and hold (ps)      +24.2, +4.1         +48.1, -0.9
+====================================  ==================  ==================
+
+DRC windows
+-----------
+
+The deck draws about a fifth of each die's windows (39 of the slice's 192). On the final slice, seeds 2 and 3 were run
+as ``signoff run signoff/rlu_slice.toml --only drc --seed N``, each with its own output folder, on the first run's
+build, whose slice GDS equals S20's. ``scripts/drc_windows.py`` lists the windows by their grid place::
+
+    drc_windows: seed1: 39 windows drawn, drc pass, 0 violations, 24604 markers of stock rules not judged
+    drc_windows: seed1: column/row 2/1 2/4 2/5 2/6 2/7 2/8 3/1 3/2 3/4 3/5 3/6 3/7 4/1 5/1 5/6 6/0 6/1 7/0 7/2 7/4
+        7/5 7/6 8/2 8/4 8/5 8/6 8/7 9/5 12/0 12/1 12/3 12/4 12/5 13/1 13/3 13/5 13/8 15/10
+    drc_windows: seed2: 39 windows drawn, drc pass, 0 violations, 24203 markers of stock rules not judged
+    drc_windows: seed2: column/row 2/1 2/2 2/3 2/4 2/5 3/1 3/2 3/4 3/5 3/8 3/9 3/11 4/1 5/1 5/11 6/6 7/0 7/1 7/5 7/6
+        7/8 8/5 8/6 9/3 9/7 10/1 11/1 12/2 12/3 12/4 12/5 12/6 12/7 12/8 13/1 13/2 13/3 13/4 13/7
+    drc_windows: seed3: 39 windows drawn, drc pass, 0 violations, 25936 markers of stock rules not judged
+    drc_windows: seed3: column/row 0/9 2/2 2/3 2/5 2/6 2/8 3/3 3/4 3/6 3/7 3/8 4/1 5/1 7/0 7/2 7/3 7/4 7/5 7/6 8/2
+        8/3 8/6 9/1 9/6 9/7 10/1 12/1 12/2 12/3 12/4 12/5 12/6 12/8 13/2 13/3 13/5 13/6 13/7
+    drc_windows: 65 windows drawn by 3 runs together
+
+No run found a violation. The top's seeds 2 and 3 were started on T20's layout beside its sign-off run and stopped
+after 9 of about 306 windows each, to leave the run its cores, so the top has the default draw alone in each run.
+
+Not checked
+-----------
+
+The top's further DRC draws did not finish. ``make check-models`` and the hand-off set were not built from this run,
+so the timing model check still stands on S9 and T13. The hold miss of flat timing has no ECO yet: the hold ECO
+still times the one pin that missed at depth 2. The first run went on beside the second at a lower priority, and its
+flat timing on the layout of T18 showed the same miss (-0.9 ps).
+
