@@ -92,9 +92,11 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
   moved the figure by less than its spread. The remaining cause is structural: the six slices' read words meet in an
   AND-OR whose order synthesis picks, so about 192 wires cross the spine's centre where a chain in spine order would
   take 64. The slice ends with 0.
-- The top's timing model reads input hold up to 5.6 ps optimistic at the scan inputs, against a 3 ps bound (`make
-  check-models`, measured on S9 and T13, `runs/timing_models.rst`). It is listed in `signoff/pending`. The check has
-  not been run again on the new layouts.
+- The top's timing model reads input hold up to 13.5 ps optimistic at the scan inputs (`scan_in[14]`, func, SS),
+  against a 3 ps bound, and the slice's lies within +1.3 ps (`make check-models` on the layouts of S20 and T20, after
+  the run, `runs/timing_models.rst` for the method). The scan input nets cross a slice on M7 to their first buffer in
+  the spine, and the model lumps their capacitance at the pin. A buffer beside each scan input pin would remove it. It
+  is listed in `signoff/pending`.
 - One top mutant survives (29/30, the arbiter's age term, `rtl/rlu_issue_arbiter.sv` line 84, for one pair of queues).
   At queue depth 3 it shows only when a full queue's stored head has two older stored heads of its port, which no
   traffic tried (the `twoslices` run, 8,000 random bursts and a cycle model of the spine) reaches, and all bench runs
