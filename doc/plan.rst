@@ -365,9 +365,10 @@ The port budgets count from the register nearest the mean clock arrival of the t
 whole hierarchy, that mean is about 50 ps earlier at FF, because the slices' registers are clocked ahead of the
 spine's. The top's input paths should hold against both references. At depth 2 the one path that missed against the
 earlier one, from ``rsp0_ready`` into ``u_port_end_0.stored_any``, got a delay buffer from a hold ECO on the routed
-top (``flow/rlu_top/eco_hold.tcl``), which runs between fill and the final database and now finds that path long
-enough. At depth 3 three request inputs of port 1 miss the earlier reference by up to 0.9 ps, which that ECO does not
-yet cover.
+top (``flow/rlu_top/eco_hold.tcl``), which runs between fill and the final database. At depth 3 request inputs of
+port 1 missed the earlier reference by up to 0.9 ps, and the ECO now covers every register that an input path
+captured by ``clk`` reaches: a register gets one ``BUFx2`` ahead of its data pin while the top alone holds that path
+by less than 23 ps at FF, which leaves about 6 ps against the earlier reference.
 
 The scan inputs' pins stand on the die's north and south edges, and their nets cross a slice on M7 to the first
 buffer in the spine. An input slew ECO (``flow/rlu_top/eco_slew.tcl``), run before the hold ECO, moves any such

@@ -42,3 +42,41 @@ Static drop, lookups and MBIST                      1.574%,     1.574%,
 
 The buffer delays every path into ``stored_any``, and the one from the response merge's ``lane_valid[0]`` becomes
 the top's worst at SS, at +24.2 ps in the flat timing, where T12's worst was +26.8 ps on a path elsewhere.
+
+Every core-clock input
+----------------------
+
+Runs T21 and T22 of the runs table. At depth 3 the clean ``make signoff`` run (T20) passed at both levels, but flat
+timing missed hold at FF by 0.9 ps (TNS -5.6 ps) in all four modes, on request inputs of port 1 into
+``u_port_end_1.spine_request``. The ECO still named only ``stored_any``, which now held 24.8 ps at FF and was left as
+it was. The layout of T20 was rebuilt from a fresh build folder at the same commit and gave the same figures (T21).
+
+The ECO session times the top alone against the top's own reference, where ``req1_data[92]`` held +14.0 ps, so flat
+timing read port 1's input paths 14.9 ps lower. ``flow/rlu_top/eco_hold.tcl`` now takes every register whose worst
+hold path starts at an input port other than a clock and is captured by ``clk``, and gives it the buffer while the
+session reads that path under a margin. A first margin of 20 ps buffered 84 registers and flat timing passed, with
+port 0's ``req0_data[15]`` worst at +3.2 ps, a path that the session read at +20.0 ps, 16.8 ps lower. The margin was
+set to 23 ps, which buffers 169 registers (all ``spine_request`` bits and ``stored_any`` of port 1, most of port 0's,
+and ``rsp_valid`` of port 1). The ECO routes them with 0 violations in under two minutes.
+
+==================================================  ==========  ==========  ==========
+Figure                                              T21         margin 20   T22
+==================================================  ==========  ==========  ==========
+Registers buffered                                  0           84          169
+Top sign-off, setup at SS (ps)                      +38.3       +38.3       +38.3
+Top sign-off, hold at FF (ps)                       +5.6        +5.6        +5.6
+Flat timing, setup at SS (ps)                       +48.1       +48.1       +48.1
+Flat timing, hold at FF, ports (ps)                 -0.9        +3.2        +5.5
+Flat timing, hold at FF, whole hierarchy (ps)       -0.9        +3.2        +5.5
+==================================================  ==========  ==========  ==========
+
+The sign-off figures come from ``signoff run signoff/rlu_top.toml --only slack,electrical`` on each layout, which
+passed both checks, and the flat figures from ``make check-flat-timing``, which passed all eight sessions on both
+ECO layouts::
+
+    flat_timing: func    FF       227.2     0.0   276.7   413.1   236.2   227.2     5.5     0.0    14.7    10.2    51.9     5.5 PASS
+    flat_timing: func FF: hold ports: worst from req0_data[9] to u_port_end_0.spine_request[9]$_DFF_P_/D
+
+The buffers sit on paths that start at ``req0_data``, ``req1_data`` and ``rsp1_ready``. The worst setup path at SS,
+from ``rsp0_ready`` into ``u_port_end_0.result_count[4]``, has none. DRC, power and IR drop were not run on these
+layouts. The clean run that follows judges the final layout.

@@ -6,18 +6,6 @@ foreach lib $::env(ECO_LIBS) {
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-# Endpoints that may need a hold delay
-# Flat timing of the whole hierarchy takes the input ports' budgets from the mean clock arrival of every register,
-# the slices' too, which lies earlier than the mean of the top's own registers. rsp0_ready then missed hold at
-# FF by 1.3 ps into stored_any, while the top alone kept +9.4 ps. One buffer in front of that pin covers both.
-set hold_pins {u_port_end_0.stored_any$_DFF_P_/D}
-set delay_cell BUFx2_ASAP7_75t_R
-
-# A pin gets the buffer only while its hold slack at FF, as this session times it against the top's own reference,
-# is under this margin. In the layout that first needed the ECO, this session read the path at +14.1 ps where flat
-# timing of the hierarchy read -1.3 ps.
-set hold_margin 16.0
-
 # Time the endpoints in func at FF on the routed wires
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -26,27 +14,38 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-# Choose the endpoints whose hold is short
+# Flat timing of the whole hierarchy takes the input ports' budgets from the mean clock arrival of every register,
+# the slices' too, which lies earlier than the mean of the top's own registers. On the layout of T20 it read hold at
+# FF on the core clock's input paths 14.9 ps below this session at port 1 (req1_data[92] into
+# u_port_end_1.spine_request, -0.9 ps against +14.0 ps) and 16.8 ps below it at port 0 (req0_data[15], +3.2 ps
+# against +20.0 ps). A register that such a path reaches gets one buffer in front of its data pin while this session
+# reads the path under the margin, which leaves about 6 ps in flat timing.
+set hold_margin 23.0
+set delay_cell BUFx2_ASAP7_75t_R
+
+# Choose the registers whose input paths hold short
 set short {}
-foreach name $hold_pins {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    puts "eco_hold: no pin $name in this netlist, left as it is"
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk csr_clk tck}} {
+    lappend inputs $port
+  }
+}
+foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  set clock [get_full_name [get_property $path endpoint_clock]]
+  set library_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  if {$clock ne "clk" || ![get_property $library_cell is_sequential] || [get_property $pin lib_pin_name] ne "D"} {
     continue
   }
-  set path [find_timing_paths -to $pin -path_delay min]
-  if {![llength $path]} {
-    puts "eco_hold: no timed path into $name, left as it is"
-    continue
-  }
-  set slack [expr {[get_property $path slack]}]
-  if {$slack >= $hold_margin} {
-    puts [format "eco_hold: %s holds %.1f ps at FF, at least %.1f ps, no buffer" $name $slack $hold_margin]
-    continue
-  }
-  puts [format "eco_hold: %s holds %.1f ps at FF, under %.1f ps" $name $slack $hold_margin]
+  set slack [get_property $path slack]
+  puts [format "eco_hold: %s holds %.1f ps at FF from %s, under %.1f ps" [get_full_name $pin] $slack \
+    [get_full_name [get_property $path startpoint]] $hold_margin]
   lappend short $pin
 }
+set short [lsort -unique $short]
+puts "eco_hold: [llength $short] registers under $hold_margin ps"
 
 # Leave the filled database as it is when no endpoint needs a buffer
 if {![llength $short]} {
