@@ -142,6 +142,43 @@ the same script still inserts its buffer and routes it with 0 violations.
 The picture shows the spine of T13 (upper three panels) and of T16 (lower three), each with M2, M4 and M6 from the
 top, a gcell's grey from half to full use of its tracks and red where it is over capacity.
 
+Trials on the layout of T20
+---------------------------
+
+The layout of T20 was rebuilt from a fresh build folder (T21) and gave the same 17 tracks, all on gcell edges that
+the router reports as having free tracks (GRT-9010: over the 75% that the platform leaves, under the full track
+count). The map puts them in the centre of the spine, where the landing buffers, slice queues, arbiter and issue
+registers stand, and the north half there is 89.5% used. Three changes were judged at global route on it. Run n has
+6 threads like T21, runs o and p have 4, so their placements differ beyond the change itself.
+
+=====  ====================================================================  ===========  ============  ==========  ===========
+Trial  Change                                                                First route  After repair  Setup (ps)  Wire (um)
+=====  ====================================================================  ===========  ============  ==========  ===========
+T21    scripts of T20                                                        17           17            --          551,471
+n      read-back joined column by column along the spine, registered at      41           30            +19.6       513,037
+       each column (RTL, commit 3024382 on branch ``readback``)
+o      cells padded by one site on each side in global and detailed          37           30            +13.5       554,057
+       placement
+p      n and o together                                                      32           27            +42.8       518,587
+=====  ====================================================================  ===========  ============  ==========  ===========
+
+The setup figures are the flow's own timing of the global routes at SS. Joining the read-back in spine order did
+what it was meant to: the north half's busiest band fell from 89.5% to 80.4%, and the route lost 38,000 um of wire
+(7%). The overflow moved to other gcells of the centre (M2 14, M4 10, M6 6 in trial n; M4 20 in trial p), whose
+horizontal tracks are about 80% used in both halves. Padding alone left the north half at 90.6%. None of the three
+ends below T21's 17 tracks, so the read-back change stays on its branch and the top keeps the scripts of T20.
+
+.. image:: rlu_top_congestion_2.png
+
+The picture shows the spine of T21 (upper three panels) and of trial p (lower three), with M2, M4 and M6 from the
+top in each.
+
+What remains is the spine's horizontal capacity against its traffic. The centre carries the operation buses of the
+outer slices, their results, the request hops and the table bus, and the M5 straps' via stacks cut M3 and M4 in one
+gcell column every 5.4 um. The outline is fixed and the top routes no signal above M7, whose tracks run north to
+south, so the horizontal supply cannot grow without a change of the spine's height or of the architecture's split
+between centre and ends. The global-route overflow stays on the pending list with 17 tracks.
+
 Open
 ----
 
@@ -149,9 +186,8 @@ Open
   (26 in T16), all in the centre of the spine beside the west part of the centre slices' operation pins (x 180 to
   300 um). Every such gcell has free tracks and detailed routing is clean. The spine's horizontal tracks there are
   about 90% used in the north half and 81% in the south half.
-- The read-back joins the six slices' 64-bit words in a chain of AND-OR gates whose order synthesis chooses. The gates
-  sit at the centre slices' read pins, so the west slices' read data cross the centre and the result returns west.
-  Joining the slices in the order of their places along the spine would carry 64 wires through any cut instead of 192.
+- The read-back joins the six slices' 64-bit words in a chain of AND-OR gates whose order synthesis chooses. Joining
+  them in spine order was tried on the layout of T20 (trials n and p above) and did not lower the overflow.
 - The layouts were made with 5 threads. The signed-off layout is made with 6, which gives another placement, so its
   overflow will differ within the spread above.
 - Flat timing of the hierarchy was not run on T16, so the ECO's margin was not checked against it on this layout.
