@@ -21,9 +21,9 @@ module rlu_table_ctrl_core
   output logic [1:0]                       table_kind,
   output logic [REQ_BITS-1:0]              table_data,
 
-  // Read-back from the slices
-  input  logic [SLICES-1:0]                tab_rvalid,
-  input  logic [SLICES-1:0][63:0]          tab_rdata,
+  // Read-back from the slices, joined along the spine
+  input  logic [SLICES-1:0]                return_valid,
+  input  logic [63:0]                      return_data,
 
   // Core state
   input  logic                             mbist_busy,
@@ -43,7 +43,6 @@ module rlu_table_ctrl_core
   logic [SLICES-1:0] outstanding;
   logic [SLICES-1:0] remaining;
   logic [SLICES-1:0] slice_mask;
-  logic [63:0]       returned;
 
   rlu_sync #(.WIDTH(1)) u_request_sync (
     .clk   (clk),
@@ -67,14 +66,7 @@ module rlu_table_ctrl_core
   assign table_data = {19'd0, table_memory, table_row, table_wdata};
 
   // Collect read-back
-  assign remaining = outstanding & ~tab_rvalid;
-
-  always_comb begin
-    returned = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      returned = returned | ({64{tab_rvalid[slice]}} & tab_rdata[slice]);
-    end
-  end
+  assign remaining = outstanding & ~return_valid;
 
   // Access sequence
   // An access whose request falls before it ends is finished and its answer
@@ -104,7 +96,7 @@ module rlu_table_ctrl_core
         end
         ACCESS: begin
           outstanding <= remaining;
-          table_rdata <= table_rdata | returned;
+          table_rdata <= table_rdata | return_data;
           if (!request_sync) begin
             discard <= 1'b1;
           end

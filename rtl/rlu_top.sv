@@ -445,6 +445,8 @@ module rlu_top
   logic [63:0] table_wdata;
   logic        table_acknowledge;
   logic [63:0] table_rdata;
+  logic [SLICES-1:0] return_valid;
+  logic [63:0] return_data;
   logic        table_busy;
   logic        core_running;
   logic        mbist_busy;
@@ -472,6 +474,14 @@ module rlu_top
     .mbist_done        (mbist_done)
   );
 
+  rlu_table_return u_table_return (
+    .clk          (clk),
+    .tab_rvalid   (tab_rvalid),
+    .tab_rdata    (tab_rdata),
+    .return_valid (return_valid),
+    .return_data  (return_data)
+  );
+
   rlu_table_ctrl_core u_table_ctrl_core (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -486,8 +496,8 @@ module rlu_top
     .table_issue       (table_issue),
     .table_kind        (table_kind),
     .table_data        (table_data),
-    .tab_rvalid        (tab_rvalid),
-    .tab_rdata         (tab_rdata),
+    .return_valid      (return_valid),
+    .return_data       (return_data),
     .mbist_busy        (mbist_busy),
     .busy              (table_busy),
     .running           (core_running)
