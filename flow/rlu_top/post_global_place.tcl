@@ -15,20 +15,3 @@ foreach region [$block getRegions] {
 puts "post_global_place: port-end regions released"
 
 source $::env(TOP_DIR)/scan_stitch.tcl
-
-# Keep repair off the scan inputs' nets. Their pins stand on the die edge beyond the slices, and the rows of the spine
-# are the only place for repeaters, so the repeaters that repair put on these nets stood in a row at the spine and
-# only added their delays, 60 ps beyond the slices' setup in func.
-set scan_nets {}
-foreach port [get_ports scan_in*] {
-  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-  lappend scan_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $::env(TOP_PORT_BUFFER)} {
-      lappend scan_nets [[[$inst findITerm Y] getNet] getName]
-    }
-  }
-}
-set_dont_touch [get_nets $scan_nets]
-puts "post_global_place: [llength $scan_nets] scan input nets left as they are"
