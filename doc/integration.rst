@@ -133,9 +133,10 @@ The models leave out the following.
   model instead gives ``rst_n`` and ``csr_rst_n`` setup and hold constraints to their clocks, which shift and
   capture need, and times the crossings as ordinary paths, so they read tighter than in the block. Bound and
   false-path them in your constraints as the committed ones do.
-* The resistance of a port's net. A pin's capacitance is that of its whole net, lumped. A driver placed at a pin
-  whose net is long, such as a scan input that crosses its slice on M7, reaches it sooner than through the real net,
-  which reads hold at that input up to 5.6 ps optimistic with a ``BUFx2`` at the pin.
+* The resistance of a port's net. A pin's capacitance is that of its whole net, lumped, so a driver placed at a pin
+  with a long net would reach it sooner than through the real net. Every data input pin therefore drives its first
+  cell within 5 um of it, the scan inputs included, and the model's input arcs agree with the layout within 0.3 ps.
+  The one exception is the fall arcs of ``rsp0_ready``, which read setup 4.3 ps optimistic at SS.
 * Power. The models have no internal or leakage power. The power figures of the runs table come from the sign-off
   runs on the layouts.
 * The keep-outs and the pin shapes, which are in the abstracts.

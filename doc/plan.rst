@@ -369,9 +369,18 @@ top (``flow/rlu_top/eco_hold.tcl``), which runs between fill and the final datab
 enough. At depth 3 three request inputs of port 1 miss the earlier reference by up to 0.9 ps, which that ECO does not
 yet cover.
 
-The scan inputs' pins stand on the die's north and south edges, and their nets cross a slice on M7 to the first
-buffer in the spine. An input slew ECO (``flow/rlu_top/eco_slew.tcl``), run before the hold ECO, moves any such
-buffer whose input slew passes 85% of the 320 ps limit to the spine row nearest its pin.
+The scan inputs' pins stand on the die's north and south edges. Each one drives a ``BUFx6f`` beside its pin, which
+is fixed before global placement in a stack of four rows that the floorplan keeps in the edge channel under that
+slice's scan inputs (17.2 x 1.08 um, two site rows from the pin). The buffer drives the wire over the slice on M7 to
+the slice's scan input, and repair leaves both nets alone, because no row lies along that wire. The port itself
+therefore drives about 2 um of wire, which its timing model's lumped pin capacitance describes well. The rest of
+those rows is blocked for placement until fill. An input slew ECO (``flow/rlu_top/eco_slew.tcl``), run before the
+hold ECO, checks every scan input's load and moves one whose input slew passes 85% of the 320 ps limit to the row
+nearest its pin. The buffers beside the pins pass it.
+
+The input port buffers at the two ends of the spine are returned beside their pins after global placement, for the
+same reason. Timing-driven placement otherwise draws them to the inner edges of the port ends' regions, 60 to 90 um
+from their pins.
 
 Power
 -----
@@ -381,7 +390,8 @@ straps, with its supply pins on M6. The top adds M7 straps every 5.4 um over the
 M6 pins, and M8 and M9 straps 2.0 um wide, the widest that the kit allows on those layers. The spine's own cells draw
 little, so its grid is kept off the horizontal tracks that its buses need: M5 straps stand every 10.8 um with VDD and
 VSS half a pitch apart, because each strap's via stacks onto the rails cut M2 and M4 in its gcell column, and the M6
-pairs lie in the row halos at the spine's edges and once in its middle (``runs/rlu_top_congestion.rst``). The M8 and M9
+pairs lie in the row halos at the spine's edges and once in its middle (``runs/rlu_top_congestion.rst``). One more M6
+pair runs along each die edge over the scan input rows, so that their rails reach the M7 straps. The M8 and M9
 straps come eight to a bump pitch (6.25 um), which leaves the 1.0 um that wide metal needs between straps, and are
 offset so that every 16 um landing pad covers two straps of its own net. With straps of 1.6 um, six to a bump pitch, the
 top dropped 2.08% with all six slices at their peak power, against its 1.8% share (``runs/ir.rst``).

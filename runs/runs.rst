@@ -68,4 +68,5 @@ T17     3fb1b11   sign-off slack, FAIL  +38.3         0          +5.6       17 /
 T18     3fb1b11   make signoff 1, FAIL  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst
 T19     ebf8a49   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst
 T20     ebf8a49   make signoff 2, PASS  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_5.txt
+T21     b8a8895   sign-off slack        +29.0         0          +1.7       90 / 63   0      504.1 x 291.9         timing_models.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

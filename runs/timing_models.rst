@@ -97,6 +97,64 @@ beside its pin would leave the pin a short net, which is a change of the top's l
 that arc of the model is off by about 3 ps of its own. The layout's hold slack on every failing arc is at least
 14.7 ps (``csr_wdata[58]`` at FF).
 
+Scan input buffers beside their pins
+------------------------------------
+
+On the clean run's layouts (S20, T20) the check still failed at the top, on input hold at every scan input in all
+four modes at SS and FF, worst ``scan_in[14]`` at 13.5 ps optimistic in func at SS. Each scan input's pin drove its
+net across the slice on M7 to the spine, about 206 um for ``scan_in[14]``, and the model lumps that net at the pin.
+Run T21 (commit b8a8895) fixes a ``BUFx6f`` beside every scan input pin in four rows that the floorplan now keeps in
+the edge channel under each slice's scan inputs, so the port drives about 2 um and the buffer drives the wire over the
+slice. Repair is kept off both nets from before global placement, because its timing-driven pass had rebuffered the
+long net in the spine. The top was laid out with 6 threads and judged with ``signoff run signoff/rlu_top.toml --only
+slack,electrical -j 6``, then with ``make check-models`` against the slice's run S20::
+
+    port_timing: rlu_top_func_SS   scan_in      hold                  96 arcs    -0.1 to    +0.1, worst scan_in[38] early rise
+    port_timing: rlu_top_func_SS   rsp0_ready   setup                  2 arcs    +0.1 to    +4.3, worst rsp0_ready late fall
+    port_timing: worst optimism +4.3 ps at rlu_top_func_SS rsp0_ready late fall (setup), bound 3.0 ps: FAIL
+
+A first layout with the scan buffers alone (trial a, with repair fenced only after global placement) brought the
+scan inputs within 0.2 ps but failed elsewhere. Once the scan paths no longer led the timing-driven weights, placement
+drew the buffers of the spine's end pins to the inner edges of the port ends' regions, 60 to 90 um from their pins
+(median 63 um for ``req0_data`` against 6 um in T20), and the same lumped net made their hold arcs optimistic. T21
+returns those input buffers beside their pins after global placement (at most 3.9 um), which brings them within
+0.3 ps.
+
+=============================  ==================  ==================  ==================
+Top arcs, worst over modes     T20                 Trial a             T21
+=============================  ==================  ==================  ==================
+``scan_in`` hold               +13.5 (SS)          +0.2                +0.1
+``scan_in`` setup              within bound        0.0                 +0.1
+``csr_wdata`` hold             within bound        +7.6 (SS)           within 0.3
+``req0_data`` hold             within bound        +6.1 (SS)           within 0.3
+``req1_data`` hold             within bound        +5.3 (FF)           within 0.3
+``csr_addr`` hold              within bound        +4.6 (SS)           within 0.3
+``csr_req`` hold               within bound        +3.3 (FF)           within 0.3
+``rsp0_ready`` setup           within bound        -0.0                +4.3 (SS), +2.4 (FF)
+``req0_valid`` setup           within bound        -0.2                +2.4 (FF)
+Sign-off setup, hold (ps)      +38.3, +5.6         +49.3, +6.6         +29.0, +1.7
+Global route overflow          17 / 17             62 / 50             90 / 63
+=============================  ==================  ==================  ==================
+
+Optimism is in ps. Overflow is the first route and the end of global routing after repair, in tracks. Electrical
+passed in both layouts. In T21 the slices' scan inputs see at most 163.5 ps of slew at SS (139.4 ps at FF) against
+the kit's 320 ps, the buffers' own inputs 15.4 ps, and the input slew ECO finds nothing to move. The slice's model
+stays within +1.3 ps.
+
+``rsp0_ready`` is the one arc left over the bound. Its buffer now stands 2.5 um from the pin and feeds an ``AND2x4``
+and a hold buffer, and its rise arcs agree within 0.1 ps while the fall arcs read +4.3 ps for setup and -5.7 ps for
+hold at SS. A lumped pin cannot explain a difference of opposite sign on one edge, so this looks like the model's own
+table error that ``req1_valid`` showed above. It was not traced further.
+
+The overflow grew from 17 to 63 tracks, all of it in the known crowded band of the spine's centre (M4 47, M2 10,
+M6 6, x 195 to 255 um), where the scan buffers and port buffers are not. Its first route, 90 tracks, lies within the
+21 to 105 tracks that placement settings and seeds gave in ``runs/rlu_top_congestion.rst``, and detailed routing is
+clean. It was not brought back to 17.
+
+On T21 only the slack and electrical checks of sign-off were run, with ``make check-models``, ``make
+check-top-floorplan``, ``make check-chains`` and ``make sim-scan-top`` on the final layout. The full sign-off, flat
+timing of the hierarchy, the power and IR checks and DRC were not run.
+
 Not checked
 -----------
 

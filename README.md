@@ -86,17 +86,19 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
   reads those paths at 12 ps or more, so the flow's repair leaves them. The input slew ECO of T20 does not touch these
   paths. The same check on the layout of T20 gives the same miss. The next step is to give the hold ECO every
   core-clock input endpoint under its margin instead of one named pin. It is listed in `signoff/pending`.
-- Global routing of the top ends 17 tracks over capacity (first route and after repair alike, M2 5, M4 9, M6 3) in the
-  north half of the spine's centre, down from 103 at depth 2 and 630 at depth 3 with the old scripts
+- Global routing of the top ends 17 tracks over capacity on T20 (first route and after repair alike, M2 5, M4 9, M6 3)
+  and 63 on T21 (first route 90) in the north half of the spine's centre, down from 103 at depth 2 and 630 at depth 3 with the old scripts
   (`runs/rlu_top_congestion.rst`). Detailed routing is clean. Placement density, read-back regions and other seeds
   moved the figure by less than its spread. The remaining cause is structural: the six slices' read words meet in an
   AND-OR whose order synthesis picks, so about 192 wires cross the spine's centre where a chain in spine order would
   take 64. The slice ends with 0.
-- The top's timing model reads input hold up to 13.5 ps optimistic at the scan inputs (`scan_in[14]`, func, SS),
-  against a 3 ps bound, and the slice's lies within +1.3 ps (`make check-models` on the layouts of S20 and T20, after
-  the run, `runs/timing_models.rst` for the method). The scan input nets cross a slice on M7 to their first buffer in
-  the spine, and the model lumps their capacitance at the pin. A buffer beside each scan input pin would remove it. It
-  is listed in `signoff/pending`.
+- The top's timing model was 13.5 ps optimistic on input hold at the scan inputs on T20, whose nets crossed a slice
+  on M7 to their first buffer in the spine. Every scan input now drives a buffer beside its pin, in rows kept in the
+  edge channel, and the input buffers at the spine's ends are returned beside their pins after global placement. On
+  the layout of T21 (`make check-models`, `runs/timing_models.rst`) every input arc then agrees within 0.3 ps but the
+  fall arcs of `rsp0_ready`, which read setup 4.3 ps optimistic at SS against the 3 ps bound. The slice's model lies
+  within +1.3 ps. T21 was judged by sign-off's slack and electrical checks only (setup +29.0 ps, hold +1.7 ps). It is
+  listed in `signoff/pending`.
 - One top mutant survives (29/30, the arbiter's age term, `rtl/rlu_issue_arbiter.sv` line 84, for one pair of queues).
   At queue depth 3 it shows only when a full queue's stored head has two older stored heads of its port, which no
   traffic tried (the `twoslices` run, 8,000 random bursts and a cycle model of the spine) reaches, and all bench runs
