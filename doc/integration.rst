@@ -136,7 +136,7 @@ The models leave out the following.
 * The resistance of a port's net. A pin's capacitance is that of its whole net, lumped, so a driver placed at a pin
   with a long net would reach it sooner than through the real net. Every data input pin therefore drives its first
   cell within 5 um of it, the scan inputs included, and the model's input arcs agree with the layout within 0.3 ps.
-  The one exception is the fall arcs of ``rsp0_ready``, which read setup 4.3 ps optimistic at SS.
+  The one exception is the setup of ``rsp0_ready`` for a falling pin, which reads 4.3 ps optimistic at SS.
 * Power. The models have no internal or leakage power. The power figures of the runs table come from the sign-off
   runs on the layouts.
 * The keep-outs and the pin shapes, which are in the abstracts.

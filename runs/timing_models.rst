@@ -121,10 +121,12 @@ returns those input buffers beside their pins after global placement (at most 3.
 0.3 ps.
 
 =============================  ==================  ==================  ==================
-Top arcs, worst over modes     T20                 Trial a             T21
+Top arcs                       T20                 Trial a             T21
 =============================  ==================  ==================  ==================
-``scan_in`` hold               +13.5 (SS)          +0.2                +0.1
-``scan_in`` setup              within bound        0.0                 +0.1
+``scan_in`` hold, SS           +1.0 to +13.5       -0.1 to +0.2        -0.1 to +0.1
+``scan_in`` hold, FF           +1.6 to +10.7       0.0 to +0.1         -0.1 to 0.0
+``scan_in`` setup, SS          -15.4 to -1.2       -0.3 to 0.0         -0.2 to +0.1
+``scan_in`` setup, FF          -12.0 to -1.8       -0.1 to 0.0         0.0
 ``csr_wdata`` hold             within bound        +7.6 (SS)           within 0.3
 ``req0_data`` hold             within bound        +6.1 (SS)           within 0.3
 ``req1_data`` hold             within bound        +5.3 (FF)           within 0.3
@@ -136,24 +138,28 @@ Sign-off setup, hold (ps)      +38.3, +5.6         +49.3, +6.6         +29.0, +1
 Global route overflow          17 / 17             62 / 50             90 / 63
 =============================  ==================  ==================  ==================
 
-Optimism is in ps. Overflow is the first route and the end of global routing after repair, in tracks. Electrical
-passed in both layouts. In T21 the slices' scan inputs see at most 163.5 ps of slew at SS (139.4 ps at FF) against
-the kit's 320 ps, the buffers' own inputs 15.4 ps, and the input slew ECO finds nothing to move. The slice's model
-stays within +1.3 ps.
+Optimism is in ps, the same in all four modes, and the other rows give the worst over modes and corners. The T20
+column comes from ``make check-models`` on a rebuild of that layout with the same scripts and 6 threads, which gave
+the same figures (13.5 ps at ``scan_in[14]``, sign-off hold +5.6 ps). Overflow is the first route and the end of
+global routing after repair, in tracks. Electrical passed in both new layouts. In T21 the slices' scan inputs see at
+most 163.5 ps of slew at SS (139.4 ps at FF) against the kit's 320 ps, the buffers' own inputs 15.4 ps, and the
+input slew ECO finds nothing to move. The slice's model stays within +1.3 ps.
 
-``rsp0_ready`` is the one arc left over the bound. Its buffer now stands 2.5 um from the pin and feeds an ``AND2x4``
-and a hold buffer, and its rise arcs agree within 0.1 ps while the fall arcs read +4.3 ps for setup and -5.7 ps for
-hold at SS. A lumped pin cannot explain a difference of opposite sign on one edge, so this looks like the model's own
-table error that ``req1_valid`` showed above. It was not traced further.
+``rsp0_ready`` is the one arc left over the bound. Its buffer now stands 2.5 um from the pin, and its worst path runs
+through an ``AND2x4`` and the carries of five full adders into ``u_port_end_0.result_count[4]``, so the edge turns at
+every stage. At SS the model reads its setup 0.1 ps optimistic for a rising pin and 4.3 ps for a falling one, and its
+hold 5.7 and 1.6 ps pessimistic. About 2.5 um of wire cannot account for 4 ps, so this looks like a table error of
+the model's own, as ``req1_valid`` showed above. It was not traced further.
 
 The overflow grew from 17 to 63 tracks, all of it in the known crowded band of the spine's centre (M4 47, M2 10,
 M6 6, x 195 to 255 um), where the scan buffers and port buffers are not. Its first route, 90 tracks, lies within the
 21 to 105 tracks that placement settings and seeds gave in ``runs/rlu_top_congestion.rst``, and detailed routing is
 clean. It was not brought back to 17.
 
-On T21 only the slack and electrical checks of sign-off were run, with ``make check-models``, ``make
-check-top-floorplan``, ``make check-chains`` and ``make sim-scan-top`` on the final layout. The full sign-off, flat
-timing of the hierarchy, the power and IR checks and DRC were not run.
+On T21 only the slack and electrical checks of sign-off were run, with ``make check-models``, and ``make
+check-top-floorplan``, ``make check-chains`` and ``make sim-scan-top`` on the final layout, which passed (131 floorplan
+items, both levels' chains, 48 of 48 chains shifting). The full sign-off, flat timing of the hierarchy, the power and
+IR checks and DRC were not run.
 
 Not checked
 -----------

@@ -92,13 +92,13 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
   moved the figure by less than its spread. The remaining cause is structural: the six slices' read words meet in an
   AND-OR whose order synthesis picks, so about 192 wires cross the spine's centre where a chain in spine order would
   take 64. The slice ends with 0.
-- The top's timing model was 13.5 ps optimistic on input hold at the scan inputs on T20, whose nets crossed a slice
-  on M7 to their first buffer in the spine. Every scan input now drives a buffer beside its pin, in rows kept in the
-  edge channel, and the input buffers at the spine's ends are returned beside their pins after global placement. On
-  the layout of T21 (`make check-models`, `runs/timing_models.rst`) every input arc then agrees within 0.3 ps but the
-  fall arcs of `rsp0_ready`, which read setup 4.3 ps optimistic at SS against the 3 ps bound. The slice's model lies
-  within +1.3 ps. T21 was judged by sign-off's slack and electrical checks only (setup +29.0 ps, hold +1.7 ps). It is
-  listed in `signoff/pending`.
+- The top's timing model was 13.5 ps optimistic on input hold at the scan inputs on T20, whose nets crossed a slice on
+  M7 to their first buffer in the spine. Every scan input now drives a buffer beside its pin, in rows kept in the edge
+  channel, and the input buffers at the spine's ends are returned beside their pins after global placement. On the
+  layout of T21 (`make check-models`, `runs/timing_models.rst`) every input arc then agrees within 0.3 ps but one of
+  `rsp0_ready`, whose setup for a falling pin reads 4.3 ps optimistic at SS against the 3 ps bound. The slice's model
+  lies within +1.3 ps. T21 was judged by sign-off's slack and electrical checks only (setup +29.0 ps, hold +1.7 ps).
+  It is listed in `signoff/pending`.
 - One top mutant survives (29/30, the arbiter's age term, `rtl/rlu_issue_arbiter.sv` line 84, for one pair of queues).
   At queue depth 3 it shows only when a full queue's stored head has two older stored heads of its port, which no
   traffic tried (the `twoslices` run, 8,000 random bursts and a cycle model of the spine) reaches, and all bench runs
