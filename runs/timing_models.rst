@@ -143,7 +143,10 @@ column comes from ``make check-models`` on a rebuild of that layout with the sam
 the same figures (13.5 ps at ``scan_in[14]``, sign-off hold +5.6 ps). Overflow is the first route and the end of
 global routing after repair, in tracks. Electrical passed in both new layouts. In T21 the slices' scan inputs see at
 most 163.5 ps of slew at SS (139.4 ps at FF) against the kit's 320 ps, the buffers' own inputs 15.4 ps, and the
-input slew ECO finds nothing to move. The slice's model stays within +1.3 ps.
+input slew ECO finds nothing to move. The slice's model stays within +1.3 ps. Sign-off's setup margin fell from +38.3 to +29.0 ps and
+its hold margin from +5.6 to +1.7 ps, the latter on the read-back crossing from
+``u_table_ctrl_core.table_rdata[29]`` into ``u_table_ctrl_csr.csr_rdata[29]`` in shift and capture at FF, which
+the flow's own report of T21 reads 8.2 ps short, as it read T15 7.9 ps short (``runs/rlu_top_congestion.rst``).
 
 ``rsp0_ready`` is the one arc left over the bound. Its buffer now stands 2.5 um from the pin, and its worst path runs
 through an ``AND2x4`` and the carries of five full adders into ``u_port_end_0.result_count[4]``, so the edge turns at
