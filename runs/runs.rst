@@ -70,4 +70,5 @@ T19     ebf8a49   sign-off slack        +38.3         0          +5.6       17 /
 T20     ebf8a49   make signoff 2, PASS  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_5.txt
 T21     9d22fbb   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         rlu_top_eco.rst
 T22     33a928e   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         rlu_top_eco.rst
+T24     b8a8895   sign-off slack        +29.0         0          +1.7       90 / 63   0      504.1 x 291.9         timing_models.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

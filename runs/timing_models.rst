@@ -97,6 +97,79 @@ beside its pin would leave the pin a short net, which is a change of the top's l
 that arc of the model is off by about 3 ps of its own. The layout's hold slack on every failing arc is at least
 14.7 ps (``csr_wdata[58]`` at FF).
 
+Scan input buffers beside their pins
+------------------------------------
+
+On the clean run's layouts (S20, T20) the check still failed at the top, on input hold at every scan input in all four
+modes at SS and FF, worst ``scan_in[14]`` at 13.5 ps optimistic in func at SS. Each scan input's pin drove its net
+across the slice on M7 to the spine, about 206 um for ``scan_in[14]``, and the model lumps that net at the pin. Run
+T24 (commit b8a8895, kept in the history but not in the flow) fixes a ``BUFx6f`` beside every scan input pin in four
+rows that the floorplan now keeps in the edge channel under each slice's scan inputs, so the port drives about 2 um
+and the buffer drives the wire over the slice. Repair is kept off both nets from before global placement, because its
+timing-driven pass had rebuffered the long net in the spine. The top was laid out with 6 threads and judged with
+``signoff run signoff/rlu_top.toml --only slack,electrical -j 6``, then with ``make check-models`` against the slice's
+run S20::
+
+    port_timing: rlu_top_func_SS   scan_in      hold                  96 arcs    -0.1 to    +0.1, worst scan_in[38] early rise
+    port_timing: rlu_top_func_SS   rsp0_ready   setup                  2 arcs    +0.1 to    +4.3, worst rsp0_ready late fall
+    port_timing: worst optimism +4.3 ps at rlu_top_func_SS rsp0_ready late fall (setup), bound 3.0 ps: FAIL
+
+A first layout with the scan buffers alone (trial a, with repair fenced only after global placement) brought the
+scan inputs within 0.2 ps but failed elsewhere. Once the scan paths no longer led the timing-driven weights, placement
+drew the buffers of the spine's end pins to the inner edges of the port ends' regions, 60 to 90 um from their pins
+(median 63 um for ``req0_data`` against 6 um in T20), and the same lumped net made their hold arcs optimistic. T24
+returns those input buffers beside their pins after global placement (at most 3.9 um), which brings them within
+0.3 ps.
+
+=============================  ==================  ==================  ==================
+Top arcs                       T20                 Trial a             T24
+=============================  ==================  ==================  ==================
+``scan_in`` hold, SS           +1.0 to +13.5       -0.1 to +0.2        -0.1 to +0.1
+``scan_in`` hold, FF           +1.6 to +10.7       0.0 to +0.1         -0.1 to 0.0
+``scan_in`` setup, SS          -15.4 to -1.2       -0.3 to 0.0         -0.2 to +0.1
+``scan_in`` setup, FF          -12.0 to -1.8       -0.1 to 0.0         0.0
+``csr_wdata`` hold             within bound        +7.6 (SS)           within 0.3
+``req0_data`` hold             within bound        +6.1 (SS)           within 0.3
+``req1_data`` hold             within bound        +5.3 (FF)           within 0.3
+``csr_addr`` hold              within bound        +4.6 (SS)           within 0.3
+``csr_req`` hold               within bound        +3.3 (FF)           within 0.3
+``rsp0_ready`` setup           within bound        -0.0                +4.3 (SS), +2.4 (FF)
+``req0_valid`` setup           within bound        -0.2                +2.4 (FF)
+Sign-off setup, hold (ps)      +38.3, +5.6         +49.3, +6.6         +29.0, +1.7
+Global route overflow          17 / 17             62 / 50             90 / 63
+=============================  ==================  ==================  ==================
+
+Optimism is in ps, the same in all four modes, and the other rows give the worst over modes and corners. The T20
+column comes from ``make check-models`` on a rebuild of that layout with the same scripts and 6 threads, which gave
+the same figures (13.5 ps at ``scan_in[14]``, sign-off hold +5.6 ps). Overflow is the first route and the end of
+global routing after repair, in tracks. Electrical passed in both new layouts. In T24 the slices' scan inputs see at
+most 163.5 ps of slew at SS (139.4 ps at FF) against the kit's 320 ps, the buffers' own inputs 15.4 ps, and the input
+slew ECO finds nothing to move. The slice's model stays within +1.3 ps. Sign-off's setup margin fell from +38.3 to
++29.0 ps and its hold margin from +5.6 to +1.7 ps, the latter on the read-back crossing from
+``u_table_ctrl_core.table_rdata[29]`` into ``u_table_ctrl_csr.csr_rdata[29]`` in shift and capture at FF, which the
+flow's own report of T24 reads 8.2 ps short, as it read T15 7.9 ps short (``runs/rlu_top_congestion.rst``).
+
+``rsp0_ready`` is the one arc left over the bound. Its buffer now stands 2.5 um from the pin, and its worst path runs
+through an ``AND2x4`` and the carries of five full adders into ``u_port_end_0.result_count[4]``, so the edge turns at
+every stage. At SS the model reads its setup 0.1 ps optimistic for a rising pin and 4.3 ps for a falling one, and its
+hold 5.7 and 1.6 ps pessimistic. About 2.5 um of wire cannot account for 4 ps, so this looks like a table error of
+the model's own, as ``req1_valid`` showed above. It was not traced further.
+
+The overflow grew from 17 to 63 tracks, all of it in the known crowded band of the spine's centre (M4 47, M2 10,
+M6 6, x 195 to 255 um), where the scan buffers and port buffers are not. Its first route, 90 tracks, lies within the
+21 to 105 tracks that placement settings and seeds gave in ``runs/rlu_top_congestion.rst``, and detailed routing is
+clean. It was not brought back to 17.
+
+The change therefore did not enter the flow. It closes the scan inputs' optimism, but leaves ``rsp0_ready`` over
+the bound, takes 3.9 ps of hold and 9.3 ps of setup from sign-off's margins, and more than triples the global-route
+overflow, and it had no full sign-off run or flat timing. The signed-off flow keeps the layout of T22, whose model
+reads the scan inputs as T20 did.
+
+On T24 only the slack and electrical checks of sign-off were run, with ``make check-models``, and ``make
+check-top-floorplan``, ``make check-chains`` and ``make sim-scan-top`` on the final layout, which passed (131
+floorplan items, both levels' chains, 48 of 48 chains shifting). The full sign-off, flat timing of the hierarchy, the
+power and IR checks and DRC were not run.
+
 Not checked
 -----------
 
