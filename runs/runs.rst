@@ -5,14 +5,15 @@ Each row is one run of the flow or of the sign-off command that decided somethin
 for setup and the worst corner for hold, in ps. Overflow is global-route overflow in tracks, DRC the router's
 violation count after detailed routing, and area the die. A dash means the stage did not produce the figure. Every
 figure of T1 to T3 rests on a slice abstract made from the plan's estimate and is an estimate. Runs T1 to T3 used the
-plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the
-slice laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and
-T11 onwards use its views. S10 to S17 carry the trie read-back registers and were laid out with 5 threads. From S10
-on, overflow gives the first global route and, after the slash, the end of that stage after repair. T14 to T16 are
-laid out at ``QUEUE_DEPTH`` 3 with 5 threads. T14's slack is the flow's own timing of its global routes, and the slack
-of T15 and T16 comes from sign-off's slack check without a whole run. From S18 and T17 on, every layout is made with
-6 threads, and S19, T18 and later ``make signoff`` rows come from one run each from a clean checkout.
-Records of the runs are in this folder, named in the last column.
+plan's 165 x 124 um slice, later runs the routed slice's views. Slice runs S4 to S8 share one layout. S9 is the slice
+laid out again from its floorplan, with 6 threads, once its final step kept the keep-out's obstructions, and T11
+onwards use its views. S10 to S17 carry the trie read-back registers and were laid out with 5 threads. From S10 on,
+overflow gives the first global route and, after the slash, the end of that stage after repair. T14 to T16 are laid
+out at ``QUEUE_DEPTH`` 3 with 5 threads. T14's slack is the flow's own timing of its global routes, and the slack of
+T15 and T16 comes from sign-off's slack check without a whole run. From S18 and T17 on, every layout is made with 6
+threads, and S19, T18 and later ``make signoff`` rows come from one run each from a clean checkout. T24 is a trial
+that kept its commits in the history but did not enter the flow. Records of the runs are in this folder, named in the
+last column.
 
 Slice (``rlu_slice``)
 ---------------------
@@ -40,6 +41,7 @@ S17     18fc396   sign-off slack        +92.6         0          +14.7      0 / 
 S18     cae3fbd   sign-off run 7, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         rlu_slice_signoff_7.txt
 S19     3fb1b11   make signoff 1, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst
 S20     ebf8a49   make signoff 2, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_8.txt
+S21     a0ebd61   make signoff 3, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_9.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -70,5 +72,6 @@ T19     ebf8a49   sign-off slack        +38.3         0          +5.6       17 /
 T20     ebf8a49   make signoff 2, PASS  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_5.txt
 T21     9d22fbb   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         rlu_top_eco.rst
 T22     33a928e   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         rlu_top_eco.rst
+T23     a0ebd61   make signoff 3, PASS  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_6.txt
 T24     b8a8895   sign-off slack        +29.0         0          +1.7       90 / 63   0      504.1 x 291.9         timing_models.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-Runs S19 and T18 (commit 3fb1b11) and S20 and T20 (commit ebf8a49) of the runs table. Each is one ``make signoff``
+Runs S19 and T18 (commit 3fb1b11), S20 and T20 (commit ebf8a49), and S21 and T23 (commit a0ebd61) of the runs table. Each is one ``make signoff``
 from a fresh clone with an empty build folder, with ``SIGNOFF_FLAGS=--record``. The build step lays out both levels
 with 6 threads, the top's ECO stage included, then the slice's sign-off runs, then the top's beside its MBIST
 workload and the project's checks, and flat timing last. T17 and T19 are the same top layouts timed on the working
@@ -95,6 +95,55 @@ Top global-route overflow             103                 17
 Top mutants                           29/30, 20/20        29/30, 20/20
 Flat timing, setup and hold (ps)      +24.2, +4.1         +48.1, -0.9
 ====================================  ==================  ==================
+
+Third run
+---------
+
+The third run, on commit a0ebd61, carries the hold ECO that gives every register reached by a core-clock input path a
+buffer while the top alone holds that path by less than 23 ps at FF (``runs/rlu_top_eco.rst``). It took 1 h 42 min
+(6,126 s) from the clone to the summary. Its top layout equals T22's, which was made on the working build (the final
+DEFs are equal byte for byte), and its slice layout equals S20's.
+
+The summary of the run::
+
+    signoff: build                  PASS        467 s
+    signoff: signoff-slice          PASS        778 s
+    signoff: signoff-top            PASS       4390 s
+    signoff: signoff-top-mbist-ir   PASS       1046 s
+    signoff: sim-scan-slice         PASS          3 s
+    signoff: sim-scan-top           PASS         11 s
+    signoff: sim-xcheck             PASS          5 s
+    signoff: sim-mbist-slice        PASS          5 s
+    signoff: sim-mbist-top          PASS         26 s
+    signoff: check-slice-floorplan  PASS         17 s
+    signoff: check-top-floorplan    PASS         98 s
+    signoff: check-slvt             PASS          3 s
+    signoff: check-slvt-top         PASS          7 s
+    signoff: check-chains           PASS         13 s
+    signoff: check-clocks           PASS        205 s
+    signoff: check-flat-timing      PASS        492 s
+    signoff: SIGNOFF PASS rlu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS rlu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: PASS, every level signed off and every check passed
+
+Flat timing of the whole hierarchy, worst slack in ps::
+
+    mode     corner    setup     hold  result
+    func     SS         48.1     32.3  PASS
+    func     FF        227.2      5.5  PASS
+    mbist    SS         48.1     32.3  PASS
+    mbist    FF        227.2      5.5  PASS
+    shift    SS       2822.8     32.3  PASS
+    shift    FF       2909.8      5.5  PASS
+    capture  SS       2822.8     32.3  PASS
+    capture  FF       2909.8      5.5  PASS
+
+The worst hold path of flat timing is now inside the top, a scan hop in ``u_port_end_1`` at +10.2 ps, and the worst
+of the input paths is ``req0_data[9]`` into ``u_port_end_0.spine_request[9]`` at +5.5 ps. The run's figures went to
+``runs/signoff.csv`` with ``--record``. Against the second run, only the top moved: 169 hold buffers (29,953 to
+30,122 placed cells, 5,228.6 to 5,240.9 um2 of cells), while power (252.41 mW) and IR drop (1.570% in the lookup
+workload, 1.569% in the MBIST workload) stay as before. Setup, hold, port skew (19.0 ps), the
+mutants (29/30, 20/20) and coverage (99.7%, 99.7%) are unchanged.
 
 DRC windows
 -----------
