@@ -17,9 +17,9 @@ Levels, clocks and modes
 =======  =============  ===============================  ===============  ===========  ========  ========
 Level    Module         Instances                        Specification    Synthesized  Placed    Macros
 =======  =============  ===============================  ===============  ===========  ========  ========
-top      ``rlu_top``    1                                about 17,000     20,981       29,953    none
+top      ``rlu_top``    1                                about 17,000     20,981       30,122    none
 slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   about 27,000     9,602        12,231    20 each
-block                                                    about 179,000    78,593       103,339   120
+block                                                    about 179,000    78,593       103,508   120
 =======  =============  ===============================  ===============  ===========  ========  ========
 
 The specification's figures are estimates, and the design is built to its function, with no logic added to reach a
@@ -38,7 +38,7 @@ The counts follow from these parts of the design (``scripts/size_breakdown.py`` 
 - Collars and read-back. Synthesized alone, a 64-bit MBIST collar takes 48 cells, about 1,000 for the slice's 20
   memories, and each trie's read-back register with its gating 467.
 - Buffers. Hold repair adds 1,559 buffers to the slice and 3,108 to the top, timing repair 615 and 4,394, and the
-  clock trees 243 and 693.
+  clock trees 243 and 693. The top's hold ECO adds 169 more on its input paths (runs S21 and T23).
 
 ===============  ===========================  =================  ===========
 Clock            Domain                       Functional period  Scan period

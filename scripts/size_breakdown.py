@@ -32,6 +32,8 @@ def origin(name):
     """Name the step of the flow that made a cell, from its instance name"""
     if re.match(r"^hold\d", name):
         return "hold buffers"
+    if re.match(r"^eco_hold\d*$", name):
+        return "hold ECO buffers"
     if re.match(r"^(rebuffer|split|gate_sizing|wire)\d", name):
         return "timing repair"
     if re.match(r"^(input|output)\d", name) or re.match(r"^scan_(in|out)_\d+_buffer", name):
