@@ -135,7 +135,9 @@ The models leave out the following.
   false-path them in your constraints as the committed ones do.
 * The resistance of a port's net. A pin's capacitance is that of its whole net, lumped. A driver placed at a pin
   whose net is long, such as a scan input that crosses its slice on M7, reaches it sooner than through the real net,
-  which reads hold at that input up to 5.6 ps optimistic with a ``BUFx2`` at the pin.
+  which reads hold at that input up to 13.5 ps optimistic with a ``BUFx2`` at the pin (``scan_in[14]`` in func at
+  SS, run T23). Keep 14 ps of hold margin at the scan inputs, or time them against the top's layout with its
+  parasitics.
 * Power. The models have no internal or leakage power. The power figures of the runs table come from the sign-off
   runs on the layouts.
 * The keep-outs and the pin shapes, which are in the abstracts.
@@ -149,8 +151,8 @@ the written constraints of the same layout and corner, and takes the difference 
 and falling, early and late. A model that reads more than 3 ps optimistic on any arc fails the check. With the
 parasitics that sign-off extracts, the slice's model agrees with its layout within 1 ps, so 3 ps leaves room for
 table interpolation and still catches a model written on other parasitics or at another corner, which moved arcs by
-10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+4.1 ps at FF,
-run T13). The record is ``runs/timing_models.rst``.
+10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+5.5 ps at FF,
+run T23). The record is ``runs/timing_models.rst``.
 
 .. include:: figures/model_check.rst
 

@@ -243,8 +243,8 @@ hand. A missing input file fails the check.
      - ``handoff``
      - a copy with the slice cell emptied (by hand, ``runs/timing_models.rst``)
 
-Most of these targets read the placed layouts by default, and their make variables name other files. On the final
-layouts of runs S9 and T13 the checks gave these results.
+Most of these targets read the placed layouts by default, and their make variables name other files. In the clean
+``make signoff`` run of runs S21 and T23, on the final layouts, the checks gave these results.
 
 =======================  =======================================================  ================================
 Check                    Slice                                                    Top
@@ -252,9 +252,11 @@ Check                    Slice                                                  
 Scan flush               8 of 8 chains                                            48 of 48 chains
 Reset check              pass on the RTL and the synthesized netlist              pass on both
 MBIST                    clean and planted runs pass                              clean and planted runs pass
-Chain trace              spread 0.31%                                             spread 0.21%
-Floorplan                31 of 31 items, 55.2% utilization                        128 of 128 items
-SLVT share               5.1% of 12,129 cells                                     6.0% of 104,052 cells
-Clock report, SS         registers 202.9 to 251.9 ps                              ``clk`` registers 403.0 to
-                                                                                  427.9 ps
+Chain trace              spread 0.30%                                             spread 0.20%
+Floorplan                31 of 31 items, 55.4% utilization                        128 of 128 items
+SLVT share               6.4% of 12,231 cells                                     6.4% of 103,508 cells
+Clock report, SS         registers 220.3 to 252.8 ps                              ``clk`` registers 414.1 to
+                                                                                  443.6 ps
+Flat timing              --                                                       setup +48.1 ps at SS, hold
+                                                                                  +5.5 ps at FF, all four modes
 =======================  =======================================================  ================================
