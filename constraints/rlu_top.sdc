@@ -142,23 +142,36 @@ if {$at_speed && ![info exists ::sdc_for_views]} {
 }
 
 # Crossings between the asynchronous clocks
+# In func and MBIST the crossings below drop hold. Shift and capture run every clock at the same 10 ns and time hold
+# across them, where the read-back from u_table_ctrl_core.table_rdata into u_table_ctrl_csr.csr_rdata held 5.0 ps
+# short at FF on a layout whose repair had not seen that check. The layout flow therefore keeps the crossings' hold
+# checks, so that its repair covers what the scan modes time, and drops only the at-speed setup bound's hold.
+set drop_crossing_hold [expr {$sdc_mode in {func mbist}}]
 if {$at_speed} {
   # Bound the table controller's command and request level to one core period and drop hold. The level crosses through
   # a two-flop synchronizer, and the command is used only after it, so it must settle within the synchronizer's delay.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+  if {$drop_crossing_hold} {
+    set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
+  }
   # Bound the acknowledge and status levels and the read-back to one core period and drop hold. The levels cross
   # through two-flop synchronizers, and the read-back is taken only after the acknowledge.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks csr_clk]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
+  if {$drop_crossing_hold} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
+  }
   # Bound the MBIST start level to one core period and drop hold, because it crosses through a two-flop synchronizer.
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  if {$drop_crossing_hold} {
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  }
   # Bound the MBIST done level and the fail map to half a JTAG period and drop hold. The done level crosses through a
   # two-flop synchronizer, and the fail map is captured only once the synchronized done is set, at least one whole tck
   # period after the map settled, so half a period leaves margin and lets the map cross the die from both rows.
   set_max_delay [expr {0.5 * $jtag_period}] -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  if {$drop_crossing_hold} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  }
 }
 
 # Scan ports, against the core clock in every mode

@@ -14,13 +14,21 @@ GRID_Y = 0.270
 CHANNEL = 10.0
 CHANNEL_LIMIT = 12.0
 
+# The north and south channels, between a slice's outer edge and the die
+# edge, carry no cells and no wires along them: only the scan pins' vias up
+# to M7, which cross the slices. They are kept at 4.32 um (16 rows), and the
+# height that they give up goes to the spine within the fixed outline.
+EDGE_CHANNEL = 4.32
+DIE_HEIGHT = 291.87
+
 # The spine carries about 570 horizontal wires at its busiest cut on M4
-# and M6. At half use of both layers that needs about 31 um, and the plan
-# keeps 40 um so that the centre logic and its pin access have rows too.
+# and M6. At half use of both layers that needs about 31 um. At 40 um,
+# global routing of the spine's centre ended 17 to 90 tracks over the
+# platform's capacity on M2, M4 and M6, with 80 to 90% of the horizontal
+# tracks in use there, so the spine takes all that the outline leaves.
 SPINE_WIRES = 570
 SPINE_TRACK_USE = 0.5
 SPINE_PITCHES = (0.048, 0.064)
-SPINE_HEIGHT = 40.0
 
 CORE_MARGIN = 1.08
 SLICE_ROW_HALO = 2.0
@@ -102,8 +110,8 @@ def read_pin_order(path):
 
 def layout(slice_width, slice_height):
     channel_x = snap_up(CHANNEL, GRID_X)
-    channel_y = snap_up(CHANNEL, GRID_Y)
-    spine_height = snap_up(SPINE_HEIGHT, GRID_Y)
+    channel_y = snap_up(EDGE_CHANNEL, GRID_Y)
+    spine_height = snap_down(DIE_HEIGHT - 2 * (channel_y + slice_height), GRID_Y)
 
     columns = [snap_up(channel_x + index * (slice_width + channel_x), GRID_X) for index in range(3)]
     die_width = snap_up(columns[-1] + slice_width + channel_x, GRID_X)
@@ -297,16 +305,20 @@ def main():
     print(f"floorplan: slice {slice_width:.3f} x {slice_height:.3f} um from {args.slice_lef}")
 
     wiring = SPINE_WIRES / (SPINE_TRACK_USE * sum(1 / pitch for pitch in SPINE_PITCHES))
-    print(f"floorplan: spine wiring needs {wiring:.1f} um, spine set to {SPINE_HEIGHT:.1f} um")
-    if wiring > SPINE_HEIGHT:
-        raise SystemExit("floorplan: the spine is lower than its wires need")
-
     plan = layout(slice_width, slice_height)
+    spine_height = plan["spine"][3] - plan["spine"][1]
+    print(f"floorplan: spine wiring needs {wiring:.1f} um, spine set to {spine_height:.2f} um")
+    if wiring > spine_height:
+        raise SystemExit("floorplan: the spine is lower than its wires need")
+    if abs(plan["die"][3] - DIE_HEIGHT) > 1e-6:
+        raise SystemExit(f"floorplan: die height {plan['die'][3]} um, the outline is {DIE_HEIGHT} um")
+
     plan["channels"] = channels(plan)
     for name, width in plan["channels"].items():
         print(f"floorplan: channel {name:28s} {width:7.3f} um")
-        if width > CHANNEL_LIMIT or width < CHANNEL:
-            raise SystemExit(f"floorplan: channel {name} is {width} um, outside {CHANNEL} to {CHANNEL_LIMIT} um")
+        low = EDGE_CHANNEL if name in ("north edge", "south edge") else CHANNEL
+        if width > CHANNEL_LIMIT or width < low - 1e-6:
+            raise SystemExit(f"floorplan: channel {name} is {width} um, outside {low} to {CHANNEL_LIMIT} um")
 
     bumps = bump_grid(plan)
     plan["bumps"] = bumps

@@ -61,6 +61,12 @@ report_worst_slack -min -digits 1
 
 # Repair setup and hold at both corners
 repair_timing_helper
+
+# Keep a site free on each side of every clock buffer. The tree builder sets the root and leaf buffers of each gated
+# net at the centroid of its sinks, and where the gates of a queue's entries stand together their buffers stack: on a
+# layout with the 52 um spine, nine BUFx12 and three ICGx2 of one slice queue filled 6 x 4 um of the spine's centre,
+# and the only gcells over capacity after global routing (M2, 2 tracks) were theirs.
+set_placement_padding -masters $::env(CTS_BUF_LIST) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
