@@ -10,8 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from chain_balance import BALANCE_PCT, SCAN_IN, SCAN_OUT, Level, bit_index, judge, load_level  # noqa: E402
-from layout_files import (ORIENT_TO_DEF, CheckError, Verdict, component_box, netlist_from_def, overlap,  # noqa: E402
-                          read_def, read_lef, routed_shapes)
+from layout_files import (ORIENT_TO_DEF, CheckError, Verdict, component_box, net_connections,  # noqa: E402
+                          netlist_from_def, overlap, read_def, read_lef, routed_shapes)
 
 ASPECT = 4 / 3
 ASPECT_TOLERANCE_PCT = 1.0
@@ -21,6 +21,8 @@ UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 3.0
 KEEPOUT_UM = 15.0
 CHANNEL_LIMIT_UM = 12.0
+# A scan input's buffer stands in the rows under the scan pins, at most this far along the edge from its pin
+SCAN_BUFFER_REACH_UM = 3.0
 SLICE_ROWS = {"north": ("N", "R0"), "south": ("FS", "MX")}
 EPSILON = 1e-3
 
@@ -486,6 +488,53 @@ def check_top(data, lef, lef_paths, settings, limits, generated, verdict, block_
             continue
         verdict.item(f"{len(names) - len(wrong[group])} of {len(names)} {labels[group]}", not wrong[group] and names,
                      "; ".join(wrong[group][:4]) or "no such pins")
+
+    # Find rows only in the spine and in the scan input rows that the generator wrote
+    segments = {str(segment["slice"]): segment["box"] for segment in plan.get("scan_rows", [])}
+    stray = []
+    row_area = {index: 0.0 for index in segments}
+    for row in data.rows:
+        height = lef.sites[row["site"]][1]
+        box = (row["x"], row["y"], row["x"] + row["count_x"] * row["step_x"], row["y"] + height)
+        if spine[0] - EPSILON <= box[1] and box[3] <= spine[1] + EPSILON:
+            continue
+        inside = [index for index, segment in segments.items() if covers(segment, box)]
+        if inside:
+            row_area[inside[0]] += (box[2] - box[0]) * (box[3] - box[1])
+        else:
+            stray.append(f"{row['name']} at {fmt(box)}")
+    verdict.item(f"{len(data.rows) - len(stray)} of {len(data.rows)} rows in the spine or in the scan input rows",
+                 not stray, "; ".join(stray[:3]))
+    missing = [index for index, segment in segments.items()
+               if row_area[index] < (segment[2] - segment[0]) * (segment[3] - segment[1]) - EPSILON]
+    verdict.item(f"scan input rows of {len(segments)} slices as generated", segments and not missing,
+                 f"rows missing for slice {', '.join(missing)}" if missing else "the generator wrote none")
+
+    # Find each scan input's buffer in the rows beside its pin
+    loads = {}
+    for net, statement in data.net_text.items():
+        connections = net_connections(statement)
+        ports = [pin for instance, pin in connections if instance == "PIN"]
+        for port in ports:
+            loads[port] = [instance for instance, _ in connections if instance not in ("PIN", "*")]
+    far = []
+    scan_inputs = sorted((name for name in data.pins if SCAN_IN.match(name)), key=bit_index)
+    for name in scan_inputs:
+        pin_x = sum((b[0] + b[2]) / 2 for _, b in data.pins[name]["ports"]) / len(data.pins[name]["ports"])
+        cells = loads.get(name, [])
+        segment = segments.get(str(bit_index(name) // 8))
+        if len(cells) != 1 or cells[0] in slices:
+            far.append(f"{name} drives {', '.join(cells) or 'nothing'}")
+            continue
+        component = data.components[cells[0]]
+        box = component_box(component, lef)
+        reach = abs((box[0] + box[2]) / 2 - pin_x)
+        if segment is None or not covers(segment, box) or reach > SCAN_BUFFER_REACH_UM:
+            far.append(f"{name} buffer {cells[0]} at {fmt(box)}")
+        elif component["status"] not in ("FIXED", "COVER"):
+            far.append(f"{name} buffer {cells[0]} is {component['status']}, not fixed")
+    verdict.item(f"{len(scan_inputs) - len(far)} of {len(scan_inputs)} scan inputs buffered in the scan input rows "
+                 f"within {SCAN_BUFFER_REACH_UM:g} um of their pins", scan_inputs and not far, "; ".join(far[:3]))
 
     check_layers(data, lef, settings, limits, verdict, supply_layer_required=False)
 

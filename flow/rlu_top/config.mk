@@ -22,6 +22,7 @@ export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_DIR)/post_floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_DIR)/spine_regions.tcl
 export TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
+export TOP_SCAN_BUFFER = BUFx6f_ASAP7_75t_R
 export DONT_BUFFER_PORTS = 1
 
 # Power grid
@@ -50,6 +51,9 @@ export HOLD_SLACK_MARGIN = 10
 # Routing up to M7, with M8 and M9 left to the grid
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+
+# Fill, with the scan input rows opened to it
+export PRE_FILLCELL_TCL = $(TOP_DIR)/pre_fillcell.tcl
 
 # Final report and GDS, with the slice's layout merged in
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl

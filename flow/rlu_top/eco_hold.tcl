@@ -65,7 +65,10 @@ foreach inst [$block getInsts] {
 
 # Route the same layers as the flow
 set_routing_layers -signal M2-M6 -clock M4-M7
-set_net_routing -layers M2-M7 [get_nets -of_objects [get_ports {scan_in* scan_out*}]]
+set scan_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_in*]] \
+  -filter "direction == input"]]
+set_net_routing -layers M2-M7 [concat [get_nets -of_objects [get_ports {scan_in* scan_out*}]] \
+  [get_nets -of_objects [get_pins -of_objects $scan_buffers -filter "direction == output"]]]
 global_route -start_incremental
 
 # Insert one delay buffer before each short endpoint, beside its register

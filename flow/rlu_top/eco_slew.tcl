@@ -14,9 +14,10 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
-# The scan inputs' nets run from the die edge over a slice to their first buffer in the spine, and the flow leaves
-# them untouched. Sign-off read one such buffer's input at 336 ps against the kit's 320 ps limit, where this session
-# read 300 ps, so a load whose slew here passes 85% of the limit is moved to the spine row nearest its port.
+# The flow leaves the scan inputs' nets untouched. When their first loads stood in the spine, sign-off read one such
+# load at 336 ps against the kit's 320 ps limit, where this session read 300 ps, so a load whose slew here passes 85%
+# of the limit is moved to the row nearest its port. The buffers in the scan input rows beside the pins are expected
+# to pass, and the ECO then leaves the database as it is.
 set slew_limit 320.0
 set slew_share 0.85
 
@@ -55,7 +56,10 @@ foreach inst [$block getInsts] {
 
 # Route the same layers as the flow
 set_routing_layers -signal M2-M6 -clock M4-M7
-set_net_routing -layers M2-M7 [get_nets -of_objects [get_ports {scan_in* scan_out*}]]
+set scan_buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports scan_in*]] \
+  -filter "direction == input"]]
+set_net_routing -layers M2-M7 [concat [get_nets -of_objects [get_ports {scan_in* scan_out*}]] \
+  [get_nets -of_objects [get_pins -of_objects $scan_buffers -filter "direction == output"]]]
 global_route -start_incremental
 
 # Move each slow load to the row nearest its port, at the port's x

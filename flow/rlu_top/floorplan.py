@@ -67,6 +67,12 @@ PIN_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 PIN_EDGE_MARGIN = 1.0
 SCAN_PIN_PITCH = 2.0
 
+# Rows for the scan input buffers, in the edge channel under each slice's
+# scan inputs. The margin leaves room for the end caps at either end.
+SCAN_ROWS = 4
+SCAN_ROW_MARGIN = 2.0
+SITE_WIDTH = 0.054
+
 
 def snap_up(value, grid):
     return round(math.ceil(round(value / grid, 6)) * grid, 6)
@@ -229,6 +235,44 @@ def pin_places(plan, sections):
     return places
 
 
+def scan_rows(plan, places):
+    # Cover the scan input pins of each slice with a short stack of rows at
+    # the die edge beside them
+    core = plan["core"]
+    height = SCAN_ROWS * GRID_Y
+    segments = []
+    for index, slot in sorted(plan["slices"].items()):
+        xs = [x for pin, _, (x, _) in places
+              if re.fullmatch(r"scan_in\[\d+\]", pin) and int(pin[8:-1]) // 8 == int(index)]
+        if not xs:
+            continue
+        x1 = core[0] + snap_down(min(xs) - SCAN_ROW_MARGIN - core[0], SITE_WIDTH)
+        x2 = core[0] + snap_up(max(xs) + SCAN_ROW_MARGIN - core[0], SITE_WIDTH)
+        if slot["row"] == "north":
+            y1, y2 = core[3] - height, core[3]
+            if y1 < slot["box"][3] + SLICE_ROW_HALO:
+                raise SystemExit(f"floorplan: scan rows of slice {index} reach its halo")
+        else:
+            y1, y2 = core[1], core[1] + height
+            if y2 > slot["box"][1] - SLICE_ROW_HALO:
+                raise SystemExit(f"floorplan: scan rows of slice {index} reach its halo")
+        segments.append({"slice": int(index), "edge": slot["row"],
+                         "box": [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]})
+    return segments
+
+
+def scan_straps(plan):
+    # Set one M6 pair over the scan rows at each die edge, so that their M5
+    # straps reach the M7 grid. The pair is centred on the rows, and the
+    # pitch takes the second pair to the mirrored place at the north edge.
+    core = plan["core"]
+    pair = 2 * M6_WIDTH + M6_SPACING
+    centre = core[1] + SCAN_ROWS * GRID_Y / 2
+    offset = centre - pair / 2 - core[1]
+    pitch = (core[3] - SCAN_ROWS * GRID_Y / 2 - pair / 2) - (core[1] + offset)
+    return {"m6_edge_offset": round(offset, 3), "m6_edge_pitch": round(pitch, 3)}
+
+
 def write_outputs(plan, places, out):
     die, core, spine = plan["die"], plan["core"], plan["spine"]
     grid = plan["upper_grid"]
@@ -251,18 +295,37 @@ def write_outputs(plan, places, out):
               "  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact",
               "  $inst setPlacementStatus FIRM",
               "}", "",
-              "# Keep rows only in the spine",
+              "# Scan input rows in the edge channels, by slice",
+              "set scan_segments {"]
+    for segment in plan["scan_rows"]:
+        lines.append(f"  {segment['slice']} {{{' '.join(f'{value:.3f}' for value in segment['box'])}}}")
+    lines += ["}", "",
+              "# Cut each row under the scan inputs to their stretch",
+              "set cut 0",
+              "foreach row [$block getRows] {",
+              "  set box [$row getBBox]",
+              "  dict for {index segment} $scan_segments {",
+              "    lassign [lmap value $segment { ord::microns_to_dbu $value }] x1 y1 x2 y2",
+              "    if { [$box yMin] < $y1 || [$box yMax] > $y2 } { continue }",
+              "    set site [$row getSite]",
+              "    set count [expr { ($x2 - $x1) / [$site getWidth] }]",
+              "    odb::dbRow_create $block scan_row_${index}_[incr cut] $site $x1 [$box yMin] [$row getOrient] \\",
+              "      HORIZONTAL $count [$site getWidth]",
+              "  }",
+              "}", "",
+              "# Keep the other rows only in the spine",
               f"set spine_bottom [ord::microns_to_dbu {spine[1] + SLICE_ROW_HALO:.3f}]",
               f"set spine_top [ord::microns_to_dbu {spine[3] - SLICE_ROW_HALO:.3f}]",
               "set removed 0",
               "foreach row [$block getRows] {",
               "  set box [$row getBBox]",
+              "  if { [string match scan_row_* [$row getName]] } { continue }",
               "  if { [$box yMin] < $spine_bottom || [$box yMax] > $spine_top } {",
               "    odb::dbRow_destroy $row",
               "    incr removed",
               "  }",
               "}",
-              "puts \"floorplan: slices placed, $removed rows outside the spine removed\""]
+              "puts \"floorplan: slices placed, $removed rows outside the spine removed, $cut scan input rows kept\""]
     (out / "floorplan.tcl").write_text("\n".join(lines) + "\n")
 
     lines = ["# Top pin placement", ""]
@@ -287,7 +350,10 @@ def write_outputs(plan, places, out):
         f"set m6_pitch {grid['m6_pitch']}\n"
         f"set m6_width {grid['m6_width']}\n"
         f"set m6_spacing {grid['m6_spacing']}\n"
-        f"set m6_offset {grid['m6_offset']}\n")
+        f"set m6_offset {grid['m6_offset']}\n"
+        "# Edge straps over the scan input rows\n"
+        f"set m6_edge_pitch {grid['m6_edge_pitch']}\n"
+        f"set m6_edge_offset {grid['m6_edge_offset']}\n")
 
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
 
@@ -322,7 +388,7 @@ def main():
 
     bumps = bump_grid(plan)
     plan["bumps"] = bumps
-    plan["upper_grid"] = upper_grid(plan, bumps) | spine_straps(plan)
+    plan["upper_grid"] = upper_grid(plan, bumps) | spine_straps(plan) | scan_straps(plan)
     print(f"floorplan: die {plan['die'][2]:.3f} x {plan['die'][3]:.3f} um, "
           f"{bumps['count'][0]} x {bumps['count'][1]} bumps, upper straps every {plan['upper_grid']['pitch']:.3f} um")
 
@@ -330,6 +396,11 @@ def main():
     names = [pin for pin, _, _ in places]
     if len(set(names)) != len(names):
         raise SystemExit("floorplan: a pin is listed twice in the pin order")
+    plan["scan_rows"] = scan_rows(plan, places)
+    for segment in plan["scan_rows"]:
+        box = segment["box"]
+        print(f"floorplan: scan input rows of slice {segment['slice']} from x {box[0]:.3f} to {box[2]:.3f} um "
+              f"at the {segment['edge']} edge")
     write_outputs(plan, places, out)
     print(f"floorplan: {len(places)} pins, files in {out}")
 

@@ -36,6 +36,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
+# Carry the scan input rows at the die edges up to M7 through one M6 pair over each edge channel. The pitch spans
+# the core, so the pair is drawn once at each edge.
+add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_edge_pitch -offset $m6_edge_offset
+
 # M7 straps over the whole die, landing on the slices' M6 supply pins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
 

@@ -14,21 +14,34 @@ foreach region [$block getRegions] {
 }
 puts "post_global_place: port-end regions released"
 
-source $::env(TOP_DIR)/scan_stitch.tcl
-
-# Keep repair off the scan inputs' nets. Their pins stand on the die edge beyond the slices, and the rows of the spine
-# are the only place for repeaters, so the repeaters that repair put on these nets stood in a row at the spine and
-# only added their delays, 60 ps beyond the slices' setup in func.
-set scan_nets {}
-foreach port [get_ports scan_in*] {
-  set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-  lappend scan_nets [$net getName]
+# Return the input buffers of the spine's end pins to their pins, for detailed placement to settle beside them. A
+# pin's timing model lumps its net into one capacitance, so a long net from pin to buffer reads hold optimistic in
+# the model. Timing-driven placement drew these buffers to the inner edges of the port ends' regions, 60 to 90 um
+# from their pins, once the scan inputs' paths no longer led its weights, and the model then read hold at those
+# ports up to 7.6 ps optimistic.
+set core [$block getCoreArea]
+set returned 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  if {[$pin xMin] == [[$block getDieArea] xMin]} {
+    set x [$core xMin]
+  } elseif {[$pin xMax] == [[$block getDieArea] xMax]} {
+    set x [expr {[$core xMax] - 1000}]
+  } else {
+    continue
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq $::env(TOP_PORT_BUFFER)} {
-      lappend scan_nets [[[$inst findITerm Y] getNet] getName]
+    if {[[$inst getMaster] getName] eq $::env(TOP_PORT_BUFFER) && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setLocation $x [$pin yMin]
+      incr returned
     }
   }
 }
-set_dont_touch [get_nets $scan_nets]
-puts "post_global_place: [llength $scan_nets] scan input nets left as they are"
+puts "post_global_place: $returned input port buffers returned to their pins at the spine's ends"
+
+source $::env(TOP_DIR)/scan_stitch.tcl

@@ -8,3 +8,6 @@ set_routing_layers -signal M2-M6 -clock M4-M7
 if {[info exists ::env(TOOL_PLACE_TCL)]} {
   source $::env(TOOL_PLACE_TCL)
 }
+
+# Fix the scan input buffers beside their pins before anything else is placed
+source $::env(TOP_DIR)/scan_buffers.tcl

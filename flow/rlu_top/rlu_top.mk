@@ -18,9 +18,10 @@ TOP_CONGESTION := $(TOP_BUILD)/reports/grt_congestion.txt
 TOP_FLOW_FILES := flow/settings.mk flow/rlu_top/config.mk \
   $(addprefix flow/rlu_top/,post_floorplan.tcl slice_clock.tcl scan_swap.tcl static_test_mode.tcl spine_regions.tcl pdn.tcl \
   keepouts.tcl) flow/rlu_slice/keepout_shapes.tcl
-TOP_PLACE_FILES := flow/rlu_top/pre_global_place.tcl flow/rlu_top/post_global_place.tcl flow/rlu_top/scan_stitch.tcl $(TOP_FLOORPLAN)/slice_chains.json
+TOP_PLACE_FILES := flow/rlu_top/pre_global_place.tcl flow/rlu_top/scan_buffers.tcl flow/rlu_top/post_global_place.tcl \
+  flow/rlu_top/scan_stitch.tcl $(TOP_FLOORPLAN)/slice_chains.json
 TOP_CTS_FILES := $(addprefix flow/rlu_top/,pre_cts.tcl post_cts.tcl slice_clock.tcl repair_constraints.tcl static_test_mode.tcl)
-TOP_ROUTE_FILES := flow/rlu_top/pre_global_route.tcl flow/rlu_top/repair_constraints.tcl
+TOP_ROUTE_FILES := flow/rlu_top/pre_global_route.tcl flow/rlu_top/repair_constraints.tcl flow/rlu_top/pre_fillcell.tcl
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_SDC := constraints/rlu_top_views.sdc

@@ -50,7 +50,12 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch [get_cells [lmap entry $port_buffers {[lindex $entry 0] getName}]]
 
-set rows [$block getRows]
+set rows {}
+foreach row [$block getRows] {
+  if {![string match scan_row_* [$row getName]]} {
+    lappend rows $row
+  }
+}
 set low_y [lindex [lsort -integer [lmap row $rows {[$row getBBox] yMin}]] 0]
 set high_y [lindex [lsort -integer [lmap row $rows {[$row getBBox] yMax}]] end]
 set core [$block getCoreArea]

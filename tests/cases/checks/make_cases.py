@@ -155,15 +155,40 @@ def top_cases(slice_def, out):
     dbu = lambda value: round(value * units)
     die = plan["die"]
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN rlu_top ;",
-             f"UNITS DISTANCE MICRONS {units} ;", f"DIEAREA ( {dbu(die[0])} {dbu(die[1])} ) ( {dbu(die[2])} {dbu(die[3])} ) ;",
-             "COMPONENTS 6 ;"]
+             f"UNITS DISTANCE MICRONS {units} ;", f"DIEAREA ( {dbu(die[0])} {dbu(die[1])} ) ( {dbu(die[2])} {dbu(die[3])} ) ;"]
+
+    # Write a spine row and the scan input rows
+    site, site_width, row_height = "asap7sc7p5t", 0.054, 0.270
+    spine = plan["spine"]
+    core = plan["core"]
+    spine_sites = round((core[2] - core[0]) / site_width)
+    lines.append(f"ROW spine_row {site} {dbu(core[0])} {dbu(spine[1] + 2.16)} N DO {spine_sites} BY 1 STEP 54 0 ;")
+    for segment in plan["scan_rows"]:
+        x1, y1, x2, y2 = segment["box"]
+        for row in range(round((y2 - y1) / row_height)):
+            y = y1 + row * row_height
+            lines.append(f"ROW scan_row_{segment['slice']}_{row} {site} {dbu(x1)} {dbu(y)} {'FS' if row % 2 else 'N'} "
+                         f"DO {round((x2 - x1) / site_width)} BY 1 STEP 54 0 ;")
+
+    # Place a buffer in the scan input rows under each scan input pin
+    places = re.findall(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}",
+                        (generated / "pins.tcl").read_text())
+    segments = {segment["slice"]: segment["box"] for segment in plan["scan_rows"]}
+    buffers = []
+    for name, _, x, y in places:
+        if re.fullmatch(r"scan_in\[\d+\]", name):
+            bit = int(name[8:-1])
+            box = segments[bit // 8]
+            row_y = box[3] - row_height if float(y) == die[3] else box[1]
+            buffers.append((bit, round(float(x) - 0.27, 3), row_y))
+    lines.append(f"COMPONENTS {6 + len(buffers)} ;")
     turn = {"R0": "N", "MX": "FS"}
     for index, slot in sorted(plan["slices"].items()):
         lines.append(f"    - u_slice_{index} rlu_slice + FIXED ( {dbu(slot['box'][0])} {dbu(slot['box'][1])} ) "
                      f"{turn[slot['orient']]} ;")
+    for bit, x, y in buffers:
+        lines.append(f"    - scan_in_buffer_{bit} BUFx6f_ASAP7_75t_R + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
     lines.append("END COMPONENTS")
-    places = re.findall(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\}",
-                        (generated / "pins.tcl").read_text())
     lines.append(f"PINS {len(places)} ;")
     for name, layer, x, y in places:
         x, y = float(x), float(y)
@@ -180,11 +205,16 @@ def top_cases(slice_def, out):
         lines.append(f"      + PORT + LAYER {layer} {shape} + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
     lines.append("END PINS")
     chains = [name for name, _, _, _ in places if re.fullmatch(r"scan_(in|out)\[\d+\]", name)]
-    lines.append(f"NETS {len(chains)} ;")
+    lines.append(f"NETS {len(chains) + len(buffers)} ;")
     for name in chains:
         bit = int(re.search(r"\[(\d+)\]", name).group(1))
         port = name.split("[")[0]
-        lines.append(f"    - {name} ( PIN {name} ) ( u_slice_{bit // 8} {port}[{bit % 8}] ) + USE SIGNAL ;")
+        if port == "scan_in":
+            lines.append(f"    - {name} ( PIN {name} ) ( scan_in_buffer_{bit} A ) + USE SIGNAL ;")
+            lines.append(f"    - scan_in_{bit}_buffered ( scan_in_buffer_{bit} Y ) ( u_slice_{bit // 8} {port}[{bit % 8}] ) "
+                         "+ USE SIGNAL ;")
+        else:
+            lines.append(f"    - {name} ( PIN {name} ) ( u_slice_{bit // 8} {port}[{bit % 8}] ) + USE SIGNAL ;")
     lines += ["END NETS", "END DESIGN"]
     text = "\n".join(lines) + "\n"
     write(out / "good.def", text)
@@ -204,6 +234,17 @@ def top_cases(slice_def, out):
     west = tck.group(0).replace(f"( {tck.group(2)} {tck.group(3)} )", f"( 0 {tck.group(3)} )") \
         .replace("( -300 -12 ) ( 0 12 )", "( 0 -12 ) ( 300 12 )")
     write(out / "jtag_west.def", text.replace(tck.group(0), west, 1))
+
+    # Move one scan input buffer into the spine
+    bit, x, y = buffers[9]
+    moved = f"scan_in_buffer_{bit} BUFx6f_ASAP7_75t_R + FIXED ( {dbu(x)} {dbu(spine[1] + 2.16)} ) N ;"
+    write(out / "scan_buffer_in_spine.def", replace_once(text, f"scan_in_buffer_{bit} BUFx6f_ASAP7_75t_R + FIXED ( "
+                                                         f"{dbu(x)} {dbu(y)} ) N ;", moved, "scan buffer"))
+
+    # Keep a row along the whole south edge channel
+    write(out / "row_in_channel.def", replace_once(text, "ROW spine_row ", f"ROW edge_row {site} {dbu(core[0])} "
+                                                   f"{dbu(core[1] + 1.08)} N DO {spine_sites} BY 1 STEP 54 0 ;\nROW spine_row ",
+                                                   "spine row"))
 
 
 # Clock four flops through a buffer, then from the port itself
