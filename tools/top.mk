@@ -2,9 +2,12 @@
 
 # Synthesize with the slice as a black box, timed by its own view. The top's
 # synchronizers and TAP need the kit's only flop with a clear, which the
-# slice bars.
-TOP_DONT_USE = $(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE))
-$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/synth.tcl
+# slice bars. The full adder is barred too: its SN output has an arc from its
+# own CON output, which the timing model's writer does not follow, so that
+# the top's model read rsp0_ready's falling setup 4.1 ps optimistic through
+# the port end's result counter (runs/timing_models.rst).
+TOP_DONT_USE = $(filter-out DFFASRHQNx1*,$(SYNTH_DONT_USE)) FAx1_ASAP7*
+$(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/synth.tcl tools/top.mk
 	@mkdir -p $(@D)
 	@echo "synth: rlu_top from $(words $(TOP_RTL)) files, log in $(@D)/synth.log"
 	DESIGN_NAME=rlu_top SYNTH_DIR=$(@D) SYNTH_FILES="-blackbox rlu_slice $(TOP_RTL)" \
@@ -72,13 +75,15 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_slew.tcl > $(TOP_BUILD)/logs/eco_slew.log 2>&1 \
 	  || (tail $(TOP_BUILD)/logs/eco_slew.log; exit 1)
 	@grep -E "^eco_slew: |Number of violations" $(TOP_BUILD)/logs/eco_slew.log | tail -6
-	@echo "eco: hold ECO on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold.log"
-	ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" \
-	ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
-	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1 \
-	  || (tail $(TOP_BUILD)/logs/eco_hold.log; exit 1)
-	@grep -E "^eco_hold: |Number of violations" $(TOP_BUILD)/logs/eco_hold.log | tail -3
+	@for mode in func shift; do \
+	  echo "eco: hold ECO in $$mode on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold_$$mode.log"; \
+	  ECO_MODE=$$mode ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" \
+	  ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
+	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl \
+	    > $(TOP_BUILD)/logs/eco_hold_$$mode.log 2>&1 || { tail $(TOP_BUILD)/logs/eco_hold_$$mode.log; exit 1; }; \
+	  grep -E "^eco_hold: |Number of violations" $(TOP_BUILD)/logs/eco_hold_$$mode.log | tail -3; \
+	done
 	$(TOP_FLOW) do-6_final.sdc do-6_report
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_VIEWS)/rlu_slice.gds
