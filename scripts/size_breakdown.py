@@ -32,7 +32,7 @@ def origin(name):
     """Name the step of the flow that made a cell, from its instance name"""
     if re.match(r"^hold\d", name):
         return "hold buffers"
-    if re.match(r"^eco_hold\d*$", name):
+    if re.match(r"^eco_hold(_reset)?\d*$", name):
         return "hold ECO buffers"
     if re.match(r"^(rebuffer|split|gate_sizing|wire)\d", name):
         return "timing repair"

@@ -6,9 +6,14 @@ foreach lib $::env(ECO_LIBS) {
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-# Time the endpoints in func at FF on the routed wires
+# Time the endpoints at FF on the routed wires, in func for the data inputs, or in shift for the core reset, whose
+# removal checks only the scan modes time
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "eco_hold: unknown mode $mode"
+}
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
@@ -23,29 +28,43 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set hold_margin 23.0
 set delay_cell BUFx2_ASAP7_75t_R
 
+# The same mean arrival moves the core reset's budget. In shift and capture rst_n's removal check at the core reset
+# synchronizer is timed, and on the 52 um spine flat timing read it at -1.1 ps at FF where sign-off of the top alone
+# read it within the margin, so the shift pass gives the same buffer to each register whose clear or preset rst_n
+# reaches under the margin.
+if {$mode eq "func"} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk csr_clk tck}} {
+      lappend inputs $port
+    }
+  }
+  set register_pins {D}
+  set prefix eco_hold
+} else {
+  set inputs [get_ports rst_n]
+  set register_pins {RESETN SETN}
+  set prefix eco_hold_reset
+}
+
 # Choose the registers whose input paths hold short
 set short {}
-set inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk csr_clk tck}} {
-    lappend inputs $port
-  }
-}
 foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_margin] {
   set pin [get_property $path endpoint]
   set clock [get_full_name [get_property $path endpoint_clock]]
   set library_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
-  if {$clock ne "clk" || ![get_property $library_cell is_sequential] || [get_property $pin lib_pin_name] ne "D"} {
+  if {$clock ne "clk" || ![get_property $library_cell is_sequential] ||
+      [get_property $pin lib_pin_name] ni $register_pins} {
     continue
   }
   set slack [get_property $path slack]
-  puts [format "eco_hold: %s holds %.1f ps at FF from %s, under %.1f ps" [get_full_name $pin] $slack \
+  puts [format "eco_hold: %s holds %.1f ps at FF in %s from %s, under %.1f ps" [get_full_name $pin] $slack $mode \
     [get_full_name [get_property $path startpoint]] $hold_margin]
   lappend short $pin
 }
 set short [lsort -unique $short]
-puts "eco_hold: [llength $short] registers under $hold_margin ps"
+puts "eco_hold: [llength $short] registers under $hold_margin ps in $mode"
 
 # Leave the filled database as it is when no endpoint needs a buffer
 if {![llength $short]} {
@@ -81,7 +100,7 @@ foreach pin $short {
   set box [$register getBBox]
   set x [$box xMin]
   set y [$box yMin]
-  set name [expr {$count ? "eco_hold$count" : "eco_hold"}]
+  set name [expr {$count ? "$prefix$count" : $prefix}]
   incr count
   insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name $name \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
