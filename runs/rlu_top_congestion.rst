@@ -177,15 +177,67 @@ What remains is the spine's horizontal capacity against its traffic. The centre 
 outer slices, their results, the request hops and the table bus, and the M5 straps' via stacks cut M3 and M4 in one
 gcell column every 5.4 um. The outline is fixed and the top routes no signal above M7, whose tracks run north to
 south, so the horizontal supply cannot grow without a change of the spine's height or of the architecture's split
-between centre and ends. The global-route overflow stays on the pending list with 17 tracks.
+between centre and ends. The global-route overflow stayed on the pending list with 17 tracks until the spine was
+made taller (below).
+
+The spine's height
+------------------
+
+The outline is fixed, but the height between the slices is not: the plan kept 10 um channels between each slice row
+and the die edge, where the floorplan keeps no rows and no wire runs along the edge, while the specification bounds
+those channels only from above (12 um). Runs T25 to T27 narrow the north and south edge channels to 4.32 um (16
+rows) and give the spine what that frees: 52.11 um for 40.23, 30% more horizontal tracks on M2, M4 and M6 over its
+whole length. The channels between slices and at the west and east edges stay at 10.368 um. Each run was laid out to
+its final database in the working build with 6 threads, from the slice of the clean run at commit 1506b50, which
+rebuilt S21's slice, and judged with ``signoff run signoff/rlu_top.toml --only slack,electrical -j 6`` and
+``make top-congestion``.
+
+=====  ===================================================================  ========  ==========  ==========  ========
+Run    Change                                                               Overflow  Setup (ps)  Hold (ps)   GR wire
+                                                                                                              (um)
+=====  ===================================================================  ========  ==========  ==========  ========
+T23    scripts of T20, clean run at commit a0ebd61                          17 / 17   +38.3       +5.6        551,471
+T25    spine 52.11 um, edge channels 4.32 um                                0 / 0     +27.7       -5.0        565,551
+T26    T25, and the layout flow times hold across the clock crossings       2 / 2     +36.7       +3.6        569,359
+T27    T26, and a site of padding on each side of every clock buffer        0 / 0     +35.3       +3.1        569,304
+=====  ===================================================================  ========  ==========  ==========  ========
+
+Overflow is the first route and the end of global routing after repair, in tracks; T23's wire is that of T21, the
+rebuild of the same layout. The slack of T25 and T27 is sign-off's slack check, that of T26 the flow's own final
+report at SS and FF, which was judged at global route only. Detailed routing ended with 0 violations in all three.
+
+- T25 routed with no overflow at any stage, but sign-off's slack check failed hold at FF in shift and capture by
+  5.0 ps, on 41 endpoints of the read-back from ``u_table_ctrl_core.table_rdata`` into
+  ``u_table_ctrl_csr.csr_rdata``. That crossing from ``clk`` to ``csr_clk`` is timed for hold only in the scan modes,
+  where every clock runs at 10 ns, and the constraints that the layout flow reads dropped hold across it as func
+  does, so repair never saw it. T23 held it by luck (+5.6 ps, its worst hold). The flow's own report read the same
+  path 13.8 ps short where sign-off read 5.0; that difference was not traced.
+- T26 keeps the crossings' hold checks in the flow's mode of ``constraints/rlu_top.sdc`` and drops them only in func
+  and MBIST, as before. Repair then buffered those paths, and global routing ended 2 tracks over on M2, both in one
+  gcell column at x 244 um, y 131.7 to 132.2 um. Those gcells held nine ``BUFx12`` clock buffers and three
+  ``ICGx2`` of ``g_queue[5]``'s entry gates in 6 x 4 um: the tree builder sets each gated net's root and leaf buffers
+  at the centroid of its sinks, and the entries' registers stand together, so their buffers stack.
+- T27 pads every clock buffer by one site on each side for the legalization after the tree
+  (``flow/rlu_top/post_cts.tcl``), and global routing ends with no overflow. Sign-off's worst hold is then the
+  register port reset's removal check at ``u_register_reset.second_stage`` in shift at FF (+3.1 ps), and flat timing
+  of the hierarchy passes at +48.8 and +3.1 ps.
+
+T27's busiest horizontal bands in the spine's north half are 83.0% used (x 220 to 230 um, south half 78.1%), against
+89.5% in T21. Runs T28 to T30 (``runs/timing_models.rst``) change the scan inputs and the synthesis of the top on this
+floorplan, and each again ended global routing with no overflow. T30, whose scripts the clean run of commit 3b128f7
+uses, reads its busiest bands at 77.2% (north, x 200 to 210 um) and 77.6% (south).
+
+.. image:: rlu_top_congestion_3.png
+
+The picture shows the spine of T30, whose final DEF the clean run's T31 repeats byte for byte, with M2, M4 and M6
+from the top, drawn by ``scripts/congestion_map.py`` from its map as the earlier pictures are. No gcell is red.
 
 Open
 ----
 
-- Global route still ends over capacity. The first route ended 21 to 105 tracks over in the trials with the new grid
-  (26 in T16), all in the centre of the spine beside the west part of the centre slices' operation pins (x 180 to
-  300 um). Every such gcell has free tracks and detailed routing is clean. The spine's horizontal tracks there are
-  about 90% used in the north half and 81% in the south half.
+- On the 40 um spine global route ended over capacity in every run (17 to 105 tracks); the taller spine of T25 and
+  later ends with none. The margin is that of one placement: T26, before the clock buffers were padded, ended 2
+  tracks over, so a change that moves the spine's cells should be judged at global route again.
 - The read-back joins the six slices' 64-bit words in a chain of AND-OR gates whose order synthesis chooses. Joining
   them in spine order was tried on the layout of T20 (trials n and p above) and did not lower the overflow.
 - The layouts were made with 5 threads. The signed-off layout is made with 6, which gives another placement, so its

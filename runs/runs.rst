@@ -12,7 +12,8 @@ overflow gives the first global route and, after the slash, the end of that stag
 out at ``QUEUE_DEPTH`` 3 with 5 threads. T14's slack is the flow's own timing of its global routes, and the slack of
 T15 and T16 comes from sign-off's slack check without a whole run. From S18 and T17 on, every layout is made with 6
 threads, and S19, T18 and later ``make signoff`` rows come from one run each from a clean checkout. T24 is a trial
-that kept its commits in the history but did not enter the flow. Records of the runs are in this folder, named in the
+that kept its commits in the history but did not enter the flow. T25 to T30 were laid out in the working build on
+the 52.11 um spine; T26's slack is the flow's own final report, the others' sign-off's slack check. Records of the runs are in this folder, named in the
 last column.
 
 Slice (``rlu_slice``)
@@ -42,6 +43,7 @@ S18     cae3fbd   sign-off run 7, PASS  +92.6         0          +14.7      0 / 
 S19     3fb1b11   make signoff 1, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst
 S20     ebf8a49   make signoff 2, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_8.txt
 S21     a0ebd61   make signoff 3, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_9.txt
+S22     3b128f7   make signoff 4, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_10.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -74,4 +76,11 @@ T21     9d22fbb   sign-off slack        +38.3         0          +5.6       17 /
 T22     33a928e   sign-off slack        +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         rlu_top_eco.rst
 T23     a0ebd61   make signoff 3, PASS  +38.3         0          +5.6       17 / 17   0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_6.txt
 T24     b8a8895   sign-off slack        +29.0         0          +1.7       90 / 63   0      504.1 x 291.9         timing_models.rst
+T25     (trial)   sign-off slack, FAIL  +27.7         0          -5.0       0 / 0     0      504.1 x 291.9         rlu_top_congestion.rst
+T26     (trial)   final report          +36.7         0          +3.6       2 / 2     0      504.1 x 291.9         rlu_top_congestion.rst
+T27     4ab6d42   sign-off slack        +35.3         0          +3.1       0 / 0     0      504.1 x 291.9         rlu_top_congestion.rst
+T28     ae9a119   sign-off slack        +33.2         0          +9.2       0 / 0     0      504.1 x 291.9         timing_models.rst
+T29     (trial)   flat timing, FAIL     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         timing_models.rst
+T30     3b128f7   sign-off slack        +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         timing_models.rst
+T31     3b128f7   make signoff 4, PASS  +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_7.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

@@ -25,16 +25,16 @@ rlu_top,bench_lookups_per_cycle,2
 rlu_top,bench_mbist_cycles,2669
 rlu_top,bench_workload_end_ns,35142.9
 rlu_top,bench_workload_start_ns,33476.5
-rlu_top,cell_area_um2,5240.9
-rlu_top,core_area_um2,18018.5
+rlu_top,cell_area_um2,5106.43
+rlu_top,core_area_um2,145367
 rlu_top,die_area_um2,147145
 rlu_top,excepted_endpoints,2780
 rlu_top,exceptions,14
-rlu_top,hold_slack_ns,0.00557
+rlu_top,hold_slack_ns,0.006133
 rlu_top,max_delays_ns,10.833
 rlu_top,period_ns,0.833
-rlu_top,power_mw,252.412
-rlu_top,setup_slack_ns,0.038305
-rlu_top,synth_cells,21004
+rlu_top,power_mw,252.211
+rlu_top,setup_slack_ns,0.015772
+rlu_top,synth_cells,20945
 rlu_top,timed_endpoints,68008
-rlu_top,wire_length_um,481796
+rlu_top,wire_length_um,490504

@@ -1,8 +1,8 @@
 Sign-off from a clean checkout
 ==============================
 
-Runs S19 and T18 (commit 3fb1b11), S20 and T20 (commit ebf8a49), and S21 and T23 (commit a0ebd61) of the runs table. Each is one ``make signoff``
-from a fresh clone with an empty build folder, with ``SIGNOFF_FLAGS=--record``. The build step lays out both levels
+Runs S19 and T18 (commit 3fb1b11), S20 and T20 (commit ebf8a49), S21 and T23 (commit a0ebd61), and S22 and T31
+(commit 3b128f7) of the runs table. Each is one ``make signoff`` from a fresh clone with an empty build folder, with ``SIGNOFF_FLAGS=--record``. The build step lays out both levels
 with 6 threads, the top's ECO stage included, then the slice's sign-off runs, then the top's beside its MBIST
 workload and the project's checks, and flat timing last. T17 and T19 are the same top layouts timed on the working
 build before and after the fix, by ``signoff run signoff/rlu_top.toml --only slack,electrical``.
@@ -144,6 +144,74 @@ of the input paths is ``req0_data[9]`` into ``u_port_end_0.spine_request[9]`` at
 30,122 placed cells, 5,228.6 to 5,240.9 um2 of cells), while power (252.41 mW) and IR drop (1.570% in the lookup
 workload, 1.569% in the MBIST workload) stay as before. Setup, hold, port skew (19.0 ps), the
 mutants (29/30, 20/20) and coverage (99.7%, 99.7%) are unchanged.
+
+Fourth run
+----------
+
+The fourth run, on commit 3b128f7, carries the taller spine (52.11 um), the clock crossings' hold checks in the
+layout flow's constraints, the padded clock buffers, the scan input buffers beside their pins, the top synthesized
+without the full adder and the hold ECO's shift pass (runs T25 to T30, ``runs/rlu_top_congestion.rst`` and
+``runs/timing_models.rst``). It took 57 min (3,426 s) on a new machine, from the clone to the summary. Its top's
+final DEF equals that of T30 on the working build byte for byte, and its slice gives the same sign-off figures as
+S21.
+
+The summary of the run::
+
+    signoff: build                  PASS        241 s
+    signoff: signoff-slice          PASS        516 s
+    signoff: signoff-top            PASS       2404 s
+    signoff: signoff-top-mbist-ir   PASS        612 s
+    signoff: sim-scan-slice         PASS          2 s
+    signoff: sim-scan-top           PASS          5 s
+    signoff: sim-xcheck             PASS          3 s
+    signoff: sim-mbist-slice        PASS          2 s
+    signoff: sim-mbist-top          PASS         14 s
+    signoff: check-slice-floorplan  PASS          8 s
+    signoff: check-top-floorplan    PASS         59 s
+    signoff: check-slvt             PASS          2 s
+    signoff: check-slvt-top         PASS          4 s
+    signoff: check-chains           PASS          7 s
+    signoff: check-clocks           PASS        108 s
+    signoff: check-flat-timing      PASS        265 s
+    signoff: SIGNOFF PASS rlu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS rlu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: PASS, every level signed off and every check passed
+
+Flat timing of the whole hierarchy, worst slack in ps::
+
+    mode     corner    setup     hold  result
+    func     SS         23.8     29.2  PASS
+    func     FF        203.6      6.1  PASS
+    mbist    SS         23.8     29.2  PASS
+    mbist    FF        203.6      6.1  PASS
+    shift    SS       2797.4     29.2  PASS
+    shift    FF       2896.9      6.1  PASS
+    capture  SS       2797.4     29.2  PASS
+    capture  FF       2896.9      6.1  PASS
+
+Against the third run only the top moved:
+
+==========================================  ================  ================
+Top figure                                  T23               T31
+==========================================  ================  ================
+Global-route overflow, first / after repair 17 / 17           0 / 0
+Setup at SS, sign-off (ps)                  +38.3             +15.8
+Hold at FF, sign-off (ps)                   +5.6              +6.1
+Flat timing, setup / hold (ps)              +48.1 / +5.5      +23.8 / +6.1
+Timing model, worst optimism (ps)           +13.5             +1.3 (slice)
+Cells, synthesized / placed                 21,004 / 30,122   20,945 / 29,560
+Detailed-route wire (um)                    481,796           490,504
+Power, lookup workload (mW)                 252.41            252.21
+IR drop, lookup / MBIST workload            1.570% / 1.569%   1.592% / 1.591%
+Port skew at SS (ps)                        19.0              18.4
+==========================================  ================  ================
+
+Sign-off's worst setup path is now the core reset's recovery check at ``u_port_end_1.rsp_valid``, at the east end of
+the spine from the synchronizer at its west end, and its worst hold the register port's input ``csr_wdata[18]``
+into ``u_table_ctrl_csr.table_wdata[18]`` at FF in every mode. The worst drop stays at ``u_slice_4``'s pins on VSS.
+Coverage (99.7%, 99.7%) and the mutants (29/30, 20/20) are unchanged, with the same survivor. The run's figures went
+to ``runs/signoff.csv`` with ``--record``. The model figure is ``make check-models`` on the run's build
+(``runs/timing_models.rst``).
 
 DRC windows
 -----------

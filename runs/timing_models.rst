@@ -170,6 +170,60 @@ check-top-floorplan``, ``make check-chains`` and ``make sim-scan-top`` on the fi
 floorplan items, both levels' chains, 48 of 48 chains shifting). The full sign-off, flat timing of the hierarchy, the
 power and IR checks and DRC were not run.
 
+Scan input buffers on the taller spine
+--------------------------------------
+
+With the spine at 52.11 um (runs T25 to T27, ``runs/rlu_top_congestion.rst``) the scan inputs' nets still crossed
+their slices to the spine, and ``make check-models`` on T27 read ``scan_in[34]`` 13.8 ps optimistic on input hold
+at SS. Run T28 takes over T24's scan input buffers (commits 2c2aa4e, d3e9eb5 and b8a8895): four rows under each
+slice's scan inputs, now in the 4.32 um edge channel between the core's margin and the slice's halo, a ``BUFx6f``
+fixed at each scan input 1.4 to 1.5 um from its pin, and the port buffers of the spine's ends returned beside their
+pins after global placement. Each run was laid out to its final database in the working build with 6 threads and
+judged by sign-off's slack and electrical checks, ``make check-flat-timing`` and ``make check-models`` on that run's
+sign-off folder.
+
+=====  ===================================================  ========  ================  ================  ==========
+Run    Change                                               Overflow  Sign-off (ps)     Flat (ps)         Model (ps)
+=====  ===================================================  ========  ================  ================  ==========
+T27    spine 52.11 um, clock buffers padded                 0 / 0     +35.3 / +3.1      +48.8 / +3.1      +13.8
+T28    T27, scan input buffers beside their pins            0 / 0     +33.2 / +9.2      +30.7 / +9.2      +4.1
+T29    T28, full adder barred from the top's synthesis      0 / 0     +15.8 / +6.1      +23.8 / -1.1      --
+T30    T29, hold ECO pass in shift for the core reset       0 / 0     +15.8 / +6.1      +23.8 / +6.1      +1.3
+=====  ===================================================  ========  ================  ================  ==========
+
+Slack is setup at SS and hold at FF over the four modes, the model column the worst optimism over both levels'
+24,816 arcs against the bound of 3 ps. Electrical passed in all four runs.
+
+**T28.** Every scan input came within 0.2 ps (worst ``scan_in[10]``), and the one arc over the bound was
+``rsp0_ready``'s falling setup, 4.1 ps optimistic at SS and 2.4 ps at FF, as in T24 (4.3 ps). The layout's worst path
+from a falling ``rsp0_ready`` runs through the port buffer, an ``AND2x2`` and the carry chain of five full adders
+(``FAx1``) into ``u_port_end_0.result_count[4]``, and at the last adder it passes from ``CI`` to the ``CON`` output
+and on through the cell's own arc from ``CON`` to ``SN`` (36.7 + 17.4 ps), which is longer than the direct arc from
+``CI`` to ``SN`` (50.0 ps). Timed in the layout with the ``CON`` to ``SN`` arcs of the top's 17 full adders disabled
+(``set_disable_timing``), the path's slack became 47.41 ps, against 43.31 ps with them and 47.44 ps in the model. The
+model's writer therefore does not follow a path through an arc from one output of a cell to another, and the model
+read the chain's direct arc. The rising edge, whose worst path takes the direct arc, agreed within 0.1 ps.
+
+**T29.** The top is synthesized with ``FAx1`` barred (``tools/top.mk``, commit 590911e, laid out before that
+commit also ran the hold ECO a second time), so that no cell with an arc between its
+outputs stands on a port path. The slice keeps its 542 full adders, since its model agrees with its layout within
+1.3 ps on every port arc. Synthesis then estimated the result counter 102 ps short before layout (8 ps with the adders), and
+sign-off's setup margin fell to +15.8 ps, its worst path now the core reset's recovery at
+``u_port_end_1.rsp_valid``. Flat timing failed hold in shift and capture at FF by 1.1 ps, on ``rst_n``'s removal check
+at ``u_core_reset.first_stage``: flat timing counts the port budget from the mean clock arrival of every register,
+the slices' too, and the hold ECO covered only the data pins in func, where ``rst_n``'s hold is dropped. The top alone
+read the same check at +8.5 ps.
+
+**T30.** The hold ECO runs a second pass in shift (``flow/rlu_top/eco_hold.tcl``) that gives a ``BUFx2`` to each clear
+or preset pin that ``rst_n`` reaches under the ECO's 23 ps margin, two registers here. Flat timing then passes at
++23.8 and +6.1 ps, and the check passes::
+
+    port_timing: worst optimism +1.3 ps at rlu_slice_shift_FF scan_out[4] early fall (clock to output, min), bound 3.0 ps: PASS
+
+The top's worst arc is ``scan_out[16]``'s late rise at +0.6 ps, its scan inputs lie within +0.2 ps and
+``rsp0_ready`` within 0.1 ps. T30's scripts are those of commit 3b128f7, which the clean ``make signoff`` run then
+rebuilt.
+
 Not checked
 -----------
 
