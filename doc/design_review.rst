@@ -5,14 +5,15 @@ Before design work began, the plan was checked by working concrete cases through
 and mode changes, and a recount of its budgets. Every fault below was shown with a failing case, and the plan was
 fixed for each. A second pass over the field-level decisions found rows 18 to 23.
 
-The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S21 and T1 to T24 are
+The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S22 and T1 to T31 are
 runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is one of the
 project's own checks in the test specification, section Project checks. Every testbench run, sign-off check and
-project check named here was last run in S21 and T23, one ``make signoff`` from a clean checkout at commit a0ebd61.
+project check named here was last run in S22 and T31, one ``make signoff`` from a clean checkout at commit 3b128f7.
 
 The recount found these sound: the request, result and address field widths, the 28-cycle latency, the macro area of
 7,285 um2 a slice and the slice outline, the trie columns beside the keep-out, the pin counts against the edges, the
-spine height, the MBIST length, the chain arithmetic and the IR estimate.
+spine height, the MBIST length, the chain arithmetic and the IR estimate. The spine was later made taller within the
+fixed outline, from 40.23 to 52.11 um, because its centre ended global routing over capacity (runs T25 to T27).
 
 .. list-table::
    :header-rows: 1
@@ -92,13 +93,13 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
      - moderate
      - Route and policy records side by side above the tenant table, next-hop groups above them, about 81 um with
        halos.
-     - run S1, ``check-slice-floorplan`` (run S21)
+     - run S1, ``check-slice-floorplan`` (run S22)
    * - 12
      - A next-hop read (0.24 ns) and a 16 x 8 product in one cycle needed about 0.62 ns of RVT logic against 0.49 ns.
      - moderate
      - The override decision addresses the next-hop macro in the record read's cycle, so the read, the product and
        the member sum each get a cycle. Latency stays 28.
-     - run S1 (the product path passes), sign-off slack (runs S6 and S21)
+     - run S1 (the product path passes), sign-off slack (runs S6 and S22)
    * - 13
      - MBIST waited for the result buffers to empty, so a consumer holding ready low stopped it and its cycle count
        had no bound.
@@ -145,8 +146,8 @@ spine height, the MBIST length, the chain arithmetic and the IR estimate.
        at full rate.
      - moderate
      - The slice's activity comes from a run that keeps one slice at one lookup a cycle.
-     - ``+test=hotslice``, sign-off power and ir of the slice (run S21, 0.22%) and of the top with all six slices at
-       that power (run T23, 1.57%)
+     - ``+test=hotslice``, sign-off power and ir of the slice (run S22, 0.22%) and of the top with all six slices at
+       that power (run T31, 1.59%)
    * - 21
      - With both ports on one slice, one port could be refused the last free queue entry in every cycle and locked
        out.
@@ -189,7 +190,7 @@ plan describes the design as changed.
      - serious
      - The macros get a clock tree of their own from the clock port, which reaches them about 30 ps ahead of the
        registers' mean. 562 hold buffers then closed hold.
-     - runs S3 and S4, sign-off slack (runs S6 and S21)
+     - runs S3 and S4, sign-off slack (runs S6 and S22)
    * - 25
      - Synthesis folded the reset synchronizers' scan bypass into the resets of about 430 registers, so the raw
        ``rst_n`` and ``csr_rst_n`` reached them past the case analysis on test mode. The crossings check passed 16

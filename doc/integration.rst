@@ -133,11 +133,14 @@ The models leave out the following.
   model instead gives ``rst_n`` and ``csr_rst_n`` setup and hold constraints to their clocks, which shift and
   capture need, and times the crossings as ordinary paths, so they read tighter than in the block. Bound and
   false-path them in your constraints as the committed ones do.
-* The resistance of a port's net. A pin's capacitance is that of its whole net, lumped. A driver placed at a pin
-  whose net is long, such as a scan input that crosses its slice on M7, reaches it sooner than through the real net,
-  which reads hold at that input up to 13.5 ps optimistic with a ``BUFx2`` at the pin (``scan_in[14]`` in func at
-  SS, run T23). Keep 14 ps of hold margin at the scan inputs, or time them against the top's layout with its
-  parasitics.
+* The resistance of a port's net. A pin's capacitance is that of its whole net, lumped, which holds only while the
+  net is short. Every data input of the top therefore drives one buffer beside its pin: each scan input a ``BUFx6f``
+  1.4 to 1.5 um away in the rows of the edge channel, and every other input a buffer within 5.2 um (run T30).
+  Before the scan inputs had their buffers, their pins drove the wire over the slice themselves, and the model read
+  their hold up to 13.8 ps optimistic (run T27).
+* Paths through an arc from one output of a cell to another. The model's writer does not follow them, so the top is
+  synthesized without the kit's full adder, whose ``SN`` output has an arc from its ``CON`` output. Before that change
+  the model read ``rsp0_ready``'s falling setup 4.1 ps optimistic (run T28).
 * Power. The models have no internal or leakage power. The power figures of the runs table come from the sign-off
   runs on the layouts.
 * The keep-outs and the pin shapes, which are in the abstracts.
@@ -151,8 +154,8 @@ the written constraints of the same layout and corner, and takes the difference 
 and falling, early and late. A model that reads more than 3 ps optimistic on any arc fails the check. With the
 parasitics that sign-off extracts, the slice's model agrees with its layout within 1 ps, so 3 ps leaves room for
 table interpolation and still catches a model written on other parasitics or at another corner, which moved arcs by
-10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+5.5 ps at FF,
-run T23). The record is ``runs/timing_models.rst``.
+10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+6.1 ps at FF,
+run T31). The record is ``runs/timing_models.rst``.
 
 .. include:: figures/model_check.rst
 

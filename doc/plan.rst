@@ -17,9 +17,9 @@ Levels, clocks and modes
 =======  =============  ===============================  ===============  ===========  ========  ========
 Level    Module         Instances                        Specification    Synthesized  Placed    Macros
 =======  =============  ===============================  ===============  ===========  ========  ========
-top      ``rlu_top``    1                                about 17,000     20,981       30,122    none
+top      ``rlu_top``    1                                about 17,000     20,945       29,560    none
 slice    ``rlu_slice``  ``u_slice_0`` to ``u_slice_5``   about 27,000     9,602        12,231    20 each
-block                                                    about 179,000    78,593       103,508   120
+block                                                    about 179,000    78,557       102,946   120
 =======  =============  ===============================  ===============  ===========  ========  ========
 
 The specification's figures are estimates, and the design is built to its function, with no logic added to reach a
@@ -37,8 +37,9 @@ The counts follow from these parts of the design (``scripts/size_breakdown.py`` 
   brings an inverter (2,695 in the synthesized slice).
 - Collars and read-back. Synthesized alone, a 64-bit MBIST collar takes 48 cells, about 1,000 for the slice's 20
   memories, and each trie's read-back register with its gating 467.
-- Buffers. Hold repair adds 1,559 buffers to the slice and 3,108 to the top, timing repair 615 and 4,394, and the
-  clock trees 243 and 693. The top's hold ECO adds 169 more on its input paths (runs S21 and T23).
+- Buffers. Hold repair adds 1,559 buffers to the slice and 2,756 to the top, timing repair 615 and 4,566, and the
+  clock trees 243 and 626. The top's hold ECO adds 23 more, 21 on its input paths and 2 on the core reset (runs S22
+  and T31).
 
 ===============  ===========================  =================  ===========
 Clock            Domain                       Functional period  Scan period
@@ -206,7 +207,8 @@ Depth  Top cells, first synthesis  Top cells, current RTL      Lookups a cycle
 3      21,020                      20,981                      1.9999
 =====  ==========================  ==========================  ================
 
-Depth 1 falls short of the goal. At depths 2 and 3 the block lies far below its specified size (104,052 cells as
+The current-RTL counts were synthesized with the kit's full adder, which the top's synthesis has since barred
+(20,945 cells at depth 3, run T31). Depth 1 falls short of the goal. At depths 2 and 3 the block lies far below its specified size (104,052 cells as
 placed at depth 2), so the deeper queue comes nearer, and ``QUEUE_DEPTH`` is 3. At depth 3 the workload run of the
 testbench measures 2.0000 lookups a cycle, the hot-slice run gives each port 0.500 lookups a cycle on one slice, and
 the two-slice run gives each port 1.000 on its own slice.
@@ -303,8 +305,10 @@ Top
 
 The top is two rows of three slices around a horizontal spine of shared logic. The top row is placed R0 with its
 ports facing down and the bottom row MX with its ports facing up, so every keep-out is at an outer corner of the die.
-Channels between slices and between a slice and the die edge are 10 um, rounded up to the site and row grids
-(10.368 um across and 10.26 um at the north and south edges), and the specification allows 12 um.
+Channels between slices and between a slice and the west or east die edge are 10 um, rounded up to the site grid
+(10.368 um), and the specification allows 12 um. The channels between a slice row and the north or south die edge
+carry no wire along them and hold only the scan inputs' rows (below), so they are 4.32 um (16 rows), and the height
+that they give up goes to the spine within the fixed outline.
 
 The spine height follows from the horizontal wires at its busiest cut, just west of the centre.
 
@@ -322,15 +326,27 @@ total                                                  725
 =====================================================  =======
 
 M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 horizontal tracks a micron. At half use, 725 wires
-need 725 / 18.2 = 40 um, which is the spine height (40.23 um on the row grid). In the routed top, 828 nets cross the
-spine in the channel between the west and centre slices. The die is then 3 x 154.224 + 4 x 10.368 = 504.144 um wide
-and 2 x 115.56 + 40.23 + 2 x 10.26 = 291.87 um high.
+need 725 / 18.2 = 40 um, the plan's first spine height (40.23 um on the row grid), and 828 nets crossed the spine in
+the channel between the west and centre slices in the routed top. At that height every layout ended global routing
+17 to 105 tracks over the platform's capacity on M2, M4 and M6 in the spine's centre, whose horizontal tracks were 80
+to 90% used, although detailed routing was clean. The die is 3 x 154.224 + 4 x 10.368 = 504.144 um wide and, with
+the outline fixed at 291.87 um high, the spine takes 291.87 - 2 x 115.56 - 2 x 4.32 = 52.11 um. With 30% more
+horizontal tracks, global routing ends with no overflow (runs T25 to T31, ``runs/rlu_top_congestion.rst``).
 
 Signals route on M2 to M6. The top's M7 straps leave few tracks over the spine, so only the clock trees and the nets
 of the scan ports, which cross their slices to reach the die edge, use M7. M8 and M9 carry power only.
 
 Port 0, the register port and the clock and reset pins are at the west end of the spine, and port 1 and JTAG at the
-east end. Each slice's scan pins are on the die edge beside it. The landing buffers, queues, arbiter and issue
+east end. Each slice's scan pins are on the die edge beside it. Under each slice's eight scan inputs the floorplan
+keeps four rows in the edge channel, carried to M7 by an M6 pair along the edge, and a ``BUFx6f`` is fixed there 1.4
+to 1.5 um from each scan input pin before global placement, so the pin drives a short net and the buffer drives the
+wire over the slice. A timing model gives a pin one lumped capacitance, and with the pin driving that wire itself the
+top's model read hold at the scan inputs up to 13.8 ps optimistic (``runs/timing_models.rst``). For the same reason
+the input buffers of the spine's ends are returned beside their pins after global placement. The top is synthesized
+without the kit's full adder (``FAx1``), whose ``SN`` output has an arc from its own ``CON`` output: the timing
+model's writer does not follow a path through such an arc, and through the port ends' result counters the model read
+``rsp0_ready``'s falling setup 4.1 ps optimistic (run T28). The slice keeps its full adders, whose paths its model
+matches within 1.3 ps. The landing buffers, queues, arbiter and issue
 registers sit at the spine centre, so the arbiter's loop is local and each issue register reaches its slice in one
 cycle. Through global placement each port end, with the logic that feeds only it, is held in the outer 15% of the
 spine, because the placer otherwise pulled both port ends towards the centre and the paths from ``rspP_ready``
@@ -355,7 +371,9 @@ is built, and their own tree is built after it.
 
 Clock gates with a test enable (``ICGx1`` behind ``rlu_clock_gate``) stop idle pipeline stages and result-buffer
 entries. At the top the tree builder may size them up, because each result-buffer entry gates 40 flip-flops spread
-over its port end. ``csr_clk`` serves only the table controller's half at the west end, and ``tck`` only the TAP at
+over its port end. The tree builder sets each gated net's root and leaf buffers at the centroid of its registers, so
+the buffers of a slice queue's entry gates stacked in one spot and took M2 over capacity there (run T26); each clock
+buffer is padded by a site on each side in the legalization after the tree. ``csr_clk`` serves only the table controller's half at the west end, and ``tck`` only the TAP at
 the east end. The ``csr_clk`` tree is delayed by a chain of the tree's own buffers to the core tree's mean arrival
 (433 ps at SS against the core mean above), because in shift and capture the two run in phase and the table
 controller's command paths into the core are timed for hold. Every crossing between the three clocks goes through a
@@ -370,9 +388,19 @@ port 1 missed the earlier reference by up to 0.9 ps, and the ECO now covers ever
 captured by ``clk`` reaches: a register gets one ``BUFx2`` ahead of its data pin while the top alone holds that path
 by less than 23 ps at FF, which leaves about 6 ps against the earlier reference.
 
-The scan inputs' pins stand on the die's north and south edges, and their nets cross a slice on M7 to the first
-buffer in the spine. An input slew ECO (``flow/rlu_top/eco_slew.tcl``), run before the hold ECO, moves any such
-buffer whose input slew passes 85% of the 320 ps limit to the spine row nearest its pin.
+The same mean arrival sets the budget of ``rst_n``, whose removal check at the core reset synchronizer only shift and
+capture time. A second pass of the ECO, in shift, gives the same buffer to each clear or preset pin that ``rst_n``
+reaches under the margin (two in T30), because flat timing read that check 1.1 ps short where the top alone read
++8.5 ps.
+
+The layout flow reads the constraints in a mode of its own, the at-speed clocks with ``scan_en`` and test mode free.
+It keeps the hold checks across the clock crossings, which func and MBIST drop, because shift and capture time them
+with every clock at 10 ns: without them, repair left the read-back from the table controller's core half into its
+register-port half 5.0 ps short at FF (run T25).
+
+The scan input buffers' nets cross a slice on M7 to the spine. An input slew ECO (``flow/rlu_top/eco_slew.tcl``), run
+before the hold ECO, moves any load of a scan input whose input slew passes 85% of the 320 ps limit to the row
+nearest its pin; on the final layouts it finds none.
 
 Power
 -----

@@ -244,7 +244,7 @@ hand. A missing input file fails the check.
      - a copy with the slice cell emptied (by hand, ``runs/timing_models.rst``)
 
 Most of these targets read the placed layouts by default, and their make variables name other files. In the clean
-``make signoff`` run of runs S21 and T23, on the final layouts, the checks gave these results.
+``make signoff`` run of runs S22 and T31, on the final layouts, the checks gave these results.
 
 =======================  =======================================================  ================================
 Check                    Slice                                                    Top
@@ -253,10 +253,10 @@ Scan flush               8 of 8 chains                                          
 Reset check              pass on the RTL and the synthesized netlist              pass on both
 MBIST                    clean and planted runs pass                              clean and planted runs pass
 Chain trace              spread 0.30%                                             spread 0.20%
-Floorplan                31 of 31 items, 55.4% utilization                        128 of 128 items
-SLVT share               6.4% of 12,231 cells                                     6.4% of 103,508 cells
-Clock report, SS         registers 220.3 to 252.8 ps                              ``clk`` registers 414.1 to
-                                                                                  443.6 ps
-Flat timing              --                                                       setup +48.1 ps at SS, hold
-                                                                                  +5.5 ps at FF, all four modes
+Floorplan                31 of 31 items, 55.4% utilization                        131 of 131 items
+SLVT share               6.4% of 12,231 cells                                     6.3% of 102,946 cells
+Clock report, SS         registers 220.3 to 252.8 ps                              ``clk`` registers 418.0 to
+                                                                                  452.9 ps
+Flat timing              --                                                       setup +23.8 ps at SS, hold
+                                                                                  +6.1 ps at FF, all four modes
 =======================  =======================================================  ================================

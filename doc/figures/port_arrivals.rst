@@ -1,14 +1,14 @@
 .. Written by scripts/doc_figures.py (make doc-figures) from the port timing sessions (make handoff-constraints).
 
-==================  ===========  ======  =========================================================================  =================  ===========================
-Level (run)         Clock        Corner  Register the budgets count from                                            Early / late (ps)  Modes
-==================  ===========  ======  =========================================================================  =================  ===========================
-``rlu_slice`` (S9)  ``clk``      SS      ``gen_hash[21].hash[10]$_DFF_P_/CLK``                                      196.9 / 237.3      func, mbist, shift, capture
-``rlu_slice`` (S9)  ``clk``      FF      ``u_source_trie.gen_level[4].gen_inner.u_level.hit_count[2]$_DFF_P_/CLK``  111.1 / 131.4      func, mbist, shift, capture
-``rlu_top`` (T13)   ``clk``      SS      ``g_issue[0].u_issue_register.op_data[11]$_DFF_P_/CLK``                    376.2 / 427.5      func, mbist, shift, capture
-``rlu_top`` (T13)   ``clk``      FF      ``g_queue[2].u_slice_queue.g_entry[0].word[79]$_DFF_P_/CLK``               250.6 / 285.1      func, mbist, shift, capture
-``rlu_top`` (T13)   ``csr_clk``  SS      ``u_table_ctrl_csr.scratch[5]$_SDFFE_PP0P_/CLK``                           386.7 / 437.3      func, mbist, shift, capture
-``rlu_top`` (T13)   ``csr_clk``  FF      ``u_table_ctrl_csr.scratch[47]$_SDFFE_PP0P_/CLK``                          254.3 / 286.1      func, mbist, shift, capture
-``rlu_top`` (T13)   ``tck``      SS      ``u_tap.fail_map_held[44]$_DFFE_PP_/CLK``                                  98.3 / 114.8       func, mbist, shift, capture
-``rlu_top`` (T13)   ``tck``      FF      ``u_tap.data_shift[81]$_DFFE_PP_/CLK``                                     64.4 / 74.5        func, mbist, shift, capture
-==================  ===========  ======  =========================================================================  =================  ===========================
+===================  ===========  ======  ===============================================================================  =================  ===========================
+Level (run)          Clock        Corner  Register the budgets count from                                                  Early / late (ps)  Modes
+===================  ===========  ======  ===============================================================================  =================  ===========================
+``rlu_slice`` (S22)  ``clk``      SS      ``u_destination_trie.gen_level[1].gen_inner.rest[1]$_DFF_P_/CLK``                200.4 / 236.6      func, mbist, shift, capture
+``rlu_slice`` (S22)  ``clk``      FF      ``u_destination_trie.gen_level[6].gen_inner.u_level.child_base[5]$_DFF_P_/CLK``  111.8 / 130.4      func, mbist, shift, capture
+``rlu_top`` (T31)    ``clk``      SS      ``u_port_end_0.g_entry[2].word[38]$_DFF_P_/CLK``                                 387.7 / 445.8      func, mbist, shift, capture
+``rlu_top`` (T31)    ``clk``      FF      ``u_port_end_0.g_entry[3].word[28]$_DFF_P_/CLK``                                 257.8 / 294.6      func, mbist, shift, capture
+``rlu_top`` (T31)    ``csr_clk``  SS      ``u_table_ctrl_csr.csr_rdata[36]$_SDFFE_PP0P_/CLK``                              405.7 / 458.4      func, mbist, shift, capture
+``rlu_top`` (T31)    ``csr_clk``  FF      ``u_table_ctrl_csr.scratch[34]$_SDFFE_PP0P_/CLK``                                267.3 / 300.4      func, mbist, shift, capture
+``rlu_top`` (T31)    ``tck``      SS      ``u_tap.data_shift[96]$_DFFE_PP_/CLK``                                           97.2 / 113.7       func, mbist, shift, capture
+``rlu_top`` (T31)    ``tck``      FF      ``u_tap.data_shift[65]$_DFFE_PP_/CLK``                                           63.3 / 73.4        func, mbist, shift, capture
+===================  ===========  ======  ===============================================================================  =================  ===========================

@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the slice's abstract and final DEF of run S9.
+.. Written by scripts/doc_figures.py (make doc-figures) from the slice's abstract and final DEF of run S22.
 
 =========================  ======================
-Item                       Slice, run S9
+Item                       Slice, run S22
 =========================  ======================
 outline (um)               154.224 x 115.560
 keep-out, x (um)           139.224 to 154.224

@@ -11,46 +11,45 @@ March C- MBIST controller in every slice and an IEEE 1149.1 TAP.
 
 The routed slice, 154.2 x 115.6 um: the destination trie's macros in the two west columns, the source trie's in the
 two east columns, the records and tenant table in the centre, the keep-out at the north-east corner and every pin on
-the south edge. The top (504.1 x 291.9 um, `runs/rlu_top_route.png`) holds two rows of three slices around the spine.
-The slice's picture is drawn from its final layout, which has not changed since commit 3fb1b11, and the top's from
-the layout of run T23.
+the south edge. The top (504.1 x 291.9 um, `runs/rlu_top_route.png`) holds two rows of three slices around a 52.1 um
+spine. The slice's picture is drawn from its final layout, which has not changed since commit 3fb1b11, and the top's
+from the layout of run T31.
 
-**Status: signed off at commit a0ebd61, not released.** One `make signoff` from a clean checkout at commit a0ebd61
-(runs S21 and T23 of `runs/runs.rst`, record `runs/signoff_clean.rst`) built both levels to GDS, the top's ECO stage
+**Status: signed off at commit 3b128f7, not yet released.** One `make signoff` from a clean checkout at commit 3b128f7
+(runs S22 and T31 of `runs/runs.rst`, record `runs/signoff_clean.rst`) built both levels to GDS, the top's ECO stage
 included, gave SIGNOFF PASS for `rlu_slice` and for `rlu_top`, passed the MBIST workload's power and IR drop, and
 passed every project check, flat timing of the whole hierarchy included. The run ended `signoff: PASS, every level
-signed off and every check passed`. Only SIGNOFF PASS from the sign-off command counts as signed off. Two items of the
-project's own stay open and are listed in `signoff/pending` and under Open below: the top's global routing ends 17
-tracks over the capacity that the platform leaves (detailed routing is clean), and the top's timing model reads the
-scan inputs' hold up to 13.5 ps optimistic against a 3 ps bound. Release 1.0 has not been made, because it waits for
-both. The RTL is frozen at commit f324523, and three changes have been made since, each with its reason in its commit
-and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice, and the next-hop stage's
-unread product bits. Each figure names the run that gave it, and the runs table gives each run's commit.
+signed off and every check passed`. Only SIGNOFF PASS from the sign-off command counts as signed off. Global routing
+of both levels now ends with no overflow, and both timing models agree with their layouts within 1.3 ps, so
+`signoff/pending` is empty. The RTL is frozen at commit f324523, and three changes have been made since, each with
+its reason in its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice,
+and the next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives each
+run's commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +92.6 ps setup, +14.7 ps hold; top +38.3 ps, +5.6 ps; flat timing of the whole hierarchy +48.1 ps setup at SS, +5.5 ps hold at FF | S21, T23 |
+| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +92.6 ps setup, +14.7 ps hold; top +15.8 ps, +6.1 ps; flat timing of the whole hierarchy +23.8 ps setup at SS, +6.1 ps hold at FF | S22, T31 |
 | Uncertainty, OCV | 25 ps setup, 8 ps hold, 5% | as specified in every mode; 10% on the typical-only SRAM views | constraints/ |
-| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 12.1 ps (slice), 19.0 ps (top) | S21, T23 |
+| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 12.1 ps (slice), 18.4 ps (top) | S22, T31 |
 | Lookups a cycle, tenants spread over 192 | at least 1.99 | 2.0000 | bench `workload` |
 | Latency, accepted to `rspP_valid` | at most 30 cycles | 28 | bench `latency` |
 | MBIST | under 5,000 core cycles | 2,669 | bench `mbist` |
-| Slice cells (limit 54,000) | about 27,000 | 9,602 synthesized, 12,231 placed | S21 |
-| Top cells (limit 34,000) | about 17,000 | 20,981 synthesized, 30,122 placed | T23 |
-| Whole block | about 179,000 cells, 120 macros | 103,508 cells placed, 120 macros | `make check-slvt-top` in the run of T23 |
-| Slice utilization | 53% | 53.4% planned in the outline fixed at RTL freeze, 55.4% routed | S21 |
-| Top channels | at most 12 um | 10.26 to 10.37 um | `make check-top-floorplan` in the run of T23 |
-| SLVT share | at most 35% of cells | slice 6.4%, whole block 6.4% | `make check-slvt`, `check-slvt-top` in the run of T23 |
-| Chain balance | within 2% at each level | slice 0.30% (333 to 334), top 0.20% (499 to 500) | `make check-chains` in the run of T23 |
-| Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.216% at one lookup a cycle, 41.5 mW | S21 |
-| Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.570% with all six slices at 41.5 mW (252.4 mW); 1.569% in the MBIST workload (251.8 mW) | T23 |
-| Global-route overflow | none | slice 0 tracks; top 17 tracks (M2 5, M4 9, M6 3), detailed route clean (open) | S21, T23 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 29/30, 20/20 | S21, T23 |
-| Scan shift, MBIST on final netlists | pass | 8 and 48 chains shift; MBIST clean and with a planted fault pass at both levels | `make sim-scan-*`, `sim-mbist-*` in the run of T23 |
+| Slice cells (limit 54,000) | about 27,000 | 9,602 synthesized, 12,231 placed | S22 |
+| Top cells (limit 34,000) | about 17,000 | 20,945 synthesized, 29,560 placed | T31 |
+| Whole block | about 179,000 cells, 120 macros | 102,946 cells placed, 120 macros | `make check-slvt-top` in the run of T31 |
+| Slice utilization | 53% | 53.4% planned in the outline fixed at RTL freeze, 55.4% routed | S22 |
+| Top channels | at most 12 um | 4.32 um at the north and south edges, 10.37 um between slices and at the west and east edges | `make check-top-floorplan` in the run of T31 |
+| SLVT share | at most 35% of cells | slice 6.4%, whole block 6.3% | `make check-slvt`, `check-slvt-top` in the run of T31 |
+| Chain balance | within 2% at each level | slice 0.30% (333 to 334), top 0.20% (499 to 500) | `make check-chains` in the run of T31 |
+| Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.216% at one lookup a cycle, 41.5 mW | S22 |
+| Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.592% with all six slices at 41.5 mW (252.2 mW); 1.591% in the MBIST workload (251.6 mW) | T31 |
+| Global-route overflow | none | 0 tracks at both levels, detailed route clean | S22, T31 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 29/30, 20/20 | S22, T31 |
+| Scan shift, MBIST on final netlists | pass | 8 and 48 chains shift; MBIST clean and with a planted fault pass at both levels | `make sim-scan-*`, `sim-mbist-*` in the run of T31 |
 | Equivalence in CI | proof | the placed slice, with registers matched freely and one to one | `make ci` |
-| Timing models against the layouts | within 3 ps | slice within +1.3 ps; top up to +13.5 ps at the scan inputs (open) | `make check-models` on S21 and T23 |
+| Timing models against the layouts | within 3 ps | slice within +1.3 ps, top within +0.6 ps | `make check-models` on S22 and T31 |
 
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
@@ -81,33 +80,19 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- Global routing of the top ends 17 tracks over the capacity that the platform leaves for global routing (M2 5, M4 9,
-  M6 3), on gcell edges that still have free tracks, in the centre of the spine where the landing buffers, slice
-  queues, arbiter and issue registers stand (T23). Detailed routing is clean. The grid, pin and placement changes of
-  `runs/rlu_top_congestion.rst` took it from 630 to 17 at depth 3. On the layout of T20, joining the slices' read-back
-  in spine order, padding every cell by one site, and both together ended at 30, 30 and 27 tracks: the read-back
-  change cleared the north half's hot spot and cut 7% of the wire, and the overflow moved to other gcells of the
-  centre, whose horizontal tracks are about 80% used. The outline is fixed and no signal routes above M7, so the next
-  step is a change of the spine's height or of how the architecture splits the spine's units between its centre and
-  its ends. The slice ends with 0.
-- The top's timing model reads input hold up to 13.5 ps optimistic at the scan inputs (`scan_in[14]`, func, SS),
-  against a 3 ps bound, and the slice's lies within +1.3 ps (`make check-models` on the layouts of S21 and T23,
-  `runs/timing_models.rst`). Each scan input's net crosses its slice on M7 to the first buffer in the spine, and the
-  model lumps that net at the pin. A buffer fixed beside each scan input pin, in rows kept in the edge channel (run
-  T24, commit b8a8895), brought the scan inputs within 0.1 ps, but left `rsp0_ready`'s setup arc 4.3 ps optimistic,
-  took sign-off's margins to +29.0 ps and +1.7 ps, and left global routing 63 tracks over, so it did not enter the
-  flow.
 - One top mutant survives (29/30, the arbiter's age term, `rtl/rlu_issue_arbiter.sv` line 84, for one pair of queues).
   At queue depth 3 it shows only when a full queue's stored head has two older stored heads of its port, which no
   traffic tried (the `twoslices` run, 8,000 random bursts and a cycle model of the spine) reaches, and all bench runs
   pass even with the term held at 0 for every pair of queues. The term may serve no function at depth 3. A formal
   proof ran out of time after about 10 minutes.
 - Sign-off's DRC draws about a fifth of each die's windows. On the final slice, seeds 2 and 3 found no violation, 65
-  distinct windows in all with the default draw. On the final top, seeds 2 and 3 run on T23's
-  layout after the run, and until their record is in `runs/signoff_clean.rst` the top has only the default draw.
+  distinct windows in all with the default draw. On the final top, seeds 2 and 3 run on T31's layout after the run,
+  and until their record is in `runs/signoff_clean.rst` the top has only the default draw.
 - The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START alone, since an instruction
   update has no port-visible effect of its own.
 - The top's abstract encloses each slice keep-out on every layer, and the block has no pin for the monitor that the
   keep-out holds; the integration notes say so.
 - The top's sign-off configuration needs the bump feed points that `make top-power-sources` writes from the placed
   top, so CI places the top before its function run.
+- The top's setup margin fell from +38.3 to +15.8 ps with the full adder barred. Its worst path is the core reset's
+  recovery check across the spine into `u_port_end_1.rsp_valid`.
