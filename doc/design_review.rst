@@ -224,8 +224,9 @@ plan describes the design as changed.
        testbench's workload run 1.9905, barely above the goal.
      - moderate
      - A full slice queue admits a word in the cycle its stored head issues. Depth 2 then sustains 1.9996.
-     - ``+test=workload`` and the sign-off goals. ``+test=twoslices`` gives a port three queued heads under
-       broadcast writes, of which only two may issue, and requires every lookup back once and in order
+     - ``+test=workload`` and the sign-off goals. ``+test=tableslot`` stops every slice for a broadcast write's
+       slot while a port has two stored heads, so that a third heads a queue of two that both landing heads want,
+       and requires every lookup back once and in order
    * - 30
      - The specification sizes the whole block at about 179,000 cells and 120 macros as placed. At queue depth 2 the
        block had 104,052 cells as placed (runs S9 and T13), far below it, while depth 3 also meets the throughput
