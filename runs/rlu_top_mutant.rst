@@ -71,8 +71,9 @@ The single pairs were held at 0 one at a time in a scratch arbiter that takes th
 
 A monitor bound into the slice queues of a scratch build (not kept) showed that the RTL reaches the state twice in
 every triple: a stored head of port 1 that does not issue because two older stored heads of port 1 do, in a queue of
-two that both landing heads want. Seeds 2 and 3 give the same verdicts. The twelve runs and ``tableslot`` take about
-23 s of simulation together.
+two that both landing heads want. Seeds 2 and 3 give the same verdicts. The design, bench and coverage checks pass
+with the new run, coverage at 99.7% of lines and branches. The twelve runs and ``tableslot`` take about 23 s of
+simulation together.
 
 Commands
 --------
@@ -106,7 +107,7 @@ without finding the state, and PDR was still undecided after about 20 minutes. N
 Not checked
 -----------
 
-- The gate-level runs and the coverage check were not run with ``tableslot``.
+- The gate-level runs on the synthesized and final netlists were not run with ``tableslot``.
 - An extra bench does not count at a release, where this mutant again survives by the design's own bench alone
   (29 of 30, against a bar of 26).
 - The sweep depends on the bench's fixed clock phases. Another ratio of ``csr_clk`` to ``clk`` may need a wider
