@@ -225,7 +225,7 @@ plan describes the design as changed.
        testbench's workload run 1.9905, barely above the goal.
      - moderate
      - A full slice queue admits a word in the cycle its stored head issues. Depth 2 then sustains 1.9996.
-     - ``+test=workload`` and the sign-off goals. ``+test=tableslot`` stops every slice for a broadcast write's
+     - ``+test=workload`` and the sign-off goals. ``+test=tables`` ends by stopping every slice for a broadcast write's
        slot while a port has two stored heads, so that a third heads a queue of two that both landing heads want,
        and requires every lookup back once and in order
    * - 30

@@ -46,8 +46,9 @@ falling edge, so two of the ten passes meet the slot. It does this for 18 triple
 behind each other slice at least once. Every result is checked by the bench's scoreboard (value, tag, order within
 its slice and one result per lookup), and the run then requires as many results as lookups on each port.
 
-The bench's list in ``designs/rlu_top.json`` already holds the twelve runs allowed, so ``signoff/rlu_top.toml``
-declares the run as an extra bench of the same testbench.
+The bench's list in ``designs/rlu_top.json`` already holds the twelve runs allowed, and sign-off does not count an
+extra bench at a release, so the ``tables`` run goes on to the same sequence once its own checks are done. The
+sequence can still be run alone as ``+test=tableslot``.
 
 Results
 -------
@@ -104,12 +105,16 @@ Two formal runs came before the cycle model, both on the top with quiet stand-in
 access. They were stopped and prove nothing. A bounded cover search reached 21 core cycles in about 15 minutes
 without finding the state, and PDR was still undecided after about 20 minutes. Nothing of them is kept.
 
+With the sequence in the ``tables`` run, ``signoff run signoff/rlu_top.toml --only
+design,bench,coverage,gatesim,mutants -j 4`` on the build of T30 passed all five checks. The gate-level runs pass
+``tables`` on the synthesized and the final netlist from three random starts and from all ones, and the mutants read::
+
+    mutants all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    mutants control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
 Not checked
 -----------
 
-- The gate-level runs on the synthesized and final netlists were not run with ``tableslot``.
-- An extra bench does not count at a release, where this mutant again survives by the design's own bench alone
-  (29 of 30, against a bar of 26).
 - The sweep depends on the bench's fixed clock phases. Another ratio of ``csr_clk`` to ``clk`` may need a wider
   sweep.
 - No formal result was obtained, so nothing here shows that table accesses to single slices, or other traffic,

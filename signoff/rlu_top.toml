@@ -39,13 +39,6 @@ output_pct = [0, 20]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
-# The design's bench list is full at twelve runs, so the broadcast write's slot against three stored heads of one
-# port runs as a thirteenth run of the same bench
-[[extra_bench]]
-top = "rlu_tb"
-files = ["tb/rlu_tb_pkg.sv", "tb/rlu_tb.sv"]
-plusargs = ["+test=tableslot"]
-
 # Hardened slice
 [[macro]]
 name = "rlu_slice"

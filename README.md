@@ -46,7 +46,7 @@ run's commit.
 | Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.216% at one lookup a cycle, 41.5 mW | S22 |
 | Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.592% with all six slices at 41.5 mW (252.2 mW); 1.591% in the MBIST workload (251.6 mW) | T31 |
 | Global-route overflow | none | 0 tracks at both levels, detailed route clean | S22, T31 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 29/30, 20/20 | S22, T31 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 30/30, 20/20 (29/30 in T31, before the `tables` run reached the arbiter's mutant 12, `runs/rlu_top_mutant.rst`) | S22, T31 |
 | Scan shift, MBIST on final netlists | pass | 8 and 48 chains shift; MBIST clean and with a planted fault pass at both levels | `make sim-scan-*`, `sim-mbist-*` in the run of T31 |
 | Equivalence in CI | proof | the placed slice, with registers matched freely and one to one | `make ci` |
 | Timing models against the layouts | within 3 ps | slice within +1.3 ps, top within +0.6 ps | `make check-models` on S22 and T31 |
@@ -80,11 +80,6 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- One top mutant survives (29/30, the arbiter's age term, `rtl/rlu_issue_arbiter.sv` line 84, for one pair of queues).
-  At queue depth 3 it shows only when a full queue's stored head has two older stored heads of its port, which no
-  traffic tried (the `twoslices` run, 8,000 random bursts and a cycle model of the spine) reaches, and all bench runs
-  pass even with the term held at 0 for every pair of queues. The term may serve no function at depth 3. A formal
-  proof ran out of time after about 10 minutes.
 - Sign-off's DRC draws about a fifth of each die's windows. On the final slice, seeds 2 and 3 found no violation, 65
   distinct windows in all with the default draw. On the final top, seeds 2 and 3 run on T31's layout after the run,
   and until their record is in `runs/signoff_clean.rst` the top has only the default draw.
