@@ -231,14 +231,23 @@ build, whose slice GDS equals S20's. ``scripts/drc_windows.py`` lists the window
         8/3 8/6 9/1 9/6 9/7 10/1 12/1 12/2 12/3 12/4 12/5 12/6 12/8 13/2 13/3 13/5 13/6 13/7
     drc_windows: 65 windows drawn by 3 runs together
 
-No run found a violation. The top's seeds 2 and 3 were started on T20's layout beside its sign-off run and stopped
-after 9 of about 306 windows each, to leave the run its cores, so the top has the default draw alone in each run.
+No run found a violation. The top's seeds 2 and 3 were first started on T20's layout beside its sign-off run and
+stopped after 9 of about 306 windows each, to leave the run its cores. On T31's layout they were run to the end as
+``make drc-top-2`` and ``make drc-top-3`` (3 jobs each) on the working build of T30, whose final DEF equals T31's
+byte for byte, and the first draw is that of T31's own sign-off run::
+
+    drc_windows: seed1: 306 windows drawn, drc pass, 0 violations, 429061 markers of stock rules not judged
+    drc_windows: seed2: 306 windows drawn, drc pass, 0 violations, 438971 markers of stock rules not judged
+    drc_windows: seed3: 306 windows drawn, drc pass, 0 violations, 435885 markers of stock rules not judged
+    drc_windows: 527 windows drawn by 3 runs together
+
+The three draws cover 527 of the top's 1,530 windows, about a third, and found no violation. Each seed took about
+75 minutes. The other 1,003 windows were not checked.
 
 Not checked
 -----------
 
-The top's further DRC draws did not finish. ``make check-models`` and the hand-off set were not built from this run,
-so the timing model check still stands on S9 and T13. The hold miss of flat timing has no ECO yet: the hold ECO
-still times the one pin that missed at depth 2. The first run went on beside the second at a lower priority, and its
-flat timing on the layout of T18 showed the same miss (-0.9 ps).
-
+The first three runs built neither ``make check-models`` nor the hand-off set from their builds. The fourth did,
+after the run, with ``make handoff-constraints check-models doc-figures handoff`` (models within 1.3 ps, 52 files in
+the hand-off's MANIFEST). The slice's DRC draws stand on S20's GDS, which S21 and S22 rebuilt with the same sign-off
+figures, and 1,003 of the top's windows and 127 of the slice's were drawn by none of the three seeds.

@@ -81,8 +81,8 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 ## Open
 
 - Sign-off's DRC draws about a fifth of each die's windows. On the final slice, seeds 2 and 3 found no violation, 65
-  distinct windows in all with the default draw. On the final top, seeds 2 and 3 run on T31's layout after the run,
-  and until their record is in `runs/signoff_clean.rst` the top has only the default draw.
+  distinct windows of 192 in all with the default draw. On the final top, seeds 2 and 3 found none either, 527
+  distinct windows of 1,530 with the default draw (`runs/signoff_clean.rst`). The other windows were not checked.
 - The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START alone, since an instruction
   update has no port-visible effect of its own.
 - The top's abstract encloses each slice keep-out on every layer, and the block has no pin for the monitor that the
