@@ -227,7 +227,7 @@ rebuilt.
 Not checked
 -----------
 
-The TT models are not compared, nor the models' minimum period and pulse width arcs. The top's model was written
-with the slice models that S9 first had, because its layout and sign-off read those; a clean build writes both from
-the same extraction. The merged GDS holds each standard cell's shapes twice in the cells below the slice, with the
+The TT models are not compared, nor the models' minimum period and pulse width arcs. The first comparison's top
+model was written with the slice models that S9 first had, because its layout and sign-off read those; a clean
+build, as in T31 and the release, writes both from the same extraction. The merged GDS holds each standard cell's shapes twice in the cells below the slice, with the
 same merged geometry as the slice's own GDS (``make handoff`` notes it), which the stock flow's merge leaves.
