@@ -152,9 +152,9 @@ the models included, is an estimate.
 four modes. It times the layout with the committed constraints as sign-off does, and a wrapper around the model with
 the written constraints of the same layout and corner, and takes the difference of each port's worst slack, rising
 and falling, early and late. A model that reads more than 3 ps optimistic on any arc fails the check. With the
-parasitics that sign-off extracts, the slice's model agrees with its layout within 1 ps, so 3 ps leaves room for
-table interpolation and still catches a model written on other parasitics or at another corner, which moved arcs by
-10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+6.1 ps at FF,
+parasitics that sign-off extracts, the models agree with their layouts within 1.3 ps (runs S22 and T31), so 3 ps
+leaves room for table interpolation and still catches a model written on other parasitics or at another corner,
+which moved arcs by 10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+6.1 ps at FF,
 run T31). The record is ``runs/timing_models.rst``.
 
 .. include:: figures/model_check.rst
