@@ -91,17 +91,25 @@ The chip must meet these port budgets, which are the specification's.
 Ports                                  Input delay (outside)           Output delay (outside)
 =====================================  ==============================  ========================================
 ``req*``, ``rsp*``                     375 ps                          330 ps
-``csr_*``                              5 ns                            5 ns
+``csr_*`` but the clock and reset      5 ns                            5 ns
 ``tms``, ``tdi``, ``trst_n``, ``tdo``  a fifth of the ``tck`` period   a fifth of the ``tck`` period
 ``scan_in``, ``scan_out``              a fifth of the ``clk`` period   a fifth of the ``clk`` period
 =====================================  ==============================  ========================================
 
-In shift and capture the lookup and register ports also get a fifth of their clock's period. A budget counts from the
-clock's mean arrival at the block's own registers, not from the clock pin. The block's constraints take that arrival
-at one register, the one nearest the mean at every corner, and the table below gives that register and its clock
-arrival for the layouts of the hand-off set. To budget from the clock pins, add the arrival to the input delay and
-subtract it from the output delay. The late arrival counts for the maximum delays and the early one for the minimum
-delays, and the arrival differs between SS and FF.
+These are the maximum delays. The minimum delay is 0 on every port. In shift and capture the lookup ports, the
+register port, ``rst_n`` and ``csr_rst_n`` get a fifth of their clock's period. In function and MBIST the two resets
+have no budget at the pin, because the constraints bound each of them to one period of its clock at its reset
+synchronizer instead.
+
+``scan_en`` has no budget in any mode. Case analysis holds it at the mode's value, so it is never timed, and you must
+let it settle before the first clock pulse after you change it. The budgets assume that a ``BUFx2_ASAP7_75t_R``
+drives every input and that every output drives 4 fF.
+
+A budget counts from the clock's mean arrival at the block's own registers, not from the clock pin. The block's
+constraints take that arrival at one register, the one nearest the mean at every corner, and the table below gives
+that register and its clock arrival for the layouts of the hand-off set. To budget from the clock pins, add the
+arrival to the input delay and subtract it from the output delay. The late arrival counts for the maximum delays and
+the early one for the minimum delays, and the arrival differs between SS and FF.
 
 .. include:: figures/port_arrivals.rst
 
