@@ -120,6 +120,39 @@ must take the files that came with the views you use. ``make handoff-constraints
 layouts, and then times each layout with the written file and requires every port's slack to equal the slack that
 the committed constraints give.
 
+Timing the block
+----------------
+
+Either level can be timed from the hand-off set and the kit alone. Read the kit's NLDM libraries of the corner (AO,
+INVBUF, OA, SEQ and SIMPLE, each in RVT, LVT and SLVT), then the slice's model of the same corner for the top or the
+kit's four SRAM libraries for the slice, then the level's netlist, its parasitics and the constraints of the mode and
+corner. The constraints match every object that they name. Sign-off times recovery, removal and clock gating checks,
+so enable them if your timer does not by default.
+
+For shift you must first edit a copy of each SEQ library. In every clock gate (``ICGx*``) the falling arc from
+``CLK`` to ``GCLK`` carries the condition ``when : "(ENA) + (!ENA * SE)";``. In shift the test enable is held at 1,
+and with that condition OpenSTA passes no rising edge through the gate, so every register behind a clock gate is
+left unclocked and its hold checks disappear. Delete that line from each such arc, as the project's own timing
+sessions do in every mode.
+
+OpenSTA 3.1.0 gave these results on the hand-off set of runs S23 and T32, one session per row. Function, MBIST and
+capture were timed with the libraries as installed, and shift with the edited SEQ libraries and once more with the
+installed ones. Each slack equals the one that sign-off reports for that mode and corner.
+
+==============  =======  ======  ==========  =========  ===============================================
+Level           Mode     Corner  Setup (ps)  Hold (ps)  With the libraries as installed
+==============  =======  ======  ==========  =========  ===============================================
+``rlu_slice``   func     SS      +92.6       +29.9      no unconstrained endpoint
+``rlu_slice``   shift    FF      +1,422.5    +14.7      5,611 unconstrained endpoints, hold +18.2 ps
+``rlu_top``     func     SS      +15.8       +29.2      no unconstrained endpoint
+``rlu_top``     mbist    SS      +15.8       +29.2      no unconstrained endpoint
+``rlu_top``     shift    FF      +2,896.9    +6.1       8,884 unconstrained endpoints, hold +6.1 ps
+``rlu_top``     capture  FF      +2,896.9    +6.1       no unconstrained endpoint
+==============  =======  ======  ==========  =========  ===============================================
+
+The worst setup path of the top is ``req1_valid`` into ``u_port_end_1.result_count[5]``, and the core reset's
+recovery check at ``u_port_end_1.rsp_valid`` has +239.2 ps in function at SS (run T32).
+
 Timing models
 -------------
 
