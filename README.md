@@ -21,12 +21,12 @@ included, gave SIGNOFF PASS for `rlu_slice` and for `rlu_top` with `--release`, 
 IR drop, and passed every project check, flat timing of the whole hierarchy included. The run ended `signoff: PASS,
 every level signed off and every check passed`, and `make handoff` then built the hand-off set from the same checkout.
 Only SIGNOFF PASS from the sign-off command counts as signed off. Nothing is open in `signoff/pending`: global routing
-of both levels ends with no overflow, and both timing models agree with their layouts within 1.3 ps. The release
-repeats the layouts of the clean run S22 and T31 at commit 3b128f7 byte for byte, and the figures below are the
-release run's. The RTL is frozen at commit f324523, and three changes have been made since, each with its reason in
-its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice, and the
-next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives each run's
-commit.
+of both levels ends with no overflow, and neither timing model reads any port arc more than 1.3 ps optimistic against
+its layout. The release repeats the layouts of the clean run S22 and T31 at commit 3b128f7 byte for byte, and the
+figures below are the release run's. The RTL is frozen at commit f324523, and three changes have been made since, each
+with its reason in its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the
+slice, and the next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives
+each run's commit.
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ commit.
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 30/30, 20/20 | S23, T32 |
 | Scan shift, MBIST on final netlists | pass | 8 and 48 chains shift; MBIST clean and with a planted fault pass at both levels | `make sim-scan-*`, `sim-mbist-*` in the release run |
 | Equivalence in CI | proof | the placed slice, with registers matched freely and one to one | `make ci` |
-| Timing models against the layouts | within 3 ps | slice within +1.3 ps, top within +0.6 ps | `make check-models` on S23 and T32 |
+| Timing models against the layouts | at most 3 ps optimistic on any port arc | at most 1.3 ps (slice) and 0.6 ps (top) optimistic | `make check-models` on S23 and T32 |
 
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
