@@ -206,12 +206,12 @@ IR drop, lookup / MBIST workload            1.570% / 1.569%   1.592% / 1.591%
 Port skew at SS (ps)                        19.0              18.4
 ==========================================  ================  ================
 
-Sign-off's worst setup path is now the core reset's recovery check at ``u_port_end_1.rsp_valid``, at the east end of
-the spine from the synchronizer at its west end, and its worst hold the register port's input ``csr_wdata[18]``
-into ``u_table_ctrl_csr.table_wdata[18]`` at FF in every mode. The worst drop stays at ``u_slice_4``'s pins on VSS.
-Coverage (99.7%, 99.7%) and the mutants (29/30, 20/20) are unchanged, with the same survivor. The run's figures went
-to ``runs/signoff.csv`` with ``--record``. The model figure is ``make check-models`` on the run's build
-(``runs/timing_models.rst``).
+Sign-off's worst setup path now runs from ``req1_valid`` into ``u_port_end_1.result_count[5]`` at SS in function and
+MBIST, and its worst hold from the register port's input ``csr_wdata[18]`` into ``u_table_ctrl_csr.table_wdata[18]``
+at FF in every mode. The core reset's recovery check at ``u_port_end_1.rsp_valid`` holds +239.2 ps. The worst drop
+stays at ``u_slice_4``'s pins on VSS. Coverage (99.7%, 99.7%) and the mutants (29/30, 20/20) are unchanged, with the
+same survivor. The run's figures went to ``runs/signoff.csv`` with ``--record``. The model figure is ``make
+check-models`` on the run's build (``runs/timing_models.rst``).
 
 DRC windows
 -----------

@@ -92,5 +92,6 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
   keep-out holds; the integration notes say so.
 - The top's sign-off configuration needs the bump feed points that `make top-power-sources` writes from the placed
   top, so CI places the top before its function run.
-- The top's setup margin fell from +38.3 to +15.8 ps with the full adder barred. Its worst path is the core reset's
-  recovery check across the spine into `u_port_end_1.rsp_valid`.
+- The top's setup margin fell from +38.3 to +15.8 ps with the full adder barred. Its worst path runs from `req1_valid`
+  into the port end's result counter (`u_port_end_1.result_count[5]`) in function and MBIST at SS. The core reset's
+  recovery check at `u_port_end_1.rsp_valid` holds +239.2 ps there (run T32).
