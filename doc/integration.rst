@@ -40,11 +40,20 @@ The order of the pins along each stretch is set by the top's pin order file, whi
 Power and bumps
 ---------------
 
+The block has one supply, ``VDD``, and its ground ``VSS``. The top's abstract gives each as pins on its M9 straps and
+at the ends of its M8 straps. The SS, TT and FF timing models are for 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at
+0 C (runs S23 and T32).
+
 Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard, centred on
 the die. Each bump needs a 16 um landing pad over two of the block's vertical M9 straps of its own net, and the M8
 straps run across them at the same pitch.
 
 .. include:: figures/bumps.rst
+
+The strap spacing in the table is the pitch of one net's straps. The two nets alternate, 3.125 um apart on M8 and on
+M9, so a pad centred on a bump also lies over two straps of the other net. The bump's connection to M9 must touch
+only the straps of its own net. For the first bump, a VDD bump at x = 27.072 um, those are the straps centred at
+x = 25.51 and 31.76 um, and the VSS straps at 22.385 and 28.635 um lie under the same pad (run T32).
 
 The block's IR analysis feeds each bump at five points 3 um apart on each of those two straps, centred on the bump,
 and holds its static drop within 2.4% of the supply at the workload's own power. That budget covers the block from
