@@ -34,8 +34,9 @@ spine, and each slice's scan pins stand on the die edge beside it.
 
 .. include:: figures/top_pins.rst
 
-The order of the pins along each stretch is set by the top's pin order file, which the hand-off set holds as
-``rlu_top_pin_order.cfg``. The abstract gives every pin's shape.
+The table lists each edge's ports in their order along it, south to north on the west and east edges and west to
+east on the north and south edges. The order of the pins along each stretch, bus bits included, is set by the top's
+pin order file, which the hand-off set holds as ``rlu_top_pin_order.cfg``. The abstract gives every pin's shape.
 
 Power and bumps
 ---------------
@@ -201,13 +202,13 @@ the models included, is an estimate.
 ``make check-models`` compares every port arc of each level's model at SS and FF with the signed-off layout in all
 four modes. It times the layout with the committed constraints as sign-off does, and a wrapper around the model with
 the written constraints of the same layout and corner, and takes the difference of each port's worst slack, rising and
-falling, early and late. A model that reads more than 3 ps optimistic on any arc fails the check. With the parasitics
-that sign-off extracts, no arc of either model reads more than 1.3 ps optimistic (runs S22 and T31), so 3 ps leaves
-room for table interpolation and still catches a model written on other parasitics or at another corner, which moved
-arcs by 10 to 25 ps. The bound is also below the least port hold slack of the whole hierarchy in flat timing (+6.1 ps
-at FF, run T31). In the other direction the models read some arcs pessimistic, the top's by up to 11.1 ps (run T31),
-so a port that misses by less than that on a model may still meet on the layout. The record is
-``runs/timing_models.rst``.
+falling, early and late. A model that reads more than 3 ps optimistic on any arc fails the check. The TT models are
+not compared, and the hand-off set holds no constraints at TT. With the parasitics that sign-off extracts, no arc of
+either model reads more than 1.3 ps optimistic (runs S22 and T31), so 3 ps leaves room for table interpolation and
+still catches a model written on other parasitics or at another corner, which moved arcs by 10 to 25 ps. The bound is
+also below the least port hold slack of the whole hierarchy in flat timing (+6.1 ps at FF, run T31). In the other
+direction the models read some arcs pessimistic, the top's by up to 11.1 ps (run T31), so a port that misses by less
+than that on a model may still meet on the layout. The record is ``runs/timing_models.rst``.
 
 .. include:: figures/model_check.rst
 
