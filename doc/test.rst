@@ -25,7 +25,9 @@ many cycles as the longest chain has flip-flops, because the lockup latches add 
 .. include:: figures/top_chains.rst
 
 The hand-off set holds the same trace as a chain file for each level (``rlu_slice_chains.json`` and
-``rlu_top_chains.json``), written by ``scripts/chain_file.py``. Each chain in it has these fields.
+``rlu_top_chains.json``), written by ``scripts/chain_file.py``. The file gives the level (``design``), the netlist
+that was traced (``source``), the number of chains (``chains``), the shift length of the level (``shift_cycles``) and
+the list of chains (``scan_chains``). Each chain in that list has these fields.
 
 ==================  ============================================================================================
 Field               Content
@@ -36,7 +38,8 @@ Field               Content
 ``lockup_latches``  lockup latches on the chain
 ``inverting``       true when the chain returns its input inverted
 ``segments``        runs of flip-flops on one clock tree (``clock``, ``tree``, ``flops``, ``first``, ``last``) and
-                    lockup latches (``lockup_latch``, ``clock``), in shift order from the scan input
+                    lockup latches (``lockup_latch``, ``cell``, ``clock``, ``tree``), in shift order from the scan
+                    input
 ``elements``        every flip-flop and latch instance in shift order, the first after ``scan_in`` first
 ==================  ============================================================================================
 
