@@ -6,9 +6,9 @@ horizontal spine. It connects to the two 400G packet pipelines through its looku
 through its register port, and to the chip's test controller through JTAG and 48 scan chains. Port behaviour is
 defined in the interface specification, and the chains, the TAP and the test procedures in the test specification.
 
-The tables on this page that come from a layout are written by ``make doc-figures`` from the build, and each names
-the run of the runs table (``runs/runs.rst``) that made the layout. The hand-off set at the end of the page is built
-from the same runs.
+The tables on this page that come from a layout are written by ``make doc-figures`` from the build, and each names the
+run of the runs table that made the layout. The runs table and the run records stay in the repository, and the
+hand-off set at the end of the page is built from the same runs.
 
 Outline and placement
 ---------------------
@@ -208,7 +208,7 @@ either model reads more than 1.3 ps optimistic (runs S22 and T31), so 3 ps leave
 still catches a model written on other parasitics or at another corner, which moved arcs by 10 to 25 ps. The bound is
 also below the least port hold slack of the whole hierarchy in flat timing (+6.1 ps at FF, run T31). In the other
 direction the models read some arcs pessimistic, the top's by up to 11.1 ps (run T31), so a port that misses by less
-than that on a model may still meet on the layout. The record is ``runs/timing_models.rst``.
+than that on a model may still meet on the layout. The run record Timing models and port constraints gives the detail.
 
 .. include:: figures/model_check.rst
 

@@ -120,9 +120,9 @@ read-back register of their own beside the trie's columns, which takes the finis
 passes it to the answer register at edge r + 2. ``tab_rvalid`` rises at edge r + 2 for every memory, so a read of
 the route records (r = 22) answers at edge 24. One access at a time is open in a slice, so the two paths never meet.
 
-The read-back registers keep the trie words out of the centre channel, which then receives two 64-bit buses from
-the tries instead of 1,024 wires. With one 20-way multiplexer in the centre, global routing of the slice ended 88
-tracks over capacity, most of it on these wires (``runs/rlu_slice_readback.rst``).
+The read-back registers keep the trie words out of the centre channel, which then receives two 64-bit buses from the
+tries instead of 1,024 wires. With one 20-way multiplexer in the centre, global routing of the slice ended 88 tracks
+over capacity, most of it on these wires (run record Slice table read-back and global-route overflow).
 
 Slice ports
 ~~~~~~~~~~~
@@ -325,13 +325,13 @@ resets, test mode, scan enable                         5
 total                                                  725
 =====================================================  =======
 
-M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 horizontal tracks a micron. At half use, 725 wires
-need 725 / 18.2 = 40 um, the plan's first spine height (40.23 um on the row grid), and 828 nets crossed the spine in
-the channel between the west and centre slices in the routed top. At that height every layout ended global routing
-17 to 105 tracks over the platform's capacity on M2, M4 and M6 in the spine's centre, whose horizontal tracks were 80
-to 90% used, although detailed routing was clean. The die is 3 x 154.224 + 4 x 10.368 = 504.144 um wide and, with
-the outline fixed at 291.87 um high, the spine takes 291.87 - 2 x 115.56 - 2 x 4.32 = 52.11 um. With 30% more
-horizontal tracks, global routing ends with no overflow (runs T25 to T31, ``runs/rlu_top_congestion.rst``).
+M4 (48 nm pitch) and M6 (64 nm pitch) give 20.8 + 15.6 = 36.5 horizontal tracks a micron. At half use, 725 wires need
+725 / 18.2 = 40 um, the plan's first spine height (40.23 um on the row grid), and 828 nets crossed the spine in the
+channel between the west and centre slices in the routed top. At that height every layout ended global routing 17 to
+105 tracks over the platform's capacity on M2, M4 and M6 in the spine's centre, whose horizontal tracks were 80 to 90%
+used, although detailed routing was clean. The die is 3 x 154.224 + 4 x 10.368 = 504.144 um wide and, with the outline
+fixed at 291.87 um high, the spine takes 291.87 - 2 x 115.56 - 2 x 4.32 = 52.11 um. With 30% more horizontal tracks,
+global routing ends with no overflow (runs T25 to T31, run record Top global-route congestion).
 
 Signals route on M2 to M6. The top's M7 straps leave few tracks over the spine, so only the clock trees and the nets
 of the scan ports, which cross their slices to reach the die edge, use M7. M8 and M9 carry power only.
@@ -341,16 +341,16 @@ east end. Each slice's scan pins are on the die edge beside it. Under each slice
 keeps four rows in the edge channel, carried to M7 by an M6 pair along the edge, and a ``BUFx6f`` is fixed there 1.4
 to 1.5 um from each scan input pin before global placement, so the pin drives a short net and the buffer drives the
 wire over the slice. A timing model gives a pin one lumped capacitance, and with the pin driving that wire itself the
-top's model read hold at the scan inputs up to 13.8 ps optimistic (``runs/timing_models.rst``). For the same reason
-the input buffers of the spine's ends are returned beside their pins after global placement. The top is synthesized
-without the kit's full adder (``FAx1``), whose ``SN`` output has an arc from its own ``CON`` output: the timing
-model's writer does not follow a path through such an arc, and through the port ends' result counters the model read
-``rsp0_ready``'s falling setup 4.1 ps optimistic (run T28). The slice keeps its full adders, whose paths its model
-matches within 1.3 ps. The landing buffers, queues, arbiter and issue
-registers sit at the spine centre, so the arbiter's loop is local and each issue register reaches its slice in one
-cycle. Through global placement each port end, with the logic that feeds only it, is held in the outer 15% of the
-spine, because the placer otherwise pulled both port ends towards the centre and the paths from ``rspP_ready``
-missed. The centre units have no region, since one spread them over its whole width and their loops missed.
+top's model read hold at the scan inputs up to 13.8 ps optimistic (run T27). For the same reason the input buffers of
+the spine's ends are returned beside their pins after global placement. The top is synthesized without the kit's full
+adder (``FAx1``), whose ``SN`` output has an arc from its own ``CON`` output: the timing model's writer does not
+follow a path through such an arc, and through the port ends' result counters the model read ``rsp0_ready``'s falling
+setup 4.1 ps optimistic (run T28). The slice keeps its full adders, whose paths its model matches within 1.3 ps. The
+landing buffers, queues, arbiter and issue registers sit at the spine centre, so the arbiter's loop is local and each
+issue register reaches its slice in one cycle. Through global placement each port end, with the logic that feeds only
+it, is held in the outer 15% of the spine, because the placer otherwise pulled both port ends towards the centre and
+the paths from ``rspP_ready`` missed. The centre units have no region, since one spread them over its whole width and
+their loops missed.
 
 Clocks
 ------
@@ -406,14 +406,15 @@ Power
 -----
 
 The slice grid has M1 and M2 rails, M5 straps every 2.16 um and M6 straps every 4.32 um that cross the macros' M4
-straps, with its supply pins on M6. The top adds M7 straps every 5.4 um over the whole die, which drop onto the slices'
-M6 pins, and M8 and M9 straps 2.0 um wide, the widest that the kit allows on those layers. The spine's own cells draw
-little, so its grid is kept off the horizontal tracks that its buses need: M5 straps stand every 10.8 um with VDD and
-VSS half a pitch apart, because each strap's via stacks onto the rails cut M2 and M4 in its gcell column, and the M6
-pairs lie in the row halos at the spine's edges and once in its middle (``runs/rlu_top_congestion.rst``). The M8 and M9
-straps come eight to a bump pitch (6.25 um), which leaves the 1.0 um that wide metal needs between straps, and are
-offset so that every 16 um landing pad covers two straps of its own net. With straps of 1.6 um, six to a bump pitch, the
-top dropped 2.08% with all six slices at their peak power, against its 1.8% share (``runs/ir.rst``).
+straps, with its supply pins on M6. The top adds M7 straps every 5.4 um over the whole die, which drop onto the
+slices' M6 pins, and M8 and M9 straps 2.0 um wide, the widest that the kit allows on those layers. The spine's own
+cells draw little, so its grid is kept off the horizontal tracks that its buses need: M5 straps stand every 10.8 um
+with VDD and VSS half a pitch apart, because each strap's via stacks onto the rails cut M2 and M4 in its gcell column,
+and the M6 pairs lie in the row halos at the spine's edges and once in its middle (run record Top global-route
+congestion). The M8 and M9 straps come eight to a bump pitch (6.25 um), which leaves the 1.0 um that wide metal needs
+between straps, and are offset so that every 16 um landing pad covers two straps of its own net. With straps of 1.6
+um, six to a bump pitch, the top dropped 2.08% with all six slices at their peak power, against its 1.8% share (run
+record Static IR drop of both levels and both workloads).
 
 Bumps stand on a 50 um grid centred on the die, VDD and VSS in a checkerboard, which gives 10 x 6 = 60 bumps on
 504.144 x 291.87 um. The top's IR analysis feeds each bump at five points 3 um apart along each of the two M9 straps

@@ -170,10 +170,10 @@ sim-scan-slice`` and ``make sim-scan-top`` trace every chain in the final netlis
 them at once, with scan mode loaded through the TAP at the top. Each chain must return its pattern after exactly its
 traced length, and after one capture, the three resets and a table load one lookup must give the expected result.
 ``make sim-mbist-slice`` and ``make sim-mbist-top`` run MBIST to done, once clean and once with one macro cell stuck,
-and the fail map must be zero in the first run and show the planted macro alone in the second. The netlist
-simulations are described in full in ``tests/scan/README.rst``. Their closing lines are below, each with the run
-whose netlists it simulated. ``make doc-figures`` takes them from the logs that ``make signoff`` writes, so they are
-refreshed from the final run with the other tables.
+and the fail map must be zero in the first run and show the planted macro alone in the second. The netlist simulations
+are described in full in Netlist simulations, the README of the scan tests. Their closing lines are below, each with
+the run whose netlists it simulated. ``make doc-figures`` takes them from the logs that ``make signoff`` writes, so
+they are refreshed from the final run with the other tables.
 
 .. include:: figures/simulations.rst
 
@@ -229,22 +229,24 @@ hand. A missing input file fails the check.
      - Setup and hold of the whole hierarchy at SS and FF in all four modes, from both levels' sign-off netlists and
        parasitics, split into paths inside a slice, inside the top, across the boundary and at the ports
      - ``check-flat-timing``
-     - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (by hand,
-       ``runs/flat_timing.rst``)
+     - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (by hand, run
+       record Flat timing of the whole hierarchy)
    * - Port constraints
      - Each mode's constraints, written with the clock arrivals as numbers, time every port of the signed-off layout
        exactly as the committed constraints do, and the session gives sign-off's worst slack
      - ``handoff-constraints``
-     - a written file with one arrival left out (by hand, ``runs/timing_models.rst``)
+     - a written file with one arrival left out (by hand, run record Timing
+       models and port constraints)
    * - Timing models
      - Every port arc of each level's timing model at SS and FF, in every mode, against the signed-off layout
      - ``check-models``
-     - a model with one setup arc made 10 ps smaller (by hand, ``runs/timing_models.rst``)
+     - a model with one setup arc made 10 ps smaller (by hand, run record Timing models and port
+       constraints)
    * - Merged GDS
      - The top's GDS is the one sign-off judged and holds the signed-off slice layout, shape for shape, six times where
        the top's DEF places it
      - ``handoff``
-     - a copy with the slice cell emptied (by hand, ``runs/timing_models.rst``)
+     - a copy with the slice cell emptied (by hand, run record Timing models and port constraints)
 
 Most of these targets read the placed layouts by default, and their make variables name other files. In the clean
 ``make signoff`` run of runs S22 and T31, on the final layouts, the checks gave these results.

@@ -16,17 +16,17 @@ spine. The slice's picture is drawn from its final layout, which has not changed
 from the layout of run T31, which the release repeats.
 
 **Release 1.0 is commit f0ac9d1.** One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at that commit
-(runs S23 and T32 of `runs/runs.rst`, record `runs/release_1.0.rst`) built both levels to GDS, the top's ECO stage
-included, gave SIGNOFF PASS for `rlu_slice` and for `rlu_top` with `--release`, passed the MBIST workload's power and
-IR drop, and passed every project check, flat timing of the whole hierarchy included. The run ended `signoff: PASS,
-every level signed off and every check passed`, and `make handoff` then built the hand-off set from the same checkout.
-Only SIGNOFF PASS from the sign-off command counts as signed off. Nothing is open in `signoff/pending`: global routing
-of both levels ends with no overflow, and neither timing model reads any port arc more than 1.3 ps optimistic against
-its layout. The release repeats the layouts of the clean run S22 and T31 at commit 3b128f7 byte for byte, and the
-figures below are the release run's. The RTL is frozen at commit f324523, and three changes have been made since, each
-with its reason in its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the
-slice, and the next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives
-each run's commit.
+(runs S23 and T32 of the runs table, run record Release 1.0) built both levels to GDS, the top's ECO stage included,
+gave SIGNOFF PASS for `rlu_slice` and for `rlu_top` with `--release`, passed the MBIST workload's power and IR drop,
+and passed every project check, flat timing of the whole hierarchy included. The run ended `signoff: PASS, every level
+signed off and every check passed`, and `make handoff` then built the hand-off set from the same checkout. Only
+SIGNOFF PASS from the sign-off command counts as signed off. Nothing is open in `signoff/pending`: global routing of
+both levels ends with no overflow, and neither timing model reads any port arc more than 1.3 ps optimistic against its
+layout. The release repeats the layouts of the clean run S22 and T31 at commit 3b128f7 byte for byte, and the figures
+below are the release run's. The RTL is frozen at commit f324523, and three changes have been made since, each with
+its reason in its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice,
+and the next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives each
+run's commit.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ keeps at one lookup a cycle, the strictest reading of "full-rate lookups on all 
 
 The project needs the installed `signoff` command, which judges every level, together with OpenROAD-flow-scripts,
 OpenROAD, Yosys, Verilator, KLayout and the ASAP7 kit. Only SIGNOFF PASS from that command counts as signed off. The
-synthesis, layout, simulation and equivalence tools, and the step each runs, are listed in tools/README.rst.
+synthesis, layout, simulation and equivalence tools, and the step each runs, are listed in the README of tools/.
 
     .ci/run                 # the test command, as CI runs it (696 s on a fresh clone of f0ac9d1)
     make slice              # the slice through placement (SLICE_STAGE=views for the whole flow)
@@ -85,7 +85,8 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 - Sign-off's DRC draws about a fifth of each die's windows. On the final slice, seeds 2 and 3 found no violation, 65
   distinct windows of 192 in all with the default draw. On the final top, seeds 2 and 3 found none either, 527
-  distinct windows of 1,530 with the default draw (`runs/signoff_clean.rst`). The other windows were not checked.
+  distinct windows of 1,530 with the default draw (run record Sign-off from a clean checkout). The other windows were
+  not checked.
 - The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START alone, since an instruction
   update has no port-visible effect of its own.
 - The top's abstract encloses each slice keep-out on every layer, and the block has no pin for the monitor that the
