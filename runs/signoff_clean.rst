@@ -191,20 +191,20 @@ Flat timing of the whole hierarchy, worst slack in ps::
 
 Against the third run only the top moved:
 
-==========================================  ================  ================
-Top figure                                  T23               T31
-==========================================  ================  ================
-Global-route overflow, first / after repair 17 / 17           0 / 0
-Setup at SS, sign-off (ps)                  +38.3             +15.8
-Hold at FF, sign-off (ps)                   +5.6              +6.1
-Flat timing, setup / hold (ps)              +48.1 / +5.5      +23.8 / +6.1
-Timing model, worst optimism (ps)           +13.5             +1.3 (slice)
-Cells, synthesized / placed                 21,004 / 30,122   20,945 / 29,560
-Detailed-route wire (um)                    481,796           490,504
-Power, lookup workload (mW)                 252.41            252.21
-IR drop, lookup / MBIST workload            1.570% / 1.569%   1.592% / 1.591%
-Port skew at SS (ps)                        19.0              18.4
-==========================================  ================  ================
+============================================  ================  ================
+Top figure                                    T23               T31
+============================================  ================  ================
+Global-route overflow, first / after repair   17 / 17           0 / 0
+Setup at SS, sign-off (ps)                    +38.3             +15.8
+Hold at FF, sign-off (ps)                     +5.6              +6.1
+Flat timing, setup / hold (ps)                +48.1 / +5.5      +23.8 / +6.1
+Timing model, worst optimism (ps)             +13.5             +1.3 (slice)
+Cells, synthesized / placed                   21,004 / 30,122   20,945 / 29,560
+Detailed-route wire (um)                      481,796           490,504
+Power, lookup workload (mW)                   252.41            252.21
+IR drop, lookup / MBIST workload              1.570% / 1.569%   1.592% / 1.591%
+Port skew at SS (ps)                          19.0              18.4
+============================================  ================  ================
 
 Sign-off's worst setup path now runs from ``req1_valid`` into ``u_port_end_1.result_count[5]`` at SS in function and
 MBIST, and its worst hold from the register port's input ``csr_wdata[18]`` into ``u_table_ctrl_csr.table_wdata[18]``
