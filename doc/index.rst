@@ -10,6 +10,6 @@ when you verify or drive the block.
   meet.
 * Test specification: scan chains as built, the TAP, scan and MBIST procedures, the netlist simulations and the
   project's own checks.
-* Integration notes: outline, pins, keep-outs, bumps, clocks, resets, port budgets, timing models and the
-  hand-off set.
+* Integration notes: outline, pins, keep-outs, supplies and bumps, clocks, resets, port budgets, timing the block
+  from the hand-off set, timing models and the hand-off set.
 * Design review: faults found in the plan and in later changes, with their fixes and the runs that show them.
