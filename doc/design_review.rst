@@ -212,7 +212,8 @@ plan describes the design as changed.
      - moderate
      - They update on the falling edge of ``tck`` in those states, and still clear on ``trst_n`` at once.
      - ``+test=tap`` parks ``tck`` low after the falling edge in Update-DR, and MBIST_START must still close the
-       ports, run and reopen them. The edge of the instruction update is not checked
+       ports, run and reopen them. It parks ``tck`` in the same way after the falling edge in Update-IR with
+       SCAN_MODE, and the reset bypass must then open the ports sooner than the synchronizer does
    * - 28
      - On the placed top, 14 endpoints missed on paths from the core reset synchronizer near the spine centre to the
        result buffer's read logic at the west end, about 250 um and a deep fan-out in one cycle.

@@ -112,7 +112,13 @@ to function as follows.
 5. Release ``rst_n`` and ``csr_rst_n``.
 
 You may also pulse ``rst_n`` and ``csr_rst_n`` while SCAN_MODE is still loaded and give ``trst_n`` last. The bypass
-then takes the pins straight to the logic, and the testbench's TAP run leaves scan mode that way.
+then takes the pins straight to the logic.
+
+The testbench's TAP run (``+test=tap``) checks the SCAN_MODE update at the lookup ports through the reset bypass. It
+releases ``rst_n`` less than a core cycle before the falling edge of ``tck`` in Update-IR and parks ``tck`` low from
+that edge on. Both ports must then be ready in fewer core cycles than after a release with BYPASS loaded (4 against
+6 on the RTL), and in no fewer once ``trst_n`` has cleared SCAN_MODE. The run leaves scan mode once in each of the
+two orders above.
 
 MBIST
 -----
