@@ -72,7 +72,7 @@ check-models: $(PORT_RUNS)
 # Each entry is DESTINATION=SOURCE. The kit has one set of extraction rules, so the corners' parasitics are the same.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_DOC := doc/integration.rst doc/interface.rst doc/test.rst doc/tap_registers.inc \
+HANDOFF_DOC := doc/plan.rst doc/integration.rst doc/interface.rst doc/test.rst doc/tap_registers.inc \
   $(sort $(wildcard doc/figures/*.rst))
 CHAIN_WORK := build/chains
 HANDOFF_VIEWS := .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)

@@ -255,8 +255,8 @@ File in ``build/handoff``                  Content                              
 ``constraints/LEVEL_MODE_CORNER.sdc``      each level's constraints in each of ``func``,       ``handoff-constraints``
                                            ``mbist``, ``shift`` and ``capture`` at SS and FF,
                                            with the clock arrivals resolved
-``doc/``                                   this page, the interface and test specifications    committed
-                                           and the tables that they include
+``doc/``                                   this page, the design plan, the interface and test  committed
+                                           specifications and the tables that they include
 =========================================  ==================================================  =====================
 
 The kit has one set of extraction rules, so the three parasitics files of a level are the same extraction. To rebuild
