@@ -18,7 +18,7 @@ Final layouts
 
 On the slice of run S9 and the top of run T13, all eight sessions pass (``make check-flat-timing``). The run on the
 top of T12 had passed four of eight: hold at FF missed by 1.3 ps in every mode on one port path, from ``rsp0_ready``
-to ``u_port_end_0.stored_any``, which the hold ECO of ``rlu_top_eco.rst`` mended. Slack is in ps.
+to ``u_port_end_0.stored_any``, which the hold ECO of the record Top hold ECO mended. Slack is in ps.
 
 ===================  ======  =======  ======  ======  ======  ======  =====  ======  =====  ======  =====
 Modes                Corner  Setup    Slices  Top     Across  Ports   Hold   Slices  Top    Across  Ports

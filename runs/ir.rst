@@ -45,7 +45,7 @@ centre slices' supply pins::
     fail drop/VDD: 2.0793 % (at most 1.8), 14.6 mV at u_slice_1 (251.327, 224.754)
     fail drop/VSS: 2.0816 % (at most 1.8), 14.6 mV at u_slice_4 (251.327, 67.5)
 
-The M8 and M9 straps are now 2.0 um wide and eight to a bump pitch (``rlu_top_grid.rst``), and the top meets its
+The M8 and M9 straps are now 2.0 um wide and eight to a bump pitch (record Top grid for the slices' peak power), and the top meets its
 share in both workloads. Each slice counts with the power of its own sign-off run, which is that of the slice that the
 hot-slice run keeps at one lookup a cycle. The MBIST run of the top uses that figure too, above the 37.1 mW that a
 slice draws in the March, so its drop is an upper figure. Six slices at one lookup a cycle each cannot occur

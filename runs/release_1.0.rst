@@ -34,7 +34,7 @@ run.
 
 The release's layouts are those of S22 and T31: the final DEFs of both levels equal theirs byte for byte, and every
 sign-off figure is the same. The one change since T31 is the testbench's ``tables`` run, which now also meets a
-broadcast write's slot with three stored heads of one port (``runs/rlu_top_mutant.rst``), so the top's mutants read
+broadcast write's slot with three stored heads of one port (record Top arbiter mutant), so the top's mutants read
 30 of 30 and 20 of 20 at the release, against 29 of 30 in T31.
 
 ==========================================  ==================  ==================
@@ -73,5 +73,5 @@ Not checked
 -----------
 
 The release's DRC is sign-off's default draw. The further draws of seeds 2 and 3 ran on the layout of T31, which the
-release repeats (``runs/signoff_clean.rst``), and 1,003 of the top's windows were drawn by none of them. The TAP's
+release repeats (record Sign-off from a clean checkout), and 1,003 of the top's windows were drawn by none of them. The TAP's
 instruction update on the falling edge of ``tck`` is checked at the ports for MBIST_START alone.

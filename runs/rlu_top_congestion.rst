@@ -223,7 +223,7 @@ report at SS and FF, which was judged at global route only. Detailed routing end
   of the hierarchy passes at +48.8 and +3.1 ps.
 
 T27's busiest horizontal bands in the spine's north half are 83.0% used (x 220 to 230 um, south half 78.1%), against
-89.5% in T21. Runs T28 to T30 (``runs/timing_models.rst``) change the scan inputs and the synthesis of the top on this
+89.5% in T21. Runs T28 to T30 (record Timing models and port constraints) change the scan inputs and the synthesis of the top on this
 floorplan, and each again ended global routing with no overflow. T30, whose scripts the clean run of commit 3b128f7
 uses, reads its busiest bands at 77.2% (north, x 200 to 210 um) and 77.6% (south).
 

@@ -100,7 +100,7 @@ Third run
 ---------
 
 The third run, on commit a0ebd61, carries the hold ECO that gives every register reached by a core-clock input path a
-buffer while the top alone holds that path by less than 23 ps at FF (``runs/rlu_top_eco.rst``). It took 1 h 42 min
+buffer while the top alone holds that path by less than 23 ps at FF (record Top hold ECO). It took 1 h 42 min
 (6,126 s) from the clone to the summary. Its top layout equals T22's, which was made on the working build (the final
 DEFs are equal byte for byte), and its slice layout equals S20's.
 
@@ -150,8 +150,8 @@ Fourth run
 
 The fourth run, on commit 3b128f7, carries the taller spine (52.11 um), the clock crossings' hold checks in the
 layout flow's constraints, the padded clock buffers, the scan input buffers beside their pins, the top synthesized
-without the full adder and the hold ECO's shift pass (runs T25 to T30, ``runs/rlu_top_congestion.rst`` and
-``runs/timing_models.rst``). It took 57 min (3,426 s) on a new machine, from the clone to the summary. Its top's
+without the full adder and the hold ECO's shift pass (runs T25 to T30, records Top global-route congestion and
+Timing models and port constraints). It took 57 min (3,426 s) on a new machine, from the clone to the summary. Its top's
 final DEF equals that of T30 on the working build byte for byte, and its slice gives the same sign-off figures as
 S21.
 
@@ -211,7 +211,7 @@ MBIST, and its worst hold from the register port's input ``csr_wdata[18]`` into 
 at FF in every mode. The core reset's recovery check at ``u_port_end_1.rsp_valid`` holds +239.2 ps. The worst drop
 stays at ``u_slice_4``'s pins on VSS. Coverage (99.7%, 99.7%) and the mutants (29/30, 20/20) are unchanged, with the
 same survivor. The run's figures went to ``runs/signoff.csv`` with ``--record``. The model figure is ``make
-check-models`` on the run's build (``runs/timing_models.rst``).
+check-models`` on the run's build (record Timing models and port constraints).
 
 DRC windows
 -----------

@@ -147,7 +147,7 @@ most 163.5 ps of slew at SS (139.4 ps at FF) against the kit's 320 ps, the buffe
 slew ECO finds nothing to move. The slice's model stays within +1.3 ps. Sign-off's setup margin fell from +38.3 to
 +29.0 ps and its hold margin from +5.6 to +1.7 ps, the latter on the read-back crossing from
 ``u_table_ctrl_core.table_rdata[29]`` into ``u_table_ctrl_csr.csr_rdata[29]`` in shift and capture at FF, which the
-flow's own report of T24 reads 8.2 ps short, as it read T15 7.9 ps short (``runs/rlu_top_congestion.rst``).
+flow's own report of T24 reads 8.2 ps short, as it read T15 7.9 ps short (record Top global-route congestion).
 
 ``rsp0_ready`` is the one arc left over the bound. Its buffer now stands 2.5 um from the pin, and its worst path runs
 through an ``AND2x4`` and the carries of five full adders into ``u_port_end_0.result_count[4]``, so the edge turns at
@@ -157,7 +157,7 @@ the model's own, as ``req1_valid`` showed above. It was not traced further.
 
 The overflow grew from 17 to 63 tracks, all of it in the known crowded band of the spine's centre (M4 47, M2 10,
 M6 6, x 195 to 255 um), where the scan buffers and port buffers are not. Its first route, 90 tracks, lies within the
-21 to 105 tracks that placement settings and seeds gave in ``runs/rlu_top_congestion.rst``, and detailed routing is
+21 to 105 tracks that placement settings and seeds gave in the record Top global-route congestion, and detailed routing is
 clean. It was not brought back to 17.
 
 The change therefore did not enter the flow. It closes the scan inputs' optimism, but leaves ``rsp0_ready`` over
@@ -173,7 +173,7 @@ power and IR checks and DRC were not run.
 Scan input buffers on the taller spine
 --------------------------------------
 
-With the spine at 52.11 um (runs T25 to T27, ``runs/rlu_top_congestion.rst``) the scan inputs' nets still crossed
+With the spine at 52.11 um (runs T25 to T27, record Top global-route congestion) the scan inputs' nets still crossed
 their slices to the spine, and ``make check-models`` on T27 read ``scan_in[34]`` 13.8 ps optimistic on input hold
 at SS. Run T28 takes over T24's scan input buffers (commits 2c2aa4e, d3e9eb5 and b8a8895): four rows under each
 slice's scan inputs, now in the 4.32 um edge channel between the core's margin and the slice's halo, a ``BUFx6f``
