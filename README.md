@@ -87,8 +87,10 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
   distinct windows of 192 in all with the default draw. On the final top, seeds 2 and 3 found none either, 527
   distinct windows of 1,530 with the default draw (run record Sign-off from a clean checkout). The other windows were
   not checked.
-- The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START alone, since an instruction
-  update has no port-visible effect of its own.
+- The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START in Update-DR and, through the
+  reset bypass that test mode opens, for SCAN_MODE in Update-IR. IDCODE, BYPASS and MBIST_STATUS share that
+  instruction register but show nothing at the ports until the next Capture-DR, so their own update edge is not
+  seen there.
 - The top's abstract encloses each slice keep-out on every layer, and the block has no pin for the monitor that the
   keep-out holds; the integration notes say so.
 - The top's sign-off configuration needs the bump feed points that `make top-power-sources` writes from the placed
