@@ -45,6 +45,7 @@ S20     ebf8a49   make signoff 2, PASS  +92.6         0          +14.7      0 / 
 S21     a0ebd61   make signoff 3, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_9.txt
 S22     3b128f7   make signoff 4, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_10.txt
 S23     f0ac9d1   release 1.0, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.rst, rlu_slice_signoff_release_1.0.txt
+S24     9931beb   release 1.0.1, PASS   +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.1.rst, rlu_slice_signoff_release_1.0.1.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -85,4 +86,5 @@ T29     (trial)   flat timing, FAIL     +15.8         0          +6.1       0 / 
 T30     3b128f7   sign-off slack        +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         timing_models.rst
 T31     3b128f7   make signoff 4, PASS  +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_7.txt
 T32     f0ac9d1   release 1.0, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.rst, rlu_top_signoff_release_1.0.txt
+T33     9931beb   release 1.0.1, PASS   +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.1.rst, rlu_top_signoff_release_1.0.1.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

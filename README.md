@@ -15,43 +15,47 @@ the south edge. The top (504.1 x 291.9 um, `runs/rlu_top_route.png`) holds two r
 spine. The slice's picture is drawn from its final layout, which has not changed since commit 3fb1b11, and the top's
 from the layout of run T31, which the release repeats.
 
-**Release 1.0 is commit f0ac9d1.** One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at that commit
-(runs S23 and T32 of the runs table, run record Release 1.0) built both levels to GDS, the top's ECO stage included,
-gave SIGNOFF PASS for `rlu_slice` and for `rlu_top` with `--release`, passed the MBIST workload's power and IR drop,
-and passed every project check, flat timing of the whole hierarchy included. The run ended `signoff: PASS, every level
-signed off and every check passed`, and `make handoff` then built the hand-off set from the same checkout. Only
-SIGNOFF PASS from the sign-off command counts as signed off. Nothing is open in `signoff/pending`: global routing of
-both levels ends with no overflow, and neither timing model reads any port arc more than 1.3 ps optimistic against its
-layout. The release repeats the layouts of the clean run S22 and T31 at commit 3b128f7 byte for byte, and the figures
-below are the release run's. The RTL is frozen at commit f324523, and three changes have been made since, each with
-its reason in its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice,
-and the next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives each
+**Release 1.0.1 is commit 9931beb.** One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at that commit
+(runs S24 and T33 of the runs table, run record Release 1.0.1) built both levels to GDS, the top's ECO stage
+included, gave SIGNOFF PASS for `rlu_slice` and for `rlu_top` with `--release`, passed the MBIST workload's power and
+IR drop, and passed every project check, flat timing of the whole hierarchy included. The run ended `signoff: PASS,
+every level signed off and every check passed`, and `make handoff` then built the hand-off set from the same
+checkout. Only SIGNOFF PASS from the sign-off command counts as signed off. Nothing is open in `signoff/pending`:
+global routing of both levels ends with no overflow, and neither timing model reads any port arc more than 1.3 ps
+optimistic against its layout.
+
+Release 1.0.1 has the design, constraints and flow of release 1.0 (commit f0ac9d1, runs S23 and T32), and its
+layouts and every sign-off figure equal those of 1.0 and of the clean run S22 and T31 at commit 3b128f7. It adds the
+testbench's check of the SCAN_MODE instruction update at the ports, corrects the documents, and puts the design plan
+into the hand-off set. The RTL is frozen at commit f324523, and three changes have been made since, each with its
+reason in its commit and a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice, and
+the next-hop stage's unread product bits. Each figure names the run that gave it, and the runs table gives each
 run's commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +92.6 ps setup, +14.7 ps hold; top +15.8 ps, +6.1 ps; flat timing of the whole hierarchy +23.8 ps setup at SS, +6.1 ps hold at FF | S23, T32 |
+| Core clock at SS, 0.63 V, 100 C, all four modes, SS and FF | 0.833 ns | slice +92.6 ps setup, +14.7 ps hold; top +15.8 ps, +6.1 ps; flat timing of the whole hierarchy +23.8 ps setup at SS, +6.1 ps hold at FF | S24, T33 |
 | Uncertainty, OCV | 25 ps setup, 8 ps hold, 5% | as specified in every mode; 10% on the typical-only SRAM views | constraints/ |
-| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 12.1 ps (slice), 18.4 ps (top) | S23, T32 |
+| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 12.1 ps (slice), 18.4 ps (top) | S24, T33 |
 | Lookups a cycle, tenants spread over 192 | at least 1.99 | 2.0000 | bench `workload` |
 | Latency, accepted to `rspP_valid` | at most 30 cycles | 28 | bench `latency` |
 | MBIST | under 5,000 core cycles | 2,669 | bench `mbist` |
-| Slice cells (limit 54,000) | about 27,000 | 9,602 synthesized, 12,231 placed | S23 |
-| Top cells (limit 34,000) | about 17,000 | 20,945 synthesized, 29,560 placed | T32 |
+| Slice cells (limit 54,000) | about 27,000 | 9,602 synthesized, 12,231 placed | S24 |
+| Top cells (limit 34,000) | about 17,000 | 20,945 synthesized, 29,560 placed | T33 |
 | Whole block | about 179,000 cells, 120 macros | 102,946 cells placed, 120 macros | `make check-slvt-top` in the release run |
-| Slice utilization | 53% | 53.4% planned in the outline fixed at RTL freeze, 55.4% routed | S23 |
+| Slice utilization | 53% | 53.4% planned in the outline fixed at RTL freeze, 55.4% routed | S24 |
 | Top channels | at most 12 um | 4.32 um at the north and south edges, 10.37 um between slices and at the west and east edges | `make check-top-floorplan` in the release run |
 | SLVT share | at most 35% of cells | slice 6.4%, whole block 6.3% | `make check-slvt`, `check-slvt-top` in the release run |
 | Chain balance | within 2% at each level | slice 0.30% (333 to 334), top 0.20% (499 to 500) | `make check-chains` in the release run |
-| Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.216% at one lookup a cycle, 41.5 mW | S23 |
-| Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.592% with all six slices at 41.5 mW (252.2 mW); 1.591% in the MBIST workload (251.6 mW) | T32 |
-| Global-route overflow | none | 0 tracks at both levels, detailed route clean | S23, T32 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 30/30, 20/20 | S23, T32 |
+| Static IR drop, slice (share 0.6%) | at 1.25 x peak | 0.216% at one lookup a cycle, 41.5 mW | S24 |
+| Static IR drop, top (share 1.8%) | at 1.25 x peak | 1.592% with all six slices at 41.5 mW (252.2 mW); 1.591% in the MBIST workload (251.6 mW) | T33 |
+| Global-route overflow | none | 0 tracks at both levels, detailed route clean | S24, T33 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 30/30, 20/20 | S24, T33 |
 | Scan shift, MBIST on final netlists | pass | 8 and 48 chains shift; MBIST clean and with a planted fault pass at both levels | `make sim-scan-*`, `sim-mbist-*` in the release run |
 | Equivalence in CI | proof | the placed slice, with registers matched freely and one to one | `make ci` |
-| Timing models against the layouts | at most 3 ps optimistic on any port arc | at most 1.3 ps (slice) and 0.6 ps (top) optimistic | `make check-models` on S23 and T32 |
+| Timing models against the layouts | at most 3 ps optimistic on any port arc | at most 1.3 ps (slice) and 0.6 ps (top) optimistic | `make check-models` on S24 and T33 |
 
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
