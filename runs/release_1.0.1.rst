@@ -65,5 +65,6 @@ Not checked
 -----------
 
 The release's DRC is sign-off's default draw. The further draws of seeds 2 to 9 ran on layouts that this release
-repeats (record Sign-off from a clean checkout, section DRC windows). The TAP's update edge of IDCODE, BYPASS and
+repeats (record Sign-off from a clean checkout, section DRC windows), and 110 of the slice's windows and 693 of the
+top's were drawn by none of the nine. The TAP's update edge of IDCODE, BYPASS and
 MBIST_STATUS is not seen at the ports.

@@ -242,12 +242,41 @@ byte for byte, and the first draw is that of T31's own sign-off run::
     drc_windows: 527 windows drawn by 3 runs together
 
 The three draws cover 527 of the top's 1,530 windows, about a third, and found no violation. Each seed took about
-75 minutes. The other 1,003 windows were not checked.
+75 minutes.
+
+Seeds 4 to 9 were then run on both levels with ``make drc-seeds DRC_SEEDS="4 5 6 7 8 9"`` in the checkout of
+release 1.0 (the top's seeds 8 and 9 again as ``make drc-top-8`` and ``drc-top-9`` after that make was stopped), on its build (runs S23 and T32, whose final DEFs equal those of S22 and T31). Their seed 1 is the
+release run's own draw::
+
+    drc_windows: seed1: 39 windows drawn, drc pass, 0 violations, 24604 markers of stock rules not judged
+    drc_windows: seed4: 39 windows drawn, drc pass, 0 violations, 24652 markers of stock rules not judged
+    drc_windows: seed5: 39 windows drawn, drc pass, 0 violations, 24994 markers of stock rules not judged
+    drc_windows: seed6: 39 windows drawn, drc pass, 0 violations, 25703 markers of stock rules not judged
+    drc_windows: seed7: 39 windows drawn, drc pass, 0 violations, 25122 markers of stock rules not judged
+    drc_windows: seed8: 39 windows drawn, drc pass, 0 violations, 24629 markers of stock rules not judged
+    drc_windows: seed9: 39 windows drawn, drc pass, 0 violations, 25387 markers of stock rules not judged
+    drc_windows: 79 windows drawn by 7 runs together
+
+    drc_windows: seed4: 306 windows drawn, drc pass, 0 violations, 436767 markers of stock rules not judged
+    drc_windows: seed5: 306 windows drawn, drc pass, 0 violations, 435977 markers of stock rules not judged
+    drc_windows: seed6: 306 windows drawn, drc pass, 0 violations, 438456 markers of stock rules not judged
+    drc_windows: seed7: 306 windows drawn, drc pass, 0 violations, 431360 markers of stock rules not judged
+    drc_windows: seed8: 306 windows drawn, drc pass, 0 violations, 426296 markers of stock rules not judged
+    drc_windows: seed9: 306 windows drawn, drc pass, 0 violations, 427496 markers of stock rules not judged
+    drc_windows: 837 windows drawn by 9 runs together
+
+The top's last line counts seeds 1 to 9, with seeds 1 to 3 from the folders of T31 and its working build. With the
+window lists of seeds 2 and 3 above, the slice's nine draws cover 82 of its 192 windows, and the top's nine cover
+837 of its 1,530. None found a violation. The draw does not spread evenly. In the slice, 59 of the 82 windows lie in six of
+its 16 window columns (2, 3, 7, 8, 12 and 13), and the other ten columns are drawn seldom. In the top it keeps
+returning to the spine, whose six rows of windows (y 116.7 to 175.1 um) are covered by 289 of their 306 windows,
+and the windows over the slices are drawn seldom. With 3 jobs each, a top seed took 47 to 74 minutes, depending on
+what else ran, and a slice seed 7 to 8. The other 110 windows of the slice and 693 of the top were not checked.
 
 Not checked
 -----------
 
 The first three runs built neither ``make check-models`` nor the hand-off set from their builds. The fourth did,
 after the run, with ``make handoff-constraints check-models doc-figures handoff`` (models within 1.3 ps, 52 files in
-the hand-off's MANIFEST). The slice's DRC draws stand on S20's GDS, which S21 and S22 rebuilt with the same sign-off
-figures, and 1,003 of the top's windows and 127 of the slice's were drawn by none of the three seeds.
+the hand-off's MANIFEST). The slice's DRC draws of seeds 2 and 3 stand on S20's GDS, which S21 and S22 rebuilt with the
+same sign-off figures, and 693 of the top's windows and 110 of the slice's were drawn by none of the nine seeds.

@@ -87,10 +87,10 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- Sign-off's DRC draws about a fifth of each die's windows. On the final slice, seeds 2 and 3 found no violation, 65
-  distinct windows of 192 in all with the default draw. On the final top, seeds 2 and 3 found none either, 527
-  distinct windows of 1,530 with the default draw (run record Sign-off from a clean checkout). The other windows were
-  not checked.
+- Sign-off's DRC draws about a fifth of each die's windows, and further seeds draw others. Nine draws of each level
+  on the released layouts found no violation and covered 82 of the slice's 192 windows and 837 of the top's 1,530,
+  with 289 of the 306 windows over the spine (run record Sign-off from a clean checkout, section DRC windows). The
+  draw keeps returning to the same windows, and the other 110 and 693 were not checked.
 - The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START in Update-DR and, through the
   reset bypass that test mode opens, for SCAN_MODE in Update-IR. IDCODE, BYPASS and MBIST_STATUS share that
   instruction register but show nothing at the ports until the next Capture-DR, so their own update edge is not
