@@ -5,10 +5,11 @@ Before design work began, the plan was checked by working concrete cases through
 and mode changes, and a recount of its budgets. Every fault below was shown with a failing case, and the plan was
 fixed for each. A second pass over the field-level decisions found rows 18 to 23.
 
-The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S22 and T1 to T31 are
+The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S24 and T1 to T33 are
 runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is one of the
 project's own checks in the test specification, section Project checks. Every testbench run, sign-off check and
-project check named here was last run in S22 and T31, one ``make signoff`` from a clean checkout at commit 3b128f7.
+project check named here was last run in S24 and T33, the ``make signoff SIGNOFF_FLAGS=--release`` of release
+1.0.1 from a clean checkout at commit 9931beb.
 
 The recount found these sound: the request, result and address field widths, the 28-cycle latency, the macro area of
 7,285 um2 a slice and the slice outline, the trie columns beside the keep-out, the pin counts against the edges, the
