@@ -64,7 +64,7 @@ doc-figures`` and ``make handoff`` built the hand-off set::
 Not checked
 -----------
 
-The release's DRC is sign-off's default draw. The further draws of seeds 2 to 9 ran on layouts that this release
-repeats (record Sign-off from a clean checkout, section DRC windows), and 110 of the slice's windows and 693 of the
-top's were drawn by none of the nine. The TAP's update edge of IDCODE, BYPASS and
+The release's DRC is sign-off's default draw. The further draws (seeds 2 to 21 of the slice, 2 to 13 of the top) ran
+on layouts that this release repeats (record Sign-off from a clean checkout, section DRC windows), and 97 of the
+slice's windows and 616 of the top's were drawn by none of them. The TAP's update edge of IDCODE, BYPASS and
 MBIST_STATUS is not seen at the ports.

@@ -271,7 +271,36 @@ window lists of seeds 2 and 3 above, the slice's nine draws cover 82 of its 192 
 its 16 window columns (2, 3, 7, 8, 12 and 13), and the other ten columns are drawn seldom. In the top it keeps
 returning to the spine, whose six rows of windows (y 116.7 to 175.1 um) are covered by 289 of their 306 windows,
 and the windows over the slices are drawn seldom. With 3 jobs each, a top seed took 47 to 74 minutes, depending on
-what else ran, and a slice seed 7 to 8. The other 110 windows of the slice and 693 of the top were not checked.
+what else ran, and a slice seed 7 to 8.
+
+Because the draw returns to the same windows, more seeds add few. Seeds 10 to 13 of the top and 10 to 21 of the slice
+were run in the same checkout as ``make drc-top-N`` and ``make drc-slice-N``, four top seeds at a time beside one
+slice seed, each with 3 jobs::
+
+    drc_windows: seed10: 39 windows drawn, drc pass, 0 violations, 25820 markers of stock rules not judged
+    drc_windows: seed11: 39 windows drawn, drc pass, 0 violations, 24746 markers of stock rules not judged
+    drc_windows: seed12: 39 windows drawn, drc pass, 0 violations, 26328 markers of stock rules not judged
+    drc_windows: seed13: 39 windows drawn, drc pass, 0 violations, 24085 markers of stock rules not judged
+    drc_windows: seed14: 39 windows drawn, drc pass, 0 violations, 25401 markers of stock rules not judged
+    drc_windows: seed15: 39 windows drawn, drc pass, 0 violations, 24559 markers of stock rules not judged
+    drc_windows: seed16: 39 windows drawn, drc pass, 0 violations, 23906 markers of stock rules not judged
+    drc_windows: seed17: 39 windows drawn, drc pass, 0 violations, 25844 markers of stock rules not judged
+    drc_windows: seed18: 39 windows drawn, drc pass, 0 violations, 25767 markers of stock rules not judged
+    drc_windows: seed19: 39 windows drawn, drc pass, 0 violations, 22660 markers of stock rules not judged
+    drc_windows: seed20: 39 windows drawn, drc pass, 0 violations, 25442 markers of stock rules not judged
+    drc_windows: seed21: 39 windows drawn, drc pass, 0 violations, 26036 markers of stock rules not judged
+    drc_windows: 94 windows drawn by 19 runs together
+
+    drc_windows: seed10: 306 windows drawn, drc pass, 0 violations, 428153 markers of stock rules not judged
+    drc_windows: seed11: 306 windows drawn, drc pass, 0 violations, 433961 markers of stock rules not judged
+    drc_windows: seed12: 306 windows drawn, drc pass, 0 violations, 432093 markers of stock rules not judged
+    drc_windows: seed13: 306 windows drawn, drc pass, 0 violations, 439002 markers of stock rules not judged
+    drc_windows: 914 windows drawn by 13 runs together
+
+The slice's last line counts seeds 1 and 4 to 21. With seeds 2 and 3, its 21 draws cover 95 of its 192 windows, 65 of
+them in the six columns above. The top's 13 draws cover 914 of its 1,530, 294 of the 306 over the spine. None found
+a violation. A top seed took about 50 minutes and a slice seed about 5. The other 97 windows of the slice and 616 of
+the top were not checked.
 
 Not checked
 -----------
@@ -279,4 +308,5 @@ Not checked
 The first three runs built neither ``make check-models`` nor the hand-off set from their builds. The fourth did,
 after the run, with ``make handoff-constraints check-models doc-figures handoff`` (models within 1.3 ps, 52 files in
 the hand-off's MANIFEST). The slice's DRC draws of seeds 2 and 3 stand on S20's GDS, which S21 and S22 rebuilt with the
-same sign-off figures, and 693 of the top's windows and 110 of the slice's were drawn by none of the nine seeds.
+same sign-off figures, and 616 of the top's windows and 97 of the slice's were drawn by none of the seeds (13 of the top, 21 of
+the slice).

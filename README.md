@@ -87,16 +87,18 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- Sign-off's DRC draws about a fifth of each die's windows, and further seeds draw others. Nine draws of each level
-  on the released layouts found no violation and covered 82 of the slice's 192 windows and 837 of the top's 1,530,
-  with 289 of the 306 windows over the spine (run record Sign-off from a clean checkout, section DRC windows). The
-  draw keeps returning to the same windows, and the other 110 and 693 were not checked.
+- Sign-off's DRC draws about a fifth of each die's windows, and further seeds draw others. On the released layouts,
+  21 draws of the slice and 13 of the top found no violation and covered 95 of the slice's 192 windows and 914 of the
+  top's 1,530, with 294 of the 306 windows over the spine (run record Sign-off from a clean checkout, section DRC
+  windows). The draw keeps returning to the same windows, and the other 97 and 616 were not checked.
 - The TAP's update on the falling edge of `tck` is checked at the ports for MBIST_START in Update-DR and, through the
   reset bypass that test mode opens, for SCAN_MODE in Update-IR. IDCODE, BYPASS and MBIST_STATUS share that
   instruction register but show nothing at the ports until the next Capture-DR, so their own update edge is not
   seen there.
 - The top's abstract encloses each slice keep-out on every layer, and the block has no pin for the monitor that the
   keep-out holds; the integration notes say so.
+- Shift timing in OpenSTA needs a copy of the kit's sequential Liberty with the clock gate's fall-arc condition
+  removed. The integration notes give the edit, but the hand-off set does not carry the edited copies.
 - The top's sign-off configuration needs the bump feed points that `make top-power-sources` writes from the placed
   top, so CI places the top before its function run.
 - The top's setup margin fell from +38.3 to +15.8 ps with the full adder barred. Its worst path runs from `req1_valid`
