@@ -20,12 +20,15 @@ EQ_LIST = [$(subst $(EQ_SPACE),$(EQ_COMMA)$(EQ_SPACE),$(strip $(foreach file,$(1
 EQ_MATCH_free := "mode: replace"
 EQ_MATCH_paired := "registers: paired" "polarity: either" "controls: plain" "control_rule: off"
 
-.PHONY: eqcheck-slice
+# Lines of the log that the CI step prints
+EQUIVALENCE_LINES := ^(Verdict|eqcheck: (exit|proving))
+
+.PHONY: equivalence-slice
 
 # eqcheck refuses a path through a symbolic link (build/ is one) and inputs in its working folder, so it runs in
 # the real folder with its inputs one folder below. The scan outputs are taken off both sides and scan_en is held
 # at 0, because the chains exist only in the layout.
-eqcheck-slice: $(EQ_PLACED_DEF) $(SLICE_NETLIST)
+equivalence-slice: $(EQ_PLACED_DEF) $(SLICE_NETLIST)
 	$(if $(EQ_MATCH_$(EQ_REGISTERS)),,$(error EQ_REGISTERS is free or paired, not $(EQ_REGISTERS)))
 	@rm -rf $(EQ_WORK)
 	@mkdir -p $(EQ_WORK)/in
