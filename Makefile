@@ -254,10 +254,10 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
 CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
-  eqcheck early-slice early-top slice-floorplan slvt checks-selftest
+  equivalence early-slice early-top slice-floorplan slvt checks-selftest
 CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .PHONY: ci ci-gate $(addprefix ci-,$(CI_STEPS))
 
@@ -335,10 +335,10 @@ ci-gate-selftest: ci-slice-place $(CI_GATE_LIBS)
 	  --lef $(CHECK_LEFS) --lib $(CI_GATE_LIBS) --out $(CI_WORK)/gate_cases --openroad $(OPENROAD) --jobs 3,^gate_cases)
 
 # Placed netlist against the RTL, with registers matched freely and then one to one
-ci-eqcheck: ci-slice-place
-	$(call CI_STEP,eqcheck,$(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck EQ_THREADS=2 && \
-	  $(MAKE) --no-print-directory -j1 eqcheck-slice EQ_WORK=$(CI_WORK)/eqcheck_paired EQ_THREADS=2 EQ_REGISTERS=paired,\
-	  ^(Verdict|eqcheck: (exit|proving)))
+ci-equivalence: ci-slice-place
+	$(call CI_STEP,equivalence,$(MAKE) --no-print-directory -j1 equivalence-slice EQ_WORK=$(CI_WORK)/equivalence \
+	  EQ_THREADS=2 && $(MAKE) --no-print-directory -j1 equivalence-slice EQ_WORK=$(CI_WORK)/equivalence_paired \
+	  EQ_THREADS=2 EQ_REGISTERS=paired,$(EQUIVALENCE_LINES))
 
 # Early sign-off: the slice on its placed layout, the top on its synthesized netlist
 ci-early-slice: ci-slice-place $(SRAM_POWER_VIEWS)

@@ -1,6 +1,6 @@
 # Equivalence of the placed slice with its RTL
 
-EQ_WORK ?= build/ci/eqcheck
+EQ_WORK ?= build/ci/equivalence
 EQ_PLACED_DEF ?= $(SLICE_WORK)/def/3_place.def
 EQ_STAGES ?= $(SLICE_WORK)/synth/stages
 EQ_THREADS ?= 4
