@@ -112,11 +112,14 @@ DOC_TOP_RUN ?= T31
 DOC_SIM_LOGS ?= build/signoff_steps
 DOC_SIM_TARGETS := sim-scan-slice sim-scan-top sim-mbist-slice sim-mbist-top
 DOC_FIGURE_INPUTS = $(SLICE_VIEWS)/rlu_slice.lef $(SLICE_FINAL)/rlu_slice.def $(TOP_FINAL)/rlu_top.def \
-  $(CHAIN_WORK)/rlu_slice_chains.json $(CHAIN_WORK)/rlu_top_chains.json $(PORT_SDC) scripts/doc_figures.py
+  $(CHAIN_WORK)/rlu_slice_chains.json $(CHAIN_WORK)/rlu_top_chains.json $(PORT_SDC) scripts/doc_figures.py \
+  scripts/corridors.py flow/rlu_top/monitor.mk
 DOC_FIGURES = $(PYTHON) scripts/doc_figures.py --slice-run $(DOC_SLICE_RUN) --top-run $(DOC_TOP_RUN) \
   --slice-lef $(SLICE_VIEWS)/rlu_slice.lef --slice-def $(SLICE_FINAL)/rlu_slice.def --top-def $(TOP_FINAL)/rlu_top.def \
   --top-floorplan $(TOP_FLOORPLAN)/floorplan.json --ports $(PORT_WORK) --model-bound $(MODEL_BOUND_PS) \
   --slice-chains $(CHAIN_WORK)/rlu_slice_chains.json --top-chains $(CHAIN_WORK)/rlu_top_chains.json \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/rlu_slice.lef --monitor-start-def $(TOP_FINAL)/rlu_top.def \
+  --monitor-settings flow/rlu_top/monitor.mk \
   $(foreach target,$(DOC_SIM_TARGETS),--sim-log $(target)=$(DOC_SIM_LOGS)/$(target).log)
 
 .PHONY: doc-figures

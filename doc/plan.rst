@@ -307,8 +307,8 @@ The top is two rows of three slices around a horizontal spine of shared logic. T
 ports facing down and the bottom row MX with its ports facing up, so every keep-out is at an outer corner of the die.
 Channels between slices and between a slice and the west or east die edge are 10 um, rounded up to the site grid
 (10.368 um), and the specification allows 12 um. The channels between a slice row and the north or south die edge
-carry no wire along them and hold only the scan inputs' rows (below), so they are 4.32 um (16 rows), and the height
-that they give up goes to the spine within the fixed outline.
+hold no cells but the scan inputs' rows (below), so they are 4.32 um (16 rows), and the height that they give up goes
+to the spine within the fixed outline.
 
 The spine height follows from the horizontal wires at its busiest cut, just west of the centre.
 
@@ -351,6 +351,54 @@ issue register reaches its slice in one cycle. Through global placement each por
 it, is held in the outer 15% of the spine, because the placer otherwise pulled both port ends towards the centre and
 the paths from ``rspP_ready`` missed. The centre units have no region, since one spread them over its whole width and
 their loops missed.
+
+Monitor access
+~~~~~~~~~~~~~~
+
+The chip places its process and voltage monitor in the keep-out beside each slice. It must be able to place the
+monitor anywhere in the 15 x 15 um keep-out, connect its VDD and VSS to the block's grid within the keep-out, and
+route its signals to the nearest die edge without meeting a cell, wire or via of the block. The specification does
+not size the monitor's interface, so each keep-out is given room for 16 signals, an allowance that the chip must
+confirm against its own monitor.
+
+Every keep-out lies at an outer corner of its slice, 4.32 um from the north die edge in the top row and from the
+south die edge in the mirrored bottom row, while the scan pins and their input rows stand 61 um further west
+(x 71.388 to 88.560 um for the west slices). The corridor carries the keep-out's own width straight to that die edge,
+so it is 15 x 4.32 um and the chip's router enters it from outside the block. It is kept free on M2, M3 and M5. M3
+and M5 are the vertical layers among M2 to M6 and run towards the edge, and M2 is free there because the edge channel
+has no rows beside the keep-outs. M4 and M6 stay the block's. Between the scan input rows and the slices' corners
+the scan inputs' nets run along the edge channel on M4 and M6 to the points where they climb to M7 over their slice,
+and M6 also carries the edge channel's VDD and VSS pair (y 289.770 to 290.442 um in the north, 1.140 to 1.812 um in
+the south). Freeing M4 or M6 would cut that pair, which carries the scan input rows to M7, and move the climbing
+points of up to nine nets a corridor.
+
+.. include:: figures/monitor_corridors.rst
+
+The first table gives each corridor in the released layout, the tracks that a wire of the layer's width can use
+in it with a spacing to spare at both sides (across the corridor on M3 and M5, along it on M2), and the block's nets
+that now have a shape in it on M2, M3 or M5. Three scan input nets climb from M4 to M6 through an M5 stub inside a
+corridor: ``net351`` and ``net384`` (``scan_in[1]`` and ``scan_in[6]`` into ``u_slice_0``) and ``net365``
+(``scan_in[32]`` into ``u_slice_4``). Each corridor holds far more than 16 tracks on each layer, so the allowance can
+grow without changing the corridor.
+
+The access is added by a metal-only ECO on the released top's final database, after its slew and hold ECOs. It
+blocks M2, M3 and M5 over each corridor, removes the wires of the three nets and routes them again incrementally,
+so that they climb outside the corridors, and changes nothing else. No cell is added, removed, resized or moved,
+and no strap, via array or fill cell changes. The ECO therefore reroutes three nets at most, all of them scan
+inputs, whose paths are timed only in shift at 100 MHz. The ECO's sign-off configuration holds it to that count.
+
+Five M7 straps of the top's grid cross each keep-out from edge to edge, 0.544 um wide and 2.7 um apart with VDD
+and VSS alternating (the second table). The abstract gives the part of each strap over the keep-out as a pin shape
+of its net, and the chip drops V6 vias from it onto the monitor's own M6 inside the keep-out. The straps are fed
+from the M8 and M9 mesh as before, so the ECO leaves the grid and the top's IR drop as they are, and the monitor's
+own current adds to them.
+
+In each corridor the chip must keep to M2, M3 and M5, with V2 between M2 and M3. The block has wires on M4 and M6 to
+M9 there: the scan input nets on M4, M6 and M7, the supply pair on M6, the M7 straps, an M8 strap in the top row
+(y 287.123 to 289.123 um) and the M9 straps. The abstract blocks M1, M4 and M6 to M9 over each corridor, blocks
+every layer elsewhere outside the keep-outs, and leaves the keep-outs open on M1 to M6. The block's wires keep their
+spacing from the corridor's edges, because the router treats the routing blockage as metal, so a chip wire that
+keeps its spacing from the abstract's obstructions also keeps it from the block.
 
 Clocks
 ------

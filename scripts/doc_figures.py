@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_files import CheckError, read_def  # noqa: E402
+import corridors  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
 # A gap wider than this between neighbouring pins on an edge starts a new pin group
@@ -177,6 +178,37 @@ def bumps(args, run):
     return "\n".join(lines)
 
 
+def monitor_corridors(args, run):
+    settings = corridors.read_settings(args.monitor_settings)
+    layers = settings["MONITOR_CORRIDOR_LAYERS"].split()
+    supply = settings["MONITOR_SUPPLY_LAYER"]
+    _, _, found = corridors.survey(args.monitor_start_def, args.lef, layers, supply)
+    rows = []
+    others = []
+    for name, corridor in found.items():
+        x0, y0, x1, y1 = corridor["box"]
+        crossing = sorted({net for layer in layers for net in corridor["nets"].get(layer, [])})
+        rows.append((f"``{name}``", corridor["side"], f"{um(x0)} to {um(x1)}", f"{um(y0)} to {um(y1)}",
+                     ", ".join(str(corridor["tracks"][layer]) for layer in layers),
+                     ", ".join(f"``{net}``" for net in crossing) or "none"))
+        kept = []
+        for layer in sorted(set(corridor["nets"]) | set(corridor["supplies"]), key=lambda name: (len(name), name)):
+            if layer in layers or not layer.startswith("M"):
+                continue
+            signals = len(corridor["nets"].get(layer, []))
+            supplies = " and ".join(corridor["supplies"].get(layer, []))
+            count = f"{signals} net{'s' if signals > 1 else ''}" if signals else ""
+            kept.append(f"{layer} " + ", ".join(part for part in (count, supplies) if part))
+        straps = ", ".join(f"{net} {um(box[0])}" for net, box in corridor["straps"])
+        others.append((f"``{name}``", "; ".join(kept), straps))
+    lines = [f".. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run {run}.", "",
+             table(["Keep-out of", "Side", "Corridor x (um)", "Corridor y (um)",
+                    f"Tracks on {', '.join(layers)}", f"Nets on {', '.join(layers)}"], rows), "",
+             table(["Keep-out of", "The block's wires in the corridor on other layers",
+                    f"{supply} supply straps over the keep-out, x (um)"], others), ""]
+    return "\n".join(lines)
+
+
 def top_pins(args, run):
     design = read_def(args.top_def, want_routing=False)
     die = design.die
@@ -314,6 +346,9 @@ def main():
     parser.add_argument("--sim-log", action="append", default=[], metavar="TARGET=LOG")
     parser.add_argument("--sim-lines", type=int, default=4, help="closing lines quoted from each log")
     parser.add_argument("--model-bound", type=float, required=True, help="the model check's bound in ps")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and slice LEFs")
+    parser.add_argument("--monitor-start-def", required=True, help="the released top's final DEF, the ECO's start")
+    parser.add_argument("--monitor-settings", required=True, help="the monitor ECO's settings")
     parser.add_argument("--compare", help="folder of committed tables that must equal the ones written")
     args = parser.parse_args()
 
@@ -325,6 +360,7 @@ def main():
         "top_outline.rst": lambda: top_outline(args, args.top_run),
         "bumps.rst": lambda: bumps(args, args.top_run),
         "top_pins.rst": lambda: top_pins(args, args.top_run),
+        "monitor_corridors.rst": lambda: monitor_corridors(args, args.top_run),
         "port_arrivals.rst": lambda: arrivals(args, runs),
         "model_check.rst": lambda: model_check(args, runs),
         "slice_chains.rst": lambda: chains(args, "rlu_slice", args.slice_chains, args.slice_run),
