@@ -161,3 +161,11 @@ handoff-selftest: $(PORT_RUNS) $(PORT_WORK)/rlu_slice_func_SS.sdc $(SLICE_VIEWS)
 	  $(SRAM_POWER_VIEWS) --odb $(PORT_SLICE_SIGNOFF)/layout/final.odb --spef $(PORT_SLICE_SIGNOFF)/parasitics/SS.spef \
 	  --top-gds $(TOP_FINAL)/rlu_top.gds --top-def $(TOP_FINAL)/rlu_top.def --slice-gds $(SLICE_VIEWS)/rlu_slice.gds \
 	  --out build/handoff_cases
+
+.PHONY: shift-liberty-selftest
+
+# The shift Liberty edit on a small library of two clock gates, and on bad copies of it, each of which must fail
+SHIFT_LIBERTY_CASES ?= build/shift_liberty_cases
+
+shift-liberty-selftest:
+	$(PYTHON) tests/cases/shift_liberty/selftest.py --out $(SHIFT_LIBERTY_CASES)

@@ -187,8 +187,8 @@ Project checks
 --------------
 
 Each check below prints its items as it runs, exits non-zero on any miss, and is shown to fail on a bad input by one
-of the self-test targets (``make sim-selftest`` or ``make check-selftest``) or, where the last column says so, by
-hand. A missing input file fails the check.
+of the self-test targets (``make sim-selftest``, ``make check-selftest`` or ``make shift-liberty-selftest``) or,
+where the last column says so, by hand. A missing input file fails the check.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,12 @@ hand. A missing input file fails the check.
      - ``check-flat-timing``
      - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (by hand, run
        record Flat timing of the whole hierarchy)
+   * - Shift Liberty
+     - Every clock gate of each sequential library loses the held-open condition of exactly one fall arc from
+       ``CLK``, and the rest of the file is copied unchanged
+     - the copies that ``check-flat-timing``, ``handoff-constraints`` and the CI gate read
+     - a library without a clock gate, a library already edited, a library with one of two gates edited, a missing
+       library
    * - Port constraints
      - Each mode's constraints, written with the clock arrivals as numbers, time every port of the signed-off layout
        exactly as the committed constraints do, and the session gives sign-off's worst slack
