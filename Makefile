@@ -310,15 +310,13 @@ ci-top-place: ci-slice-place
 	$(call CI_STEP,top-place,$(MAKE) --no-print-directory -j1 slice-views NUM_CORES=$(CI_THREADS) && \
 	  $(MAKE) --no-print-directory -j1 top-power-sources TOP_THREADS=$(CI_THREADS),^(synth:|worst|tns|overflow|sources:))
 
-# Take the clock gate's held-open fall arc condition off a copy of the sequential Liberty. With it, the timer passes
-# no rising edge through a gate whose test enable is held at 1 in shift, and leaves that gate's registers unclocked.
+# Take the clock gate's held-open fall arc condition off a copy of the sequential Liberty, with the script that the
+# hand-off set ships. With the condition, the timer passes no rising edge through a gate whose test enable is held
+# at 1 in shift, and leaves that gate's registers unclocked.
 CI_GATE_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(CI_WORK)/liberty/$(notdir $(lib)),$(lib)))
 
-$(CI_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
-	@mkdir -p $(@D)
-	@sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}' $< > $@
-	@if cmp -s $< $@; then echo "ci: no clock gate arc freed in $@"; rm $@; exit 1; fi
-	@echo "ci: clock gate fall arcs freed in $@"
+$(CI_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/shift_liberty.py
+	@$(PYTHON) scripts/shift_liberty.py --kit $< --out $(@D)
 
 # Flow gate in each mode: constraints matched and complete, macros legal, supplies connected
 CI_GATE = SIGNOFF_MODE=$(1) FLOW_GATE_DEF=$(CI_PLACED_DEF) FLOW_GATE_SDC=$(SLICE_SDC) FLOW_GATE_LEFS="$(CHECK_LEFS)" \
@@ -387,10 +385,8 @@ FLAT_CELL_LIBS_SS := $(foreach lib,$(SYNTH_CELL_LIBS),$(if $(findstring _SEQ_,$(
 FLAT_CELL_LIBS_FF := $(subst _SS_,_FF_,$(FLAT_CELL_LIBS_SS))
 FLAT_SEQ_LIBS := $(filter $(FLAT_WORK)/%,$(FLAT_CELL_LIBS_SS) $(FLAT_CELL_LIBS_FF))
 
-$(FLAT_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
-	@mkdir -p $(@D)
-	sed '/timing_type : combinational_fall;/{n;s/^ *when : "(ENA) + (!ENA \* SE)";$$//}' $< > $@
-	@cmp -s $< $@ && { echo "flat_timing: no clock gate arc changed in $@"; rm $@; exit 1; } || true
+$(FLAT_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/shift_liberty.py
+	$(PYTHON) scripts/shift_liberty.py --kit $< --out $(@D)
 
 .PHONY: check-flat-timing $(FLAT_SESSIONS)
 
