@@ -85,6 +85,7 @@ HANDOFF_MAP := \
   rlu_top/rlu_top_pin_order.cfg=flow/rlu_top/pin_order.cfg \
   rlu_top/rlu_top_chains.json=$(CHAIN_WORK)/rlu_top_chains.json \
   $(foreach file,$(PORT_SDC),constraints/$(notdir $(file))=$(file)) \
+  scripts/shift_liberty.py=scripts/shift_liberty.py \
   $(foreach file,$(HANDOFF_DOC),doc/$(patsubst doc/%,%,$(file))=$(file))
 HANDOFF_SOURCES = $(foreach entry,$(HANDOFF_MAP),$(lastword $(subst =, ,$(entry))))
 

@@ -139,11 +139,23 @@ kit's four SRAM libraries for the slice, then the level's netlist, its parasitic
 corner. The constraints match every object that they name. Sign-off times recovery, removal and clock gating checks,
 so enable them if your timer does not by default.
 
-For shift you must first edit a copy of each SEQ library. In every clock gate (``ICGx*``) the falling arc from
+For shift you must read edited copies of the SEQ libraries. In every clock gate (``ICGx*``) one falling arc from
 ``CLK`` to ``GCLK`` carries the condition ``when : "(ENA) + (!ENA * SE)";``. In shift the test enable is held at 1,
 and with that condition OpenSTA passes no rising edge through the gate, so every register behind a clock gate is
-left unclocked and its hold checks disappear. Delete that line from each such arc, as the project's own timing
-sessions do in every mode.
+left unclocked and its hold checks disappear. The set's ``scripts/shift_liberty.py`` writes the copies from your kit
+with that line blanked in each clock gate and the rest of each file unchanged, as the project's own timing
+sessions read them in every mode. It needs Python 3 alone. Run it from the set's folder with your kit's NLDM folder,
+and it writes the nine SEQ libraries (RVT, LVT and SLVT at SS, TT and FF) into ``shift_liberty``.
+
+::
+
+    python3 scripts/shift_liberty.py --kit PLATFORM/lib/NLDM --out shift_liberty
+
+``PLATFORM`` is the kit's ``asap7`` folder (``$FLOW_HOME/platforms/asap7`` in OpenROAD-flow-scripts). You can also
+name the library files, plain or compressed, in place of the folder. The script prints the clock gates and edited
+arcs of each library, 10 of each in every SEQ library of the kit. It fails and writes no copy of a library that is
+missing, that has no clock gate, or in which a clock gate does not have exactly one such arc, as in a copy that was
+edited already. Then read ``shift_liberty/asap7sc7p5t_SEQ_*`` in place of the kit's SEQ libraries.
 
 OpenSTA 3.1.0 gave these results on the hand-off set of runs S23 and T32, one session per row. Function, MBIST and
 capture were timed with the libraries as installed, and shift with the edited SEQ libraries and once more with the
@@ -255,6 +267,7 @@ File in ``build/handoff``                  Content                              
 ``constraints/LEVEL_MODE_CORNER.sdc``      each level's constraints in each of ``func``,       ``handoff-constraints``
                                            ``mbist``, ``shift`` and ``capture`` at SS and FF,
                                            with the clock arrivals resolved
+``scripts/shift_liberty.py``               the SEQ library edit for shift timing               committed
 ``doc/``                                   this page, the design plan, the interface and test  committed
                                            specifications and the tables that they include
 =========================================  ==================================================  =====================

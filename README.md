@@ -98,7 +98,9 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 - The top's abstract encloses each slice keep-out on every layer, and the block has no pin for the monitor that the
   keep-out holds; the integration notes say so.
 - Shift timing in OpenSTA needs a copy of the kit's sequential Liberty with the clock gate's fall-arc condition
-  removed. The integration notes give the edit, but the hand-off set does not carry the edited copies.
+  removed. The hand-off set of release 1.0.1 carries no tool for it. `make handoff` now adds
+  `scripts/shift_liberty.py`, which writes the copies from the integrator's kit, and the integration notes give its
+  command line.
 - The top's sign-off configuration needs the bump feed points that `make top-power-sources` writes from the placed
   top, so CI places the top before its function run.
 - The top's setup margin fell from +38.3 to +15.8 ps with the full adder barred. Its worst path runs from `req1_valid`
