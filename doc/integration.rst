@@ -135,9 +135,11 @@ Timing the block
 
 Either level can be timed from the hand-off set and the kit alone. Read the kit's NLDM libraries of the corner (AO,
 INVBUF, OA, SEQ and SIMPLE, each in RVT, LVT and SLVT), then the slice's model of the same corner for the top or the
-kit's four SRAM libraries for the slice, then the level's netlist, its parasitics and the constraints of the mode and
-corner. The constraints match every object that they name. Sign-off times recovery, removal and clock gating checks,
-so enable them if your timer does not by default.
+kit's four SRAM macro libraries for the slice (``fakeram_32x46.lib``, ``fakeram7_128x64.lib``, ``fakeram_256x64.lib``
+and ``fakeram7_256x34.lib``, which have one corner for all three), then the level's netlist, its parasitics and the
+constraints of the mode and corner. The constraints match every object that they name. Sign-off times recovery,
+removal and clock gating checks, so enable them if your timer does not by default. OpenSTA reports three drivers of
+the slice without parasitics. Their nets have no load, so they need none.
 
 For shift you must read edited copies of the SEQ libraries. In every clock gate (``ICGx*``) one falling arc from
 ``CLK`` to ``GCLK`` carries the condition ``when : "(ENA) + (!ENA * SE)";``. In shift the test enable is held at 1,
@@ -171,6 +173,9 @@ Level           Mode     Corner  Setup (ps)  Hold (ps)  With the libraries as in
 ``rlu_top``     shift    FF      +2,896.9    +6.1       8,884 unconstrained endpoints, hold +6.1 ps
 ``rlu_top``     capture  FF      +2,896.9    +6.1       no unconstrained endpoint
 ==============  =======  ======  ==========  =========  ===============================================
+
+The set of release 1.0.1 (runs S24 and T33) gives the same figures in both shift rows, with the copies that
+``scripts/shift_liberty.py`` writes and with the installed libraries.
 
 The worst setup path of the top is ``req1_valid`` into ``u_port_end_1.result_count[5]``, and the core reset's
 recovery check at ``u_port_end_1.rsp_valid`` has +239.2 ps in function at SS (run T32).
