@@ -114,6 +114,7 @@ $(SRAM_POWER_VIEWS) &: flow/sram_power_views.py
 
 # Top level: synthesis with the slice as a black box, floorplan, placement, pictures and bump feed points
 include flow/rlu_top/rlu_top.mk
+include flow/rlu_top/rlu_top_monitor.mk
 
 # Netlist simulations: scan shift, four-state reset and MBIST
 include tools/sim.mk

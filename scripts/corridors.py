@@ -84,46 +84,49 @@ def tracks(path):
     return found
 
 
-def free_tracks(track_list, layer, axis, low, high, width):
-    """Tracks of one direction whose wire of the layer's width lies between two edges with a spacing to spare."""
-    margin = width / 2 + width
+def free_tracks(track_list, layer, axis, low, high, width, spacing):
+    """Tracks of one direction whose wire of the layer's width keeps the spacing from both edges."""
+    margin = width / 2 + spacing
     places = {round(start + index * step, 4) for start, count, step in track_list.get((layer, axis), ())
               for index in range(count)}
     return sum(1 for place in places if low + margin - EPSILON <= place <= high - margin + EPSILON)
 
 
-def directions(lef_paths):
-    """Each routing layer's preferred direction, from the technology LEF."""
+def layer_rules(lef_paths):
+    """Each routing layer's preferred direction and its widest spacing, which the technology LEF asks from an
+    obstruction (USEMINSPACING OBS OFF), from the technology LEF."""
     found = {}
     for path in lef_paths:
         for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1\b", Path(path).read_text(), re.M | re.S):
             direction = re.search(r"^\s*DIRECTION (HORIZONTAL|VERTICAL)", body, re.M)
-            if direction:
-                found[name] = direction.group(1)
+            if not direction:
+                continue
+            body = re.sub(r'PROPERTY LEF58\w+ ".*?" ;', "", body, flags=re.S)
+            spacings = [float(value) for value in re.findall(r"^\s*SPACING ([0-9.]+)", body, re.M)]
+            for table in re.findall(r"SPACINGTABLE(.*?);", body, re.S):
+                for row in re.findall(r"WIDTH ([0-9.]+) ([0-9. ]+)", table):
+                    spacings += [float(value) for value in row[1].split()]
+            if not spacings:
+                raise CheckError(f"{path}: layer {name} gives no spacing")
+            found[name] = (direction.group(1), max(spacings))
     return found
 
 
-def straps(data, lef, box, layer):
-    """Supply straps on one layer that cross a box from edge to edge, as (net, box clipped to it)."""
+def straps(data, box, layer):
+    """Supply straps on one layer that meet a box, each clipped to it, as (net, box)."""
     found = []
     for net, statement in data.special_text.items():
         for shape_layer, shape in routed_shapes(statement, data.units, {}, None):
-            if shape_layer != layer:
-                continue
-            vertical = shape[3] - shape[1] > shape[2] - shape[0]
-            if vertical and box[0] - EPSILON <= shape[0] and shape[2] <= box[2] + EPSILON and \
-                    shape[1] <= box[1] + EPSILON and shape[3] >= box[3] - EPSILON:
-                found.append((net, (shape[0], box[1], shape[2], box[3])))
-            elif not vertical and box[1] - EPSILON <= shape[1] and shape[3] <= box[3] + EPSILON and \
-                    shape[0] <= box[0] + EPSILON and shape[2] >= box[2] - EPSILON:
-                found.append((net, (box[0], shape[1], box[2], shape[3])))
-    return sorted(found, key=lambda strap: strap[1])
+            clipped = (max(shape[0], box[0]), max(shape[1], box[1]), min(shape[2], box[2]), min(shape[3], box[3]))
+            if shape_layer == layer and clipped[2] - clipped[0] > EPSILON and clipped[3] - clipped[1] > EPSILON:
+                found.append((net, tuple(round(value, 4) for value in clipped)))
+    return sorted(set(found), key=lambda strap: strap[1])
 
 
 def survey(def_path, lef_paths, layers, supply_layer=None):
     """Corridors of a top layout, with every net that has a shape in one, by layer."""
     lef = read_lef(lef_paths)
-    preferred = directions(lef_paths)
+    rules = layer_rules(lef_paths)
     data = read_def(def_path)
     vias = dict(lef.via_layers) | data.vias
     track_list = tracks(def_path)
@@ -138,14 +141,15 @@ def survey(def_path, lef_paths, layers, supply_layer=None):
         corridor["tracks"] = {}
         for layer in layers:
             width = lef.widths.get(layer)
-            if width is None or layer not in preferred:
+            if width is None or layer not in rules:
                 raise CheckError(f"layer {layer} has no width or direction in the technology LEF")
 
             # Count the tracks of the layer's own direction, across the corridor or along it
-            along = "X" if preferred[layer] == "VERTICAL" else "Y"
+            direction, spacing = rules[layer]
+            along = "X" if direction == "VERTICAL" else "Y"
             low, high = (x0, x1) if along == "X" else (y0, y1)
-            corridor["tracks"][layer] = free_tracks(track_list, layer, along, low, high, width)
-        corridor["straps"] = straps(data, lef, corridor["keepout"], supply_layer) if supply_layer else []
+            corridor["tracks"][layer] = free_tracks(track_list, layer, along, low, high, width, spacing)
+        corridor["straps"] = straps(data, corridor["keepout"], supply_layer) if supply_layer else []
     for kind, statements, widths in (("nets", data.net_text, lef.widths), ("supplies", data.special_text, None)):
         for net, statement in statements.items():
             if not re.search(r"\+\s*(ROUTED|FIXED|COVER)\b", statement):

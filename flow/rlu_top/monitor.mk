@@ -8,3 +8,6 @@ export MONITOR_SUPPLY_LAYER = M7
 
 # Signals that each corridor must carry, an allowance for the monitor's interface
 export MONITOR_SIGNALS = 16
+
+# Via layer under those straps, open in the abstract only beneath them
+export MONITOR_SUPPLY_CUT = V6
