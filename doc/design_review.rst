@@ -3,7 +3,9 @@ Design review
 
 Before design work began, the plan was checked by working concrete cases through it: normal traffic, resets, errors
 and mode changes, and a recount of its budgets. Every fault below was shown with a failing case, and the plan was
-fixed for each. A second pass over the field-level decisions found rows 18 to 23.
+fixed for each. A second pass over the field-level decisions found rows 18 to 23. The monitor access ECO of release
+1.1 was reviewed in the same way from the requirements and the plan before its scripts were written, and rows 33 to
+38 are its findings.
 
 The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S24 and T1 to T33 are
 runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is one of the
@@ -252,3 +254,50 @@ plan describes the design as changed.
      - minor
      - The stage registers bits 19:4 alone.
      - the one-to-one equivalence job in CI, ``+test=workload``
+   * - 33
+     - Six M7 straps meet each keep-out, not five: the sixth straddles its east edge (x 164.158 to 164.702 um against
+       the edge at 164.592 um beside ``u_slice_0``), and the scan input nets also cross every keep-out on M7. An
+       abstract built from the five whole straps would show the sixth and those nets neither as pins nor as
+       obstructions, and a chip via or wire there would short.
+     - moderate
+     - The ECO takes every strap shape that meets a keep-out, clipped to it, as a pin shape. The abstract keeps M7
+       blocked but for those shapes and blocks V6 over each keep-out except under them, so the chip's vias land on
+       the straps alone.
+     - the ECO's log (six straps at every keep-out), ``make check-top-floorplan`` on the ECO's layout and abstract
+   * - 34
+     - Only the corridors were to be checked. With M2, M3 and M5 blocked at y 0 to 4.32 um, the cheapest new climb of
+       ``net365`` is an M5 stub just above y 4.32 um, inside the keep-out of ``u_slice_4``, and three rerouted nets
+       would still pass.
+     - moderate
+     - The keep-outs stay blocked on M1 to M6 in the top's database during the ECO, and the ECO stops on any shape of
+       the block in a keep-out on M1 to M6 or in a corridor on M2, M3 and M5. The floorplan check holds both.
+     - the ECO's log, ``make check-top-floorplan`` and its bad copy with a wire moved into a corridor
+   * - 35
+     - The monitor's current has no budget, and the top reads 1.592% against its 1.8% share of the drop.
+     - moderate
+     - The plan gives each monitor 1 mW as an allowance, with an estimated 1.6 mV (0.23%) at a single tap. Sign-off's
+       IR analysis has no load at the keep-outs, so the chip's own analysis must include the monitors.
+     - none: the estimate is in the plan, section Monitor access, and the README lists it as open
+   * - 36
+     - Three rerouted nets were counted, but the router may move neighbours, and the plan said that the block's wires
+       keep their spacing from a corridor because the router treats the blockage as metal, which only the rerouted
+       nets ever saw.
+     - minor
+     - The ECO's sign-off compares every net of its layout with the released one and counts each changed net, so a
+       moved neighbour fails its goal of three. The plan gives the condition that holds: no shape of the block on M2,
+       M3 or M5 in a corridor, with the chip spacing from the abstract's obstructions as from wide metal.
+     - the ``frozen`` check and the ``nets_rerouted`` goal of the ECO's configuration
+   * - 37
+     - The plan kept M4 and M6 because freeing them would cut the supply pair that feeds the scan input rows. M4
+       carries no supply, and the pair is tapped by seven M7 straps over those rows.
+     - minor
+     - The plan keeps M4 and M6 because they run along the edge and carry the scan input nets and the pair.
+     - none needed: a wording fault
+   * - 38
+     - The corridor's M5 tracks were counted at the minimum spacing, where the LEF asks 0.072 um from an obstruction,
+       the Top section placed every keep-out at an outer corner of the die, and the corridors leave M5 density to
+       the chip unsaid.
+     - minor
+     - The tracks are counted on the layout's track grid with the obstruction spacing (310 on M5), the wording is
+       corrected, and the plan and the integration notes give the chip the density of M2, M3 and M5 there.
+     - ``make doc-figures``, whose tables ``make handoff`` holds to the build
