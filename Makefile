@@ -175,8 +175,12 @@ CHECK_TOP_NETLIST ?= $(TOP_PLACED)
 CHECK_SLICE_LEF = $(TOP_SLICE_VIEWS)/rlu_slice.lef
 CHECK_SLICE_ABSTRACT ?= $(SLICE_VIEWS)/rlu_slice.lef
 CHECK_TOP_ABSTRACT ?= $(TOP_VIEWS)/rlu_top.lef
+# The monitor access ECO's settings, which hold the top's layout and abstract to the corridors as well
+CHECK_TOP_MONITOR ?=
 
-.PHONY: check-slice-floorplan check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-selftest
+.PHONY: check-slice-floorplan check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-selftest \
+  check-monitor-selftest
+CHECK_MONITOR_JOBS ?= 3
 
 check-slice-floorplan:
 	$(PYTHON) scripts/check_floorplan.py slice $(CHECK_SLICE_DEF) flow/rlu_slice/config.mk --lef $(CHECK_LEFS) \
@@ -185,7 +189,8 @@ check-slice-floorplan:
 check-top-floorplan:
 	$(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP_DEF) flow/rlu_top/config.mk --lef $(CHECK_LEFS) \
 	  $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) --limits signoff/rlu_top.limits.toml \
-	  --block rlu_slice=$(CHECK_SLICE_NETLIST) --abstract $(CHECK_TOP_ABSTRACT)
+	  --block rlu_slice=$(CHECK_SLICE_NETLIST) --abstract $(CHECK_TOP_ABSTRACT) \
+	  $(if $(CHECK_TOP_MONITOR),--monitor $(CHECK_TOP_MONITOR))
 
 check-slvt:
 	$(PYTHON) scripts/slvt_share.py $(CHECK_SLICE_DEF) --lef $(CHECK_LEFS)
@@ -234,6 +239,12 @@ check-clocks-top-%:
 # Each check against the placed slice and a top from its floorplan generator, which must pass, and against bad
 # copies written by tests/cases/checks/make_cases.py, each of which must fail on the item it breaks
 CHECK_CLOCK_CASE_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(or $(findstring _SEQ_RVT_,$(lib)),$(findstring _INVBUF_RVT_,$(lib))),$(lib)))
+
+# The top's floorplan check with the monitor corridors, on the ECO's layout and abstract and on bad copies of them
+check-monitor-selftest: $(MON_FINAL)/rlu_top.def $(MON_VIEWS)/rlu_top.lef
+	$(PYTHON) tests/cases/monitor/selftest.py --def $(MON_FINAL)/rlu_top.def --abstract $(MON_VIEWS)/rlu_top.lef \
+	  --netlist $(CHECK_SLICE_NETLIST) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) \
+	  --settings flow/rlu_top/monitor.mk --out $(CHECK_WORK)/monitor_cases --jobs $(CHECK_MONITOR_JOBS)
 
 check-selftest:
 	$(PYTHON) tests/cases/checks/selftest.py --slice-def $(CHECK_SLICE_DEF) --generated $(SLICE_WORK)/floorplan \

@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from chain_balance import BALANCE_PCT, SCAN_IN, SCAN_OUT, Level, bit_index, judge, load_level  # noqa: E402
 from layout_files import (ORIENT_TO_DEF, CheckError, Verdict, component_box, net_connections,  # noqa: E402
                           netlist_from_def, overlap, read_def, read_lef, routed_shapes)
+import corridors  # noqa: E402
 
 ASPECT = 4 / 3
 ASPECT_TOLERANCE_PCT = 1.0
@@ -314,8 +315,9 @@ def uncovered(outline, holes, rects):
     return sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in pieces) / 1e6
 
 
-def check_abstract(path, master, keepouts, open_layers, blocked_layers, verdict):
-    """Each keep-out open in an abstract on the open layers, and the rest of its outline blocked."""
+def check_abstract(path, master, keepouts, open_layers, blocked_layers, verdict, openings=None):
+    """Each keep-out open in an abstract on the open layers, and the rest of its outline blocked but for the other
+    openings that are given by layer."""
     abstract = read_lef([path]).macros.get(master)
     if abstract is None:
         raise CheckError(f"{path} has no macro {master}")
@@ -337,12 +339,77 @@ def check_abstract(path, master, keepouts, open_layers, blocked_layers, verdict)
     gaps = {}
     for layer in blocked_layers:
         holes = list(keepouts.values()) if layer in open_layers else []
+        holes += (openings or {}).get(layer, [])
         area = uncovered(outline, holes, [rect for obs_layer, rect in abstract["obs"] if obs_layer == layer])
         if area > 0:
             gaps[layer] = area
     verdict.item(f"{label} blocks {blocked_layers[0]} to {blocked_layers[-1]} over the rest of its "
                  f"{width:.3f} x {height:.3f} um outline", not gaps,
                  ", ".join(f"{area:.3f} um2 open on {layer}" for layer, area in gaps.items()))
+
+
+def check_corridors(data, lef, settings_path, abstract, verdict):
+    """Each monitor corridor blocked and empty in the layout and open in the abstract, and each keep-out's supply
+    straps given as pins with the via layer under them open there alone. Returns the abstract's openings by layer."""
+    settings = corridors.read_settings(settings_path)
+    layers = settings["MONITOR_CORRIDOR_LAYERS"].split()
+    supply = settings["MONITOR_SUPPLY_LAYER"]
+    cut = settings.get("MONITOR_SUPPLY_CUT")
+    found = corridors.contents(data, lef, corridors.corridors(data, lef), layers, supply)
+    site_heights = {row["site"]: lef.sites[row["site"]][1] for row in data.rows}
+    pins = pin_shapes(abstract, data.design) if abstract else []
+    obs = read_lef([abstract]).macros[data.design]["obs"] if abstract else []
+    openings = {}
+    for name, corridor in found.items():
+        box = corridor["box"]
+        label = f"corridor of {name} to the {corridor['side']} edge at {fmt(box)}"
+
+        # Hold the layout's blockages, cells, rows and wires to the corridor
+        covered = {b["layer"] for b in data.blockages if b["kind"] == "routing" and covers(b["box"], box)}
+        missing = [layer for layer in layers if layer not in covered]
+        verdict.item(f"{label} covered by routing obstructions on {', '.join(layers)}", not missing,
+                     f"none on {', '.join(missing)}")
+        verdict.item(f"{len(corridor['instances'])} instances in the {label}", not corridor["instances"],
+                     ", ".join(corridor["instances"][:4]))
+        rows = [row["name"] for row in data.rows
+                if overlap((row["x"], row["y"], row["x"] + row["count_x"] * row["step_x"],
+                            row["y"] + site_heights[row["site"]]), box) > 0]
+        verdict.item(f"{len(rows)} rows in the {label}", not rows, ", ".join(rows[:4]))
+        hits = [f"{kind[:-1]} {net} on {layer}" for kind in ("nets", "supplies") for layer in layers
+                for net in corridor[kind].get(layer, [])]
+        verdict.item(f"{len(hits)} wires and vias on {', '.join(layers)} in the {label}", not hits,
+                     "; ".join(hits[:4]))
+        nets = sorted({net for net, _ in corridor["straps"]})
+        verdict.item(f"keep-out of {name} met by {len(corridor['straps'])} {supply} straps of {' and '.join(nets)}",
+                     len(nets) == 2, "a keep-out needs straps of both supplies")
+
+        # Follow the corridor and the straps into the abstract
+        if not abstract:
+            continue
+        blocked = sorted({layer for layer, rect in obs if layer in layers and overlap(rect, box) > 0})
+        entered = sorted({f"{pin} on {layer}" for pin, layer, rect in pins
+                          if layer in layers and overlap(rect, box) > 0})
+        verdict.item(f"abstract leaves the {label} open on {', '.join(layers)}", not blocked and not entered,
+                     "; ".join(([f"blocked on {', '.join(blocked)}"] if blocked else []) +
+                               ([f"pins {', '.join(entered[:4])}"] if entered else [])))
+        for layer in layers:
+            openings.setdefault(layer, []).append(box)
+        keepout = corridor["keepout"]
+        given = sorted((pin, tuple(round(v, 3) for v in rect)) for pin, layer, rect in pins
+                       if layer == supply and overlap(rect, keepout) > 0)
+        wanted = sorted((net, tuple(round(v, 3) for v in strap)) for net, strap in corridor["straps"])
+        verdict.item(f"abstract gives the {len(wanted)} straps over the keep-out of {name} as {supply} pin shapes",
+                     given == wanted and wanted, f"pins {given[:2]}, straps {wanted[:2]}")
+        openings.setdefault(supply, []).extend(rect for _, rect in wanted)
+        if cut:
+            straps = [rect for _, rect in wanted]
+            cut_obs = [rect for layer, rect in obs if layer == cut]
+            gap = uncovered(keepout, straps, cut_obs)
+            under = sum(overlap(rect, strap) for rect in cut_obs for strap in straps)
+            verdict.item(f"abstract blocks {cut} over the keep-out of {name} but under its straps",
+                         gap == 0 and under == 0, f"{gap:.3f} um2 open beside the straps, {under:.3f} um2 blocked "
+                         f"under them")
+    return openings
 
 
 def place_box(box, component, width, height):
@@ -363,7 +430,7 @@ def covers(outer, inner):
 
 # Check the top
 
-def check_top(data, lef, lef_paths, settings, limits, generated, verdict, block_limits, abstract):
+def check_top(data, lef, lef_paths, settings, limits, generated, verdict, block_limits, abstract, monitor=None):
     die = data.die
     plan = json.loads((generated / "floorplan.json").read_text())
     same = all(abs(a - b) < EPSILON for a, b in zip(plan["die"], die))
@@ -424,7 +491,10 @@ def check_top(data, lef, lef_paths, settings, limits, generated, verdict, block_
         open_layers = max(block_layers.values(), key=len)
         top_layers = lef.layers[:layer_index(lef, limits["routing"]["top_supply_layer"]) + 1]
         top_keepouts = {f"keep-out of {name}": box for name, (_, _, box) in keepouts.items()}
-        check_abstract(abstract, data.design, top_keepouts, open_layers, top_layers, verdict)
+        openings = check_corridors(data, lef, monitor, abstract, verdict) if monitor else None
+        check_abstract(abstract, data.design, top_keepouts, open_layers, top_layers, verdict, openings)
+    elif monitor:
+        check_corridors(data, lef, monitor, None, verdict)
 
     # Measure the channels between the blocks and to the die edge
     widths = {}
@@ -573,6 +643,8 @@ def main():
     parser.add_argument("--abstract", help="the level's abstract, in which every keep-out must be open on the "
                         "block's layers; at the top the keep-outs are then also held to the top's blockages and "
                         "wires and to the block's abstract")
+    parser.add_argument("--monitor", help="the monitor access ECO's settings, which hold the top to its corridors "
+                        "and supply straps")
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, help="slice target, percent")
     parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOLERANCE, help="points either side")
     args = parser.parse_args()
@@ -597,7 +669,8 @@ def main():
                     block_limits[master] = tomllib.load(stream)
             if not block_limits:
                 raise CheckError("the top needs the netlist of its hardened block (--block)")
-            check_top(data, lef, args.lef, settings, limits, generated, verdict, block_limits, args.abstract)
+            check_top(data, lef, args.lef, settings, limits, generated, verdict, block_limits, args.abstract,
+                      args.monitor)
         check_chains(data, lef, settings, args.block, verdict, args.level)
     except (CheckError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         verdict.error(error)

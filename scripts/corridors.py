@@ -123,14 +123,9 @@ def straps(data, box, layer):
     return sorted(set(found), key=lambda strap: strap[1])
 
 
-def survey(def_path, lef_paths, layers, supply_layer=None):
-    """Corridors of a top layout, with every net that has a shape in one, by layer."""
-    lef = read_lef(lef_paths)
-    rules = layer_rules(lef_paths)
-    data = read_def(def_path)
+def contents(data, lef, found, layers, supply_layer=None, track_list=None, rules=None):
+    """Fill each corridor with the instances, tracks, nets and supplies in it, by layer, and its keep-out's straps."""
     vias = dict(lef.via_layers) | data.vias
-    track_list = tracks(def_path)
-    found = corridors(data, lef)
     for corridor in found.values():
         corridor["nets"] = {}
         corridor["supplies"] = {}
@@ -139,7 +134,7 @@ def survey(def_path, lef_paths, layers, supply_layer=None):
                                        and inside(component_box(component, lef), corridor["box"]))
         x0, y0, x1, y1 = corridor["box"]
         corridor["tracks"] = {}
-        for layer in layers:
+        for layer in layers if rules else []:
             width = lef.widths.get(layer)
             if width is None or layer not in rules:
                 raise CheckError(f"layer {layer} has no width or direction in the technology LEF")
@@ -161,6 +156,14 @@ def survey(def_path, lef_paths, layers, supply_layer=None):
     for corridor in found.values():
         for kind in ("nets", "supplies"):
             corridor[kind] = {layer: sorted(nets) for layer, nets in sorted(corridor[kind].items())}
+    return found
+
+
+def survey(def_path, lef_paths, layers, supply_layer=None):
+    """Corridors of a top layout, with every net that has a shape in one, by layer."""
+    lef = read_lef(lef_paths)
+    data = read_def(def_path)
+    found = contents(data, lef, corridors(data, lef), layers, supply_layer, tracks(def_path), layer_rules(lef_paths))
     return data, lef, found
 
 
