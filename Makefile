@@ -437,34 +437,42 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_SEQ_LIBS)
 # Port constraints, timing model check and the hand-off set for chip integration
 include handoff.mk
 
-# Sign-off from a clean checkout: both levels to GDS and views, the sign-off command on the slice and then on the top,
-# whose levels check reads the slice's run, the top's MBIST workload for IR drop, and the project's own checks on the
-# final layouts. Once the build has passed, every step runs even when an earlier one fails, so that one run lists
-# every failure. While the top's run goes on, the MBIST run and the checks that need no sign-off run go beside it.
-# Flat timing reads both levels' sign-off parasitics, so it comes last. A full sign-off run passes only on its own
-# PASS, because OPEN also exits 0, with its misses on the pending list. The MBIST run, cut to power and IR drop, passes
-# on PARTIAL with no failed check. SIGNOFF_FLAGS passes --record or --release to both full runs.
+# Sign-off from a clean checkout: both levels to GDS and views, the monitor access ECO on the top's final database
+# with its views, the sign-off command on the slice and then on the released top and on the ECO's configuration,
+# whose levels checks read the slice's run, the ECO's MBIST workload for IR drop, and the project's own checks on the
+# final layouts, the ECO's at the top. Once the build has passed, every step runs even when an earlier one fails, so
+# that one run lists every failure. The two top runs, the MBIST run and the checks that need no sign-off run go side
+# by side. Flat timing reads the slice's and the ECO's sign-off parasitics, so it comes last. A full sign-off run
+# passes only on its own PASS, because OPEN also exits 0, with its misses on the pending list. The MBIST run, cut to
+# power and IR drop, passes on PARTIAL with no failed check. SIGNOFF_FLAGS passes --record or --release to the three
+# full runs.
 SIGNOFF_LOGS := build/signoff_steps
 SIGNOFF_JOBS ?= 8
+# The two top runs go side by side, with this many jobs each
+SIGNOFF_TOP_JOBS ?= 5
 SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views
+SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views \
+  monitor-final monitor-views
 # The top names the slice's views by the path of their own rules, so that in a clean checkout it finds how to make them
 SIGNOFF_BUILD_COMMAND = $(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD) TOP_SLICE_VIEWS=$(SLICE_VIEWS)
 SIGNOFF_RUN_LINES := ^(SIGNOFF|FAIL|ERROR)[ ]
 SIGNOFF_CHECK_LINES := ^[a-z_]+: (PASS|FAIL)
-SIGNOFF_MBIST_IR := signoff run signoff/rlu_top.toml -D workload=mbist --only power,ir --out build/signoff/rlu_top_mbist_ir \
-  -j $(SIGNOFF_SIDE_JOBS)
+SIGNOFF_MBIST_IR := signoff run signoff/rlu_top_monitor.toml -D workload=mbist --only power,ir \
+  --out build/signoff/rlu_top_monitor_mbist_ir -j $(SIGNOFF_SIDE_JOBS)
 SIGNOFF_SIDE_CHECKS := sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top check-slice-floorplan \
-  check-top-floorplan check-slvt check-slvt-top check-chains check-clocks
+  check-top-floorplan check-monitor-selftest check-slvt check-slvt-top check-chains check-clocks
 SIGNOFF_CHECKS := $(SIGNOFF_SIDE_CHECKS) check-flat-timing
-SIGNOFF_STEPS := build signoff-slice signoff-top signoff-top-mbist-ir $(SIGNOFF_CHECKS)
+SIGNOFF_STEPS := build signoff-slice signoff-top signoff-monitor signoff-monitor-mbist-ir $(SIGNOFF_CHECKS)
 
-# The checks read the final layouts, not the placed ones that they read by default
-SIGNOFF_CHECK_VARS := CHECK_SLICE_DEF=$(SLICE_FINAL)/rlu_slice.def CHECK_TOP_DEF=$(TOP_FINAL)/rlu_top.def \
-  CHECK_TOP_NETLIST=$(TOP_FINAL)/rlu_top.v CHECK_TOP_TREE=$(TOP_RESULTS)/6_final.def \
-  CHECK_TOP_SPEF=$(TOP_RESULTS)/6_final.spef CHECK_SLICE_TREE=$(SLICE_RESULTS)/6_final.def \
-  CHECK_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef
+# The checks read the final layouts, not the placed ones that they read by default, and at the top the ECO's layout,
+# abstract and parasitics, with its corridors. Flat timing reads the ECO's sign-off run.
+SIGNOFF_CHECK_VARS := CHECK_SLICE_DEF=$(SLICE_FINAL)/rlu_slice.def CHECK_TOP_DEF=$(MON_FINAL)/rlu_top.def \
+  CHECK_TOP_NETLIST=$(MON_FINAL)/rlu_top.v CHECK_TOP_TREE=$(MON_FINAL)/rlu_top.def \
+  CHECK_TOP_SPEF=$(MON_VIEWS)/rlu_top.spef CHECK_SLICE_TREE=$(SLICE_RESULTS)/6_final.def \
+  CHECK_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef CHECK_TOP_ABSTRACT=$(MON_VIEWS)/rlu_top.lef \
+  CHECK_TOP_MONITOR=flow/rlu_top/monitor.mk SIM_TOP_NETLIST=$(MON_FINAL)/rlu_top.v \
+  FLAT_TOP_SIGNOFF=build/signoff/rlu_top_monitor
 
 # Run one step with its log and record its result: the step's name, its command, the pattern of the log lines to
 # print, and the verdict that a sign-off run must end on
@@ -491,12 +499,13 @@ SIGNOFF_SUMMARY = failed=0; \
     [ "$$result" = PASS ] || failed=$$((failed + 1)); \
     printf 'signoff: %-22s %-8s %6s s\n' $$step "$$result" $$seconds; \
   done; \
-  grep -h '^SIGNOFF ' $(foreach step,signoff-slice signoff-top signoff-top-mbist-ir,$(SIGNOFF_LOGS)/$(step).log) \
+  grep -h '^SIGNOFF ' $(foreach step,signoff-slice signoff-top signoff-monitor signoff-monitor-mbist-ir,\
+    $(SIGNOFF_LOGS)/$(step).log) \
     2>/dev/null | sed 's/^/signoff: /'; \
   if [ $$failed -eq 0 ]; then echo "signoff: PASS, every level signed off and every check passed"; \
   else echo "signoff: FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi
 
-.PHONY: signoff signoff-top-branch signoff-side-branch
+.PHONY: signoff signoff-top-branch signoff-monitor-branch signoff-side-branch
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
@@ -508,20 +517,23 @@ signoff:
 	@read result seconds < $(SIGNOFF_LOGS)/build.result; if [ "$$result" != PASS ]; then \
 	  echo "signoff: the build failed, so nothing is judged on the older layouts"; $(SIGNOFF_SUMMARY); exit 1; fi
 
-# Sign off the slice, then the top beside its MBIST workload and the checks, then flat timing
+# Sign off the slice, then the released top and the ECO beside the ECO's MBIST workload and the checks, then flat timing
 	$(call SIGNOFF_STEP,signoff-slice,signoff run signoff/rlu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
-	@$(MAKE) --no-print-directory -j2 signoff-top-branch signoff-side-branch
+	@$(MAKE) --no-print-directory -j3 signoff-top-branch signoff-monitor-branch signoff-side-branch
 	$(call SIGNOFF_CHECK,check-flat-timing,-j1)
 
 # Print one line a step and the verdict
 	@$(SIGNOFF_SUMMARY)
 
 signoff-top-branch:
-	$(call SIGNOFF_STEP,signoff-top,signoff run signoff/rlu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+	$(call SIGNOFF_STEP,signoff-top,signoff run signoff/rlu_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+
+signoff-monitor-branch:
+	$(call SIGNOFF_STEP,signoff-monitor,signoff run signoff/rlu_top_monitor.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
 
 # The checks take one or two cores each, and the clock reports three
 signoff-side-branch:
-	$(call SIGNOFF_STEP,signoff-top-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
+	$(call SIGNOFF_STEP,signoff-monitor-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
 	$(call SIGNOFF_CHECK,sim-scan-slice,-j1)
 	$(call SIGNOFF_CHECK,sim-scan-top,-j1)
 	$(call SIGNOFF_CHECK,sim-xcheck,-j1)
@@ -529,6 +541,7 @@ signoff-side-branch:
 	$(call SIGNOFF_CHECK,sim-mbist-top,-j1)
 	$(call SIGNOFF_CHECK,check-slice-floorplan,-j1)
 	$(call SIGNOFF_CHECK,check-top-floorplan,-j1)
+	$(call SIGNOFF_CHECK,check-monitor-selftest,-j1)
 	$(call SIGNOFF_CHECK,check-slvt,-j1)
 	$(call SIGNOFF_CHECK,check-slvt-top,-j1)
 	$(call SIGNOFF_CHECK,check-chains,-j1)
@@ -537,7 +550,7 @@ signoff-side-branch:
 # More DRC windows: each seed draws another fifth of each die's windows, in a run of its own
 DRC_SEEDS ?= 2 3
 DRC_JOBS ?= 3
-DRC_RUNS := $(foreach seed,$(DRC_SEEDS),drc-slice-$(seed) drc-top-$(seed))
+DRC_RUNS := $(foreach seed,$(DRC_SEEDS),drc-slice-$(seed) drc-top-$(seed) drc-monitor-$(seed))
 
 .PHONY: drc-seeds $(DRC_RUNS)
 
@@ -550,3 +563,8 @@ $(filter drc-slice-%,$(DRC_RUNS)): drc-slice-%:
 $(filter drc-top-%,$(DRC_RUNS)): drc-top-%:
 	signoff run signoff/rlu_top.toml --only drc --seed $* --out build/signoff/drc_top_seed$* -j $(DRC_JOBS) \
 	  > build/signoff/drc_top_seed$*.log 2>&1; status=$$?; tail -n 3 build/signoff/drc_top_seed$*.log; exit $$status
+
+# The ECO's layout, whose windows over the corridors seed 1 and seed 9 draw between them
+$(filter drc-monitor-%,$(DRC_RUNS)): drc-monitor-%:
+	signoff run signoff/rlu_top_monitor.toml --only drc --seed $* --out build/signoff/drc_monitor_seed$* -j $(DRC_JOBS) \
+	  > build/signoff/drc_monitor_seed$*.log 2>&1; status=$$?; tail -n 3 build/signoff/drc_monitor_seed$*.log; exit $$status

@@ -20,11 +20,43 @@ south-west corner.
 .. include:: figures/top_outline.rst
 
 Each keep-out is 15 x 15 um, blocked for placement and for M1 to M6 in the top's layout, and holds the chip's process
-and voltage monitor. The top's abstract leaves the six keep-outs open on M1 to M6 and blocks M7 to M9 over the whole
-outline, the keep-outs included, because the top's M7 straps and its M8 and M9 grid run over them. The abstract
-therefore offers a monitor no way out of its keep-out on any layer: around it the block's own M1 to M6 wiring is
-blocked, and above it the grid. Note that the block has no pin for a monitor either. The block routes signals on M2
-to M7 and uses M8 and M9 for power only.
+and voltage monitor. The block routes signals on M2 to M7 and uses M8 and M9 for power only.
+
+Monitor access
+--------------
+
+You can place the monitor anywhere inside a keep-out, and reach it through a corridor that carries the keep-out's
+15 um width straight to the nearest die edge, the north edge for the top row and the south edge for the bottom row.
+The block keeps each corridor free of every cell, wire and via on M2, M3 and M5, so your router enters it from
+outside the block and runs to the keep-out on M3 and M5, with M2 for jogs and V2 between M2 and M3. The corridors are
+sized for 16 monitor signals, which they hold many times over.
+
+.. include:: figures/monitor_access.rst
+
+The table gives each corridor in the hand-off layout, the tracks of the layout's track grid on which a wire of the
+layer's width keeps the obstruction spacing from both corridor edges (across the corridor on M3 and M5, along it on
+M2), the block's shapes on those layers in the corridor, and the M7 supply pins over its keep-out.
+
+The monitor's VDD and VSS connect to the top's M7 straps that cross its keep-out, six at every keep-out, 0.544 um wide
+and 2.7 um apart with VDD and VSS alternating. The abstract gives the part of each strap over the keep-out as a pin
+shape of its net. Drop V6 vias from those shapes onto the monitor's own M6. V6 is blocked over the rest of the keep-out,
+and M7 stays blocked around the pin shapes, because the scan input nets cross every keep-out on M7 between the straps.
+The block's IR drop was signed off without the monitors, and the plan allows each monitor 1 mW, which through a
+single strap tap adds about 1.6 mV (0.23% of the supply) at the tap. Include the monitors in your own IR analysis.
+
+The abstract leaves each keep-out open on M1 to M6 and each corridor open on M2, M3 and M5, and blocks every other
+layer there and every layer over the rest of the outline. Keep out of these in each corridor, where the block has
+wiring:
+
+* M1, which the abstract blocks,
+* M4, M6 and M7, which carry the scan input nets along the edge channel and up to M7 over the slice,
+* M6, which also carries the edge channel's VDD and VSS pair (y 289.770 to 290.442 um in the north, 1.140 to 1.812
+  um in the south),
+* M7, M8 and M9, which carry the grid's straps, with an M8 strap in the top row at y 287.123 to 289.123 um.
+
+The block has no metal on M2, M3 and M5 in the corridors and keep-outs, so your fill must meet the density of those
+layers in the windows that contain them. Note that the block has no pin for a monitor signal, since the monitor's
+signals leave through the corridor to the chip.
 
 Pins
 ----
@@ -41,8 +73,8 @@ pin order file, which the hand-off set holds as ``rlu_top_pin_order.cfg``. The a
 Power and bumps
 ---------------
 
-The block has one supply, ``VDD``, and its ground ``VSS``. The top's abstract gives each as pins on its M9 straps and
-at the ends of its M8 straps. The SS, TT and FF timing models are for 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at
+The block has one supply, ``VDD``, and its ground ``VSS``. The top's abstract gives each as pins on its M9 straps, at the ends
+of its M8 straps and on its M7 straps over each keep-out. The SS, TT and FF timing models are for 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at
 0 C (runs S23 and T32).
 
 Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard, centred on
@@ -250,12 +282,12 @@ place where the top's DEF puts a slice. Run ``make check-models`` first, since t
 =========================================  ==================================================  =====================
 File in ``build/handoff``                  Content                                             Made by
 =========================================  ==================================================  =====================
-``rlu_top/rlu_top.lef``                    top abstract                                        ``top-views``
-``rlu_top/rlu_top_SS.lib``, ``_TT``,       top timing models                                   ``top-views``
+``rlu_top/rlu_top.lef``                    top abstract, with the corridors and supply pins    ``monitor-views``
+``rlu_top/rlu_top_SS.lib``, ``_TT``,       top timing models                                   ``monitor-views``
 ``_FF``
-``rlu_top/rlu_top.gds``                    top GDS with the six slices merged                  ``top-final``
-``rlu_top/rlu_top.def``                    top final DEF                                       ``top-final``
-``rlu_top/rlu_top.v``                      top final netlist, slices as instances              ``top-views``
+``rlu_top/rlu_top.gds``                    top GDS with the six slices merged                  ``monitor-final``
+``rlu_top/rlu_top.def``                    top final DEF after the monitor access ECO          ``monitor-final``
+``rlu_top/rlu_top.v``                      top final netlist, slices as instances              ``monitor-views``
 ``rlu_top/rlu_top_SS.spef``, ``_TT``,      top parasitics from sign-off's extraction           ``signoff``
 ``_FF``
 ``rlu_top/rlu_top_pin_order.cfg``          top pin order                                       committed
@@ -282,12 +314,13 @@ every view from a clean checkout, run these in order.
 
 ::
 
-    make signoff                # both levels to GDS and views, sign-off and the project's checks
+    make signoff                # both levels and the ECO to GDS and views, sign-off and the project's checks
     make handoff-constraints    # each mode's constraints with the arrivals resolved
     make check-models           # the timing models against the layouts
     make doc-figures            # the tables of these pages, to be committed with the views they describe
     make handoff                # the set, its checks and MANIFEST
 
-Each view has its own target too (``slice-views``, ``top-final``, ``top-views``), which builds the level's layout up
-to it. ``make handoff`` fails when a table of these pages differs from what ``make doc-figures`` writes from the
+Each view has its own target too (``slice-views``, ``monitor-final``, ``monitor-views``), which builds the level's
+layout up to it. The top's views come from the monitor access ECO, a metal-only change on the released top's final
+database (``top-final``) that the design plan describes in section Monitor access. ``make handoff`` fails when a table of these pages differs from what ``make doc-figures`` writes from the
 build, so the pages in the set always describe the views beside them.

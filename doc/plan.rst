@@ -400,7 +400,10 @@ released. The monitor's current adds to the drop near its keep-out. M8 straps cr
 alternating VDD and VSS, so a tap on an M7 strap is at most 3.125 um from an M8 strap of its net in either direction.
 At the kit's M7 resistance (0.74 ohm/um for a 0.544 um strap) that is about 1.2 ohm, and 1 mW at 0.7 V (1.4 mA)
 drawn through a single tap drops about 1.6 mV, 0.23% of the supply, on each rail at the tap, and less when the
-monitor taps several straps. The chip's own IR analysis must include the monitors.
+monitor taps several straps. The edge channels draw little: in the ECO's own IR analysis (run E1) the cells of the
+scan input rows, in the same channels 61 um from the keep-outs, drop at most 0.003% on either rail, against the top's
+1.8% share. Sign-off's analysis has no load at the keep-outs, so the chip's own IR analysis must include the
+monitors.
 
 In each corridor the chip must keep to M2, M3 and M5, with V2 between M2 and M3. The block has wires on M4 and M6 to
 M9 there: the scan input nets on M4, M6 and M7, the supply pair on M6, the M7 straps, an M8 strap in the top row

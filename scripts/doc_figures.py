@@ -209,6 +209,42 @@ def monitor_corridors(args, run):
     return "\n".join(lines)
 
 
+def monitor_access(args, run):
+    settings = corridors.read_settings(args.monitor_settings)
+    layers = settings["MONITOR_CORRIDOR_LAYERS"].split()
+    supply = settings["MONITOR_SUPPLY_LAYER"]
+    _, _, found = corridors.survey(args.top_def, args.lef, layers, supply)
+    text = Path(args.monitor_abstract).read_text()
+    macro = re.search(r"^MACRO rlu_top\n(.*?)^END rlu_top\n", text, re.M | re.S)
+    if not macro:
+        raise CheckError(f"{args.monitor_abstract} has no macro rlu_top")
+    pins = []
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", macro.group(1), re.M | re.S):
+        layer = None
+        for line in pin.group(2).splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer == supply:
+                pins.append((pin.group(1), tuple(float(value) for value in words[1:5])))
+    rows = []
+    for name, corridor in found.items():
+        x0, y0, x1, y1 = corridor["box"]
+        shapes = sum(len(corridor[kind].get(layer, [])) for kind in ("nets", "supplies") for layer in layers)
+        keep = corridor["keepout"]
+        given = {net: [box for pin, box in pins if pin == net and box[0] >= keep[0] - TOLERANCE_UM
+                       and box[2] <= keep[2] + TOLERANCE_UM and box[1] >= keep[1] - TOLERANCE_UM
+                       and box[3] <= keep[3] + TOLERANCE_UM] for net in ("VDD", "VSS")}
+        rows.append((f"``{name}``", corridor["side"], f"{um(x0)} to {um(x1)}", f"{um(y0)} to {um(y1)}",
+                     ", ".join(str(corridor["tracks"][layer]) for layer in layers), str(shapes),
+                     ", ".join(f"{net} {len(boxes)}" for net, boxes in given.items())))
+    lines = [f".. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and abstract of run "
+             f"{run}.", "",
+             table(["Keep-out of", "Edge", "Corridor x (um)", "Corridor y (um)", f"Tracks on {', '.join(layers)}",
+                    f"Block shapes on {', '.join(layers)}", f"{supply} supply pins"], rows), ""]
+    return "\n".join(lines)
+
+
 def top_pins(args, run):
     design = read_def(args.top_def, want_routing=False)
     die = design.die
@@ -348,7 +384,9 @@ def main():
     parser.add_argument("--model-bound", type=float, required=True, help="the model check's bound in ps")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and slice LEFs")
     parser.add_argument("--monitor-start-def", required=True, help="the released top's final DEF, the ECO's start")
+    parser.add_argument("--monitor-start-run", required=True, help="run of the released top in runs/runs.rst")
     parser.add_argument("--monitor-settings", required=True, help="the monitor ECO's settings")
+    parser.add_argument("--monitor-abstract", required=True, help="the ECO's abstract of the top")
     parser.add_argument("--compare", help="folder of committed tables that must equal the ones written")
     args = parser.parse_args()
 
@@ -360,7 +398,8 @@ def main():
         "top_outline.rst": lambda: top_outline(args, args.top_run),
         "bumps.rst": lambda: bumps(args, args.top_run),
         "top_pins.rst": lambda: top_pins(args, args.top_run),
-        "monitor_corridors.rst": lambda: monitor_corridors(args, args.top_run),
+        "monitor_corridors.rst": lambda: monitor_corridors(args, args.monitor_start_run),
+        "monitor_access.rst": lambda: monitor_access(args, args.top_run),
         "port_arrivals.rst": lambda: arrivals(args, runs),
         "model_check.rst": lambda: model_check(args, runs),
         "slice_chains.rst": lambda: chains(args, "rlu_slice", args.slice_chains, args.slice_run),

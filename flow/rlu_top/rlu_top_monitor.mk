@@ -46,4 +46,10 @@ monitor-report: $(MON_FINAL)/rlu_top.def
 	$(PYTHON) scripts/corridors.py $(MON_FINAL)/rlu_top.def --lef $(TECH_LEF) $(CELL_LEFS) \
 	  $(TOP_SLICE_VIEWS)/rlu_slice.lef --settings flow/rlu_top/monitor.mk
 
+# Picture of the keep-out of u_slice_0 with its corridor, drawn from the ECO's DEF
+runs/rlu_top_monitor_corridor.png: $(MON_FINAL)/rlu_top.def flow/rlu_top/monitor_picture.tcl
+	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$< TOP_IMAGE=$(MON_BUILD)/corridor_picture.png MONITOR_SLICE=u_slice_0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rlu_top/monitor_picture.tcl
+	convert $(MON_BUILD)/corridor_picture.png -resize 700x $@
+
 include tools/monitor.mk
