@@ -266,7 +266,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
 CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
-  equivalence early-slice early-top slice-floorplan slvt checks-selftest
+  equivalence early-slice early-top slice-floorplan slvt checks-selftest shift-liberty
 CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
 
 include tools/equivalence.mk
@@ -369,6 +369,11 @@ ci-slvt: ci-slice-place
 
 ci-checks-selftest: ci-slice-place
 	$(call CI_STEP,checks-selftest,$(MAKE) --no-print-directory -j1 check-selftest,^selftest: (PASS|FAIL)|: FAIL:)
+
+# The shipped edit of the sequential Liberty for shift timing, against its own good and bad inputs
+ci-shift-liberty:
+	$(call CI_STEP,shift-liberty,$(MAKE) --no-print-directory -j1 shift-liberty-selftest \
+	  SHIFT_LIBERTY_CASES=$(CI_WORK)/shift_liberty_cases,^selftest: (PASS|FAIL)|: FAIL)
 
 # Flat timing of the whole hierarchy: both levels' final netlists and parasitics and the top's constraints, one mode
 # and one corner a session. Each level is read as its last sign-off run wrote it, so that the parasitics are sign-off's
