@@ -110,8 +110,8 @@ $(CHAIN_WORK)/rlu_top_chains.json: $(MON_FINAL)/rlu_top.v $(SLICE_FINAL)/rlu_sli
 # runs table that made the layouts, so set these to the runs that the hand-off comes from. The simulation logs are
 # those that make signoff writes.
 DOC_SLICE_RUN ?= S22
-DOC_TOP_RUN ?= E1
-DOC_START_RUN ?= T33
+DOC_TOP_RUN ?= E2
+DOC_START_RUN ?= T31
 DOC_SIM_LOGS ?= build/signoff_steps
 DOC_SIM_TARGETS := sim-scan-slice sim-scan-top sim-mbist-slice sim-mbist-top
 DOC_FIGURE_INPUTS = $(SLICE_VIEWS)/rlu_slice.lef $(SLICE_FINAL)/rlu_slice.def $(TOP_FINAL)/rlu_top.def \

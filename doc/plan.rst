@@ -386,7 +386,8 @@ blocks M2, M3 and M5 over each corridor, removes the wires of the three nets and
 The keep-outs stay blocked on M1 to M6 in the top's database, so the new routes climb outside both the corridors and
 the keep-outs, and the ECO stops if any shape of the block is left in either. No cell is added, removed, resized or
 moved, and no strap, via array or fill cell changes. The three nets are scan inputs, whose paths are timed only in
-shift and capture at 100 MHz, and a longer route only adds to their hold margin. The ECO's sign-off configuration
+shift and capture at 100 MHz, where they hold with more than 80 ps before and after the ECO (run record Monitor
+access ECO). The ECO's sign-off configuration
 compares the ECO's layout with the released one net by net and holds it to three rerouted nets, so a neighbour that
 the router moved would fail it.
 

@@ -187,7 +187,8 @@ Project checks
 --------------
 
 Each check below prints its items as it runs, exits non-zero on any miss, and is shown to fail on a bad input by one
-of the self-test targets (``make sim-selftest``, ``make check-selftest`` or ``make shift-liberty-selftest``) or,
+of the self-test targets (``make sim-selftest``, ``make check-selftest``, ``make check-monitor-selftest`` or ``make
+shift-liberty-selftest``) or,
 where the last column says so, by hand. A missing input file fails the check.
 
 .. list-table::
@@ -219,10 +220,14 @@ where the last column says so, by hand. A missing input file fails the check.
      - a cut chain, a flip-flop on another clock with no latch, an end latch bypassed
    * - Floorplan
      - Outline and utilization, keep-out blocked and empty, pins on their edges, macros and slices placed and turned
-       as generated, channels, routing layers and chains
+       as generated, channels, routing layers and chains. With the monitor ECO's settings, at the top also each
+       corridor blocked and empty on M2, M3 and M5 and open in the abstract on those layers alone, and the M7 straps
+       over each keep-out given as pins with V6 blocked beside them
      - ``check-slice-floorplan``, ``check-top-floorplan``
      - a pin off its edge, a cell in the keep-out, the keep-out open on M3, a turned macro, a wide outline, routing
-       to M7, a utilization target of 60%, an unflipped south slice, a wide channel, a JTAG pin at the west end
+       to M7, a utilization target of 60%, an unflipped south slice, a wide channel, a JTAG pin at the west end, and
+       on the ECO's layout a wire moved into a corridor, a corridor left unblocked, a corridor blocked in the
+       abstract, the abstract open on M4 outside the corridors, the strap pins left out
    * - SLVT share
      - SLVT cells among the logic cells, at the slice and over the whole block
      - ``check-slvt``, ``check-slvt-top``

@@ -38,3 +38,23 @@ rlu_top,setup_slack_ns,0.015772
 rlu_top,synth_cells,20945
 rlu_top,timed_endpoints,68008
 rlu_top,wire_length_um,490504
+rlu_top_monitor,bench_hotslice_end_ns,4262.8
+rlu_top_monitor,bench_hotslice_start_ns,2846.4
+rlu_top_monitor,bench_latency_cycles,28
+rlu_top_monitor,bench_lookups_per_cycle,2
+rlu_top_monitor,bench_mbist_cycles,2669
+rlu_top_monitor,bench_workload_end_ns,35142.9
+rlu_top_monitor,bench_workload_start_ns,33476.5
+rlu_top_monitor,cell_area_um2,5106.43
+rlu_top_monitor,core_area_um2,145367
+rlu_top_monitor,die_area_um2,147145
+rlu_top_monitor,excepted_endpoints,2780
+rlu_top_monitor,exceptions,14
+rlu_top_monitor,hold_slack_ns,0.006133
+rlu_top_monitor,max_delays_ns,10.833
+rlu_top_monitor,period_ns,0.833
+rlu_top_monitor,power_mw,252.211
+rlu_top_monitor,setup_slack_ns,0.015772
+rlu_top_monitor,synth_cells,20945
+rlu_top_monitor,timed_endpoints,68008
+rlu_top_monitor,wire_length_um,490508
