@@ -7,11 +7,11 @@ fixed for each. A second pass over the field-level decisions found rows 18 to 23
 1.1 was reviewed in the same way from the requirements and the plan before its scripts were written, and rows 33 to
 38 are its findings.
 
-The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S24 and T1 to T33 are
-runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is one of the
-project's own checks in the test specification, section Project checks. Every testbench run, sign-off check and
-project check named here was last run in S24 and T33, the ``make signoff SIGNOFF_FLAGS=--release`` of release
-1.0.1 from a clean checkout at commit 9931beb.
+The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S25, T1 to T34 and E1
+to E2 are runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is
+one of the project's own checks in the test specification, section Project checks. Every testbench run, sign-off
+check and project check named here was last run in S25, T34 and E2, the ``make signoff SIGNOFF_FLAGS=--release`` of
+release 1.1 from a clean checkout at commit 7fc4de5, where the project's checks read the ECO's layout.
 
 The recount found these sound: the request, result and address field widths, the 28-cycle latency, the macro area of
 7,285 um2 a slice and the slice outline, the trie columns beside the keep-out, the pin counts against the edges, the

@@ -75,7 +75,7 @@ Power and bumps
 
 The block has one supply, ``VDD``, and its ground ``VSS``. The top's abstract gives each as pins on its M9 straps, at the ends
 of its M8 straps and on its M7 straps over each keep-out. The SS, TT and FF timing models are for 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at
-0 C (runs S23 and T32).
+0 C (runs S25 and E2).
 
 Power comes from bumps on a 50 um grid over the whole block, VDD and VSS alternating in a checkerboard, centred on
 the die. Each bump needs a 16 um landing pad over two of the block's vertical M9 straps of its own net, and the M8
@@ -191,9 +191,10 @@ arcs of each library, 10 of each in every SEQ library of the kit. It fails and w
 missing, that has no clock gate, or in which a clock gate does not have exactly one such arc, as in a copy that was
 edited already. Then read ``shift_liberty/asap7sc7p5t_SEQ_*`` in place of the kit's SEQ libraries.
 
-OpenSTA 3.1.0 gave these results on the hand-off set of runs S23 and T32, one session per row. Function, MBIST and
-capture were timed with the libraries as installed, and shift with the edited SEQ libraries and once more with the
-installed ones. Each slack equals the one that sign-off reports for that mode and corner.
+OpenSTA 3.1.0 gave these results on the hand-off set of release 1.1 (runs S25 and E2), one session per row, in a
+folder that held only the set and the copies that its script wrote from the kit. Function, MBIST and capture were
+timed with the libraries as installed, and shift with the edited SEQ libraries and once more with the installed ones.
+Each slack equals the one that sign-off reports for that mode and corner.
 
 ==============  =======  ======  ==========  =========  ===============================================
 Level           Mode     Corner  Setup (ps)  Hold (ps)  With the libraries as installed
@@ -206,11 +207,10 @@ Level           Mode     Corner  Setup (ps)  Hold (ps)  With the libraries as in
 ``rlu_top``     capture  FF      +2,896.9    +6.1       no unconstrained endpoint
 ==============  =======  ======  ==========  =========  ===============================================
 
-The set of release 1.0.1 (runs S24 and T33) gives the same figures in both shift rows, with the copies that
-``scripts/shift_liberty.py`` writes and with the installed libraries.
+The sets of releases 1.0 and 1.0.1 gave the same figures.
 
 The worst setup path of the top is ``req1_valid`` into ``u_port_end_1.result_count[5]``, and the core reset's
-recovery check at ``u_port_end_1.rsp_valid`` has +239.2 ps in function at SS (run T32).
+recovery check at ``u_port_end_1.rsp_valid`` has +239.2 ps in function at SS (runs T32 and E2).
 
 Timing models
 -------------

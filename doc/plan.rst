@@ -357,63 +357,59 @@ Monitor access
 
 The chip places its process and voltage monitor in the keep-out beside each slice. It must be able to place the
 monitor anywhere in the 15 x 15 um keep-out, connect its VDD and VSS to the block's grid within the keep-out, and
-route its signals to the nearest die edge without meeting a cell, wire or via of the block. The specification does
-not size the monitor, so each keep-out is given room for 16 signals and 1 mW of supply current, allowances that the
-chip must confirm against its own monitor.
+route its signals to the nearest die edge without meeting a cell, wire or via of the block. The specification does not
+size the monitor, so each keep-out is given room for 16 signals and 1 mW of supply current, allowances that the chip
+must confirm against its own monitor.
 
 Every keep-out lies at the outer corner of its slice, 4.32 um from the north die edge in the top row and from the
-south die edge in the mirrored bottom row, while the scan pins and their input rows stand 61 um further west
-(x 71.388 to 88.560 um for the west slices). The corridor carries the keep-out's own width straight to that die edge,
-so it is 15 x 4.32 um and the chip's router enters it from outside the block. It is kept free on M2, M3 and M5. M3
-and M5 are the vertical layers among M2 to M6 and run towards the edge, and M2 is free there because the edge channel
-has no rows beside the keep-outs. M4 and M6 run along the edge, and between the scan input rows and the slices'
-corners they carry the scan inputs' nets to the points where the nets climb to M7 over their slice, up to nine nets
-a corridor. M6 also carries the edge channel's VDD and VSS pair (y 289.770 to 290.442 um in the north, 1.140 to
-1.812 um in the south), which the M7 straps tap along its whole length. Those layers therefore stay the block's.
+south die edge in the mirrored bottom row, while the scan pins and their input rows stand 61 um further west (x 71.388
+to 88.560 um for the west slices). The corridor carries the keep-out's own width straight to that die edge, so it is
+15 x 4.32 um and the chip's router enters it from outside the block. It is kept free on M2, M3 and M5. M3 and M5 are
+the vertical layers among M2 to M6 and run towards the edge, and M2 is free there because the edge channel has no rows
+beside the keep-outs. M4 and M6 run along the edge, and between the scan input rows and the slices' corners they carry
+the scan inputs' nets to the points where the nets climb to M7 over their slice, up to nine nets a corridor. M6 also
+carries the edge channel's VDD and VSS pair (y 289.770 to 290.442 um in the north, 1.140 to 1.812 um in the south),
+which the M7 straps tap along its whole length. Those layers therefore stay the block's.
 
 .. include:: figures/monitor_corridors.rst
 
-The first table gives each corridor in the released layout, the tracks of the layout's track grid on which a wire
-of the layer's width keeps the obstruction spacing from both corridor edges (across the corridor on M3 and M5,
-along it on M2), and the block's nets that now have a shape in it on M2, M3 or M5. The technology LEF has the router
-space from an obstruction as from wide metal (0.072 um on M4 and M5). Three scan input nets climb from M4 to M6
-through an M5 stub inside a corridor: ``net351`` and ``net384`` (``scan_in[1]`` and ``scan_in[6]`` into
-``u_slice_0``) and ``net365`` (``scan_in[32]`` into ``u_slice_4``). Each corridor holds far more than 16 tracks on
-each layer, so the allowance can grow without changing the corridor.
+The first table gives each corridor in the released layout, the tracks of the layout's track grid on which a wire of
+the layer's width keeps the obstruction spacing from both corridor edges (across the corridor on M3 and M5, along it
+on M2), and the block's nets that now have a shape in it on M2, M3 or M5. The technology LEF has the router space from
+an obstruction as from wide metal (0.072 um on M4 and M5). Three scan input nets climb from M4 to M6 through an M5
+stub inside a corridor: ``net351`` and ``net384`` (``scan_in[1]`` and ``scan_in[6]`` into ``u_slice_0``) and
+``net365`` (``scan_in[32]`` into ``u_slice_4``). Each corridor holds far more than 16 tracks on each layer, so the
+allowance can grow without changing the corridor.
 
-The access is added by a metal-only ECO on the released top's final database, after its slew and hold ECOs. It
-blocks M2, M3 and M5 over each corridor, removes the wires of the three nets and routes them again incrementally.
-The keep-outs stay blocked on M1 to M6 in the top's database, so the new routes climb outside both the corridors and
-the keep-outs, and the ECO stops if any shape of the block is left in either. No cell is added, removed, resized or
-moved, and no strap, via array or fill cell changes. The three nets are scan inputs, whose paths are timed only in
-shift and capture at 100 MHz, where they hold with more than 80 ps before and after the ECO (run record Monitor
-access ECO). The ECO's sign-off configuration
-compares the ECO's layout with the released one net by net and holds it to three rerouted nets, so a neighbour that
-the router moved would fail it.
+The access is added by a metal-only ECO on the released top's final database, after its slew and hold ECOs. It blocks
+M2, M3 and M5 over each corridor, removes the wires of the three nets and routes them again incrementally. The
+keep-outs stay blocked on M1 to M6 in the top's database, so the new routes climb outside both the corridors and the
+keep-outs, and the ECO stops if any shape of the block is left in either. No cell is added, removed, resized or moved,
+and no strap, via array or fill cell changes. The three nets are scan inputs, whose paths are timed only in shift and
+capture at 100 MHz, where they hold with more than 80 ps before and after the ECO (run record Monitor access ECO). The
+ECO's sign-off configuration compares the ECO's layout with the released one net by net and holds it to three rerouted
+nets, so a neighbour that the router moved would fail it.
 
-Six M7 straps of the top's grid meet each keep-out, 0.544 um wide and 2.7 um apart with VDD and VSS alternating.
-Five cross it whole, and the sixth straddles its east edge with 0.22 to 0.43 um of its width inside (the second
-table). The abstract gives
-the part of each strap over the keep-out as a pin shape of its net, blocks V6 over the keep-out except under those
-shapes, and keeps M7 blocked around them, where the scan input nets also cross the keep-out on M7. The chip drops V6
-vias from the pin shapes onto the monitor's own M6. No strap is cut, so the grid and the block's IR drop stay as
-released. The monitor's current adds to the drop near its keep-out. M8 straps cross every keep-out every 3.125 um,
-alternating VDD and VSS, so a tap on an M7 strap is at most 3.125 um from an M8 strap of its net in either direction.
-At the kit's M7 resistance (0.74 ohm/um for a 0.544 um strap) that is about 1.2 ohm, and 1 mW at 0.7 V (1.4 mA)
-drawn through a single tap drops about 1.6 mV, 0.23% of the supply, on each rail at the tap, and less when the
-monitor taps several straps. The edge channels draw little: in the ECO's own IR analysis (run E1) the cells of the
+Six M7 straps of the top's grid meet each keep-out, 0.544 um wide and 2.7 um apart with VDD and VSS alternating. Five
+cross it whole, and the sixth straddles its east edge with 0.22 to 0.43 um of its width inside (the second table). The
+abstract gives the part of each strap over the keep-out as a pin shape of its net, blocks V6 over the keep-out except
+under those shapes, and keeps M7 blocked around them, where the scan input nets also cross the keep-out on M7. The
+chip drops V6 vias from the pin shapes onto the monitor's own M6. No strap is cut, so the grid and the block's IR drop
+stay as released. The monitor's current adds to the drop near its keep-out. M8 straps cross every keep-out every 3.125
+um, alternating VDD and VSS, so a tap on an M7 strap is at most 3.125 um from an M8 strap of its net in either
+direction. At the kit's M7 resistance (0.74 ohm/um for a 0.544 um strap) that is about 1.2 ohm, and 1 mW at 0.7 V (1.4
+mA) drawn through a single tap drops about 1.6 mV, 0.23% of the supply, on each rail at the tap, and less when the
+monitor taps several straps. The edge channels draw little. In the ECO's own IR analysis (run E1) the cells of the
 scan input rows, in the same channels 61 um from the keep-outs, drop at most 0.003% on either rail, against the top's
-1.8% share. Sign-off's analysis has no load at the keep-outs, so the chip's own IR analysis must include the
-monitors.
+1.8% share. Sign-off's analysis has no load at the keep-outs, so the chip's own IR analysis must include the monitors.
 
 In each corridor the chip must keep to M2, M3 and M5, with V2 between M2 and M3. The block has wires on M4 and M6 to
-M9 there: the scan input nets on M4, M6 and M7, the supply pair on M6, the M7 straps, an M8 strap in the top row
-(y 287.123 to 289.123 um) and the M9 straps. The abstract blocks M1, M4 and M6 to M9 over each corridor, blocks every
+M9 there: the scan input nets on M4, M6 and M7, the supply pair on M6, the M7 straps, an M8 strap in the top row (y
+287.123 to 289.123 um) and the M9 straps. The abstract blocks M1, M4 and M6 to M9 over each corridor, blocks every
 layer elsewhere outside the keep-outs, and leaves the keep-outs open on M1 to M6. Since the corridor is exactly as
 wide as the keep-out, the opening on M2, M3 and M5 is one rectangle of 15 x 19.32 um with no inner corner, and a chip
-wire that keeps its spacing from the abstract's obstructions keeps it from the block. The corridors and keep-outs
-hold no metal of the block on M2, M3 and M5, so the chip owns the density of those layers in the windows that
-contain them.
+wire that keeps its spacing from the abstract's obstructions keeps it from the block. The corridors and keep-outs hold
+no metal of the block on M2, M3 and M5, so the chip owns the density of those layers in the windows that contain them.
 
 Clocks
 ------

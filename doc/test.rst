@@ -266,7 +266,10 @@ where the last column says so, by hand. A missing input file fails the check.
      - a copy with the slice cell emptied (by hand, run record Timing models and port constraints)
 
 Most of these targets read the placed layouts by default, and their make variables name other files. In the clean
-``make signoff`` run of runs S22 and T31, on the final layouts, the checks gave these results.
+``make signoff`` run of release 1.1 (runs S25 and E2), on the final layouts with the monitor access ECO at the top,
+the checks gave these results. The top's clock report reads the ECO's layout with the parasitics of the project's
+sign-off-style extraction, which reads the tree about 4 to 7 ps slower than the flow's own extraction that earlier
+runs used (418.0 to 452.9 ps in run T31), and gives the released layout the same figures as the ECO's.
 
 =======================  =======================================================  ================================
 Check                    Slice                                                    Top
@@ -275,10 +278,11 @@ Scan flush               8 of 8 chains                                          
 Reset check              pass on the RTL and the synthesized netlist              pass on both
 MBIST                    clean and planted runs pass                              clean and planted runs pass
 Chain trace              spread 0.30%                                             spread 0.20%
-Floorplan                31 of 31 items, 55.4% utilization                        131 of 131 items
+Floorplan                31 of 31 items, 55.4% utilization                        179 of 179 items, corridors
+                                                                                  included
 SLVT share               6.4% of 12,231 cells                                     6.3% of 102,946 cells
-Clock report, SS         registers 220.3 to 252.8 ps                              ``clk`` registers 418.0 to
-                                                                                  452.9 ps
+Clock report, SS         registers 220.3 to 252.8 ps                              ``clk`` registers 425.4 to
+                                                                                  456.5 ps
 Flat timing              --                                                       setup +23.8 ps at SS, hold
                                                                                   +6.1 ps at FF, all four modes
 =======================  =======================================================  ================================

@@ -14,7 +14,8 @@ T15 and T16 comes from sign-off's slack check without a whole run. From S18 and 
 threads, and S19, T18 and later ``make signoff`` rows come from one run each from a clean checkout. T24 is a trial
 that kept its commits in the history but did not enter the flow. T25 to T30 were laid out in the working build on
 the 52.11 um spine; T26's slack is the flow's own final report, the others' sign-off's slack check. Records of the runs are in this folder, named in the
-last column.
+last column. E1 and later rows are the monitor access ECO on the released top's final database, judged
+by its own configuration. E1 failed only the levels check, because its build held no full run of the slice.
 
 Slice (``rlu_slice``)
 ---------------------
@@ -46,6 +47,7 @@ S21     a0ebd61   make signoff 3, PASS  +92.6         0          +14.7      0 / 
 S22     3b128f7   make signoff 4, PASS  +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         signoff_clean.rst, rlu_slice_signoff_10.txt
 S23     f0ac9d1   release 1.0, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.rst, rlu_slice_signoff_release_1.0.txt
 S24     9931beb   release 1.0.1, PASS   +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.1.rst, rlu_slice_signoff_release_1.0.1.txt
+S25     7fc4de5   release 1.1, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.1.rst, rlu_slice_signoff_release_1.1.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -87,4 +89,15 @@ T30     3b128f7   sign-off slack        +15.8         0          +6.1       0 / 
 T31     3b128f7   make signoff 4, PASS  +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         signoff_clean.rst, rlu_top_signoff_7.txt
 T32     f0ac9d1   release 1.0, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.rst, rlu_top_signoff_release_1.0.txt
 T33     9931beb   release 1.0.1, PASS   +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.1.rst, rlu_top_signoff_release_1.0.1.txt
+T34     7fc4de5   release 1.1, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.1.rst, rlu_top_signoff_release_1.1.txt
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+
+Monitor access ECO (``rlu_top_monitor``)
+----------------------------------------
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+E1      766dc07   sign-off run, FAIL    +15.8         0          +6.1       --        0      504.1 x 291.9         rlu_top_monitor_eco.rst
+E2      7fc4de5   release 1.1, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.1.rst, rlu_top_monitor_signoff_release_1.1.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's floorplan of run T31.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's floorplan of run E2.
 
 ====================  ========================
-Bumps and upper grid  Top, run T31
+Bumps and upper grid  Top, run E2
 ====================  ========================
 bump grid             10 x 6 at 50 um
 first bump (VDD)      27.072, 20.935 um

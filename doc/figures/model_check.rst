@@ -11,14 +11,14 @@ Level (run)          Corner  Arc                   Arcs  Model less layout (ps) 
 ``rlu_slice`` (S22)  FF      hold                  880   -3.8 to +0.1            ``bist_start`` early fall, func
 ``rlu_slice`` (S22)  FF      clock to output, max  1096  -1.6 to -1.0            ``bist_fail_map[3]`` late fall, func
 ``rlu_slice`` (S22)  FF      clock to output, min  1096  +0.7 to +1.3            ``scan_out[4]`` early fall, func
-``rlu_top`` (T31)    SS      setup                 2636  -10.8 to +0.1           ``req1_data[4]`` late fall, shift
-``rlu_top`` (T31)    SS      hold                  2636  -11.1 to +0.2           ``scan_in[10]`` early rise, func
-``rlu_top`` (T31)    SS      clock to output, max  1592  -0.6 to +0.6            ``scan_out[16]`` late rise, func
-``rlu_top`` (T31)    SS      clock to output, min  1592  -0.7 to +0.1            ``scan_out[15]`` early fall, func
-``rlu_top`` (T31)    FF      setup                 2636  -7.1 to +0.1            ``req0_data[59]`` late rise, shift
-``rlu_top`` (T31)    FF      hold                  2636  -5.7 to +0.1            ``csr_wdata[15]`` early fall, func
-``rlu_top`` (T31)    FF      clock to output, max  1592  -0.5 to +0.2            ``csr_rdata[50]`` late rise, func
-``rlu_top`` (T31)    FF      clock to output, min  1592  -0.3 to +0.2            ``scan_out[13]`` early fall, func
+``rlu_top`` (E2)     SS      setup                 2636  -10.8 to +0.1           ``req1_data[4]`` late fall, shift
+``rlu_top`` (E2)     SS      hold                  2636  -11.1 to +0.2           ``scan_in[10]`` early rise, func
+``rlu_top`` (E2)     SS      clock to output, max  1592  -0.6 to +0.6            ``scan_out[16]`` late rise, func
+``rlu_top`` (E2)     SS      clock to output, min  1592  -0.7 to +0.1            ``scan_out[15]`` early fall, func
+``rlu_top`` (E2)     FF      setup                 2636  -7.1 to +0.1            ``req0_data[59]`` late rise, shift
+``rlu_top`` (E2)     FF      hold                  2636  -5.7 to +0.1            ``csr_wdata[15]`` early fall, func
+``rlu_top`` (E2)     FF      clock to output, max  1592  -0.5 to +0.2            ``csr_rdata[50]`` late rise, func
+``rlu_top`` (E2)     FF      clock to output, min  1592  -0.3 to +0.2            ``scan_out[13]`` early fall, func
 ===================  ======  ====================  ====  ======================  ====================================
 
 The most optimistic arc over all modes is ``scan_out[4]`` early fall (clock to output, min) of ``rlu_slice`` at FF in func mode, +1.3 ps, so the check passes at the bound of 3 ps.

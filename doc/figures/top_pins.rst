@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run T31.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run E2.
 
 =====  =====  ====  ====================  ==============================================================================================================================================================================================================================================
 Edge   Layer  Pins  Span (um)             Ports
