@@ -16,9 +16,9 @@ spine. The slice's picture is drawn from its final layout, which has not changed
 from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_corridor.png` shows one keep-out with
 its monitor corridor after the ECO of release 1.1.
 
-**Release 1.1 is commit 7fc4de5.** One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout at that commit
-(runs S25, T34 and E2 of the runs table, run record Release 1.1) built both levels to GDS, the released top's slew
-and hold ECOs included, then ran the monitor access ECO on the top's final database. It gave SIGNOFF PASS with
+**Release 1.1 is commit 7fc4de5.** One `make signoff SIGNOFF_FLAGS=--release` (with `SIGNOFF_TOP_JOBS=4`) from a
+clean checkout at that commit (runs S25, T34 and E2 of the runs table, run record Release 1.1) built both levels to
+GDS, the released top's slew and hold ECOs included, then ran the monitor access ECO on the top's final database. It gave SIGNOFF PASS with
 `--release` for `rlu_slice`, for `rlu_top` and for the ECO's configuration `rlu_top_monitor`, passed the MBIST
 workload's power and IR drop on the ECO's layout, and passed every project check on it, flat timing of the whole
 hierarchy included. The run ended `signoff: PASS, every level signed off and every check passed`, and `make handoff`
@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, which judges every level, tog
 OpenROAD, Yosys, Verilator, KLayout and the ASAP7 kit. Only SIGNOFF PASS from that command counts as signed off. The
 synthesis, layout, simulation and equivalence tools, and the step each runs, are listed in the README of tools/.
 
-    .ci/run                 # the test command, as CI runs it (457 s on a fresh clone of 9931beb)
+    .ci/run                 # the test command, as CI runs it (523 s on a fresh clone of 625fe18)
     make slice              # the slice through placement (SLICE_STAGE=views for the whole flow)
     make top-place          # the top through placement
     make top-final          # the top to its final database and GDS, with the input slew and hold ECOs after fill
