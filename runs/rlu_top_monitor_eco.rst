@@ -116,21 +116,25 @@ E1's layout with no violation (``make drc-monitor-9``, 3,150 s on 3 cores)::
 
     drc_windows: seed9: 306 windows drawn, drc pass, 0 violations, 427497 markers of stock rules not judged
 
-A window file holds every wire that meets the window, so its extent was read from the M9 straps in it, which stand
-6.25 um apart. By that reading each window is about 10 um wide, and the drawn windows take in these parts of the
-corridors, each from the keep-out to the die edge:
+A window file holds every cell and wire that meets the window, so its extent was bounded from what must lie inside
+it: the M7 straps it holds, 2.7 um apart, and the markers of the stock rules in its report. The drawn windows take in
+at least these parts of the corridors (y from the keep-out edge at 287.55 um in the north, up to the die edge at
+291.87 um, and from the die edge at 0 to the keep-out edge at 4.32 um in the south):
 
-=============  ====================  ==================  =============================
-Keep-out of    Corridor x (um)       Seed, window        Part of the corridor, x (um)
-=============  ====================  ==================  =============================
-``u_slice_0``  149.592 to 164.592    1, 197 and 199      all of it
-``u_slice_1``  314.184 to 329.184    1, 198              about 315.5 to 325.5
-``u_slice_2``  478.776 to 493.776    1, 196              about 478.8 to 485
-``u_slice_3``  149.592 to 164.592    9, 204              about 149.6 to 157.5
-``u_slice_4``  314.184 to 329.184    1, 201              about 314.2 to 316
-``u_slice_5``  478.776 to 493.776    9, 206              about 484.5 to 493.8
-=============  ====================  ==================  =============================
+=============  ====================  ==============  ===============================  ======================
+Keep-out of    Corridor x (um)       Seed, window    Part of the corridor, x (um)     Part, y (um)
+=============  ====================  ==============  ===============================  ======================
+``u_slice_0``  149.592 to 164.592    1, 197 and 199  149.59 to 158.76, 158.78 to end  287.55 to 290.40, and
+                                                                                      to 291.78 east of
+                                                                                      158.78
+``u_slice_1``  314.184 to 329.184    1, 198          315.77 to 326.65                 287.55 to 290.40
+``u_slice_2``  478.776 to 493.776    1, 196          478.78 to 483.25                 287.55 to 290.40
+``u_slice_3``  149.592 to 164.592    9, 204          149.59 to 158.76                 1.15 to 4.32
+``u_slice_4``  314.184 to 329.184    1, 201          314.18 to 315.85                 1.15 to 4.32
+``u_slice_5``  478.776 to 493.776    9, 206          485.48 to 493.78                 1.15 to 4.32
+=============  ====================  ==============  ===============================  ======================
 
-The rest of the corridors, about 40 of their 90 um of width, lie in windows that neither draw holds, and were not
-checked. The three rerouted nets run outside the corridors. Their wiring is judged by sign-off's routing check, which
+These bounds take in about 50 of the corridors' 90 um of width. The rest, and the strips nearest the die edge that the
+bounds leave out, may lie in windows that neither draw holds, and were not shown to be checked. Seeds 14 to 17 drew
+windows at the same places beside the corridors as seeds 1 and 9, so they were stopped before their end. The three rerouted nets run outside the corridors. Their wiring is judged by sign-off's routing check, which
 found no open, short or rule violation in any net.
