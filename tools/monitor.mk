@@ -32,3 +32,9 @@ $(MON_VIEWS)/rlu_top_%.lib: $(MON_RESULTS)/6_final.odb $(MON_VIEWS)/rlu_top.spef
 	  --access $(MON_ACCESS) --cut $(MONITOR_SUPPLY_CUT))
 
 $(MON_VIEWS)/rlu_top.lef: $(MON_VIEWS)/rlu_top_SS.lib
+
+# Route 16 signals from a stand-in monitor in each keep-out to the die edge of a chip around the top, on the ECO's
+# abstract and on a copy with one corridor closed, which must fail
+check-monitor-route: $(MON_VIEWS)/rlu_top.lef $(MON_ACCESS)
+	$(PYTHON) tests/cases/monitor/route_cases.py --router $(PNR_TOOL) --lef $(TECH_LEF) $(firstword $(CELL_LEFS)) \
+	  --abstract $(MON_VIEWS)/rlu_top.lef --access $(MON_ACCESS) --out $(CHECK_WORK)/monitor_route
