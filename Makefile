@@ -179,7 +179,7 @@ CHECK_TOP_ABSTRACT ?= $(TOP_VIEWS)/rlu_top.lef
 CHECK_TOP_MONITOR ?=
 
 .PHONY: check-slice-floorplan check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-selftest \
-  check-monitor-selftest
+  check-monitor-selftest check-monitor-route
 CHECK_MONITOR_JOBS ?= 3
 
 check-slice-floorplan:
@@ -466,7 +466,7 @@ SIGNOFF_CHECK_LINES := ^[a-z_]+: (PASS|FAIL)
 SIGNOFF_MBIST_IR := signoff run signoff/rlu_top_monitor.toml -D workload=mbist --only power,ir \
   --out build/signoff/rlu_top_monitor_mbist_ir -j $(SIGNOFF_SIDE_JOBS)
 SIGNOFF_SIDE_CHECKS := sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top check-slice-floorplan \
-  check-top-floorplan check-monitor-selftest check-slvt check-slvt-top check-chains check-clocks
+  check-top-floorplan check-monitor-selftest check-monitor-route check-slvt check-slvt-top check-chains check-clocks
 SIGNOFF_CHECKS := $(SIGNOFF_SIDE_CHECKS) check-flat-timing
 SIGNOFF_STEPS := build signoff-slice signoff-top signoff-monitor signoff-monitor-mbist-ir $(SIGNOFF_CHECKS)
 
@@ -547,6 +547,7 @@ signoff-side-branch:
 	$(call SIGNOFF_CHECK,check-slice-floorplan,-j1)
 	$(call SIGNOFF_CHECK,check-top-floorplan,-j1)
 	$(call SIGNOFF_CHECK,check-monitor-selftest,-j1)
+	$(call SIGNOFF_CHECK,check-monitor-route,-j1)
 	$(call SIGNOFF_CHECK,check-slvt,-j1)
 	$(call SIGNOFF_CHECK,check-slvt-top,-j1)
 	$(call SIGNOFF_CHECK,check-chains,-j1)

@@ -263,7 +263,8 @@ plan describes the design as changed.
      - The ECO takes every strap shape that meets a keep-out, clipped to it, as a pin shape. The abstract keeps M7
        blocked but for those shapes and blocks V6 over each keep-out except under them, so the chip's vias land on
        the straps alone.
-     - the ECO's log (six straps at every keep-out), ``make check-top-floorplan`` on the ECO's layout and abstract
+     - the ECO's log (six straps at every keep-out), ``make check-top-floorplan`` on the ECO's layout and abstract,
+       ``make check-monitor-route``, which routes 16 signals from each keep-out through its corridor
    * - 34
      - Only the corridors were to be checked. With M2, M3 and M5 blocked at y 0 to 4.32 um, the cheapest new climb of
        ``net365`` is an M5 stub just above y 4.32 um, inside the keep-out of ``u_slice_4``, and three rerouted nets

@@ -228,6 +228,11 @@ where the last column says so, by hand. A missing input file fails the check.
        to M7, a utilization target of 60%, an unflipped south slice, a wide channel, a JTAG pin at the west end, and
        on the ECO's layout a wire moved into a corridor, a corridor left unblocked, a corridor blocked in the
        abstract, the abstract open on M4 outside the corridors, the strap pins left out
+   * - Monitor route
+     - In a chip around the top's abstract, 16 signals from a stand-in monitor in each keep-out (8 x 8 um, pins on
+       M3) route to the chip's pins beyond each corridor's die edge with no violation and no open net
+     - ``check-monitor-route``
+     - the abstract with one corridor blocked on M2, M3 and M5 (in the target itself)
    * - SLVT share
      - SLVT cells among the logic cells, at the slice and over the whole block
      - ``check-slvt``, ``check-slvt-top``

@@ -76,6 +76,11 @@ arcs in each), and OpenSTA 3.1.0 then gave every row of the integration notes' t
 +1,422.5 and +14.7 ps for the slice and +2,896.9 and +6.1 ps for the top in shift at FF with the copies, with no
 unconstrained endpoint, against 5,611 and 8,884 unconstrained endpoints with the installed libraries.
 
+``make check-monitor-route``, which routes 16 signals from a stand-in monitor in each keep-out to the die edge through
+the abstract's corridors, was added after the release commit and run on this build: 96 of 96 nets routed with no
+violation, and the copy of the abstract with one corridor closed failed (run record Monitor access ECO). Later runs
+of ``make signoff`` include it.
+
 Not checked
 -----------
 

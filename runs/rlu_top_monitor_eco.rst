@@ -100,6 +100,20 @@ check-monitor-selftest`` passed the ECO's layout and saw the check fail on each 
 the corridor of ``u_slice_0``, that corridor unblocked on M2, the corridor blocked on M3 in the abstract, the
 abstract opened on M4 outside the corridors, and the strap pins left out.
 
+The commonest case was also routed. ``make check-monitor-route`` builds a chip around the ECO's abstract, 6 um
+taller at the north and south edges, places a stand-in monitor of 8 x 8 um with 16 pins on M3 in each keep-out (the
+south ones mirrored), stands 16 chip pins beyond each corridor's die edge and routes the 96 nets with M2 to M7 open to
+the router. On the abstract of the release run (E2), run after it on the same build, every net routed with no
+violation, on M3 and M5 through the corridors and on M4 only inside the keep-outs and outside the block. With the
+corridor of ``u_slice_0`` closed on M2, M3 and M5 in a copy of the abstract, the same route left 32 violations and
+the check failed::
+
+    route_cases: ECO abstract: chip_route: 96 of 96 monitor nets routed, 0 violations
+    route_cases: one corridor closed: chip_route: 96 of 96 monitor nets routed, 32 violations
+    route_cases: PASS, 2 of 2 cases as expected
+
+The stand-in has no supply pins, so the V6 drop onto the strap pins is shown by the abstract check alone.
+
 .. image:: rlu_top_monitor_corridor.png
 
 The keep-out of ``u_slice_0`` in E1's layout, with the slice to the south and the die edge at the top: the corridor

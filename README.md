@@ -62,7 +62,7 @@ names the run that gave it, and the runs table gives each run's commit.
 | Coverage, mutants | 90% lines and branches; 85% and 70% mutants | slice 100%, 100%, 30/30, 20/20; top 99.7%, 99.7%, 30/30, 20/20 | S25, T34, E2 |
 | Scan shift, MBIST on final netlists | pass | 8 and 48 chains shift; MBIST clean and with a planted fault pass at both levels | `make sim-scan-*`, `sim-mbist-*` in the release run |
 | Equivalence in CI | proof | the placed slice, with registers matched freely and one to one | `make ci` |
-| Monitor access at each keep-out | placed in the keep-out, supplied there, 16 signals to the die edge on two of M2 to M6 | a 15 x 4.32 um corridor to the die edge open on M2, M3 and M5 (111, 416 and 310 tracks), six M7 strap pins over each keep-out; 3 nets rerouted, no cell changed | E2, `make check-top-floorplan` in the release run |
+| Monitor access at each keep-out | placed in the keep-out, supplied there, 16 signals to the die edge on two of M2 to M6 | a 15 x 4.32 um corridor to the die edge open on M2, M3 and M5 (111, 416 and 310 tracks), six M7 strap pins over each keep-out; 3 nets rerouted, no cell changed; 16 signals from a stand-in monitor in each keep-out route to the die edge with no violation | E2, `make check-top-floorplan` in the release run, `make check-monitor-route` on its build |
 | Timing models against the layouts | at most 3 ps optimistic on any port arc | at most 1.3 ps (slice) and 0.6 ps (top) optimistic | `make check-models` on S25 and E2 |
 
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
