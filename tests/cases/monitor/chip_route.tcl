@@ -33,9 +33,10 @@ close $verilog
 read_verilog $out/chip.v
 link_design chip
 
-# Extend the block's die by a margin at the north and south edges, where the chip's pins stand
-set block_lef_height 291.87
-set width 504.144
+# Extend the block's outline by a margin at the north and south edges, where the chip's pins stand
+set master [[ord::get_db] findMaster rlu_top]
+set block_lef_height [ord::dbu_to_microns [$master getHeight]]
+set width [ord::dbu_to_microns [$master getWidth]]
 initialize_floorplan -die_area [list 0 0 $width [expr {$block_lef_height + 2 * $margin}]] \
   -core_area [list 0 0 $width [expr {$block_lef_height + 2 * $margin}]] -site asap7sc7p5t
 make_tracks
