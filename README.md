@@ -77,7 +77,7 @@ The project needs the installed `signoff` command, which judges every level, tog
 OpenROAD, Yosys, Verilator, KLayout and the ASAP7 kit. Only SIGNOFF PASS from that command counts as signed off. The
 synthesis, layout, simulation and equivalence tools, and the step each runs, are listed in the README of tools/.
 
-    .ci/run                 # the test command, as CI runs it (523 s on a fresh clone of 625fe18)
+    .ci/run                 # the test command, as CI runs it (509 s on a fresh clone of c44e6c0)
     make slice              # the slice through placement (SLICE_STAGE=views for the whole flow)
     make top-place          # the top through placement
     make top-final          # the top to its final database and GDS, with the input slew and hold ECOs after fill
