@@ -15,8 +15,12 @@ if {$sdc_mode ni {flow func mbist shift capture}} {
 set at_speed [expr {$sdc_mode in {flow func mbist}}]
 
 # Core clock
+# The 1.3 GHz grade's constraints set ::rlu_core_period before they read this file.
 if {$at_speed} {
   set core_period 833
+  if {[info exists ::rlu_core_period]} {
+    set core_period $::rlu_core_period
+  }
 } else {
   set core_period 10000
 }
