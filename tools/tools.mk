@@ -34,8 +34,9 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
 	  END { printf "synth: %d standard cells, %.1f%% of them SLVT\n", cells, 100 * fast / cells }' $(@D)/reports/cells.rpt
 
 # Layout through the stock flow's make, one stage at a time
+SLICE_CONFIG ?= flow/rlu_slice/config.mk
 SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_DIR)/flow/rlu_slice/config.mk WORK_HOME=$(SLICE_WORK) SLICE_WORK=$(SLICE_WORK) \
+  DESIGN_CONFIG=$(PROJECT_DIR)/$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK) SLICE_WORK=$(SLICE_WORK) \
   SDC_FILE=$(abspath $(SLICE_SDC)) OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
   LAYER_PARASITICS_FILE=$(PROJECT_DIR)/tools/estimates.tcl
 

@@ -19,8 +19,9 @@ $(TOP_SYNTH): $(TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/sy
 	@grep -E "FLOW-040|FLOW-046" $(@D)/synth.log
 
 # Layout through the stock flow's make
+TOP_CONFIG ?= flow/rlu_top/config.mk
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/rlu_top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
   SDC_FILE=$(abspath $(TOP_SDC)) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
   OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(TOP_THREADS) FLOW_HOME=$(FLOW_HOME) \
   LAYER_PARASITICS_FILE=$(CURDIR)/tools/estimates.tcl TOOL_PLACE_TCL=$(CURDIR)/tools/top_place.tcl
