@@ -125,18 +125,22 @@ $(TOP_BUILD)/reports/final_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fi
 	@REPORT_MODE=$* REPORT_PARASITICS=$(TOP_RESULTS)/6_final.spef $(TOP_REPORT)
 	@head -7 $@
 
-# Timing views, one session a corner with the slice's view of that corner, and the abstract with the slow one
+# Timing views, one session a corner with the slice's view of that corner, and the abstract with the slow one. In a
+# grade with the monitor corridors in its floorplan, the abstract leaves them open and gives the straps as pins.
 TOP_VIEW_LIBS_SS = $(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib
 TOP_VIEW_LIBS_FF = $(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib
 TOP_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(TOP_SLICE_VIEWS)/rlu_slice_TT.lib
 $(TOP_VIEWS)/rlu_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/rlu_top.spef $(TOP_VIEW_SDC) $(TOP_SDC) \
   $(TOP_SLICE_VIEWS)/rlu_slice_%.lib flow/rlu_top/write_views.tcl flow/rlu_top/keepouts.tcl \
-  flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py
+  flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py \
+  $(if $(TOP_MONITOR_ACCESS),flow/rlu_top/open_corridors.py $(TOP_MONITOR_ACCESS))
 	@mkdir -p $(@D)
 	@echo "views: rlu_top_$*.lib, log in $(@D)/views_$*.log"
 	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" ODB=$< SPEF=$(TOP_VIEWS)/rlu_top.spef \
 	VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) $(if $(filter SS,$*),VIEW_LEF=1) \
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/write_views.tcl > $(@D)/views_$*.log 2>&1 \
 	  || (tail $(@D)/views_$*.log; exit 1)
+	$(if $(and $(filter SS,$*),$(TOP_MONITOR_ACCESS)),$(PYTHON) flow/rlu_top/open_corridors.py $(@D)/rlu_top.lef \
+	  --macro rlu_top --access $(TOP_MONITOR_ACCESS) --cut $(MONITOR_SUPPLY_CUT))
 
 $(TOP_VIEWS)/rlu_top.lef: $(TOP_VIEWS)/rlu_top_SS.lib
