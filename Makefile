@@ -7,6 +7,14 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
 
+# Speed grade: 1200 by default, or 1300 for the 1.3 GHz grade in build folders of its own
+GRADE ?= 1200
+ifeq ($(GRADE),1300)
+include grade_1300.mk
+else ifneq ($(GRADE),1200)
+$(error GRADE must be 1200 or 1300, not $(GRADE))
+endif
+
 .PHONY: all slice slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-views slice-pictures
 all: slice slice-pictures
 
@@ -23,14 +31,15 @@ SLICE_WORK ?= $(BUILD)/rlu_slice
 SLICE_NETLIST := $(SLICE_WORK)/synth/rlu_slice.v
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/rlu_slice/base
 SLICE_FLOORPLAN := $(SLICE_WORK)/floorplan/floorplan.mk $(SLICE_WORK)/floorplan/macros.tcl
-SLICE_FLOW_FILES := flow/settings.mk flow/rlu_slice/config.mk flow/rlu_slice/pin_order.cfg \
+SLICE_FLOW_FILES := flow/settings.mk flow/rlu_slice/config.mk $(SLICE_CONFIG) flow/rlu_slice/pin_order.cfg \
   $(addprefix flow/rlu_slice/,keepout.tcl macro_halo.tcl readback_regions.tcl post_macro_place.tcl pdn.tcl pins.tcl \
   post_floorplan.tcl post_global_place.tcl scan_swap.tcl scan_stitch.tcl)
 SLICE_CTS_FILES := $(addprefix flow/rlu_slice/,pre_cts.tcl post_cts.tcl scan_reorder.tcl repair_constraints.tcl)
 SLICE_ROUTE_FILES := flow/rlu_slice/pre_global_route.tcl flow/rlu_slice/repair_constraints.tcl
 SLICE_FINAL := $(SLICE_WORK)/final
 SLICE_VIEWS := $(SLICE_WORK)/views
-SLICE_VIEW_SDC := constraints/rlu_slice_views.sdc
+SLICE_VIEW_SDC ?= constraints/rlu_slice_views.sdc
+SLICE_LIMITS ?= signoff/rlu_slice.limits.toml
 SLICE_MODES := func mbist shift capture
 
 # Last stage that `make slice` reaches
@@ -184,7 +193,7 @@ CHECK_MONITOR_JOBS ?= 3
 
 check-slice-floorplan:
 	$(PYTHON) scripts/check_floorplan.py slice $(CHECK_SLICE_DEF) flow/rlu_slice/config.mk --lef $(CHECK_LEFS) \
-	  --generated $(SLICE_WORK)/floorplan --limits signoff/rlu_slice.limits.toml --abstract $(CHECK_SLICE_ABSTRACT)
+	  --generated $(SLICE_WORK)/floorplan --limits $(SLICE_LIMITS) --abstract $(CHECK_SLICE_ABSTRACT)
 
 check-top-floorplan:
 	$(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP_DEF) flow/rlu_top/config.mk --lef $(CHECK_LEFS) \

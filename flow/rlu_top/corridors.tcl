@@ -44,3 +44,34 @@ proc crossing_straps {box layer} {
   }
   return [lsort -unique [lsort -integer -index 1 $straps]]
 }
+
+# Return a box in um from the die's corner, as the abstract gives it
+proc abstract_box {box} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign $box x0 y0 x1 y1
+  join [lmap value [list [expr {$x0 - [$die xMin]}] [expr {$y0 - [$die yMin]}] [expr {$x1 - [$die xMin]}] \
+    [expr {$y1 - [$die yMin]}]] { ord::dbu_to_microns $value }] ", "
+}
+
+# Write each corridor, its keep-out and the supply straps over the keep-out as JSON for the abstract
+proc write_monitor_access {path layers supply_layer prefix} {
+  set keepouts [slice_keepouts]
+  set access {}
+  dict for {name corridor} [slice_corridors] {
+    lassign $corridor side box
+    set straps [crossing_straps [dict get $keepouts $name] $supply_layer]
+    set nets [lsort -unique [lmap strap $straps { lindex $strap 0 }]]
+    if {[llength $nets] != 2} {
+      error "$prefix: the keep-out of $name has straps of [llength $nets] supplies on $supply_layer"
+    }
+    puts "$prefix: keep-out of $name met by [llength $straps] $supply_layer straps of $nets"
+    lappend access [format {"%s": {"side": "%s", "box": [%s], "keepout": [%s], "layers": [%s], "straps": [%s]}} \
+      $name $side [abstract_box $box] [abstract_box [dict get $keepouts $name]] \
+      [join [lmap layer $layers { format {"%s"} $layer }] ", "] \
+      [join [lmap strap $straps { format {["%s", "%s", %s]} [lindex $strap 0] $supply_layer \
+        [abstract_box [lrange $strap 1 4]] }] ", "]]
+  }
+  set stream [open $path w]
+  puts $stream "{[join $access ",\n "]}"
+  close $stream
+}

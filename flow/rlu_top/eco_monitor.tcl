@@ -74,30 +74,8 @@ dict for {name corridor} $corridors {
 puts "eco_monitor: no shape of the block in the [dict size $corridors] corridors on $layers\
   or in the keep-outs on $::keepout_layers"
 
-# Write the corridors and the supply straps over each keep-out for the abstract, in um from the die's corner
-proc abstract_box {box} {
-  set die [[ord::get_db_block] getDieArea]
-  lassign $box x0 y0 x1 y1
-  join [lmap value [list [expr {$x0 - [$die xMin]}] [expr {$y0 - [$die yMin]}] [expr {$x1 - [$die xMin]}] \
-    [expr {$y1 - [$die yMin]}]] { ord::dbu_to_microns $value }] ", "
-}
-set access {}
-dict for {name corridor} $corridors {
-  lassign $corridor side box
-  set straps [crossing_straps [dict get $keepouts $name] $supply_layer]
-  set nets [lsort -unique [lmap strap $straps { lindex $strap 0 }]]
-  if {[llength $nets] != 2} {
-    error "eco_monitor: the keep-out of $name has straps of [llength $nets] supplies on $supply_layer"
-  }
-  puts "eco_monitor: keep-out of $name met by [llength $straps] $supply_layer straps of $nets"
-  lappend access [format {"%s": {"side": "%s", "box": [%s], "keepout": [%s], "layers": [%s], "straps": [%s]}} \
-    $name $side [abstract_box $box] [abstract_box [dict get $keepouts $name]] [join [lmap layer $layers { format {"%s"} $layer }] ", "] \
-    [join [lmap strap $straps { format {["%s", "%s", %s]} [lindex $strap 0] $supply_layer \
-      [abstract_box [lrange $strap 1 4]] }] ", "]]
-}
-set stream [open $::env(ECO_ACCESS) w]
-puts $stream "{[join $access ",\n "]}"
-close $stream
+# Write the corridors and the supply straps over each keep-out for the abstract
+write_monitor_access $::env(ECO_ACCESS) $layers $supply_layer eco_monitor
 
 # Write the netlist without the cells that have no function, fill and taps, as the flow's final step does
 set physical {}

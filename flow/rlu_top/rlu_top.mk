@@ -1,6 +1,6 @@
 # Top level targets
 
-TOP_BUILD := build/rlu_top
+TOP_BUILD ?= build/rlu_top
 # The slice's views by the path of their own rules, so that a clean checkout finds how to make them
 TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
 TOP_SDC ?= constraints/rlu_top.sdc
@@ -17,14 +17,14 @@ TOP_SOURCES := $(TOP_BUILD)/power_sources.toml
 TOP_CONGESTION := $(TOP_BUILD)/reports/grt_congestion.txt
 TOP_FLOW_FILES := flow/settings.mk flow/rlu_top/config.mk \
   $(addprefix flow/rlu_top/,post_floorplan.tcl slice_clock.tcl scan_swap.tcl static_test_mode.tcl spine_regions.tcl pdn.tcl \
-  keepouts.tcl) flow/rlu_slice/keepout_shapes.tcl
+  keepouts.tcl) flow/rlu_slice/keepout_shapes.tcl $(TOP_CONFIG) $(TOP_GRADE_FILES)
 TOP_PLACE_FILES := flow/rlu_top/pre_global_place.tcl flow/rlu_top/scan_buffers.tcl flow/rlu_top/post_global_place.tcl \
   flow/rlu_top/scan_stitch.tcl $(TOP_FLOORPLAN)/slice_chains.json
 TOP_CTS_FILES := $(addprefix flow/rlu_top/,pre_cts.tcl post_cts.tcl slice_clock.tcl repair_constraints.tcl static_test_mode.tcl)
 TOP_ROUTE_FILES := flow/rlu_top/pre_global_route.tcl flow/rlu_top/repair_constraints.tcl flow/rlu_top/pre_fillcell.tcl
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_VIEWS := $(TOP_BUILD)/views
-TOP_VIEW_SDC := constraints/rlu_top_views.sdc
+TOP_VIEW_SDC ?= constraints/rlu_top_views.sdc
 TOP_MODES := func mbist shift capture
 TOP_LEFS = $(TECH_LEF) $(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef
 
@@ -100,3 +100,9 @@ runs/rlu_top_congestion.png: $(TOP_CONGESTION) scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(TOP_CONGESTION_BEFORE) $< --floorplan $(TOP_FLOORPLAN)/floorplan.json --png $@
 
 include tools/top.mk
+
+# The corridors and straps that the grid step writes for the abstract, in a grade with the corridors in its floorplan
+ifneq ($(TOP_MONITOR_ACCESS),)
+$(TOP_MONITOR_ACCESS): $(TOP_RESULTS)/2_floorplan.odb
+	@test -f $@ || (echo "the floorplan step wrote no $@"; exit 1)
+endif
