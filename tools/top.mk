@@ -64,9 +64,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill, then the input slew and hold ECOs on the routed and filled database, kept beside it as it was, then the
-# final database, DEF, netlist and parasitics, then the GDS with the slices merged in
+# final database, DEF, netlist and parasitics, then the GDS with the slices merged in. With TOP_ECO_GUARD set, a
+# session at SS first lists the pins of the input paths that are short of setup, and the hold ECO keeps off them.
+TOP_GUARD_FILE := $(TOP_RESULTS)/eco_setup_guard.txt
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef &: \
-  $(TOP_RESULTS)/5_route.odb flow/rlu_top/pre_final_report.tcl flow/rlu_top/eco_slew.tcl flow/rlu_top/eco_hold.tcl
+  $(TOP_RESULTS)/5_route.odb flow/rlu_top/pre_final_report.tcl flow/rlu_top/eco_slew.tcl flow/rlu_top/eco_hold.tcl \
+  $(if $(TOP_ECO_GUARD),flow/rlu_top/eco_setup_guard.tcl)
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_before_eco.odb
 	@echo "eco: input slew ECO on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_slew.log"
@@ -76,10 +79,17 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_slew.tcl > $(TOP_BUILD)/logs/eco_slew.log 2>&1 \
 	  || (tail $(TOP_BUILD)/logs/eco_slew.log; exit 1)
 	@grep -E "^eco_slew: |Number of violations" $(TOP_BUILD)/logs/eco_slew.log | tail -6
+	$(if $(TOP_ECO_GUARD),@echo "eco: setup guard at SS on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_setup_guard.log"; \
+	  ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+	  ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_GUARD=$(TOP_GUARD_FILE) \
+	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_setup_guard.tcl \
+	    > $(TOP_BUILD)/logs/eco_setup_guard.log 2>&1 || (tail $(TOP_BUILD)/logs/eco_setup_guard.log; exit 1); \
+	  grep -E "^eco_setup_guard: " $(TOP_BUILD)/logs/eco_setup_guard.log)
 	@for mode in func shift; do \
 	  echo "eco: hold ECO in $$mode on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold_$$mode.log"; \
 	  ECO_MODE=$$mode ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" \
 	  ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(if $(TOP_ECO_GUARD),ECO_GUARD=$(TOP_GUARD_FILE)) \
 	  FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl \
 	    > $(TOP_BUILD)/logs/eco_hold_$$mode.log 2>&1 || { tail $(TOP_BUILD)/logs/eco_hold_$$mode.log; exit 1; }; \
