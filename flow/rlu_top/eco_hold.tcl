@@ -66,6 +66,44 @@ foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 
 set short [lsort -unique $short]
 puts "eco_hold: [llength $short] registers under $hold_margin ps in $mode"
 
+# Keep the buffers off the setup-critical pins that a guard file lists. Each one then goes before the pin of the short
+# path nearest its register that no critical path passes, so that it delays the short branch alone.
+if {[info exists ::env(ECO_GUARD)]} {
+  set stream [open $::env(ECO_GUARD)]
+  set guarded {}
+  foreach name [read $stream] {
+    dict set guarded $name 1
+  }
+  close $stream
+  set loads {}
+  foreach pin $short {
+    set name [get_full_name $pin]
+    set load $pin
+    if {[dict exists $guarded $name]} {
+      set load {}
+      set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+      foreach point [lreverse [get_property $path points]] {
+        set candidate [get_property $point pin]
+        set candidate_name [get_full_name $candidate]
+        if {[string first / $candidate_name] >= 0 && [get_property $candidate direction] eq "input" &&
+            ![dict exists $guarded $candidate_name]} {
+          set load $candidate
+          break
+        }
+      }
+      if {$load eq {}} {
+        puts "eco_hold: every pin of the short path to $name is setup-critical, so its buffer stays at the register"
+        set load $pin
+      } else {
+        puts "eco_hold: buffer for $name placed before [get_full_name $load], off the setup-critical pins"
+      }
+    }
+    dict set loads [get_full_name $load] $load
+  }
+  set short [dict values $loads]
+  puts "eco_hold: [llength $short] buffers after the guard of [dict size $guarded] setup-critical pins"
+}
+
 # Leave the filled database as it is when no endpoint needs a buffer
 if {![llength $short]} {
   puts "eco_hold: no buffer needed, $::env(ECO_ODB) left as it is"
