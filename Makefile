@@ -260,6 +260,30 @@ check-selftest:
 	  --lef $(CHECK_LEFS) --cell-lef $(firstword $(CELL_LEFS)) --clock-libs $(CHECK_CLOCK_CASE_LIBS) \
 	  --rc $(PLATFORM_DIR)/setRC.tcl --out $(CHECK_WORK)/cases --jobs 4
 
+# Abstracts of the two speed grades, which must have the same outline, pins and obstructions at each level for the
+# 1.3 GHz grade to drop in. The 1.2 GHz top is the monitor access ECO's abstract, the one that the hand-off ships.
+# Like the checks above, these read the views as they stand and build nothing.
+GRADE_WORK := $(CHECK_WORK)/grade_abstracts
+GRADE_SLICE_LEF ?= build/rlu_slice/views/rlu_slice.lef
+GRADE_SLICE_LEF_1300 ?= build/rlu_slice_1300/views/rlu_slice.lef
+GRADE_TOP_LEF ?= build/rlu_top_monitor/views/rlu_top.lef
+GRADE_TOP_LEF_1300 ?= build/rlu_top_1300/views/rlu_top.lef
+
+.PHONY: check-grade-abstracts check-grade-abstracts-selftest
+
+# Both levels are compared even when the slice fails
+check-grade-abstracts:
+	@status=0; \
+	$(PYTHON) scripts/compare_abstracts.py $(GRADE_SLICE_LEF) $(GRADE_SLICE_LEF_1300) --macro rlu_slice || status=1; \
+	$(PYTHON) scripts/compare_abstracts.py $(GRADE_TOP_LEF) $(GRADE_TOP_LEF_1300) --macro rlu_top || status=1; \
+	exit $$status
+
+# The comparison against an unchanged copy of the 1.3 GHz slice abstract, which must pass, and against bad copies
+# written by tests/cases/grade_abstracts/make_cases.py, each of which must fail on the difference that it holds
+check-grade-abstracts-selftest:
+	$(PYTHON) tests/cases/grade_abstracts/selftest.py --abstract $(GRADE_SLICE_LEF_1300) --tech $(TECH_LEF) \
+	  --out $(GRADE_WORK)/cases
+
 # Continuous integration. Each step writes its own log under build/ci/logs and prints its result and time. The
 # steps that read the placed slice wait for it, and the rest run beside it. The layout steps run their own make
 # with -j1, because the stock flow's route rule names several stages in one call, and a parallel make would run
