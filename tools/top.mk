@@ -79,7 +79,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_slew.tcl > $(TOP_BUILD)/logs/eco_slew.log 2>&1 \
 	  || (tail $(TOP_BUILD)/logs/eco_slew.log; exit 1)
 	@grep -E "^eco_slew: |Number of violations" $(TOP_BUILD)/logs/eco_slew.log | tail -6
-	$(if $(TOP_ECO_GUARD),@echo "eco: setup guard at SS on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_setup_guard.log"; \
+	$(if $(TOP_ECO_GUARD),@echo "eco: setup guard at SS on 6_1_fill.odb with its log in $(TOP_BUILD)/logs/eco_setup_guard.log"; \
 	  ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
 	  ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_GUARD=$(TOP_GUARD_FILE) \
 	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_setup_guard.tcl \
