@@ -535,6 +535,107 @@ running. MBIST_START is held as a level in the ``tck`` domain until the core's d
 reset is taken when the reset ends and a core reset during a run restarts it. Leaving scan mode requires ``trst_n``,
 ``rst_n`` and ``csr_rst_n``. The interface specification gives each case in full.
 
+Speed grade 1.3 GHz
+-------------------
+
+The block has a second speed grade, which closes ``clk`` at 0.769 ns (1.3 GHz) at SS in ``func`` and ``mbist``. It
+is the same RTL, reference model and testbench laid out again in the outline, macro places, keep-outs, corridors and
+pins of the 1.2 GHz grade, so that a chip can take either grade in the same place. The levels are signed off as
+``rlu_slice_1300`` and ``rlu_top_1300``, and ``make GRADE=1300`` builds them in ``build/rlu_slice_1300`` and
+``build/rlu_top_1300``. Their constraints (``constraints/rlu_slice_1300.sdc`` and ``rlu_top_1300.sdc``) set the
+core period and read the 1.2 GHz files, so every other clock, budget and case analysis is shared. ``csr_clk`` stays
+at 10 ns, ``tck`` at 20 ns, and shift and capture at 10 ns. Uncertainty and on-chip variation are those of the
+1.2 GHz grade.
+
+Gap on the 1.2 GHz layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's final layouts, timed at 0.769 ns with their own parasitics (run record Gap of release 1.1 at 1.3 GHz),
+keep every path inside the slice and miss at the top:
+
+=====================================  =============  ==============  =========================================
+Class                                  Slice, SS      Top, SS         Worst path at 0.769 ns
+=====================================  =============  ==============  =========================================
+trie level loop                        +40.9 ps       inside slices   node macro to the next level's address
+records and next hop                   +37.9 ps       inside slices   record stage into the next-hop stage
+spine hop into the slice               +97.5 ps       +84.7 ps        spine register to a slice's ``op_*`` pin
+spine hop out of the slice             +163.1 ps      +12.3 ps        ``res_*`` pin to the response merge
+port ends                              none           -48.2 ps        ``req1_valid`` to ``result_count[5]``
+register port and read-back            +28.6 ps       +145.8 ps       table read-back register in the slice
+MBIST collars                          +123.0 ps      +15.3 ps        MBIST sequencer to the slices
+resets                                 +216.9 ps      +175.2 ps       reset copies at the slice and port ends
+other spine logic                      +139.1 ps      -25.0 ps        slice queue head to a landing count
+=====================================  =============  ==============  =========================================
+
+At the top 94 endpoints fail, 51 in the port ends and 43 in the queue and landing-buffer credit paths, with -1,318
+ps of total slack. Hold holds as released (+14.7 ps in the slice and +6.1 ps at the top at FF), and flat timing of
+the whole hierarchy misses setup as the top does. These layouts were synthesized and repaired against 0.833 ns, so
+the gap is an upper bound of what the new grade must recover.
+
+Budgets at 0.769 ns
+~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path has 769 - 25 = 744 ps at SS, less setup time and the skew that on-chip variation puts on
+the clock tree. The trie level keeps its two cycles, one for the search and popcounts and one for the add and the
+collar, and the records, group, member and output register keep a cycle each, so the latency stays at 28 cycles.
+The slice's loops held about 40 ps at 0.769 ns on layouts made for 0.833 ns, and synthesis and repair against the new
+period are expected to keep them without further means.
+
+The lookup inputs keep 375 ps outside the block and the outputs 330 ps, in ps as in the 1.2 GHz grade, because the
+neighbours' delays do not shrink with the clock. An input path then has 769 - 375 - 25 = 369 ps from the pin to its
+register, less setup (about 22 ps) and the on-chip variation on the port-end registers' clock, which the budget's
+reference does not share. At about 430 ps of insertion delay the 5% early derate takes some 40 ps, so about 300 ps
+remain for the port ends' input logic, the credit counters and the landing write. An output leaves a port-end
+register and has 769 - 330 - 25 = 414 ps for clock-to-output and the pin buffer. The register port keeps 5 ns each way
+and the resets one period of their own clocks.
+
+The slice's ports keep 35% of the period on each side of the spine hop, 269.2 ps at 0.769 ns. Every slice input is
+registered at the slice edge and every output leaves a flip-flop, so the slice needs little of the hop. On the
+1.2 GHz layout timed at 0.769 ns its worst input (``op_kind``) held +97.5 ps and its worst functional output
+(``bist_fail_map``) +163.1 ps against that budget, while the top's side of the hop out of the slice held only +12.3
+ps. A larger slice share would take time from the side that needs it, so the percentage of the 1.2 GHz grade stands.
+``scan_out`` keeps a tenth of the period.
+
+Fixes
+~~~~~
+
+The means are taken in this order, and the RTL is not changed:
+
+1. Synthesis and repair against 0.769 ns. The kit's fast-threshold cells may be used wherever repair needs them,
+   within the 35% share at each level and over the block. The slice's fast cells stand in the trie levels' popcounts
+   and the record and next-hop stages, and the top's in the port ends and the spine, so their leakage lands in the
+   slices' centre columns and along the spine.
+2. Sizing by repair at each stage, and at the top an input slew ECO as in the 1.2 GHz grade.
+3. Placement of the port ends beside their pins, which the 1.2 GHz floorplan already gives: port 0's pins stand on
+   the west edge of the spine and port 1's on the east edge, and each port end is held in the outer 15% of the spine
+   on its own side.
+4. Useful skew at the port-end registers. It is not used, because the tree cannot bound it at both corners: a later
+   capture clock that gains setup at SS loses the same time, scaled, from the input paths' hold at FF, which already
+   need delay buffers.
+5. Buffering of the input paths' hold, kept off the setup-critical paths. The top's hold ECO gives a register that an
+   input path holds by less than 23 ps at FF one delay buffer. In this grade a session at SS first lists every pin of
+   an input path with less than 40 ps of setup, and the ECO places a buffer whose register lies on such a path before
+   the nearest pin of the short path that no listed path passes, so that it delays only the short branch.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification's SRAM power is given for 1.2 GHz, so this grade's IR analysis takes 2.708 mW per 256-row macro
+and 1.625 mW per smaller macro, each accessed every cycle (1,300/1,200 of the specification's figures). Dynamic power
+scales with the clock, so each slice's 41.8 mW at 1.2 GHz becomes about 45.3 mW, and the top's drop of 1.592% about
+1.72% against its 1.8% share, with about 0.08 points left for added leakage. The grade's fast-threshold share stays
+far under the 35% limit, and ASAP7's SLVT leakage at TT (the power corner of sign-off) is small against the
+dynamic power, so no change to the grid is planned. The slice's 0.30% becomes about 0.33% against its 0.6%.
+
+What differs for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two grades have the same abstract at each level, byte for byte: outline, pins, layers, pin order, obstructions,
+keep-outs, corridors and the M7 strap pins over each keep-out (``make check-grade-abstracts``). Their GDS, netlists,
+timing models, parasitics, power and SLVT share differ, and the integration notes give each grade's figures. In the
+1.3 GHz top the corridors are blocked on M2, M3 and M5 from the floorplan on, and the grid step writes the corridor
+and strap file that the abstract is opened from, so no ECO adds them.
+
 Figures
 -------
 
