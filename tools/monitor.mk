@@ -3,6 +3,7 @@
 # Block the corridors and reroute the nets that cross them, on the database after the slew and hold ECOs
 $(MON_RESULTS)/6_final.odb $(MON_RESULTS)/6_final.def $(MON_RESULTS)/6_final.v $(MON_ACCESS) &: \
   $(TOP_RESULTS)/6_final.odb $(TOP_SDC) $(MON_FILES)
+	@test "$(GRADE)" = 1200 || (echo "eco: the monitor access ECO belongs to the 1.2 GHz grade"; exit 1)
 	@mkdir -p $(MON_RESULTS) $(MON_BUILD)/logs
 	@echo "eco: monitor access on $(TOP_RESULTS)/6_final.odb, log in $(MON_BUILD)/logs/eco_monitor.log"
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
@@ -33,8 +34,8 @@ $(MON_VIEWS)/rlu_top_%.lib: $(MON_RESULTS)/6_final.odb $(MON_VIEWS)/rlu_top.spef
 
 $(MON_VIEWS)/rlu_top.lef: $(MON_VIEWS)/rlu_top_SS.lib
 
-# Route 16 signals from a stand-in monitor in each keep-out to the die edge of a chip around the top, on the ECO's
-# abstract and on a copy with one corridor closed, which must fail
-check-monitor-route: $(MON_VIEWS)/rlu_top.lef $(MON_ACCESS)
+# Route 16 signals from a stand-in monitor in each keep-out to the die edge of a chip around the top, on the shipped
+# top's abstract and on a copy with one corridor closed, which must fail
+check-monitor-route: $(SHIP_TOP_VIEWS)/rlu_top.lef $(SHIP_TOP_ACCESS)
 	$(PYTHON) tests/cases/monitor/route_cases.py --router $(PNR_TOOL) --lef $(TECH_LEF) $(firstword $(CELL_LEFS)) \
-	  --abstract $(MON_VIEWS)/rlu_top.lef --access $(MON_ACCESS) --out $(CHECK_WORK)/monitor_route
+	  --abstract $(SHIP_TOP_VIEWS)/rlu_top.lef --access $(SHIP_TOP_ACCESS) --out $(CHECK_WORK)/monitor_route
