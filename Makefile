@@ -132,31 +132,37 @@ SIM_SLICE_NETLIST ?= build/rlu_slice/final/rlu_slice.v
 SIM_TOP_NETLIST ?= build/rlu_top/final/rlu_top.v
 SIM_SLICE_SYNTH ?= build/rlu_slice/synth/rlu_slice.v
 SIM_TOP_SYNTH ?= build/rlu_top/synth/rlu_top.v
+# Work folders of the simulations, each script's own default unless a grade names a folder
+SIM_WORK ?=
+sim_out = $(if $(SIM_WORK),--out $(SIM_WORK)/$(1))
 
 .PHONY: sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top sim-selftest sim-placed-netlists
 
 # Rejects a copy with chain 3 cut after 150 flip-flops, in the trace and in simulation (sim-selftest)
 sim-scan-slice:
-	$(PYTHON) scripts/scan_flush.py --level slice --netlist $(SIM_SLICE_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --level slice --netlist $(SIM_SLICE_NETLIST) $(call sim_out,scan_slice)
 
 sim-scan-top:
-	$(PYTHON) scripts/scan_flush.py --level top --netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST)
+	$(PYTHON) scripts/scan_flush.py --level top --netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST) \
+	  $(call sim_out,scan_top)
 
 # Rejects res_valid forced unknown on the slice RTL and csr_err on the top netlist (sim-selftest)
 sim-xcheck:
 	@status=0; \
-	$(PYTHON) scripts/xcheck.py --level slice --rtl || status=1; \
-	$(PYTHON) scripts/xcheck.py --level slice --netlist $(SIM_SLICE_SYNTH) || status=1; \
-	$(PYTHON) scripts/xcheck.py --level top --rtl || status=1; \
-	$(PYTHON) scripts/xcheck.py --level top --netlist $(SIM_TOP_SYNTH) --slice-netlist $(SIM_SLICE_SYNTH) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level slice --rtl $(call sim_out,xcheck_slice_rtl) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level slice --netlist $(SIM_SLICE_SYNTH) $(call sim_out,xcheck_slice_netlist) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level top --rtl $(call sim_out,xcheck_top_rtl) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level top --netlist $(SIM_TOP_SYNTH) --slice-netlist $(SIM_SLICE_SYNTH) \
+	  $(call sim_out,xcheck_top_netlist) || status=1; \
 	exit $$status
 
 # Rejects a run that expects the planted fault of macro 12 with the fault left out of the model (sim-selftest)
 sim-mbist-slice:
-	$(PYTHON) scripts/mbist_netlist.py --level slice --netlist $(SIM_SLICE_NETLIST)
+	$(PYTHON) scripts/mbist_netlist.py --level slice --netlist $(SIM_SLICE_NETLIST) $(call sim_out,mbist_slice)
 
 sim-mbist-top:
 	$(PYTHON) scripts/mbist_netlist.py --level top --netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST) \
+	  $(call sim_out,mbist_top) \
 	  --plant 4:6:33:9:0
 
 sim-selftest:
@@ -175,7 +181,7 @@ sim-placed-netlists:
 # Layout checks: floorplan and scan targets, SLVT share, chain balance and clock trees. Each reads the layout as it
 # stands and builds nothing, so run the level's flow to the stage first. A missing file fails the check. The
 # floorplan checks also read each level's abstract, in which every keep-out must be open, so build the views too.
-CHECK_WORK := build/checks
+CHECK_WORK ?= build/checks
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 CHECK_SLICE_DEF ?= $(SLICE_WORK)/def/3_place.def
 CHECK_SLICE_NETLIST ?= $(SLICE_WORK)/final/rlu_slice.v
@@ -190,6 +196,7 @@ CHECK_TOP_MONITOR ?=
 .PHONY: check-slice-floorplan check-top-floorplan check-slvt check-slvt-top check-chains check-clocks check-selftest \
   check-monitor-selftest check-monitor-route
 CHECK_MONITOR_JOBS ?= 3
+TOP_LIMITS ?= signoff/rlu_top.limits.toml
 
 check-slice-floorplan:
 	$(PYTHON) scripts/check_floorplan.py slice $(CHECK_SLICE_DEF) flow/rlu_slice/config.mk --lef $(CHECK_LEFS) \
@@ -197,7 +204,7 @@ check-slice-floorplan:
 
 check-top-floorplan:
 	$(PYTHON) scripts/check_floorplan.py top $(CHECK_TOP_DEF) flow/rlu_top/config.mk --lef $(CHECK_LEFS) \
-	  $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) --limits signoff/rlu_top.limits.toml \
+	  $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) --limits $(TOP_LIMITS) \
 	  --block rlu_slice=$(CHECK_SLICE_NETLIST) --abstract $(CHECK_TOP_ABSTRACT) \
 	  $(if $(CHECK_TOP_MONITOR),--monitor $(CHECK_TOP_MONITOR))
 
@@ -250,8 +257,8 @@ check-clocks-top-%:
 CHECK_CLOCK_CASE_LIBS := $(foreach lib,$(SLOW_LIBS),$(if $(or $(findstring _SEQ_RVT_,$(lib)),$(findstring _INVBUF_RVT_,$(lib))),$(lib)))
 
 # The top's floorplan check with the monitor corridors, on the ECO's layout and abstract and on bad copies of them
-check-monitor-selftest: $(MON_FINAL)/rlu_top.def $(MON_VIEWS)/rlu_top.lef
-	$(PYTHON) tests/cases/monitor/selftest.py --def $(MON_FINAL)/rlu_top.def --abstract $(MON_VIEWS)/rlu_top.lef \
+check-monitor-selftest: $(SHIP_TOP_FINAL)/rlu_top.def $(SHIP_TOP_VIEWS)/rlu_top.lef
+	$(PYTHON) tests/cases/monitor/selftest.py --def $(SHIP_TOP_FINAL)/rlu_top.def --abstract $(SHIP_TOP_VIEWS)/rlu_top.lef \
 	  --netlist $(CHECK_SLICE_NETLIST) --lef $(CHECK_LEFS) $(CHECK_SLICE_LEF) --generated $(TOP_FLOORPLAN) \
 	  --settings flow/rlu_top/monitor.mk --out $(CHECK_WORK)/monitor_cases --jobs $(CHECK_MONITOR_JOBS)
 
@@ -412,7 +419,7 @@ ci-shift-liberty:
 # and one corner a session. Each level is read as its last sign-off run wrote it, so that the parasitics are sign-off's
 # own extraction and the figures compare with that run's. The flow's extraction read a path inside the slice 7 ps
 # worse. Point FLAT_TOP_SIGNOFF or FLAT_SLICE_SIGNOFF at another run's folder to time that layout.
-FLAT_WORK := build/flat/timing
+FLAT_WORK ?= build/flat/timing
 FLAT_MODES := func mbist shift capture
 FLAT_CORNERS := SS FF
 FLAT_JOBS ?= 4
@@ -484,33 +491,43 @@ include handoff.mk
 # passes only on its own PASS, because OPEN also exits 0, with its misses on the pending list. The MBIST run, cut to
 # power and IR drop, passes on PARTIAL with no failed check. SIGNOFF_FLAGS passes --record or --release to the three
 # full runs.
-SIGNOFF_LOGS := build/signoff_steps
+SIGNOFF_LOGS ?= build/signoff_steps
 SIGNOFF_JOBS ?= 8
 # The two top runs go side by side, with this many jobs each
 SIGNOFF_TOP_JOBS ?= 5
 SIGNOFF_SIDE_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views \
+SIGNOFF_BUILD ?= sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views \
   monitor-final monitor-views
+# The configurations: the slice, the top as laid out, the ECO's when the grade has one, and the shipped top, whose
+# layout the MBIST workload, the checks and flat timing read
+SIGNOFF_SLICE_CONFIG ?= signoff/rlu_slice.toml
+SIGNOFF_TOP_CONFIG ?= signoff/rlu_top.toml
+SIGNOFF_MONITOR_CONFIG ?= signoff/rlu_top_monitor.toml
+SIGNOFF_SHIP_CONFIG ?= signoff/rlu_top_monitor.toml
+SIGNOFF_SHIP_RUN := build/signoff/$(basename $(notdir $(SIGNOFF_SHIP_CONFIG)))
 # The top names the slice's views by the path of their own rules, so that in a clean checkout it finds how to make them
 SIGNOFF_BUILD_COMMAND = $(MAKE) --no-print-directory -j1 $(SIGNOFF_BUILD) TOP_SLICE_VIEWS=$(SLICE_VIEWS)
 SIGNOFF_RUN_LINES := ^(SIGNOFF|FAIL|ERROR)[ ]
 SIGNOFF_CHECK_LINES := ^[a-z_]+: (PASS|FAIL)
-SIGNOFF_MBIST_IR := signoff run signoff/rlu_top_monitor.toml -D workload=mbist --only power,ir \
-  --out build/signoff/rlu_top_monitor_mbist_ir -j $(SIGNOFF_SIDE_JOBS)
+SIGNOFF_MBIST_IR := signoff run $(SIGNOFF_SHIP_CONFIG) -D workload=mbist --only power,ir \
+  --out $(SIGNOFF_SHIP_RUN)_mbist_ir -j $(SIGNOFF_SIDE_JOBS)
 SIGNOFF_SIDE_CHECKS := sim-scan-slice sim-scan-top sim-xcheck sim-mbist-slice sim-mbist-top check-slice-floorplan \
   check-top-floorplan check-monitor-selftest check-monitor-route check-slvt check-slvt-top check-chains check-clocks
-SIGNOFF_CHECKS := $(SIGNOFF_SIDE_CHECKS) check-flat-timing
-SIGNOFF_STEPS := build signoff-slice signoff-top signoff-monitor signoff-monitor-mbist-ir $(SIGNOFF_CHECKS)
+# A check that also reads the other grade's build, which comes after flat timing
+SIGNOFF_LAST_CHECK ?=
+SIGNOFF_CHECKS := $(SIGNOFF_SIDE_CHECKS) check-flat-timing $(SIGNOFF_LAST_CHECK)
+SIGNOFF_STEPS := build signoff-slice signoff-top $(if $(SIGNOFF_MONITOR_CONFIG),signoff-monitor) signoff-mbist-ir \
+  $(SIGNOFF_CHECKS)
 
 # The checks read the final layouts, not the placed ones that they read by default, and at the top the ECO's layout,
 # abstract and parasitics, with its corridors. Flat timing reads the ECO's sign-off run.
-SIGNOFF_CHECK_VARS := CHECK_SLICE_DEF=$(SLICE_FINAL)/rlu_slice.def CHECK_TOP_DEF=$(MON_FINAL)/rlu_top.def \
-  CHECK_TOP_NETLIST=$(MON_FINAL)/rlu_top.v CHECK_TOP_TREE=$(MON_FINAL)/rlu_top.def \
-  CHECK_TOP_SPEF=$(MON_VIEWS)/rlu_top.spef CHECK_SLICE_TREE=$(SLICE_RESULTS)/6_final.def \
-  CHECK_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef CHECK_TOP_ABSTRACT=$(MON_VIEWS)/rlu_top.lef \
-  CHECK_TOP_MONITOR=flow/rlu_top/monitor.mk SIM_TOP_NETLIST=$(MON_FINAL)/rlu_top.v \
-  FLAT_TOP_SIGNOFF=build/signoff/rlu_top_monitor
+SIGNOFF_CHECK_VARS := CHECK_SLICE_DEF=$(SLICE_FINAL)/rlu_slice.def CHECK_TOP_DEF=$(SHIP_TOP_FINAL)/rlu_top.def \
+  CHECK_TOP_NETLIST=$(SHIP_TOP_FINAL)/rlu_top.v CHECK_TOP_TREE=$(SHIP_TOP_FINAL)/rlu_top.def \
+  CHECK_TOP_SPEF=$(SHIP_TOP_VIEWS)/rlu_top.spef CHECK_SLICE_TREE=$(SLICE_RESULTS)/6_final.def \
+  CHECK_SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef CHECK_TOP_ABSTRACT=$(SHIP_TOP_VIEWS)/rlu_top.lef \
+  CHECK_TOP_MONITOR=flow/rlu_top/monitor.mk SIM_TOP_NETLIST=$(SHIP_TOP_FINAL)/rlu_top.v \
+  FLAT_TOP_SIGNOFF=$(SIGNOFF_SHIP_RUN)
 
 # Run one step with its log and record its result: the step's name, its command, the pattern of the log lines to
 # print, and the verdict that a sign-off run must end on
@@ -537,7 +554,7 @@ SIGNOFF_SUMMARY = failed=0; \
     [ "$$result" = PASS ] || failed=$$((failed + 1)); \
     printf 'signoff: %-22s %-8s %6s s\n' $$step "$$result" $$seconds; \
   done; \
-  grep -h '^SIGNOFF ' $(foreach step,signoff-slice signoff-top signoff-monitor signoff-monitor-mbist-ir,\
+  grep -h '^SIGNOFF ' $(foreach step,signoff-slice signoff-top signoff-monitor signoff-mbist-ir,\
     $(SIGNOFF_LOGS)/$(step).log) \
     2>/dev/null | sed 's/^/signoff: /'; \
   if [ $$failed -eq 0 ]; then echo "signoff: PASS, every level signed off and every check passed"; \
@@ -548,7 +565,7 @@ SIGNOFF_SUMMARY = failed=0; \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS), commit $$(git rev-parse --short HEAD)"
+	@echo "signoff: grade $(GRADE), $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS), commit $$(git rev-parse --short HEAD)"
 
 # Build every level one target at a time, because the stock flow's route rule names several stages in one call
 	$(call SIGNOFF_STEP,build,$(SIGNOFF_BUILD_COMMAND),^(synth|views|report|copied)[: ])
@@ -556,22 +573,24 @@ signoff:
 	  echo "signoff: the build failed, so nothing is judged on the older layouts"; $(SIGNOFF_SUMMARY); exit 1; fi
 
 # Sign off the slice, then the released top and the ECO beside the ECO's MBIST workload and the checks, then flat timing
-	$(call SIGNOFF_STEP,signoff-slice,signoff run signoff/rlu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
-	@$(MAKE) --no-print-directory -j3 signoff-top-branch signoff-monitor-branch signoff-side-branch
+	$(call SIGNOFF_STEP,signoff-slice,signoff run $(SIGNOFF_SLICE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+	@$(MAKE) --no-print-directory -j3 signoff-top-branch $(if $(SIGNOFF_MONITOR_CONFIG),signoff-monitor-branch) \
+	  signoff-side-branch
 	$(call SIGNOFF_CHECK,check-flat-timing,-j1)
+	$(if $(SIGNOFF_LAST_CHECK),$(call SIGNOFF_CHECK,$(SIGNOFF_LAST_CHECK),-j1))
 
 # Print one line a step and the verdict
 	@$(SIGNOFF_SUMMARY)
 
 signoff-top-branch:
-	$(call SIGNOFF_STEP,signoff-top,signoff run signoff/rlu_top.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+	$(call SIGNOFF_STEP,signoff-top,signoff run $(SIGNOFF_TOP_CONFIG) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
 
 signoff-monitor-branch:
-	$(call SIGNOFF_STEP,signoff-monitor,signoff run signoff/rlu_top_monitor.toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
+	$(call SIGNOFF_STEP,signoff-monitor,signoff run $(SIGNOFF_MONITOR_CONFIG) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS),$(SIGNOFF_RUN_LINES),PASS)
 
 # The checks take one or two cores each, and the clock reports three
 signoff-side-branch:
-	$(call SIGNOFF_STEP,signoff-monitor-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
+	$(call SIGNOFF_STEP,signoff-mbist-ir,$(SIGNOFF_MBIST_IR),$(SIGNOFF_RUN_LINES),PARTIAL)
 	$(call SIGNOFF_CHECK,sim-scan-slice,-j1)
 	$(call SIGNOFF_CHECK,sim-scan-top,-j1)
 	$(call SIGNOFF_CHECK,sim-xcheck,-j1)

@@ -19,3 +19,38 @@ TOP_MONITOR_ACCESS = $(TOP_RESULTS)/monitor_access.json
 
 # Keep the top's hold buffers off the input paths that are short of setup at 769 ps
 TOP_ECO_GUARD := 1
+
+# Simulations and checks on the grade's final layouts, in folders of the grade's own
+SIM_SLICE_NETLIST := $(SLICE_WORK)/final/rlu_slice.v
+SIM_SLICE_SYNTH := $(SLICE_WORK)/synth/rlu_slice.v
+SIM_TOP_NETLIST := $(TOP_BUILD)/final/rlu_top.v
+SIM_TOP_SYNTH := $(TOP_BUILD)/synth/rlu_top.v
+SIM_WORK := build/simchecks_1300
+CHECK_WORK := build/checks_1300
+FLAT_WORK := build/flat/timing_1300
+FLAT_SLICE_SIGNOFF := build/signoff/rlu_slice_1300
+
+# The top ships as laid out, with its corridors from the floorplan on
+SHIP_TOP_FINAL = $(TOP_FINAL)
+SHIP_TOP_VIEWS = $(TOP_VIEWS)
+SHIP_TOP_ACCESS = $(TOP_MONITOR_ACCESS)
+
+# Sign-off: both levels, the top's MBIST workload and the checks, then the abstracts against the 1.2 GHz grade's
+SIGNOFF_LOGS := build/signoff_steps_1300
+SIGNOFF_BUILD := sram-views slice-place slice-final slice-views top-place top-cts top-power-sources top-final top-views
+SIGNOFF_SLICE_CONFIG := signoff/rlu_slice_1300.toml
+SIGNOFF_TOP_CONFIG := signoff/rlu_top_1300.toml
+SIGNOFF_MONITOR_CONFIG :=
+SIGNOFF_SHIP_CONFIG := signoff/rlu_top_1300.toml
+SIGNOFF_LAST_CHECK := check-grade-abstracts
+
+# Port constraints, model check and hand-off set of the grade
+PORT_WORK := build/ports_1300
+PORT_SLICE_SIGNOFF := build/signoff/rlu_slice_1300
+PORT_TOP_SIGNOFF := build/signoff/rlu_top_1300
+CHAIN_WORK := build/chains_1300
+HANDOFF := build/handoff_1300
+DOC_FIGURES_DIR := doc/figures_1300
+DOC_SLICE_RUN := F2
+DOC_TOP_RUN := G2
+DOC_START_RUN := G2

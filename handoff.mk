@@ -6,7 +6,7 @@
 # give every port the same slack. The timing models are then timed with the written file in a wrapper and held to the
 # layout's port slack (check-models). The top is the monitor access ECO's layout, the one that the hand-off ships. Point
 # PORT_SLICE_SIGNOFF or PORT_TOP_SIGNOFF at another run's folder to use it.
-PORT_WORK := build/ports
+PORT_WORK ?= build/ports
 PORT_MODES := func mbist shift capture
 PORT_CORNERS := SS FF
 PORT_JOBS ?= 2
@@ -58,9 +58,9 @@ $(PORT_SLICE_NAMES:%=$(PORT_WORK)/%.model.tsv): $(PORT_WORK)/rlu_slice_%.model.t
 	  --out $(PORT_WORK) --sta $(FLAT_STA)
 
 $(PORT_TOP_NAMES:%=$(PORT_WORK)/%.model.tsv): $(PORT_WORK)/rlu_top_%.model.tsv: $(PORT_WORK)/rlu_top_%.sdc \
-  $(foreach corner,$(PORT_CORNERS),$(MON_VIEWS)/rlu_top_$(corner).lib)
+  $(foreach corner,$(PORT_CORNERS),$(SHIP_TOP_VIEWS)/rlu_top_$(corner).lib)
 	$(PYTHON) scripts/port_timing.py model --level rlu_top --mode $(call port_mode,$*) --corner $(call port_corner,$*) \
-	  --libs $(FLAT_CELL_LIBS_$(call port_corner,$*)) --model $(MON_VIEWS)/rlu_top_$(call port_corner,$*).lib \
+	  --libs $(FLAT_CELL_LIBS_$(call port_corner,$*)) --model $(SHIP_TOP_VIEWS)/rlu_top_$(call port_corner,$*).lib \
 	  --out $(PORT_WORK) --sta $(FLAT_STA)
 
 # Build the sessions a few at a time, then compare every arc. A session that fails leaves its comparison failed.
@@ -71,18 +71,18 @@ check-models: $(PORT_RUNS)
 
 # Hand-off set for chip integration, copied afresh into one folder with a sha256 checksum of every file in MANIFEST.
 # Each entry is DESTINATION=SOURCE. The kit has one set of extraction rules, so the corners' parasitics are the same.
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DOC := doc/plan.rst doc/integration.rst doc/interface.rst doc/test.rst doc/tap_registers.inc \
-  $(sort $(wildcard doc/figures/*.rst))
-CHAIN_WORK := build/chains
+  $(sort $(wildcard doc/figures/*.rst)) $(sort $(wildcard doc/figures_1300/*.rst))
+CHAIN_WORK ?= build/chains
 HANDOFF_VIEWS := .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)
 HANDOFF_MAP := \
   $(foreach ext,$(HANDOFF_VIEWS) .gds,rlu_slice/rlu_slice$(ext)=$(SLICE_VIEWS)/rlu_slice$(ext)) \
   rlu_slice/rlu_slice_pin_order.cfg=flow/rlu_slice/pin_order.cfg \
   rlu_slice/rlu_slice_chains.json=$(CHAIN_WORK)/rlu_slice_chains.json \
-  $(foreach ext,$(HANDOFF_VIEWS),rlu_top/rlu_top$(ext)=$(MON_VIEWS)/rlu_top$(ext)) \
-  rlu_top/rlu_top.gds=$(MON_FINAL)/rlu_top.gds rlu_top/rlu_top.def=$(MON_FINAL)/rlu_top.def \
+  $(foreach ext,$(HANDOFF_VIEWS),rlu_top/rlu_top$(ext)=$(SHIP_TOP_VIEWS)/rlu_top$(ext)) \
+  rlu_top/rlu_top.gds=$(SHIP_TOP_FINAL)/rlu_top.gds rlu_top/rlu_top.def=$(SHIP_TOP_FINAL)/rlu_top.def \
   rlu_top/rlu_top_pin_order.cfg=flow/rlu_top/pin_order.cfg \
   rlu_top/rlu_top_chains.json=$(CHAIN_WORK)/rlu_top_chains.json \
   $(foreach file,$(PORT_SDC),constraints/$(notdir $(file))=$(file)) \
@@ -99,7 +99,7 @@ $(CHAIN_WORK)/rlu_slice_chains.json: $(SLICE_FINAL)/rlu_slice.v scripts/chain_fi
 	  || (cat $(@:.json=.log); exit 1)
 	@tail -n 2 $(@:.json=.log)
 
-$(CHAIN_WORK)/rlu_top_chains.json: $(MON_FINAL)/rlu_top.v $(SLICE_FINAL)/rlu_slice.v $(SLICE_VIEWS)/rlu_slice.lef \
+$(CHAIN_WORK)/rlu_top_chains.json: $(SHIP_TOP_FINAL)/rlu_top.v $(SLICE_FINAL)/rlu_slice.v $(SLICE_VIEWS)/rlu_slice.lef \
   scripts/chain_file.py scripts/chain_balance.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/chain_file.py $< --lef $(CHAIN_LEFS) $(SLICE_VIEWS)/rlu_slice.lef \
@@ -112,32 +112,34 @@ $(CHAIN_WORK)/rlu_top_chains.json: $(MON_FINAL)/rlu_top.v $(SLICE_FINAL)/rlu_sli
 DOC_SLICE_RUN ?= S22
 DOC_TOP_RUN ?= E2
 DOC_START_RUN ?= T31
-DOC_SIM_LOGS ?= build/signoff_steps
+DOC_SIM_LOGS ?= $(SIGNOFF_LOGS)
+DOC_FIGURES_DIR ?= doc/figures
+DOC_MONITOR_START ?= $(TOP_FINAL)/rlu_top.def
 DOC_SIM_TARGETS := sim-scan-slice sim-scan-top sim-mbist-slice sim-mbist-top
-DOC_FIGURE_INPUTS = $(SLICE_VIEWS)/rlu_slice.lef $(SLICE_FINAL)/rlu_slice.def $(TOP_FINAL)/rlu_top.def \
-  $(MON_FINAL)/rlu_top.def $(MON_VIEWS)/rlu_top.lef \
+DOC_FIGURE_INPUTS = $(SLICE_VIEWS)/rlu_slice.lef $(SLICE_FINAL)/rlu_slice.def $(DOC_MONITOR_START) \
+  $(SHIP_TOP_FINAL)/rlu_top.def $(SHIP_TOP_VIEWS)/rlu_top.lef \
   $(CHAIN_WORK)/rlu_slice_chains.json $(CHAIN_WORK)/rlu_top_chains.json $(PORT_SDC) scripts/doc_figures.py \
   scripts/corridors.py flow/rlu_top/monitor.mk
 DOC_FIGURES = $(PYTHON) scripts/doc_figures.py --slice-run $(DOC_SLICE_RUN) --top-run $(DOC_TOP_RUN) \
-  --slice-lef $(SLICE_VIEWS)/rlu_slice.lef --slice-def $(SLICE_FINAL)/rlu_slice.def --top-def $(MON_FINAL)/rlu_top.def \
+  --slice-lef $(SLICE_VIEWS)/rlu_slice.lef --slice-def $(SLICE_FINAL)/rlu_slice.def --top-def $(SHIP_TOP_FINAL)/rlu_top.def \
   --top-floorplan $(TOP_FLOORPLAN)/floorplan.json --ports $(PORT_WORK) --model-bound $(MODEL_BOUND_PS) \
   --slice-chains $(CHAIN_WORK)/rlu_slice_chains.json --top-chains $(CHAIN_WORK)/rlu_top_chains.json \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/rlu_slice.lef --monitor-start-def $(TOP_FINAL)/rlu_top.def \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/rlu_slice.lef --monitor-start-def $(DOC_MONITOR_START) \
   --monitor-start-run $(DOC_START_RUN) \
-  --monitor-settings flow/rlu_top/monitor.mk --monitor-abstract $(MON_VIEWS)/rlu_top.lef \
+  --monitor-settings flow/rlu_top/monitor.mk --monitor-abstract $(SHIP_TOP_VIEWS)/rlu_top.lef \
   $(foreach target,$(DOC_SIM_TARGETS),--sim-log $(target)=$(DOC_SIM_LOGS)/$(target).log)
 
 .PHONY: doc-figures
 
 doc-figures: $(PORT_RUNS) $(DOC_FIGURE_INPUTS)
-	$(DOC_FIGURES) --out doc/figures
+	$(DOC_FIGURES) --out $(DOC_FIGURES_DIR)
 
 .PHONY: handoff
 
 # Hold the documents' tables to this build, copy, check that the top's GDS holds the signed-off slice where its DEF
 # places it, list every file with its checksum in the format that sha256sum --check reads, and check the list at once
 handoff: $(PORT_RUNS) $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
-	$(DOC_FIGURES) --out build/doc_figures --compare doc/figures
+	$(DOC_FIGURES) --out $(HANDOFF)_figures --compare $(DOC_FIGURES_DIR)
 	@rm -rf $(HANDOFF)
 	@echo "handoff: copying $(words $(HANDOFF_MAP)) files into $(HANDOFF)"
 	@for entry in $(HANDOFF_MAP); do \
@@ -167,7 +169,7 @@ handoff-selftest: $(PORT_RUNS) $(PORT_WORK)/rlu_slice_func_SS.sdc $(SLICE_VIEWS)
 	$(PYTHON) tests/cases/handoff/selftest.py --ports $(PORT_WORK) --session rlu_slice_func_SS \
 	  --model $(SLICE_VIEWS)/rlu_slice_SS.lib --libs $(FLAT_CELL_LIBS_SS) --layout-libs $(FLAT_CELL_LIBS_SS) \
 	  $(SRAM_POWER_VIEWS) --odb $(PORT_SLICE_SIGNOFF)/layout/final.odb --spef $(PORT_SLICE_SIGNOFF)/parasitics/SS.spef \
-	  --top-gds $(MON_FINAL)/rlu_top.gds --top-def $(MON_FINAL)/rlu_top.def --slice-gds $(SLICE_VIEWS)/rlu_slice.gds \
+	  --top-gds $(SHIP_TOP_FINAL)/rlu_top.gds --top-def $(SHIP_TOP_FINAL)/rlu_top.def --slice-gds $(SLICE_VIEWS)/rlu_slice.gds \
 	  --out build/handoff_cases
 
 .PHONY: shift-liberty-selftest

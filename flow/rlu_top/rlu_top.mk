@@ -103,6 +103,6 @@ include tools/top.mk
 
 # The corridors and straps that the grid step writes for the abstract, in a grade with the corridors in its floorplan
 ifneq ($(TOP_MONITOR_ACCESS),)
-$(TOP_MONITOR_ACCESS): $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_MONITOR_ACCESS): | $(TOP_RESULTS)/2_floorplan.odb
 	@test -f $@ || (echo "the floorplan step wrote no $@"; exit 1)
 endif

@@ -12,6 +12,11 @@ MON_THREADS ?= 6
 MON_FILES := flow/rlu_top/monitor.mk flow/rlu_top/eco_monitor.tcl flow/rlu_top/corridors.tcl \
   flow/rlu_top/keepouts.tcl flow/rlu_slice/keepout_shapes.tcl
 
+# The top as shipped, which in the 1.2 GHz grade is the ECO's layout and in the 1.3 GHz grade the top's own
+SHIP_TOP_FINAL ?= $(MON_FINAL)
+SHIP_TOP_VIEWS ?= $(MON_VIEWS)
+SHIP_TOP_ACCESS ?= $(MON_ACCESS)
+
 .PHONY: monitor-final monitor-views monitor-report
 
 monitor-final: $(addprefix $(MON_FINAL)/rlu_top,.def .gds .v .synth.v)
