@@ -69,7 +69,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 TOP_GUARD_FILE := $(TOP_RESULTS)/eco_setup_guard.txt
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef &: \
   $(TOP_RESULTS)/5_route.odb flow/rlu_top/pre_final_report.tcl flow/rlu_top/eco_slew.tcl flow/rlu_top/eco_hold.tcl \
-  $(if $(TOP_ECO_GUARD),flow/rlu_top/eco_setup_guard.tcl)
+  $(if $(TOP_ECO_GUARD),flow/rlu_top/eco_setup_guard.tcl) $(TOP_GRADE_FINAL_FILES)
 	$(TOP_FLOW) do-6_1_fill do-6_1_fill.sdc
 	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_before_eco.odb
 	@echo "eco: input slew ECO on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_slew.log"
