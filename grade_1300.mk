@@ -15,6 +15,7 @@ TOP_VIEW_SDC := constraints/rlu_top_1300_views.sdc
 TOP_SLICE_VIEWS := $(SLICE_WORK)/views
 TOP_LIMITS := signoff/rlu_top_1300.limits.toml
 TOP_GRADE_FILES := flow/rlu_top_1300/pdn.tcl flow/rlu_top/corridors.tcl flow/rlu_top/monitor.mk
+TOP_GRADE_FINAL_FILES := flow/rlu_top_1300/pre_final_report.tcl
 TOP_MONITOR_ACCESS = $(TOP_RESULTS)/monitor_access.json
 
 # Keep the top's hold buffers off the input paths that are short of setup at 769 ps

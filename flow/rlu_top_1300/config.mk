@@ -7,3 +7,6 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../rlu_top/config.mk
 # Power grid, with the monitor corridors blocked from the floorplan on
 include $(FLOW_DIR)/rlu_top/monitor.mk
 export PDN_TCL = $(FLOW_DIR)/rlu_top_1300/pdn.tcl
+
+# Final report, with the corridors' obstructions kept in the DEF
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/rlu_top_1300/pre_final_report.tcl
