@@ -94,7 +94,14 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl \
 	    > $(TOP_BUILD)/logs/eco_hold_$$mode.log 2>&1 || { tail $(TOP_BUILD)/logs/eco_hold_$$mode.log; exit 1; }; \
 	  grep -E "^eco_hold: |Number of violations" $(TOP_BUILD)/logs/eco_hold_$$mode.log | tail -3; \
+	  grep -E "^eco_hold: .*(setup-critical|guard)" $(TOP_BUILD)/logs/eco_hold_$$mode.log || true; \
 	done
+	$(if $(TOP_ECO_GUARD),@ECO_GUARD_CHECK=1 ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb \
+	  ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" ECO_SDC=$(abspath $(TOP_SDC)) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) \
+	  flow/rlu_top/eco_setup_guard.tcl > $(TOP_BUILD)/logs/eco_setup_check.log 2>&1 \
+	    || (tail $(TOP_BUILD)/logs/eco_setup_check.log; exit 1); \
+	  grep -E "^eco_setup_guard: " $(TOP_BUILD)/logs/eco_setup_check.log)
 	$(TOP_FLOW) do-6_final.sdc do-6_report
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_SLICE_VIEWS)/rlu_slice.gds
