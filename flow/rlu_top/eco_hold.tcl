@@ -66,8 +66,7 @@ foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 
 set short [lsort -unique $short]
 puts "eco_hold: [llength $short] registers under $hold_margin ps in $mode"
 
-# Keep the buffers off the setup-critical pins that a guard file lists. Each one then goes before the pin of the short
-# path nearest its register that no critical path passes, so that it delays the short branch alone.
+# Read the setup-critical pins that a guard file lists, which the buffers must keep off
 if {[info exists ::env(ECO_GUARD)]} {
   set stream [open $::env(ECO_GUARD)]
   set guarded {}
@@ -75,33 +74,7 @@ if {[info exists ::env(ECO_GUARD)]} {
     dict set guarded $name 1
   }
   close $stream
-  set loads {}
-  foreach pin $short {
-    set name [get_full_name $pin]
-    set load $pin
-    if {[dict exists $guarded $name]} {
-      set load {}
-      set path [find_timing_paths -to $pin -path_delay min -group_path_count 1]
-      foreach point [lreverse [get_property $path points]] {
-        set candidate [get_property $point pin]
-        set candidate_name [get_full_name $candidate]
-        if {[string first / $candidate_name] >= 0 && [get_property $candidate direction] eq "input" &&
-            ![dict exists $guarded $candidate_name]} {
-          set load $candidate
-          break
-        }
-      }
-      if {$load eq {}} {
-        puts "eco_hold: every pin of the short path to $name is setup-critical, so its buffer stays at the register"
-        set load $pin
-      } else {
-        puts "eco_hold: buffer for $name placed before [get_full_name $load], off the setup-critical pins"
-      }
-    }
-    dict set loads [get_full_name $load] $load
-  }
-  set short [dict values $loads]
-  puts "eco_hold: [llength $short] buffers after the guard of [dict size $guarded] setup-critical pins"
+  puts "eco_hold: [dict size $guarded] setup-critical pins to keep off"
 }
 
 # Leave the filled database as it is when no endpoint needs a buffer
@@ -128,10 +101,11 @@ set_net_routing -layers M2-M7 [concat [get_nets -of_objects [get_ports {scan_in*
   [get_nets -of_objects [get_pins -of_objects $scan_buffers -filter "direction == output"]]]
 global_route -start_incremental
 
-# Insert one delay buffer before each short endpoint, beside its register
+# Insert one delay buffer before a pin, beside its cell
 set touched {}
 set count 0
-foreach pin $short {
+proc insert_delay {pin} {
+  global block prefix count delay_cell touched
   set iterm [$block findITerm [get_full_name $pin]]
   set old_net [$iterm getNet]
   set register [$iterm getInst]
@@ -144,6 +118,50 @@ foreach pin $short {
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   lappend touched $old_net [[$block findITerm [get_full_name $pin]] getNet]
   puts "eco_hold: $delay_cell before [get_full_name $pin]"
+}
+
+# Give each short endpoint one buffer before its register, or with a guard, buffer its worst short input path at
+# the pin nearest the register that no setup-critical path passes, and repeat until every input path to the register
+# holds the margin. A register whose short path is critical all through keeps no buffer while it holds the floor,
+# which covers flat timing's earlier reference (up to 16.8 ps), and stops the ECO otherwise.
+set hold_floor 17.0
+if {![info exists guarded]} {
+  foreach pin $short {
+    insert_delay $pin
+  }
+} else {
+  foreach pin $short {
+    set name [get_full_name $pin]
+    for {set round 0} {1} {incr round} {
+      set path [find_timing_paths -from $inputs -to $pin -path_delay min -group_path_count 1]
+      set slack [get_property $path slack]
+      if {$slack >= $hold_margin} {
+        puts [format "eco_hold: %s holds %.1f ps from %s after %d buffers" $name $slack \
+          [get_full_name [get_property $path startpoint]] $round]
+        break
+      }
+      set load {}
+      foreach point [lreverse [get_property $path points]] {
+        set candidate [get_property $point pin]
+        set candidate_name [get_full_name $candidate]
+        if {[string first / $candidate_name] >= 0 && [get_property $candidate direction] eq "input" &&
+            ![dict exists $guarded $candidate_name]} {
+          set load $candidate
+          break
+        }
+      }
+      if {$load eq {} && $slack >= $hold_floor} {
+        puts [format "eco_hold: %s holds %.1f ps on a setup-critical path with no free pin, so it keeps no buffer" \
+          $name $slack]
+        break
+      }
+      if {$load eq {} || $round == 4} {
+        error [format "eco_hold: %s holds %.1f ps from %s, and the guard leaves it no buffer" $name $slack \
+          [get_full_name [get_property $path startpoint]]]
+      }
+      insert_delay $load
+    }
+  }
 }
 detailed_placement
 foreach inst $held {
