@@ -5,7 +5,8 @@ Before design work began, the plan was checked by working concrete cases through
 and mode changes, and a recount of its budgets. Every fault below was shown with a failing case, and the plan was
 fixed for each. A second pass over the field-level decisions found rows 18 to 23. The monitor access ECO of release
 1.1 was reviewed in the same way from the requirements and the plan before its scripts were written, and rows 33 to
-38 are its findings.
+38 are its findings. The plan of the 1.3 GHz grade (design plan, section Speed grade 1.3 GHz) was reviewed in the
+same way after its first layouts at 0.769 ns (runs F1 and G1 to G2), and rows 39 to 44 are its findings.
 
 The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S25, T1 to T34 and E1
 to E2 are runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is
@@ -302,3 +303,53 @@ plan describes the design as changed.
      - The tracks are counted on the layout's track grid with the obstruction spacing (310 on M5), the wording is
        corrected, and the plan and the integration notes give the chip the density of M2, M3 and M5 there.
      - ``make doc-figures``, whose tables ``make handoff`` holds to the build
+   * - 39
+     - The plan gave the top's input paths about 300 ps of logic. On release 1.1 at 0.769 ns the path from
+       ``req1_valid`` into ``u_port_end_1.result_count[5]`` has 769 - 375 - 25 - 31.4 (setup of its flip-flop) - 41
+       (both derates) - 27 (the register's clock ahead of the budget's reference) = 269.5 ps against 317.7 ps of path.
+       Nine of its ten cells were already SLVT, so fast cells and sizing alone leave it about 18 ps short.
+     - moderate
+     - The plan gives the input budget as 270 to 290 ps with each term, and names synthesis and repair at the new
+       period as the means, which restructured the credit counters. An RTL fallback is named: the counters' next
+       values formed a cycle ahead and selected by accept and deliver, with a row of its own if it is ever needed.
+     - sign-off slack of ``rlu_top_1300`` at SS in func and mbist, and its port skew
+   * - 40
+     - The layout flow times ``tck`` at 20 ns against ``clk`` at 0.769 ns, and repair padded the falling-edge crossings
+       from ``tck`` into ``clk`` for hold: ``u_tap.mbist_start`` into the MBIST start synchronizer carries 15 delay
+       cells (640 ps) against its 769 ps bound, and a ``tck`` lockup latch into a port-end scan input 16 (611 ps).
+       One more buffer would fail func. Only shift and capture time these crossings for hold, and they launch them
+       half a 10 ns period ahead of the capturing edge.
+     - moderate
+     - The 1.3 GHz top's constraints drop hold from the falling edge of ``tck`` into ``clk`` in the layout flow's
+       mode alone, with the reason written beside the exception.
+     - the top's final report (run G3), and sign-off hold at FF in shift and capture
+   * - 41
+     - Where every pin of a short input path was setup-critical, the hold ECO's guard still put the buffer at the
+       register, and the rule's log kept only its last lines. ``req1_data`` into ``u_port_end_1.spine_request`` is one
+       path for setup and hold, so a bit at 22 ps of hold and 25 ps of setup would end about 4 ps short of setup.
+     - moderate
+     - Such a register keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference of up to
+       16.8 ps, and the ECO stops otherwise. A session at SS after the ECO fails on any negative setup slack, and the
+       rule prints every guard decision.
+     - the ECO's log and ``eco_setup_check.log`` (run G3), ``make check-flat-timing``
+   * - 42
+     - The guard buffered one branch of a register's worst short path, taken from any startpoint, and never timed
+       the register again. Another input branch into the same pin was left as repair had left it, which guarantees
+       10 ps, 4 to 6 ps under zero in flat timing. The guard listed only the pins of eight input paths an endpoint.
+     - moderate
+     - The ECO walks the worst path from the inputs, buffers it, times the register again and repeats until every
+       input path to it holds the 23 ps margin. The guard lists every pin whose own setup slack at SS is under 40 ps.
+     - the ECO's log (run G3) and ``make check-flat-timing``
+   * - 43
+     - The output budget, 769 - 330 - 25 = 414 ps, left out on-chip variation on the launching register's clock and
+       the reference's.
+     - minor
+     - The plan gives about 370 ps. The worst output holds +157.9 ps.
+     - sign-off slack of ``rlu_top_1300``
+   * - 44
+     - Two rows of the plan's gap table were mislabelled: the top's MBIST row was the MBIST start level's crossing of
+       row 40, and the slice's hop out of the slice gave ``bist_fail_map``'s port figure rather than the class worst
+       (+174.3 ps, ``scan_lockup_2`` to ``scan_out[2]``).
+     - minor
+     - The table is corrected.
+     - none needed

@@ -559,10 +559,10 @@ Class                                  Slice, SS      Top, SS         Worst path
 trie level loop                        +40.9 ps       inside slices   node macro to the next level's address
 records and next hop                   +37.9 ps       inside slices   record stage into the next-hop stage
 spine hop into the slice               +97.5 ps       +84.7 ps        spine register to a slice's ``op_*`` pin
-spine hop out of the slice             +163.1 ps      +12.3 ps        ``res_*`` pin to the response merge
+spine hop out of the slice             +174.3 ps      +12.3 ps        ``res_*`` pin to the response merge
 port ends                              none           -48.2 ps        ``req1_valid`` to ``result_count[5]``
 register port and read-back            +28.6 ps       +145.8 ps       table read-back register in the slice
-MBIST collars                          +123.0 ps      +15.3 ps        MBIST sequencer to the slices
+MBIST collars                          +123.0 ps      +15.3 ps        TAP's MBIST start level into ``clk``
 resets                                 +216.9 ps      +175.2 ps       reset copies at the slice and port ends
 other spine logic                      +139.1 ps      -25.0 ps        slice queue head to a landing count
 =====================================  =============  ==============  =========================================
@@ -582,19 +582,25 @@ The slice's loops held about 40 ps at 0.769 ns on layouts made for 0.833 ns, and
 period are expected to keep them without further means.
 
 The lookup inputs keep 375 ps outside the block and the outputs 330 ps, in ps as in the 1.2 GHz grade, because the
-neighbours' delays do not shrink with the clock. An input path then has 769 - 375 - 25 = 369 ps from the pin to its
-register, less setup (about 22 ps) and the on-chip variation on the port-end registers' clock, which the budget's
-reference does not share. At about 430 ps of insertion delay the 5% early derate takes some 40 ps, so about 300 ps
-remain for the port ends' input logic, the credit counters and the landing write. An output leaves a port-end
-register and has 769 - 330 - 25 = 414 ps for clock-to-output and the pin buffer. The register port keeps 5 ns each way
-and the resets one period of their own clocks.
+neighbours' delays do not shrink with the clock. An input path has 769 - 375 - 25 = 369 ps from the pin to its
+register, less the setup time of the flip-flop that captures it (21 to 31 ps), the on-chip variation on the clock
+tree, which the budget's reference register does not share with the capturing one (the late derate on the
+reference's 430 to 460 ps and the early one on the capture's, about 41 ps together), and the capturing register's
+own skew ahead of the reference (27 ps for ``u_port_end_1.result_count[5]`` in release 1.1, 18 ps in the first
+1.3 GHz top). That leaves 270 to 290 ps for the port ends' input logic, the credit counters and the landing write.
+In release 1.1 nine of the ten cells of the worst input path were already SLVT and its wires took 9 ps, so fast
+cells and sizing alone would leave it about 18 ps short, and the grade relies on synthesis and repair at the new
+period to restructure the credit counters. Should that not suffice, the fallback is an RTL change with a review row
+of its own: each counter's next values formed a cycle ahead and selected by accept and deliver. An output leaves a
+port-end register and has 769 - 330 - 25 = 414 ps less the same two derates, about 370 ps, for clock-to-output and
+the pin buffer. The register port keeps 5 ns each way and the resets one period of their own clocks.
 
 The slice's ports keep 35% of the period on each side of the spine hop, 269.2 ps at 0.769 ns. Every slice input is
 registered at the slice edge and every output leaves a flip-flop, so the slice needs little of the hop. On the
 1.2 GHz layout timed at 0.769 ns its worst input (``op_kind``) held +97.5 ps and its worst functional output
-(``bist_fail_map``) +163.1 ps against that budget, while the top's side of the hop out of the slice held only +12.3
-ps. A larger slice share would take time from the side that needs it, so the percentage of the 1.2 GHz grade stands.
-``scan_out`` keeps a tenth of the period.
+(``bist_fail_map``) +163.1 ps against that budget. The top times the hop through the slice's timing model as given,
+so the share only decides how the slice itself closes, and 35% leaves the slice that margin without asking more of
+its input and output registers than the 1.2 GHz grade did. ``scan_out`` keeps a tenth of the period.
 
 Fixes
 ~~~~~
@@ -613,9 +619,17 @@ The means are taken in this order, and the RTL is not changed:
    capture clock that gains setup at SS loses the same time, scaled, from the input paths' hold at FF, which already
    need delay buffers.
 5. Buffering of the input paths' hold, kept off the setup-critical paths. The top's hold ECO gives a register that an
-   input path holds by less than 23 ps at FF one delay buffer. In this grade a session at SS first lists every pin of
-   an input path with less than 40 ps of setup, and the ECO places a buffer whose register lies on such a path before
-   the nearest pin of the short path that no listed path passes, so that it delays only the short branch.
+   input path holds by less than 23 ps at FF one delay buffer. In this grade a session at SS first lists every pin
+   whose setup slack is under 40 ps. The ECO then buffers the register's worst short path from the inputs at the pin
+   nearest the register that is not listed, so that the buffer delays only the short branch, times the register
+   again and repeats until every input path to it holds 23 ps. A register whose short path is listed all through
+   keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference, and the ECO stops otherwise.
+   A second session at SS fails the layout if any path then misses setup.
+6. No hold padding where no mode times hold. The layout flow's mode times ``tck`` at 20 ns against ``clk`` at
+   0.769 ns, and without an exception repair padded the falling-edge crossings from ``tck`` into ``clk`` (the MBIST
+   start level and the ``tck`` lockup latches) with up to 640 ps of delay cells against their 769 ps bound. Only
+   shift and capture time those crossings for hold, half a 10 ns period ahead of the capturing edge, so the grade's
+   constraints drop their hold in the flow's mode alone.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
