@@ -306,7 +306,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
 CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
-  equivalence early-slice early-top slice-floorplan slvt checks-selftest shift-liberty
+  equivalence early-slice early-top slice-floorplan slvt checks-selftest shift-liberty top-place-1300 early-slice-1300 \
+  early-top-1300 grade-abstracts-selftest
 CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
 
 include tools/equivalence.mk
@@ -398,6 +399,24 @@ ci-early-slice: ci-slice-place $(SRAM_POWER_VIEWS)
 ci-early-top: ci-top-place $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,early-top,signoff run signoff/rlu_top.toml --early $(TOP_SYNTH) --out $(CI_WORK)/top_early \
 	  -j 3,$(CI_VERDICTS))
+
+# The 1.3 GHz grade: its slice placed and its views built, then its top synthesized and placed, each level's early
+# sign-off, and the abstract comparison against its bad copies of the grade's slice abstract
+ci-top-place-1300:
+	$(call CI_STEP,top-place-1300,$(MAKE) --no-print-directory -j1 GRADE=1300 slice-views NUM_CORES=$(CI_THREADS) && \
+	  $(MAKE) --no-print-directory -j1 GRADE=1300 top-power-sources TOP_THREADS=$(CI_THREADS),^(synth:|worst|tns|overflow|sources:))
+
+ci-early-slice-1300: ci-top-place-1300 $(SRAM_POWER_VIEWS)
+	$(call CI_STEP,early-slice-1300,signoff run signoff/rlu_slice_1300.toml --early build/rlu_slice_1300/def/3_place.def \
+	  --out $(CI_WORK)/slice_1300_early -j 3,$(CI_VERDICTS))
+
+ci-early-top-1300: ci-top-place-1300 $(SRAM_POWER_VIEWS)
+	$(call CI_STEP,early-top-1300,signoff run signoff/rlu_top_1300.toml --early build/rlu_top_1300/synth/rlu_top.v \
+	  --out $(CI_WORK)/top_1300_early -j 3,$(CI_VERDICTS))
+
+ci-grade-abstracts-selftest: ci-top-place-1300
+	$(call CI_STEP,grade-abstracts-selftest,$(MAKE) --no-print-directory -j1 check-grade-abstracts-selftest \
+	  GRADE_WORK=$(CI_WORK)/grade_abstracts,^selftest: (PASS|FAIL)|: FAIL)
 
 # Floorplan, scan and SLVT targets of the placed slice, and those checks against their own bad inputs. The
 # floorplan check reads the slice's abstract, so it waits for the step that builds the slice's views.
