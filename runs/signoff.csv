@@ -18,6 +18,25 @@ rlu_slice,setup_slack_ns,0.092626
 rlu_slice,synth_cells,9602
 rlu_slice,timed_endpoints,27615
 rlu_slice,wire_length_um,146914
+rlu_slice_1300,bench_hotslice_end_ns,4063.7
+rlu_slice_1300,bench_hotslice_start_ns,2756.4
+rlu_slice_1300,bench_latency_cycles,28
+rlu_slice_1300,bench_lookups_per_cycle,2
+rlu_slice_1300,bench_mbist_cycles,2657
+rlu_slice_1300,bench_workload_end_ns,31785.4
+rlu_slice_1300,bench_workload_start_ns,30247
+rlu_slice_1300,cell_area_um2,1878.44
+rlu_slice_1300,core_area_um2,16675.3
+rlu_slice_1300,die_area_um2,17822.1
+rlu_slice_1300,excepted_endpoints,0
+rlu_slice_1300,exceptions,3
+rlu_slice_1300,hold_slack_ns,0.013147
+rlu_slice_1300,period_ns,0.769
+rlu_slice_1300,power_mw,45.126
+rlu_slice_1300,setup_slack_ns,0.047244
+rlu_slice_1300,synth_cells,9661
+rlu_slice_1300,timed_endpoints,27615
+rlu_slice_1300,wire_length_um,146176
 rlu_top,bench_hotslice_end_ns,4262.8
 rlu_top,bench_hotslice_start_ns,2846.4
 rlu_top,bench_latency_cycles,28
