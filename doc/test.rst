@@ -247,10 +247,17 @@ where the last column says so, by hand. A missing input file fails the check.
      - ``check-flat-timing``
      - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (by hand, run
        record Flat timing of the whole hierarchy)
+   * - Timing gap of a faster grade
+     - Each level alone at the 1.3 GHz grade's period in all four modes at SS and FF, with the failing endpoints by
+       class and each port's paths against its budget, and the 1.2 GHz constraints in ``func`` giving the build's own
+       sign-off figures
+     - ``grade-gap``
+     - a missing build folder, the top without the slice's timing model, the kit's sequential libraries in shift (by
+       hand, run record Release 1.1 at 769 ps)
    * - Shift Liberty
      - Every clock gate of each sequential library loses the held-open condition of exactly one fall arc from
        ``CLK``, and the rest of the file is copied unchanged
-     - the copies that ``check-flat-timing``, ``handoff-constraints`` and the CI gate read
+     - the copies that ``check-flat-timing``, ``grade-gap``, ``handoff-constraints`` and the CI gate read
      - a library without a clock gate, a library already edited, a library with one of two gates edited, a missing
        library
    * - Port constraints
