@@ -16,6 +16,8 @@ that kept its commits in the history but did not enter the flow. T25 to T30 were
 the 52.11 um spine; T26's slack is the flow's own final report, the others' sign-off's slack check. Records of the runs are in this folder, named in the
 last column. E1 and later rows are the monitor access ECO on the released top's final database, judged
 by its own configuration. E1 failed only the levels check, because its build held no full run of the slice.
+S26 and E3 are release 1.1's layouts timed at the 1.3 GHz grade's period of 769 ps by ``make grade-gap``, with no
+layout run.
 
 Slice (``rlu_slice``)
 ---------------------
@@ -48,6 +50,7 @@ S22     3b128f7   make signoff 4, PASS  +92.6         0          +14.7      0 / 
 S23     f0ac9d1   release 1.0, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.rst, rlu_slice_signoff_release_1.0.txt
 S24     9931beb   release 1.0.1, PASS   +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.1.rst, rlu_slice_signoff_release_1.0.1.txt
 S25     7fc4de5   release 1.1, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.1.rst, rlu_slice_signoff_release_1.1.txt
+S26     7fc4de5   769 ps timing         +28.6         0          +14.7      --        --     154.2 x 115.6         grade_1300_gap.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -100,4 +103,5 @@ Run     Commit    Stage reached         WNS           TNS        Hold       Over
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 E1      766dc07   sign-off run, FAIL    +15.8         0          +6.1       --        0      504.1 x 291.9         rlu_top_monitor_eco.rst
 E2      7fc4de5   release 1.1, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.1.rst, rlu_top_monitor_signoff_release_1.1.txt
+E3      7fc4de5   769 ps timing, FAIL   -48.2         -1,318     +6.1       --        --     504.1 x 291.9         grade_1300_gap.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
