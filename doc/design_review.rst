@@ -320,9 +320,10 @@ plan describes the design as changed.
        One more buffer would fail func. Only shift and capture time these crossings for hold, and they launch them
        half a 10 ns period ahead of the capturing edge.
      - moderate
-     - The 1.3 GHz top's constraints drop hold from the falling edge of ``tck`` into ``clk`` in the layout flow's
-       mode alone, with the reason written beside the exception.
-     - the top's final report (run G3), and sign-off hold at FF in shift and capture
+     - None. Dropping that hold in the flow's mode alone (run G3) freed the paths, but the new placement ended global
+       routing one track over in the spine's centre and cost the top 8 ps of final setup slack, so the grade keeps
+       the padding, and sign-off times the bound in func and mbist.
+     - sign-off slack of ``rlu_top_1300`` in func and mbist at SS
    * - 41
      - Where every pin of a short input path was setup-critical, the hold ECO's guard still put the buffer at the
        register, and the rule's log kept only its last lines. ``req1_data`` into ``u_port_end_1.spine_request`` is one
@@ -331,7 +332,7 @@ plan describes the design as changed.
      - Such a register keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference of up to
        16.8 ps, and the ECO stops otherwise. A session at SS after the ECO fails on any negative setup slack, and the
        rule prints every guard decision.
-     - the ECO's log and ``eco_setup_check.log`` (run G3), ``make check-flat-timing``
+     - the ECO's log and ``eco_setup_check.log`` (run G4), ``make check-flat-timing``
    * - 42
      - The guard buffered one branch of a register's worst short path, taken from any startpoint, and never timed
        the register again. Another input branch into the same pin was left as repair had left it, which guarantees
@@ -339,7 +340,7 @@ plan describes the design as changed.
      - moderate
      - The ECO walks the worst path from the inputs, buffers it, times the register again and repeats until every
        input path to it holds the 23 ps margin. The guard lists every pin whose own setup slack at SS is under 40 ps.
-     - the ECO's log (run G3) and ``make check-flat-timing``
+     - the ECO's log (run G4) and ``make check-flat-timing``
    * - 43
      - The output budget, 769 - 330 - 25 = 414 ps, left out on-chip variation on the launching register's clock and
        the reference's.

@@ -625,11 +625,20 @@ The means are taken in this order, and the RTL is not changed:
    again and repeats until every input path to it holds 23 ps. A register whose short path is listed all through
    keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference, and the ECO stops otherwise.
    A second session at SS fails the layout if any path then misses setup.
-6. No hold padding where no mode times hold. The layout flow's mode times ``tck`` at 20 ns against ``clk`` at
-   0.769 ns, and without an exception repair padded the falling-edge crossings from ``tck`` into ``clk`` (the MBIST
-   start level and the ``tck`` lockup latches) with up to 640 ps of delay cells against their 769 ps bound. Only
-   shift and capture time those crossings for hold, half a 10 ns period ahead of the capturing edge, so the grade's
-   constraints drop their hold in the flow's mode alone.
+
+The slice's placement aims at 90% of each gcell's routing capacity, the placer's own figure for a block that is
+signed off, rather than its default of 100%. The 1.2 GHz slice's tightest gcell stood at 100% beside a trie macro's
+pin edge, and at 0.769 ns repair added enough cells there that global routing ended one track over at one such gcell,
+at the default, with the hold rows beside the macro pins at 50% density, and at 95% (runs F1, F3 and F4). At 90% it
+ends with none (run F5).
+
+The layout flow's mode times ``tck`` at 20 ns against ``clk`` at 0.769 ns, and repair pads the falling-edge crossings
+from ``tck`` into ``clk`` (the MBIST start level and the ``tck`` lockup latches) with up to 640 ps of delay cells
+against their 769 ps bound, although only shift and capture time those crossings for hold, half a 10 ns period ahead
+of the capturing edge. Dropping their hold in the flow's mode was tried (run G3). It freed those paths but moved the
+spine's placement enough to leave one gcell of the spine's centre one track over capacity after global routing and
+the top's final setup slack at +7.4 ps instead of +15.6 ps, so the grade keeps the padding. Sign-off times the
+bound in func and mbist, where the start level holds +37.6 ps in the first 1.3 GHz top.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
