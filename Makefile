@@ -501,12 +501,17 @@ $(FLAT_SESSIONS): flat-timing-%: $(FLAT_SEQ_LIBS)
 # Timing gap of a build's final layouts at the 1.3 GHz grade's period: each level alone in every mode at SS and FF,
 # the failing endpoints by class, and each port's paths against its budget. The top is the monitor access ECO's
 # layout, which ships. The same layouts are also timed with the 1.2 GHz constraints in func, and those figures must
-# equal the build's own sign-off runs.
+# equal the build's own sign-off runs. In the 1.3 GHz grade the target reads the grade's own runs, so that the same
+# tables give the classes of its final layouts and the reference is the grade's own sign-off.
 GAP_RELEASE_BUILD ?= build
 GAP_WORK ?= build/grade_gap
 GAP_JOBS ?= 4
 GAP_THREADS ?= 2
 GAP_STA ?= sta
+GAP_SLICE_SIGNOFF ?= $(GAP_RELEASE_BUILD)/signoff/rlu_slice
+GAP_TOP_SIGNOFF ?= $(GAP_RELEASE_BUILD)/signoff/rlu_top_monitor
+GAP_SLICE_MODEL ?= $(GAP_RELEASE_BUILD)/rlu_slice/views/rlu_slice_CORNER.lib
+GAP_REFERENCE_SDC ?= constraints/rlu_slice.sdc constraints/rlu_top.sdc
 GAP_CELL_LIBS_SS := $(foreach lib,$(SYNTH_CELL_LIBS),$(if $(findstring _SEQ_,$(lib)),$(GAP_WORK)/liberty/$(notdir $(lib)),$(lib)))
 GAP_CELL_LIBS_FF := $(subst _SS_,_FF_,$(GAP_CELL_LIBS_SS))
 GAP_SEQ_LIBS := $(filter $(GAP_WORK)/%,$(GAP_CELL_LIBS_SS) $(GAP_CELL_LIBS_FF))
@@ -517,11 +522,10 @@ $(GAP_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/shift_liberty.
 .PHONY: grade-gap
 grade-gap: $(GAP_SEQ_LIBS)
 	$(PYTHON) scripts/grade_gap.py --sta $(GAP_STA) --threads $(GAP_THREADS) --jobs $(GAP_JOBS) --work $(GAP_WORK) \
-	  --slice-signoff $(GAP_RELEASE_BUILD)/signoff/rlu_slice --top-signoff $(GAP_RELEASE_BUILD)/signoff/rlu_top_monitor \
-	  --slice-model $(GAP_RELEASE_BUILD)/rlu_slice/views/rlu_slice_CORNER.lib \
+	  --slice-signoff $(GAP_SLICE_SIGNOFF) --top-signoff $(GAP_TOP_SIGNOFF) --slice-model $(GAP_SLICE_MODEL) \
 	  --libs-ss $(GAP_CELL_LIBS_SS) --libs-ff $(GAP_CELL_LIBS_FF) --sram-libs $(SYNTH_SRAM_LIBS) \
 	  --blocks $(SRAM_MASTERS) rlu_slice --sdc constraints/rlu_slice_1300.sdc constraints/rlu_top_1300.sdc \
-	  --reference-sdc constraints/rlu_slice.sdc constraints/rlu_top.sdc
+	  --reference-sdc $(GAP_REFERENCE_SDC)
 
 # Port constraints, timing model check and the hand-off set for chip integration
 include handoff.mk

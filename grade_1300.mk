@@ -55,3 +55,10 @@ DOC_FIGURES_DIR := doc/figures_1300
 DOC_SLICE_RUN := F2
 DOC_TOP_RUN := G2
 DOC_START_RUN := G2
+
+# The classes of the grade's own final layouts, against the grade's own sign-off runs
+GAP_WORK := build/grade_gap_1300
+GAP_SLICE_SIGNOFF := build/signoff/rlu_slice_1300
+GAP_TOP_SIGNOFF := build/signoff/rlu_top_1300
+GAP_SLICE_MODEL := $(SLICE_WORK)/views/rlu_slice_CORNER.lib
+GAP_REFERENCE_SDC := constraints/rlu_slice_1300.sdc constraints/rlu_top_1300.sdc
