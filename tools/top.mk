@@ -83,7 +83,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	  ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
 	  ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_GUARD=$(TOP_GUARD_FILE) \
 	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_setup_guard.tcl \
-	    > $(TOP_BUILD)/logs/eco_setup_guard.log 2>&1 || (tail $(TOP_BUILD)/logs/eco_setup_guard.log; exit 1); \
+	    > $(TOP_BUILD)/logs/eco_setup_guard.log 2>&1 || { tail $(TOP_BUILD)/logs/eco_setup_guard.log; exit 1; }; \
 	  grep -E "^eco_setup_guard: " $(TOP_BUILD)/logs/eco_setup_guard.log)
 	@for mode in func shift; do \
 	  echo "eco: hold ECO in $$mode on 6_1_fill.odb, log in $(TOP_BUILD)/logs/eco_hold_$$mode.log"; \
@@ -100,7 +100,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	  ECO_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" ECO_SDC=$(abspath $(TOP_SDC)) \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) \
 	  flow/rlu_top/eco_setup_guard.tcl > $(TOP_BUILD)/logs/eco_setup_check.log 2>&1 \
-	    || (tail $(TOP_BUILD)/logs/eco_setup_check.log; exit 1); \
+	    || { tail $(TOP_BUILD)/logs/eco_setup_check.log; exit 1; }; \
 	  grep -E "^eco_setup_guard: " $(TOP_BUILD)/logs/eco_setup_check.log)
 	$(TOP_FLOW) do-6_final.sdc do-6_report
 
