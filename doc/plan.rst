@@ -626,11 +626,14 @@ The means are taken in this order, and the RTL is not changed:
    keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference, and the ECO stops otherwise.
    A second session at SS fails the layout if any path then misses setup.
 
-The slice's placement aims at 90% of each gcell's routing capacity, the placer's own figure for a block that is
-signed off, rather than its default of 100%. The 1.2 GHz slice's tightest gcell stood at 100% beside a trie macro's
-pin edge, and at 0.769 ns repair added enough cells there that global routing ended one track over at one such gcell,
-at the default, with the hold rows beside the macro pins at 50% density, and at 95% (runs F1, F3 and F4). At 90% it
-ends with none (run F5).
+The 1.2 GHz slice's tightest gcell stands at 100% of what detailed routing can fill, beside a trie macro's pin
+edge, and at 0.769 ns repair adds enough cells there that the slice's global routing ends one track over at one such
+gcell, on an edge that still has free tracks, and detailed routing is clean (run F1). Hold rows beside the macro pins
+at 50% density (F3) and a placement aimed at 95% of each gcell's capacity (F4) left the track over, and a placement
+aimed at 90% (F5) cleared it. That slice's new timing model, however, moved the top's synthesis and placement enough
+that the top ended global routing one track over in the spine's centre and missed setup by 2.5 ps (runs F6 and G5),
+and the same aim at the top gave six tracks over and a hold miss at global route. The grade therefore keeps the
+slice of F1, and the track over stands as an open item with its reason.
 
 The layout flow's mode times ``tck`` at 20 ns against ``clk`` at 0.769 ns, and repair pads the falling-edge crossings
 from ``tck`` into ``clk`` (the MBIST start level and the ``tck`` lockup latches) with up to 640 ps of delay cells
