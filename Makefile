@@ -113,6 +113,14 @@ runs/rlu_slice_%.png:
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" DEF=$< PNG=$@ WIDTH=700 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_splash flow/picture.tcl > $(SLICE_WORK)/def/picture_$*.log 2>&1
 
+# Pictures of the 1.3 GHz grade's final layouts, from its own build folders
+runs/rlu_slice_1300_route.png: $(BUILD)/rlu_slice_1300/results/asap7/rlu_slice/base/6_final.def flow/picture.tcl
+
+runs/rlu_top_1300_route.png: build/rlu_top_1300/results/asap7/rlu_top/base/6_final.def flow/rlu_top/picture.tcl
+	TOP_LEFS="$(TOP_LEFS)" TOP_DEF=$< TOP_IMAGE=build/rlu_top_1300/def/route_picture.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rlu_top/picture.tcl
+	convert build/rlu_top_1300/def/route_picture.png -resize 1000x $@
+
 # SRAM views for sign-off, with the specification's power in place of the kit's placeholder
 SRAM_POWER_VIEWS := $(foreach m,$(SRAM_MASTERS),$(BUILD)/views/sram/$(m).lib)
 .PHONY: sram-views

@@ -52,9 +52,9 @@ PORT_TOP_SIGNOFF := build/signoff/rlu_top_1300
 CHAIN_WORK := build/chains_1300
 HANDOFF := build/handoff_1300
 DOC_FIGURES_DIR := doc/figures_1300
-DOC_SLICE_RUN := F2
-DOC_TOP_RUN := G2
-DOC_START_RUN := G2
+DOC_SLICE_RUN := F8
+DOC_TOP_RUN := G8
+DOC_START_RUN := G8
 
 # The classes of the grade's own final layouts, against the grade's own sign-off runs
 GAP_WORK := build/grade_gap_1300

@@ -651,7 +651,11 @@ and 1.625 mW per smaller macro, each accessed every cycle (1,300/1,200 of the sp
 scales with the clock, so each slice's 41.8 mW at 1.2 GHz becomes about 45.3 mW, and the top's drop of 1.592% about
 1.72% against its 1.8% share, with about 0.08 points left for added leakage. The grade's fast-threshold share stays
 far under the 35% limit, and ASAP7's SLVT leakage at TT (the power corner of sign-off) is small against the
-dynamic power, so no change to the grid is planned. The slice's 0.30% becomes about 0.33% against its 0.6%.
+dynamic power, so no change to the grid is planned. The slice's 0.216% at 41.5 mW in release 1.1 would scale to
+about 0.23%. The first 1.3 GHz slice reads 0.330% at 45.1 mW (run F1), within its 0.6% but more than the power alone
+explains. In both slices the worst drop lies on VSS at a clock buffer of a gated clock tree (at 72.8, 30.8 um in
+release 1.1, 1.51 mV, and at 99.6, 61.0 um in F1, 2.31 mV), so it follows where the tree builder puts those
+buffers.
 
 What differs for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -187,8 +187,8 @@ Project checks
 --------------
 
 Each check below prints its items as it runs, exits non-zero on any miss, and is shown to fail on a bad input by one
-of the self-test targets (``make sim-selftest``, ``make check-selftest``, ``make check-monitor-selftest`` or ``make
-shift-liberty-selftest``) or,
+of the self-test targets (``make sim-selftest``, ``make check-selftest``, ``make check-monitor-selftest``, ``make
+check-grade-abstracts-selftest`` or ``make shift-liberty-selftest``) or,
 where the last column says so, by hand. A missing input file fails the check.
 
 .. list-table::
@@ -247,6 +247,12 @@ where the last column says so, by hand. A missing input file fails the check.
      - ``check-flat-timing``
      - slice parasitics left out or cut by half, the slice netlist missing, a slack margin of 50 ps (by hand, run
        record Flat timing of the whole hierarchy)
+   * - Grade abstracts
+     - The 1.3 GHz grade's abstract of each level against the 1.2 GHz grade's as shipped: outline, every pin with its
+       direction, use, layers and shapes in the same order, and every obstruction
+     - ``check-grade-abstracts``
+     - a pin moved by one track, two pins swapped, the outline a track wider, an obstruction removed, a pin on
+       another layer, a pin left out (``make check-grade-abstracts-selftest``)
    * - Timing gap of a faster grade
      - Each level alone at the 1.3 GHz grade's period in all four modes at SS and FF, with the failing endpoints by
        class and each port's paths against its budget, and the 1.2 GHz constraints in ``func`` giving the build's own

@@ -17,7 +17,11 @@ the 52.11 um spine; T26's slack is the flow's own final report, the others' sign
 last column. E1 and later rows are the monitor access ECO on the released top's final database, judged
 by its own configuration. E1 failed only the levels check, because its build held no full run of the slice.
 S26 and E3 are release 1.1's layouts timed at the 1.3 GHz grade's period of 769 ps by ``make grade-gap``, with no
-layout run.
+layout run. F and G rows are the 1.3 GHz grade's slice and top (``rlu_slice_1300`` and ``rlu_top_1300``), their slack
+against 769 ps. A row whose stage is a flow step gives the flow's own report of that step, and a trial row names
+the change that it tried; F3 to F5 and G6 were laid out in folders of their own and kept no commit of their own.
+The router's logs of F1, F2, F6, G1, G2, G4 and G5 were overwritten by later runs in the same folders, so their DRC
+count is not given; the sign-off runs F1, F2 and G2 passed ``drc``.
 
 Slice (``rlu_slice``)
 ---------------------
@@ -104,4 +108,32 @@ Run     Commit    Stage reached         WNS           TNS        Hold       Over
 E1      766dc07   sign-off run, FAIL    +15.8         0          +6.1       --        0      504.1 x 291.9         rlu_top_monitor_eco.rst
 E2      7fc4de5   release 1.1, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.1.rst, rlu_top_monitor_signoff_release_1.1.txt
 E3      7fc4de5   769 ps timing, FAIL   -48.2         -1,318     +6.1       --        --     504.1 x 291.9         grade_1300_gap.rst
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+
+Slice, 1.3 GHz grade (``rlu_slice_1300``)
+-----------------------------------------
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+F1      594ed2f   sign-off run, FAIL    +47.2         0          +13.1      1 / 1     --     154.2 x 115.6         grade_1300_closure.rst
+F2      594ed2f   sign-off run, PASS    +47.2         0          +13.1      1 / 1     --     154.2 x 115.6         grade_1300_closure.rst
+F3      (trial)   global route          +54.4         0          +17.1      1 / 1     --     154.2 x 115.6         grade_1300_closure.rst
+F4      (trial)   global route          +48.4         0          +17.1      1 / 1     --     154.2 x 115.6         grade_1300_closure.rst
+F5      (trial)   global route          +76.8         0          +17.1      0 / 0     --     154.2 x 115.6         grade_1300_closure.rst
+F6      0e9134b   detailed route        +85.2         0          +15.7      0 / 0     --     154.2 x 115.6         grade_1300_closure.rst
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+
+Top, 1.3 GHz grade (``rlu_top_1300``)
+-------------------------------------
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+G1      594ed2f   detailed route        -8.0          -8.0       +7.4       0 / 0     --     504.1 x 291.9         grade_1300_closure.rst
+G2      86c8cb8   sign-off run, FAIL    +19.9         0          +8.4       0 / 0     --     504.1 x 291.9         grade_1300_closure.rst
+G3      27393db   detailed route        +7.4          0          +9.1       1 / 1     0      504.1 x 291.9         grade_1300_closure.rst
+G4      8893f99   detailed route        +15.6         0          +7.4       0 / 0     --     504.1 x 291.9         grade_1300_closure.rst
+G5      9cb30e6   detailed route        -2.5          -2.5       +9.3       1 / 1     --     504.1 x 291.9         grade_1300_closure.rst
+G6      (trial)   global route          +2.2          0          -1.2       2 / 6     --     504.1 x 291.9         grade_1300_closure.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
