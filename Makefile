@@ -411,7 +411,7 @@ ci-early-top: ci-top-place $(SRAM_POWER_VIEWS)
 # The 1.3 GHz grade: its slice placed and its views built, then its top synthesized and placed, each level's early
 # sign-off, and the abstract comparison against its bad copies of the grade's slice abstract
 ci-top-place-1300:
-	$(call CI_STEP,top-place-1300,$(MAKE) --no-print-directory -j1 GRADE=1300 slice-views NUM_CORES=$(CI_THREADS) && \
+	$(call CI_STEP,top-place-1300,$(MAKE) --no-print-directory -j1 GRADE=1300 slice-place slice-views NUM_CORES=$(CI_THREADS) && \
 	  $(MAKE) --no-print-directory -j1 GRADE=1300 top-power-sources TOP_THREADS=$(CI_THREADS),^(synth:|worst|tns|overflow|sources:))
 
 ci-early-slice-1300: ci-top-place-1300 $(SRAM_POWER_VIEWS)
