@@ -90,6 +90,7 @@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $
 	  ECO_MODE=$$mode ECO_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_LIBS="$(TOP_FAST_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_FF.lib" \
 	  ECO_SDC=$(abspath $(TOP_SDC)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(if $(TOP_ECO_GUARD),ECO_GUARD=$(TOP_GUARD_FILE)) \
+	  $(if $(TOP_HOLD_MARGIN),ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_HOLD_FLOOR=$(TOP_HOLD_FLOOR)) \
 	  FILL_CELLS="$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p')" \
 	  $(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/eco_hold.tcl \
 	    > $(TOP_BUILD)/logs/eco_hold_$$mode.log 2>&1 || { tail $(TOP_BUILD)/logs/eco_hold_$$mode.log; exit 1; }; \
