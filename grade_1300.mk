@@ -62,3 +62,10 @@ GAP_SLICE_SIGNOFF := build/signoff/rlu_slice_1300
 GAP_TOP_SIGNOFF := build/signoff/rlu_top_1300
 GAP_SLICE_MODEL := $(SLICE_WORK)/views/rlu_slice_CORNER.lib
 GAP_REFERENCE_SDC := constraints/rlu_slice_1300.sdc constraints/rlu_top_1300.sdc
+
+# Give the top's hold ECO a margin for this grade's flat timing. Its reference, the mean clock arrival over every
+# register with the slices', stands 21.2 ps ahead of the top's own at FF (257.4 against 278.6 ps in run G7), where
+# the 1.2 GHz grade's stood up to 16.8 ps ahead, so flat timing read an input path 1.9 ps short of hold. The margin
+# keeps about 6 ps there, and the floor covers the offset alone.
+TOP_HOLD_MARGIN := 28.0
+TOP_HOLD_FLOOR := 22.0

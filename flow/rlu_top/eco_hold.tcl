@@ -24,8 +24,9 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 # FF on the core clock's input paths 14.9 ps below this session at port 1 (req1_data[92] into
 # u_port_end_1.spine_request, -0.9 ps against +14.0 ps) and 16.8 ps below it at port 0 (req0_data[15], +3.2 ps
 # against +20.0 ps). A register that such a path reaches gets one buffer in front of its data pin while this session
-# reads the path under the margin, which leaves about 6 ps in flat timing.
-set hold_margin 23.0
+# reads the path under the margin, which leaves about 6 ps in flat timing. A grade whose slices are clocked further
+# ahead of the top's registers gives its own margin.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 23.0}]
 set delay_cell BUFx2_ASAP7_75t_R
 
 # The same mean arrival moves the core reset's budget. In shift and capture rst_n's removal check at the core reset
@@ -124,7 +125,7 @@ proc insert_delay {pin} {
 # the pin nearest the register that no setup-critical path passes, and repeat until every input path to the register
 # holds the margin. A register whose short path is critical all through keeps no buffer while it holds the floor,
 # which covers flat timing's earlier reference (up to 16.8 ps), and stops the ECO otherwise.
-set hold_floor 17.0
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? $::env(ECO_HOLD_FLOOR) : 17.0}]
 if {![info exists guarded]} {
   foreach pin $short {
     insert_delay $pin
