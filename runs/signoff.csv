@@ -57,6 +57,26 @@ rlu_top,setup_slack_ns,0.015772
 rlu_top,synth_cells,20945
 rlu_top,timed_endpoints,68008
 rlu_top,wire_length_um,490504
+rlu_top_1300,bench_hotslice_end_ns,4063.7
+rlu_top_1300,bench_hotslice_start_ns,2756.4
+rlu_top_1300,bench_latency_cycles,28
+rlu_top_1300,bench_lookups_per_cycle,2
+rlu_top_1300,bench_mbist_cycles,2657
+rlu_top_1300,bench_workload_end_ns,31785.4
+rlu_top_1300,bench_workload_start_ns,30247
+rlu_top_1300,cell_area_um2,5171.04
+rlu_top_1300,core_area_um2,145367
+rlu_top_1300,die_area_um2,147145
+rlu_top_1300,excepted_endpoints,2788
+rlu_top_1300,exceptions,14
+rlu_top_1300,hold_slack_ns,0.008353
+rlu_top_1300,max_delays_ns,10.769
+rlu_top_1300,period_ns,0.769
+rlu_top_1300,power_mw,274.503
+rlu_top_1300,setup_slack_ns,0.019895
+rlu_top_1300,synth_cells,20999
+rlu_top_1300,timed_endpoints,68012
+rlu_top_1300,wire_length_um,495069
 rlu_top_monitor,bench_hotslice_end_ns,4262.8
 rlu_top_monitor,bench_hotslice_start_ns,2846.4
 rlu_top_monitor,bench_latency_cycles,28
