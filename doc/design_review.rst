@@ -6,13 +6,15 @@ and mode changes, and a recount of its budgets. Every fault below was shown with
 fixed for each. A second pass over the field-level decisions found rows 18 to 23. The monitor access ECO of release
 1.1 was reviewed in the same way from the requirements and the plan before its scripts were written, and rows 33 to
 38 are its findings. The plan of the 1.3 GHz grade (design plan, section Speed grade 1.3 GHz) was reviewed in the
-same way after its first layouts at 0.769 ns (runs F1 and G1 to G2), and rows 39 to 44 are its findings.
+same way after its first layouts at 0.769 ns (runs F1 and G1 to G2), and rows 39 to 44 are its findings. Row 45 is
+a change that the grade's closure made later.
 
-The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S25, T1 to T34 and E1
-to E2 are runs of the runs table, a sign-off check is named as the sign-off command names it, and a make target is
-one of the project's own checks in the test specification, section Project checks. Every testbench run, sign-off
-check and project check named here was last run in S25, T34 and E2, the ``make signoff SIGNOFF_FLAGS=--release`` of
-release 1.1 from a clean checkout at commit 7fc4de5, where the project's checks read the ECO's layout.
+The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S27, T1 to T35, E1
+to E4, F1 to F8 and G1 to G8 are runs of the runs table, a sign-off check is named as the sign-off command names it,
+and a make target is one of the project's own checks in the test specification, section Project checks. Every
+testbench run, sign-off check and project check named here was last run in S27, T35 and E4 and in F8 and G8, the two
+``make signoff SIGNOFF_FLAGS=--release`` runs of release 1.2 (1.2 GHz and 1.3 GHz grades) from one clean checkout at
+commit 2026c4f, where the 1.2 GHz grade's checks read the ECO's layout.
 
 The recount found these sound: the request, result and address field widths, the 28-cycle latency, the macro area of
 7,285 um2 a slice and the slice outline, the trie columns beside the keep-out, the pin counts against the edges, the
@@ -329,8 +331,8 @@ plan describes the design as changed.
        register, and the rule's log kept only its last lines. ``req1_data`` into ``u_port_end_1.spine_request`` is one
        path for setup and hold, so a bit at 22 ps of hold and 25 ps of setup would end about 4 ps short of setup.
      - moderate
-     - Such a register keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference of up to
-       16.8 ps, and the ECO stops otherwise. A session at SS after the ECO fails on any negative setup slack, and the
+     - Such a register keeps no buffer while it holds the floor, which covers flat timing's earlier reference (22 ps,
+       row 45), and the ECO stops otherwise. A session at SS after the ECO fails on any negative setup slack, and the
        rule prints every guard decision.
      - the ECO's log and ``eco_setup_check.log`` (run G4), ``make check-flat-timing``
    * - 42
@@ -339,7 +341,7 @@ plan describes the design as changed.
        10 ps, 4 to 6 ps under zero in flat timing. The guard listed only the pins of eight input paths an endpoint.
      - moderate
      - The ECO walks the worst path from the inputs, buffers it, times the register again and repeats until every
-       input path to it holds the 23 ps margin. The guard lists every pin whose own setup slack at SS is under 40 ps.
+       input path to it holds the margin (28 ps in this grade, row 45). The guard lists every pin whose own setup slack at SS is under 40 ps.
      - the ECO's log (run G4) and ``make check-flat-timing``
    * - 43
      - The output budget, 769 - 330 - 25 = 414 ps, left out on-chip variation on the launching register's clock and
@@ -354,3 +356,12 @@ plan describes the design as changed.
      - minor
      - The table is corrected.
      - none needed
+   * - 45
+     - Flat timing of run G7 read ``req1_data[68]`` into ``u_port_end_1.spine_request[68]`` 1.9 ps short of hold at FF,
+       where the top alone held it with +8.4 ps. Flat timing's reference, the mean clock arrival over every register
+       with the slices', stands 21.2 ps ahead of the top's own at FF in the 1.3 GHz top, against up to 16.8 ps in the
+       1.2 GHz grade, for which the hold ECO's margin of 23 ps was set.
+     - moderate
+     - The 1.3 GHz grade gives the hold ECO a margin of 28 ps and a floor of 22 ps, and the 1.2 GHz grade keeps its
+       own.
+     - ``make check-flat-timing`` in the release run of the 1.3 GHz grade (run G8)

@@ -95,13 +95,13 @@ the bumps down, so you must budget the chip's package and bump drop outside it.
 Clocks
 ------
 
-===============  ===========  =============  ================================================================
+===============  ===========  =============  =====================================================================
 Clock            Function     Scan           Notes
-===============  ===========  =============  ================================================================
-``clk``          1.2 GHz      100 MHz        lookup ports, slices, MBIST
+===============  ===========  =============  =====================================================================
+``clk``          1.2 GHz      100 MHz        lookup ports, slices, MBIST; 1.3 GHz in the 1.3 GHz grade
 ``csr_clk``      100 MHz      100 MHz        register port
 ``tck``          50 MHz       100 MHz        TAP, ``tdo`` launched on the falling edge
-===============  ===========  =============  ================================================================
+===============  ===========  =============  =====================================================================
 
 In function and MBIST the three clocks are asynchronous to each other, and the block synchronizes every crossing
 itself. In scan the tester drives all three, in phase during shift. During capture you must pulse exactly one of them
@@ -261,6 +261,46 @@ than that on a model may still meet on the layout. The run record Timing models 
 
 .. include:: figures/model_check.rst
 
+Speed grades
+------------
+
+The block comes in two speed grades, 1.2 GHz (``rlu_slice`` and ``rlu_top``) and 1.3 GHz (``rlu_slice_1300`` and
+``rlu_top_1300``). Both are the same RTL in the same outline, and you can take either one in the same place without a
+change to your floorplan, routing or grid. At each level the two abstracts are the same file byte for byte: outline,
+pins, their layers, shapes and order, obstructions, keep-outs, corridors and the M7 supply pins over each keep-out
+(``make check-grade-abstracts``). The 1.3 GHz top has its corridors from its first layout, so its layout needs no
+monitor access ECO, and what section Monitor access says holds for both grades.
+
+The grades differ in their GDS, netlists, timing models, parasitics, power and IR drop, and each has a hand-off set of
+its own, with its own ``MANIFEST``. The port budgets are the same in ps in both grades, 375 ps in on the request
+ports and 330 ps out on the response ports, and only ``clk``'s period changes, to 0.769 ns in function and MBIST.
+Scan, ``csr_clk`` and ``tck`` are the same. The 1.3 GHz grade's IR analysis takes the specification's SRAM power at
+1,300/1,200 of its value, 2.708 mW per 256-row macro and 1.625 mW per smaller macro.
+
+==============================================  =================================  =================================
+Figure                                          1.2 GHz (S27, T35, E4)             1.3 GHz (F8, G8)
+==============================================  =================================  =================================
+``clk`` in function and MBIST                   0.833 ns                           0.769 ns
+Setup and hold slack, slice                     +92.6 ps, +14.7 ps                 +47.2 ps, +13.1 ps
+Setup and hold slack, top                       +15.8 ps, +6.1 ps                  +19.9 ps, +8.4 ps
+Flat timing of the whole hierarchy              +23.8 ps, +6.1 ps                  +27.5 ps, +3.5 ps
+Power, one slice at one lookup a cycle          41.5 mW                            45.1 mW
+Power, top with six slices, lookups / MBIST     252.2 / 251.6 mW                   274.5 / 273.9 mW
+IR drop, slice (share 0.6%)                     0.216%                             0.330%
+IR drop, top, lookups / MBIST (share 1.8%)      1.592% / 1.591%                    1.733% / 1.732%
+SLVT share, slice / whole block                 6.4% / 6.3%                        4.2% / 5.6%
+Timing models, most optimistic arc              1.3 ps                             0.6 ps
+Placed cells, slice / top                       12,231 / 29,560                    12,112 / 30,026
+==============================================  =================================  =================================
+
+Slack is sign-off's at SS for setup and FF for hold, flat timing the project's own across both levels, and power and
+IR drop the sign-off runs' with the SRAMs at the specification's power for each grade. Use the timing models,
+netlists and parasitics of the set of the grade that you place, because the two grades' models differ.
+
+The 1.3 GHz grade's timing models are checked against its layouts as the 1.2 GHz grade's are:
+
+.. include:: figures_1300/model_check.rst
+
 Slice
 -----
 
@@ -308,6 +348,10 @@ File in ``build/handoff``                  Content                              
 ``doc/``                                   this page, the design plan, the interface and test  committed
                                            specifications and the tables that they include
 =========================================  ==================================================  =====================
+
+The 1.3 GHz grade's set is built the same way with ``GRADE=1300`` on each command below, into ``build/handoff_1300``
+with its own ``MANIFEST``. It holds the same files, the top's from the top's own layout (``top-final`` and
+``top-views``), since that grade needs no monitor access ECO, and the constraints of its layouts at 0.769 ns.
 
 The kit has one set of extraction rules, so the three parasitics files of a level are the same extraction. To rebuild
 every view from a clean checkout, run these in order.

@@ -619,12 +619,14 @@ The means are taken in this order, and the RTL is not changed:
    capture clock that gains setup at SS loses the same time, scaled, from the input paths' hold at FF, which already
    need delay buffers.
 5. Buffering of the input paths' hold, kept off the setup-critical paths. The top's hold ECO gives a register that an
-   input path holds by less than 23 ps at FF one delay buffer. In this grade a session at SS first lists every pin
-   whose setup slack is under 40 ps. The ECO then buffers the register's worst short path from the inputs at the pin
-   nearest the register that is not listed, so that the buffer delays only the short branch, times the register
-   again and repeats until every input path to it holds 23 ps. A register whose short path is listed all through
-   keeps no buffer while it holds 17 ps, which covers flat timing's earlier reference, and the ECO stops otherwise.
-   A second session at SS fails the layout if any path then misses setup.
+   input path holds by less than 23 ps at FF one delay buffer, because flat timing takes the input budgets from the
+   mean clock arrival over every register, the slices' too, which stands up to 16.8 ps ahead of the top's own in the
+   1.2 GHz grade. In this grade it stands 21.2 ps ahead (run G7), so the margin is 28 ps. A session at SS first lists
+   every pin whose setup slack is under 40 ps. The ECO then buffers the register's worst short path from the inputs
+   at the pin nearest the register that is not listed, so that the buffer delays only the short branch, times the
+   register again and repeats until every input path to it holds the margin. A register whose short path is listed
+   all through keeps no buffer while it holds 22 ps, the offset itself, and the ECO stops otherwise. A second
+   session at SS fails the layout if any path then misses setup.
 
 The 1.2 GHz slice's tightest gcell stands at 100% of what detailed routing can fill, beside a trie macro's pin
 edge, and at 0.769 ns repair adds enough cells there that the slice's global routing ends one track over at one such

@@ -183,6 +183,10 @@ they are refreshed from the final run with the other tables.
 
 .. include:: figures/simulations.rst
 
+The same simulations on the 1.3 GHz grade's final netlists:
+
+.. include:: figures_1300/simulations.rst
+
 Project checks
 --------------
 

@@ -83,3 +83,22 @@ The same aim at the top (G6, on F6's slice, to global route) gave two tracks ove
 repair, and -1.2 ps of hold at FF. The grade therefore keeps F1's slice, and the slice's one track stands in
 ``signoff/pending``. G5's setup check after the hold ECO read -2.1 ps, and the top's final rule still passed,
 because the check's exit was lost in a subshell (fixed in commit af9aa5a).
+
+Sign-off and flat timing
+------------------------
+
+F7 and G7 are ``make GRADE=1300 signoff SIGNOFF_FLAGS=--record`` in the working build at commit 9fd3c9a, on F1's
+slice flow again and G4's top. Both levels gave SIGNOFF PASS, and so did the MBIST workload's power and IR drop
+(273.9 mW, 1.732%) and every project check but flat timing, which missed hold at FF by 1.9 ps on
+``req1_data[68]`` into ``u_port_end_1.spine_request[68]``, where the top alone held it with +8.4 ps. Flat timing
+takes the input budgets from the mean clock arrival over every register, the slices' too, and in this grade that
+reference stands 21.2 ps ahead of the top's own at FF (``u_slice_5/gen_hash[21].hash[15]`` at 257.4 ps against
+278.6 ps), where the 1.2 GHz grade's stood up to 16.8 ps ahead, so the hold ECO's margin of 23 ps left too little::
+
+    flat_timing: func    FF       184.9     0.0   236.7   352.8   229.1   184.9    -1.9    -6.6    13.1    10.2    42.6    -1.9 FAIL
+    flat_timing: capture FF: hold ports: worst from req1_data[68] to u_port_end_1.spine_request[68]$_DFF_P_/D
+
+The grade gives the hold ECO a margin of 28 ps and a floor of 22 ps (commit 91cb037). The ECO then buffered 50
+registers with 51 buffers, two of them off the setup path before ``_33430_`` pins, and the setup check after it read
++20.2 ps. In the working build that layout's flat timing, on the flow's extraction, passed all eight sessions with
++27.5 ps of setup at SS and +3.5 ps of hold at FF. The release run G8 rebuilt it from a clean checkout.

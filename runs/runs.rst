@@ -21,7 +21,9 @@ layout run. F and G rows are the 1.3 GHz grade's slice and top (``rlu_slice_1300
 against 769 ps. A row whose stage is a flow step gives the flow's own report of that step, and a trial row names
 the change that it tried; F3 to F5 and G6 were laid out in folders of their own and kept no commit of their own.
 The router's logs of F1, F2, F6, G1, G2, G4 and G5 were overwritten by later runs in the same folders, so their DRC
-count is not given; the sign-off runs F1, F2 and G2 passed ``drc``.
+count is not given; the sign-off runs F1, F2 and G2 passed ``drc``. G7 passed sign-off, but flat timing of its
+layout missed hold by 1.9 ps at FF. S27, T35 and E4, and F8 and G8, are release 1.2's two clean-checkout sign-off runs
+of the two grades, from one checkout.
 
 Slice (``rlu_slice``)
 ---------------------
@@ -55,6 +57,7 @@ S23     f0ac9d1   release 1.0, PASS     +92.6         0          +14.7      0 / 
 S24     9931beb   release 1.0.1, PASS   +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.0.1.rst, rlu_slice_signoff_release_1.0.1.txt
 S25     7fc4de5   release 1.1, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.1.rst, rlu_slice_signoff_release_1.1.txt
 S26     7fc4de5   769 ps timing         +28.6         0          +14.7      --        --     154.2 x 115.6         grade_1300_gap.rst
+S27     2026c4f   release 1.2, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.2.rst, rlu_slice_signoff_release_1.2.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -97,6 +100,7 @@ T31     3b128f7   make signoff 4, PASS  +15.8         0          +6.1       0 / 
 T32     f0ac9d1   release 1.0, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.rst, rlu_top_signoff_release_1.0.txt
 T33     9931beb   release 1.0.1, PASS   +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.1.rst, rlu_top_signoff_release_1.0.1.txt
 T34     7fc4de5   release 1.1, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.1.rst, rlu_top_signoff_release_1.1.txt
+T35     2026c4f   release 1.2, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.2.rst, rlu_top_signoff_release_1.2.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Monitor access ECO (``rlu_top_monitor``)
@@ -108,6 +112,7 @@ Run     Commit    Stage reached         WNS           TNS        Hold       Over
 E1      766dc07   sign-off run, FAIL    +15.8         0          +6.1       --        0      504.1 x 291.9         rlu_top_monitor_eco.rst
 E2      7fc4de5   release 1.1, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.1.rst, rlu_top_monitor_signoff_release_1.1.txt
 E3      7fc4de5   769 ps timing, FAIL   -48.2         -1,318     +6.1       --        --     504.1 x 291.9         grade_1300_gap.rst
+E4      2026c4f   release 1.2, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.2.rst, rlu_top_monitor_signoff_release_1.2.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Slice, 1.3 GHz grade (``rlu_slice_1300``)
@@ -122,6 +127,8 @@ F3      (trial)   global route          +54.4         0          +17.1      1 / 
 F4      (trial)   global route          +48.4         0          +17.1      1 / 1     --     154.2 x 115.6         grade_1300_closure.rst
 F5      (trial)   global route          +76.8         0          +17.1      0 / 0     --     154.2 x 115.6         grade_1300_closure.rst
 F6      0e9134b   detailed route        +85.2         0          +15.7      0 / 0     --     154.2 x 115.6         grade_1300_closure.rst
+F7      9fd3c9a   sign-off run, PASS    +47.2         0          +13.1      1 / 1     0      154.2 x 115.6         grade_1300_closure.rst
+F8      2026c4f   release 1.2, PASS     +47.2         0          +13.1      1 / 1     0      154.2 x 115.6         release_1.2.rst, rlu_slice_1300_signoff_release_1.2.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top, 1.3 GHz grade (``rlu_top_1300``)
@@ -136,4 +143,6 @@ G3      27393db   detailed route        +7.4          0          +9.1       1 / 
 G4      8893f99   detailed route        +15.6         0          +7.4       0 / 0     --     504.1 x 291.9         grade_1300_closure.rst
 G5      9cb30e6   detailed route        -2.5          -2.5       +9.3       1 / 1     --     504.1 x 291.9         grade_1300_closure.rst
 G6      (trial)   global route          +2.2          0          -1.2       2 / 6     --     504.1 x 291.9         grade_1300_closure.rst
+G7      9fd3c9a   sign-off run, PASS    +19.9         0          +8.4       0 / 0     0      504.1 x 291.9         grade_1300_closure.rst
+G8      2026c4f   release 1.2, PASS     +19.9         0          +8.4       0 / 0     0      504.1 x 291.9         release_1.2.rst, rlu_top_1300_signoff_release_1.2.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

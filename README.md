@@ -1,7 +1,7 @@
 # Partridge-RLU
 
-Partridge-RLU is the policy route lookup engine of an 800G DPU. It takes up to two lookups a cycle at 1.2 GHz from two
-400G packet pipelines, steers each by tenant to one of six identical slices, and returns a 40-bit result to the port
+Partridge-RLU is the policy route lookup engine of an 800G DPU. It takes up to two lookups a cycle at 1.2 GHz, or at
+1.3 GHz in its faster speed grade, from two 400G packet pipelines, steers each by tenant to one of six identical slices, and returns a 40-bit result to the port
 that issued it. Each slice walks a destination trie and a source trie of stride-4 tree-bitmap nodes side by side,
 reads the matching route and policy records, picks the winner and an ECMP member, and holds its tables in 20 SRAM
 macros. It is built in ASAP7 as a top level (`rlu_top`) with six hardened slices (`rlu_slice`), with full scan, a
@@ -14,30 +14,34 @@ two east columns, the records and tenant table in the centre, the keep-out at th
 the south edge. The top (504.1 x 291.9 um, `runs/rlu_top_route.png`) holds two rows of three slices around a 52.1 um
 spine. The slice's picture is drawn from its final layout, which has not changed since commit 3fb1b11, and the top's
 from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_corridor.png` shows one keep-out with
-its monitor corridor after the ECO of release 1.1.
+its monitor corridor after the ECO of release 1.1, and `runs/rlu_slice_1300_route.png` and
+`runs/rlu_top_1300_route.png` show the 1.3 GHz grade's final layouts (runs F8 and G8).
 
-**Release 1.1 is commit 7fc4de5.** One `make signoff SIGNOFF_FLAGS=--release` (with `SIGNOFF_TOP_JOBS=4`) from a
-clean checkout at that commit (runs S25, T34 and E2 of the runs table, run record Release 1.1) built both levels to
-GDS, the released top's slew and hold ECOs included, then ran the monitor access ECO on the top's final database. It gave SIGNOFF PASS with
-`--release` for `rlu_slice`, for `rlu_top` and for the ECO's configuration `rlu_top_monitor`, passed the MBIST
-workload's power and IR drop on the ECO's layout, and passed every project check on it, flat timing of the whole
-hierarchy included. The run ended `signoff: PASS, every level signed off and every check passed`, and `make handoff`
-then built the hand-off set from the same checkout with the ECO's views. Only SIGNOFF PASS from the sign-off command
-counts as signed off. Nothing is open in `signoff/pending`: global routing of both levels ends with no overflow, and
-neither timing model reads any port arc more than 1.3 ps optimistic against its layout.
+**Release 1.2 is commit 2026c4f.** It holds two speed grades of the same RTL, model and testbench in the same
+outline and pins: 1.2 GHz (`rlu_slice`, `rlu_top` and the monitor access ECO `rlu_top_monitor`) and 1.3 GHz
+(`rlu_slice_1300` and `rlu_top_1300`). From one clean checkout at that commit, `make signoff SIGNOFF_FLAGS=--release`
+and `make GRADE=1300 signoff SIGNOFF_FLAGS=--release` (runs S27, T35 and E4, and F8 and G8 of the runs table; run
+record Release 1.2) gave SIGNOFF PASS with `--release` at all five levels, passed the MBIST workload's power and IR
+drop at both tops, and passed every project check on each grade's final layouts, flat timing of the whole hierarchy
+and the comparison of the two grades' abstracts included. Each run ended `signoff: PASS, every level signed off and
+every check passed`. `make check-models` and `make handoff` then built each grade's hand-off set with its own
+MANIFEST (`build/handoff` and `build/handoff_1300`). Only SIGNOFF PASS from the sign-off command counts as signed off.
+One target of the 1.3 GHz grade is missed and stands in `signoff/pending`: the 1.3 GHz slice's global routing ends
+one track over on one gcell edge, which detailed routing routes clean (Open, below).
 
-The ECO opens each slice keep-out to the chip's process and voltage monitor (design plan, section Monitor access).
-It blocks a 15 x 4.32 um corridor from each keep-out to the nearest die edge on M2, M3 and M5 and routes again the
-three scan input nets that crossed one, with no cell added, removed, resized or moved. The abstract leaves each
-corridor open on those layers and gives the six M7 straps over each keep-out as supply pins, and the integration
-notes tell the chip how to reach each monitor. Its configuration holds the layout to the released one with a frozen
-table, and every sign-off figure equals release 1.0.1's (run record Monitor access ECO). The RTL, the slice and the
-top's flow up to its final database are those of release 1.0.1 (commit 9931beb, runs S24 and T33), whose databases
-the release run rebuilt byte for byte. The hand-off set also ships `scripts/shift_liberty.py`, which writes the
-edited sequential Liberty that shift timing in OpenSTA needs from your own kit. The RTL is frozen at commit f324523,
-and three changes have been made since, each with its reason in its commit and a row in the design review:
-`QUEUE_DEPTH` 3, the trie read-back registers of the slice, and the next-hop stage's unread product bits. Each figure
-names the run that gave it, and the runs table gives each run's commit.
+The 1.2 GHz grade is release 1.1's: the release run rebuilt release 1.1's DEFs and netlists of both levels and of the
+ECO byte for byte, and every sign-off figure is release 1.1's. The 1.3 GHz grade lays the same RTL out again at a
+0.769 ns core period (design plan, section Speed grade 1.3 GHz). Its abstracts equal the 1.2 GHz grade's byte for
+byte at both levels (`make check-grade-abstracts`), and its top has the monitor corridors and M7 strap pins in its
+floorplan from the first layout rather than by an ECO. Its closure took the period, the port ends' hold buffering
+kept off the setup-critical input paths, and a hold margin for this grade's flat timing (run record Closing the
+1.3 GHz grade). The integration notes give what differs between the grades.
+
+The RTL is frozen at commit f324523, and three changes have been made since, each with its reason in its commit and
+a row in the design review: `QUEUE_DEPTH` 3, the trie read-back registers of the slice, and the next-hop stage's
+unread product bits. The 1.3 GHz grade changed no RTL. Each figure names the run that gave it, and the runs table
+gives each run's commit. Release 1.1 (commit 7fc4de5) opened the slice keep-outs to the chip's monitor by a
+metal-only ECO, described in the design plan, section Monitor access, and in the run record Monitor access ECO.
 
 ## Targets and results
 
@@ -65,6 +69,22 @@ names the run that gave it, and the runs table gives each run's commit.
 | Monitor access at each keep-out | placed in the keep-out, supplied there, 16 signals to the die edge on two of M2 to M6 | a 15 x 4.32 um corridor to the die edge open on M2, M3 and M5 (111, 416 and 310 tracks), six M7 strap pins over each keep-out; 3 nets rerouted, no cell changed; 16 signals from a stand-in monitor in each keep-out route to the die edge with no violation | E2, `make check-top-floorplan` in the release run, `make check-monitor-route` on its build |
 | Timing models against the layouts | at most 3 ps optimistic on any port arc | at most 1.3 ps (slice) and 0.6 ps (top) optimistic | `make check-models` on S25 and E2 |
 
+The 1.3 GHz grade, against the targets of its own locked limits and of the specification:
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, all four modes, SS and FF | 0.769 ns | slice +47.2 ps setup, +13.1 ps hold; top +19.9 ps, +8.4 ps; flat timing +27.5 ps setup at SS, +3.5 ps hold at FF | F8, G8 |
+| Request 375 ps in, response 330 ps out, register port 5 ns | met | met, port skew 10.1 ps (slice), 10.0 ps (top) | F8, G8 |
+| Lookups a cycle, latency, MBIST | at least 1.99, at most 30, under 5,000 | 2.0000, 28, 2,657 | bench at 0.769 ns |
+| Outline, pins, corridors | those of the 1.2 GHz grade | abstracts equal byte for byte at both levels; corridors and strap pins from the first floorplan | `make check-grade-abstracts`, `check-top-floorplan`, `check-monitor-route` in the release run |
+| Slice cells, top cells | limits 54,000 and 34,000 | 9,661 and 20,999 synthesized, 12,112 and 30,026 placed | F8, G8 |
+| SLVT share | at most 35% at each level and over the block | slice 4.2%, top 9.1%, whole block 5.6% | `make check-slvt`, `check-slvt-top`, G8's final report |
+| Chain balance, channels | within 2%, at most 12 um | as in the 1.2 GHz grade: slice 333 to 334, top 499 to 500; 10.37 um | `make check-chains`, `check-top-floorplan` in the release run |
+| Static IR drop, slice (share 0.6%) | SRAM power at 1,300/1,200 | 0.330% at 45.1 mW | F8 |
+| Static IR drop, top (share 1.8%) | SRAM power at 1,300/1,200 | 1.733% at 274.5 mW; 1.732% in the MBIST workload (273.9 mW) | G8 |
+| Global-route overflow | none | top 0; slice 1 track on one gcell edge, detailed route clean (open) | F8, G8 |
+| Timing models against the layouts | at most 3 ps optimistic | at most 0.6 ps | `make GRADE=1300 check-models` |
+
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
 and 1.5 mW a macro), not on a model of the macros, and are estimates in that sense. The SRAM timing views are typical
@@ -77,7 +97,7 @@ The project needs the installed `signoff` command, which judges every level, tog
 OpenROAD, Yosys, Verilator, KLayout and the ASAP7 kit. Only SIGNOFF PASS from that command counts as signed off. The
 synthesis, layout, simulation and equivalence tools, and the step each runs, are listed in the README of tools/.
 
-    .ci/run                 # the test command, as CI runs it (509 s on a fresh clone of c44e6c0)
+    .ci/run                 # the test command, as CI runs it (551 s on a fresh clone of 2026c4f)
     make slice              # the slice through placement (SLICE_STAGE=views for the whole flow)
     make top-place          # the top through placement
     make top-final          # the top to its final database and GDS, with the input slew and hold ECOs after fill
@@ -90,6 +110,10 @@ synthesis, layout, simulation and equivalence tools, and the step each runs, are
     make handoff-constraints check-models doc-figures handoff
                             # after make signoff: each mode's constraints with the clock arrivals resolved, the
                             # models against the layouts, the documents' tables, and the hand-off set with MANIFEST
+    make GRADE=1300 signoff # the 1.3 GHz grade: both levels in build/rlu_slice_1300 and build/rlu_top_1300, its
+                            # sign-off, the checks on its layouts and the comparison of its abstracts with the
+                            # 1.2 GHz grade's, which must be built first; GRADE=1300 works on every target above
+    make grade-gap          # a build's final layouts timed at 0.769 ns, endpoints sorted by class
 
 `make signoff SIGNOFF_FLAGS=--record` also writes the runs' figures to `runs/signoff.csv`. `build/` is a working
 folder and is never committed. doc/ holds the plan (the specification, with its floorplan and clocking), the
@@ -98,6 +122,15 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
+- The 1.3 GHz slice's global routing ends one track over the capacity that the platform leaves, on one vertical gcell
+  edge beside a destination trie macro's pin edge, in the first route and after repair; the edge has free tracks and
+  detailed routing is clean. It stands in `signoff/pending` after three attempts. A placement aimed at 90% of each
+  gcell's capacity cleared it, but the slice's new timing model then moved the top to one track over in the spine's
+  centre and 2.5 ps short of setup (run record Closing the 1.3 GHz grade).
+- In the 1.3 GHz top, flat timing holds the input paths at FF with only +3.5 ps (run G8, sign-off's
+  extraction in the release run), because flat timing's reference stands 21.2 ps ahead of the top's own, and the layout flow pads
+  the `tck` falling-edge crossings into `clk` for a hold check that only shift and capture make (design review,
+  row 40).
 - Sign-off's DRC draws about a fifth of each die's windows, and further seeds draw others. On the released layouts,
   21 draws of the slice and 13 of the top found no violation and covered 95 of the slice's 192 windows and 914 of the
   top's 1,530, with 294 of the 306 windows over the spine (run record Sign-off from a clean checkout, section DRC
