@@ -1,0 +1,91 @@
+# Revision B: synthesis of the patched RTL and the ECO sessions
+
+# Synthesize the patched slice and top with the settings of revision A's synthesis of the grade. The top reads the
+# released slice's view, as revision A's did, so only the patched logic differs between the two syntheses.
+$(REVB_SLICE_SYNTH): $(REVB_SLICE_RTL) $(SLICE_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synth: revision B rlu_slice from $(words $(REVB_SLICE_RTL)) files, log in $(@D)/synth.log"
+	DESIGN_NAME=rlu_slice SYNTH_DIR=$(@D) SYNTH_FILES="$(REVB_SLICE_RTL)" SYNTH_SDC=$(abspath $(SLICE_SDC)) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(SYNTH_SRAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) NUM_CORES=$(NUM_CORES) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-040" $(@D)/synth.log
+
+$(REVB_TOP_SYNTH): $(REVB_TOP_RTL) $(TOP_SDC) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib tools/synth.tcl tools/top.mk
+	@mkdir -p $(@D)
+	@echo "synth: revision B rlu_top from $(words $(REVB_TOP_RTL)) files, log in $(@D)/synth.log"
+	DESIGN_NAME=rlu_top SYNTH_DIR=$(@D) SYNTH_FILES="-blackbox rlu_slice $(REVB_TOP_RTL)" \
+	SYNTH_SDC=$(abspath $(TOP_SDC)) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(SYNTH_CELL_LIBS) $(TOP_SLICE_VIEWS)/rlu_slice_SS.lib" \
+	SYNTH_LEFS="$(CELL_LEFS) $(TOP_SLICE_VIEWS)/rlu_slice.lef" SYNTH_DONT_USE="$(TOP_DONT_USE)" \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) NUM_CORES=$(TOP_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E "FLOW-040|FLOW-046" $(@D)/synth.log
+
+# ECO sessions on the released databases. Each runs with the thread count of its level's layout and repeats exactly
+# at that count.
+REVB_ECO = @mkdir -p $(@D) $(1)/logs; echo "eco: revision B on $(2), log in $(1)/logs/eco_revb.log"; \
+  ECO_ODB=$(2) ECO_PATCH=$(3) ECO_LIBS="$(4)" ECO_SDC=$(abspath $(5)) ECO_FILL_CELLS="$(6)" \
+  ECO_SIGNAL_LAYERS=$(word 1,$(7)) ECO_CLOCK_LAYERS=$(word 2,$(7)) \
+  ECO_SETUP_MARGIN=$(word 1,$(8)) ECO_HOLD_MARGIN=$(word 2,$(8)) ECO_DONT_USE="$(SYNTH_DONT_USE)" \
+  ECO_RC=$(CURDIR)/tools/estimates.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  ECO_REPORT=$(1)/logs/eco_revb.rpt ECO_DRC=$(1)/logs/eco_revb_drc.rpt ECO_OUT=$(@D)/6_final \
+  $(PNR_TOOL) -exit -no_splash -threads $(9) flow/eco_revb.tcl > $(1)/logs/eco_revb.log 2>&1 \
+  || (tail $(1)/logs/eco_revb.log; exit 1); grep -E "^eco_revb: (patch|worst|repair|fill after|global)" $(1)/logs/eco_revb.log
+
+$(REVB_SLICE_RESULTS)/6_final.odb $(REVB_SLICE_RESULTS)/6_final.def $(REVB_SLICE_RESULTS)/6_final.v &: \
+  $(SLICE_RESULTS)/6_final.odb $(REVB_SLICE_WORK)/eco/patch.tcl flow/eco_revb.tcl $(SLICE_SDC) tools/estimates.tcl
+	$(call REVB_ECO,$(REVB_SLICE_WORK),$<,$(REVB_SLICE_WORK)/eco/patch.tcl,$(SLOW_LIBS),$(SLICE_SDC),\
+	  $$($(SLICE_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'),$(REVB_SLICE_LAYERS),$(REVB_SLICE_MARGINS),$(NUM_CORES))
+
+$(REVB_TOP_RESULTS)/6_final.odb $(REVB_TOP_RESULTS)/6_final.def $(REVB_TOP_RESULTS)/6_final.v &: \
+  $(REVB_TOP_START)/6_final.odb $(REVB_TOP_WORK)/eco/patch.tcl flow/eco_revb.tcl $(TOP_SDC) tools/estimates.tcl \
+  $(REVB_SLICE_VIEWS)/rlu_slice_SS.lib
+	$(call REVB_ECO,$(REVB_TOP_WORK),$<,$(REVB_TOP_WORK)/eco/patch.tcl,$(SYNTH_CELL_LIBS) $(REVB_SLICE_VIEWS)/rlu_slice_SS.lib,\
+	  $(TOP_SDC),$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'),$(REVB_TOP_LAYERS),$(REVB_TOP_MARGINS),$(TOP_THREADS))
+
+# GDS of each ECO's DEF by the stock flow's step in the ECO's work folder, with the revision B slice merged into the top
+REVB_SLICE_FLOW = $(subst WORK_HOME=$(SLICE_WORK),WORK_HOME=$(REVB_SLICE_WORK),$(SLICE_FLOW))
+REVB_TOP_FLOW = $(subst SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)),SLICE_VIEWS=$(abspath $(REVB_SLICE_VIEWS)),\
+  $(subst WORK_HOME=$(CURDIR)/$(TOP_BUILD),WORK_HOME=$(CURDIR)/$(REVB_TOP_WORK),$(TOP_FLOW)))
+
+$(REVB_SLICE_RESULTS)/6_final.gds: $(REVB_SLICE_RESULTS)/6_final.def
+	@mkdir -p $(foreach kind,logs objects reports,$(REVB_SLICE_WORK)/$(kind)/asap7/rlu_slice/base)
+	$(REVB_SLICE_FLOW) do-gds
+
+$(REVB_TOP_WORK)/floorplan/floorplan.mk: $(TOP_FLOORPLAN)/floorplan.mk
+	$(COPY)
+
+$(REVB_TOP_RESULTS)/6_final.gds: $(REVB_TOP_RESULTS)/6_final.def $(REVB_SLICE_VIEWS)/rlu_slice.gds \
+  $(REVB_TOP_WORK)/floorplan/floorplan.mk
+	@mkdir -p $(foreach kind,logs objects reports,$(REVB_TOP_WORK)/$(kind)/asap7/rlu_top/base)
+	$(REVB_TOP_FLOW) do-gds
+
+# Timing views, one session a corner, and the abstract with the slow one, as for the released levels
+$(REVB_SLICE_VIEWS)/rlu_slice_%.lib: $(REVB_SLICE_RESULTS)/6_final.odb $(REVB_SLICE_VIEWS)/rlu_slice.spef $(SLICE_VIEW_SDC) \
+  flow/rlu_slice/write_views.tcl flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py
+	@mkdir -p $(@D)
+	@echo "views: revision B rlu_slice_$*.lib, log in $(@D)/views_$*.log"
+	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(VIEW_LIBS_$*)" ODB=$< SPEF=$(REVB_SLICE_VIEWS)/rlu_slice.spef \
+	VIEW_SDC=$(abspath $(SLICE_VIEW_SDC)) $(if $(filter SS,$*),VIEW_LEF=1) \
+	$(PNR_TOOL) -exit -no_splash -threads $(NUM_CORES) flow/rlu_slice/write_views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || (tail $(@D)/views_$*.log; exit 1)
+
+$(REVB_SLICE_VIEWS)/rlu_slice.lef: $(REVB_SLICE_VIEWS)/rlu_slice_SS.lib
+
+REVB_TOP_VIEW_LIBS_SS = $(SYNTH_CELL_LIBS) $(REVB_SLICE_VIEWS)/rlu_slice_SS.lib
+REVB_TOP_VIEW_LIBS_FF = $(TOP_FAST_LIBS) $(REVB_SLICE_VIEWS)/rlu_slice_FF.lib
+REVB_TOP_VIEW_LIBS_TT = $(subst _SS_,_TT_,$(SYNTH_CELL_LIBS)) $(REVB_SLICE_VIEWS)/rlu_slice_TT.lib
+$(REVB_TOP_VIEWS)/rlu_top_%.lib: $(REVB_TOP_RESULTS)/6_final.odb $(REVB_TOP_VIEWS)/rlu_top.spef $(TOP_VIEW_SDC) $(TOP_SDC) \
+  $(REVB_SLICE_VIEWS)/rlu_slice_%.lib flow/rlu_top/write_views.tcl flow/rlu_top/keepouts.tcl \
+  flow/rlu_slice/keepout_shapes.tcl flow/rlu_slice/open_keepouts.py flow/rlu_top/open_corridors.py $(SHIP_TOP_ACCESS)
+	@mkdir -p $(@D)
+	@echo "views: revision B rlu_top_$*.lib, log in $(@D)/views_$*.log"
+	@VIEW_CORNER=$* VIEW_DIR=$(@D) VIEW_LIBS="$(REVB_TOP_VIEW_LIBS_$*)" ODB=$< SPEF=$(REVB_TOP_VIEWS)/rlu_top.spef \
+	VIEW_SDC=$(abspath $(TOP_VIEW_SDC)) $(if $(filter SS,$*),VIEW_LEF=1) \
+	$(PNR_TOOL) -exit -no_splash -threads $(TOP_THREADS) flow/rlu_top/write_views.tcl > $(@D)/views_$*.log 2>&1 \
+	  || (tail $(@D)/views_$*.log; exit 1)
+	$(if $(filter SS,$*),$(PYTHON) flow/rlu_top/open_corridors.py $(@D)/rlu_top.lef --macro rlu_top \
+	  --access $(SHIP_TOP_ACCESS) --cut $(MONITOR_SUPPLY_CUT))
+
+$(REVB_TOP_VIEWS)/rlu_top.lef: $(REVB_TOP_VIEWS)/rlu_top_SS.lib
