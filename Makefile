@@ -538,6 +538,9 @@ grade-gap: $(GAP_SEQ_LIBS)
 # Port constraints, timing model check and the hand-off set for chip integration
 include handoff.mk
 
+# Revision B, made as ECOs on the released databases
+include eco/revb/revb.mk
+
 # Sign-off from a clean checkout: both levels to GDS and views, the monitor access ECO on the top's final database
 # with its views, the sign-off command on the slice and then on the released top and on the ECO's configuration,
 # whose levels checks read the slice's run, the ECO's MBIST workload for IR drop, and the project's own checks on the

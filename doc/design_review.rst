@@ -7,7 +7,9 @@ fixed for each. A second pass over the field-level decisions found rows 18 to 23
 1.1 was reviewed in the same way from the requirements and the plan before its scripts were written, and rows 33 to
 38 are its findings. The plan of the 1.3 GHz grade (design plan, section Speed grade 1.3 GHz) was reviewed in the
 same way after its first layouts at 0.769 ns (runs F1 and G1 to G2), and rows 39 to 44 are its findings. Row 45 is
-a change that the grade's closure made later.
+a change that the grade's closure made later. Revision B (design plan, section Revision B) was reviewed in the same
+way from the requirements, the specification and its plan before any of its ECO scripts was written, working the
+commonest case, then the edges and then the budgets, and rows 46 to 53 are its findings.
 
 The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S27, T1 to T35, E1
 to E4, F1 to F8 and G1 to G8 are runs of the runs table, a sign-off check is named as the sign-off command names it,
@@ -365,3 +367,61 @@ plan describes the design as changed.
      - The 1.3 GHz grade gives the hold ECO a margin of 28 ps and a floor of 22 ps, and the 1.2 GHz grade keeps its
        own.
      - ``make check-flat-timing`` in the release run of the 1.3 GHz grade (run G8)
+   * - 46
+     - A cell that the sweep removes fails the frozen check's placement item unless the configuration names it. The plan
+       said the removed cells are named, but no configuration did, and the gate names differ between the grades (48
+       cells behind the win condition in the 1.2 GHz slice, three at the top).
+     - serious
+     - Each grade's configuration lists the cells that its ECO removes under ``except``, and the ECO stops when the
+       cells that it would remove differ from that list.
+     - ``frozen`` and ``goals`` of the four revision B runs
+   * - 47
+     - Five of the group macro's seven address pins in the 1.2 GHz slice are driven by hold buffers (``hold1663``,
+       ``hold1904`` to ``hold1906``, ``hold1908``). Replacing the driver of each endpoint's net would have replaced
+       them.
+     - serious
+     - The ECO walks back from each endpoint through buffers to the first gate and replaces only that gate, so the hold
+       buffers stay.
+     - ``slack`` (hold at FF) of ``rlu_slice_revb`` and ``rlu_slice_1300_revb``
+   * - 48
+     - The delay estimate left out that the released cells behind the win condition had been sized and moved to SLVT by
+       the flow's repair (19 of 48 in the 1.2 GHz slice, 30 of 43 in the 1.3 GHz slice), while synthesis maps small RVT
+       cells, and that the win signal's repair inverter is swept with them.
+     - moderate
+     - The ECO holds every released cell and untouched net and runs the flow's repair on the new cells alone, with the
+       flow's margins. It took the worst path through them from -141.2 to +46.5 ps (1.2 GHz) and from -94.9 to +38.5 ps
+       (1.3 GHz) at placement.
+     - ``slack`` of the revision B slices
+   * - 49
+     - The ECO budgets undercounted: about 45 cells behind the win condition on about 107 nets would be swept and
+       rebuilt, against 60 cells and 200 nets, and the top's three swept cells reach ten nets, four of them with 24 to
+       40 pins.
+     - moderate
+     - The bounds follow from the query of the changed cones, run before any layout step: 80 added, 60 removed and 300
+       nets in the slice, six, six and 30 at the top.
+     - ``goals`` of the four revision B runs
+   * - 50
+     - The slice has no shapes on M8, M9 or V7 to V9, so holding those layers in its frozen table judges nothing.
+     - minor
+     - The plan says so, and that the slice's grid on M1 to M6 is judged by the grid, IR drop and LVS checks.
+     - ``grid``, ``ir`` and ``lvs`` of the revision B slices
+   * - 51
+     - Bit 28's capture starts at the instruction register, which changes on the falling edge of ``tck``, so it is a
+       half-cycle path (10 ns, and 5 ns in shift and capture), not a full period with 19 ns to spare. The plan's example
+       of the IDCODE decode (bit 0) was also wrong.
+     - minor
+     - The text is corrected. The decode is the one that drives bits 14, 15, 18, 21, 24 and 26.
+     - ``slack`` of the revision B tops
+   * - 52
+     - The blackhole term was called a three-input AND, but it reads the record read flag, the valid bit and both type
+       bits, one inverted.
+     - minor
+     - The text is corrected.
+     - none needed
+   * - 53
+     - The reason given for adding no spare cells, that they would move released cells, is wrong: the fill and decap
+       sites can take them as they take the new cells.
+     - minor
+     - The plan gives the real reason, that they serve no function of this change and would count against its bound on
+       added cells.
+     - none needed

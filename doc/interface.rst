@@ -210,12 +210,34 @@ The route R is valid when the destination trie matched and the record's valid bi
 for the source trie. The winner is chosen in this order.
 
 1. The policy wins (source 1) when P is valid, its tag is not 0, and R is not valid, or P's priority is greater than
-   R's, or the priorities are equal and P's prefix length is greater than R's.
+   R's, or the priorities are equal and P's prefix length is greater than R's. In revision B the policy must also
+   meet one more condition: R is not a valid route of type blackhole (1).
 2. Otherwise the route wins (source 0) when R is valid.
 3. Otherwise the tenant default wins (source 2) with prefix length 0.
 
 The winner gives the type, the next-hop group and the prefix length of the result. The policy tag in the result is
 P's tag whenever P is valid, even when P does not win, and the tenant's default policy tag otherwise.
+
+In revision B a valid blackhole route therefore wins over every policy, whatever the priorities and prefix lengths,
+because blackhole routes carry the traffic-drop mitigation that a policy must not steer around. A route record that
+is not valid, or whose lookup found no destination match, never blocks the policy, whatever its type field holds.
+Nothing else differs between the revisions. A policy of type blackhole wins by rule 1 as before, and a tenant default
+of type blackhole wins only when neither R nor P does. The table below gives the outcome of both revisions for the
+cases in which they differ and for their nearest neighbours.
+
+=========================================================================  ==================  ==================
+R and P                                                                    Revision A          Revision B
+=========================================================================  ==================  ==================
+R valid blackhole; P valid, tag not 0, P's priority greater                policy              route (blackhole)
+R valid blackhole; P valid, tag not 0, equal priority, P's length greater  policy              route (blackhole)
+R valid forward; P valid, tag not 0, P's priority greater                  policy              policy
+R valid blackhole; P valid, tag 0                                          route               route
+R valid blackhole; P not valid                                             route               route
+R's record not valid, type field blackhole; P valid, tag not 0             policy              policy
+R valid local; P valid blackhole, tag not 0, P's priority greater          policy (blackhole)  policy (blackhole)
+=========================================================================  ==================  ==================
+
+The revision is read from the version field of IDCODE (TAP registers, below).
 
 Next-hop group
 ~~~~~~~~~~~~~~

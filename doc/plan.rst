@@ -668,6 +668,172 @@ timing models, parasitics, power and SLVT share differ, and the integration note
 1.3 GHz top the corridors are blocked on M2, M3 and M5 from the floorplan on, and the grid step writes the corridor
 and strap file that the abstract is opened from, so no ECO adds them.
 
+Revision B
+----------
+
+Revision B changes two functions of the released block and nothing else. A valid destination route of type blackhole
+wins over every policy in the override decision, and IDCODE reads version 1 (32'h1524_C001). Both changes are made as
+ECOs on the released, routed databases of both speed grades, so the layouts of revision A are kept apart from the
+cells that the change needs. The RTL, reference model, testbench and scripts of revision A stay as they are, and
+``make signoff`` still rebuilds releases 1.1 and 1.2 byte for byte.
+
+Changed logic
+~~~~~~~~~~~~~
+
+In the slice the change lies in the override decision of the record stage (``rlu_record_stage``), between the record
+reads at edge 22 and the result register and group-memory address at edge 23. The policy's win condition gains one
+term, so that it holds only while R is not a valid blackhole route::
+
+    policy_wins = policy_valid && policy_tag != 0 && !(route_valid && route_type == TYPE_BLACKHOLE)
+                  && (!route_valid || policy_priority > route_priority
+                      || (policy_priority == route_priority && policy_length > route_length))
+
+The new term is an AND of ``route_valid`` (the record read flag ``route_read`` and the valid bit 63 of the route
+macro's output) with the decode of type 1 from bits 47:46. Through ``policy_wins`` it reaches the endpoints that the
+winner selects: the seven address pins of the next-hop group macro (``u_group_memory``), and the result register's
+type (2 bits), source bit 0 and prefix length (6 bits). Source bit 1, which marks the tenant default, keeps its
+function, because a route that blocks the policy is valid and wins itself. The result tag, the error flag and the
+group read enable do not depend on ``policy_wins`` and keep their logic, as does every other register of the slice.
+
+At the top the change lies in the TAP's capture of IDCODE. Bit 28 of the shared data register (``u_tap.data_shift``)
+captures 1 under IDCODE in revision B instead of 0. The released top does not hold the version bits as tie cells,
+because synthesis merged the constant 0 into the capture logic of bits 31:28, which also carry fail-map bits under
+MBIST_STATUS. A metal-only change therefore cannot serve, and bit 28's capture must OR in the IDCODE decode. The
+decode of Capture-DR with IR at IDCODE already exists in the released netlist, where it drives the bits that read 1
+in both revisions (14, 15, 18, 21, 24 and 26), so bit 28 needs only the one or two cells into which synthesis maps
+its new capture function, and the released cells of its old function are swept. Bits 31:29 stay 0 and keep their
+logic.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the ECO takes the patched RTL's own synthesis as the source of the new logic
+and copies into the released database only what that logic does not already hold:
+
+1. The patched RTL is synthesized with the level's own synthesis settings. Register and macro instance names are the
+   same in both netlists, while gate and net names are not.
+2. Both netlists are simulated on the same 16,384 random vectors from their register, macro and port outputs. The
+   endpoints (register data pins, macro inputs and output ports) whose values differ are the changed cones, found
+   by this query and not by a list of names. The scan outputs, which layout stitches, are left out. Any change
+   outside the record stage's result bits and the group macro's address pins in the slice, or outside
+   ``u_tap.data_shift[28]`` at the top, stops the ECO.
+3. From each changed endpoint the script walks back through the new netlist. A net of the new netlist whose values
+   equal those of a net of the released one is taken from the released database. Only the gates whose function does
+   not exist in the released netlist are copied in. A changed endpoint keeps its released net and the buffers in
+   front of it, the hold buffers of the group macro's address pins among them, and only the first gate ahead of
+   those buffers is replaced.
+4. The released gates that then drive nothing are swept, repeatedly, and the removed cells are listed. A second
+   simulation of the patched netlist must equal the new one at every endpoint.
+5. The new cells are placed by detailed placement with every released cell locked. Every released cell and every
+   net that the patch does not touch is then held (dont_touch), and the flow's repair sizes, buffers and swaps the
+   threshold of the new cells alone, with the flow's setup and hold margins, because the released cells that they
+   replace had been sized and moved to fast cells by the flow's repair while synthesis maps mostly small RVT cells.
+   Cells that repair adds take the ECO's prefix.
+6. The nets whose pins changed are rerouted by incremental global and detailed routing, antennas are repaired, fill
+   is inserted again in the freed and taken sites, and the layout's GDS, parasitics, timing views (one corner a
+   session) and abstract are written. The flow's full-layout steps are not run again.
+
+The simulation only proposes the reuse of released nets. Equivalence checking proves each ECO netlist equal to the
+patched RTL, and the same proof against revision A's RTL must fail.
+
+Cells and timing
+~~~~~~~~~~~~~~~~
+
+The override path runs from the route macro's output through the priority and length compare and the winner's
+select into the group macro's address pins and the result register. It is the record and next-hop class of the
+timing tables. In the released layouts, timed at SS with the flow's parasitics in ``func``, its worst path holds:
+
+==================================  =====================  =====================  ===========================
+Path                                1.2 GHz slice          1.3 GHz slice          New logic on it
+==================================  =====================  =====================  ===========================
+route macro to group macro address  +107.2 ps              +80.4 ps               blackhole term, select
+route macro to result register      +143.6 ps              +115.6 ps              blackhole term, select
+==================================  =====================  =====================  ===========================
+
+The blackhole term is a four-input AND of ``route_read``, the valid bit and the type bits, one of them inverted,
+about 25 ps at SS, and it joins the win condition at its last gate, in parallel with the 8-bit magnitude compare
+that sets the path today. The select behind that condition keeps its depth. The new path is therefore expected to
+lose about the delay of one gate on the win condition plus the placement of the new cells beside the released ones,
+about 30 ps, against a slack of more than +100 ps at 1.2 GHz and +80 ps at 1.3 GHz, once the new cells are sized as
+the released ones were. Unsized, as synthesis maps them, they are far slower: in the 1.2 GHz slice 19 of the 48
+released cells behind the win condition are SLVT and sized up, and the win signal had a repair inverter of its own.
+The repair of step 5 covers this, and the ECO's sign-off times the result.
+
+Hold is not at risk at FF. Every path into the changed endpoints starts at a macro output or a register, and the
+released layouts hold those endpoints with margin: at FF, timed with the flow's parasitics, the worst hold into the
+group macro's address pins is +29.8 ps (1.2 GHz) and +37.1 ps (1.3 GHz), and into the result register +20.3 ps and
++16.4 ps. A path through the new cells could be shorter than the released one, so the ECO's sign-off times hold at FF on
+every new cell. The group macro's address pins keep their released hold buffers, because the ECO
+replaces only the driver of each endpoint's net. The TAP's bit 28 is timed in the ``tck`` domain. Its decode starts at the instruction register, which changes
+on the falling edge of ``tck``, so the capture is a half-cycle path of 10 ns at 50 MHz and 5 ns in shift and capture
+at 100 MHz, still with several ns of slack for two or three gates.
+
+Scan is not changed. The new cells lie only on functional data paths, so the chains, their order and their lengths
+stay as released, and capture mode times the new cells at 10 ns.
+
+ECO budgets
+~~~~~~~~~~~
+
+Each ECO's sign-off configuration bounds its changes by these counts, which follow from the changed logic above:
+
+=================  ===========================  ===========================
+Figure             Slice, each grade            Top, each grade
+=================  ===========================  ===========================
+cells added        at most 80                   at most 6
+cells removed      at most 60                   at most 6
+cells resized      0                            0
+cells moved        0                            0
+nets rerouted      at most 300                  at most 30
+=================  ===========================  ===========================
+
+The counts follow from the query of steps 2 to 4 on the released 1.2 GHz slice, run before any layout step: 16
+changed endpoints, 40 gates copied in, 35 released gates swept and 132 nets whose pins change. The logic behind the
+win condition in the released slices holds 43 to 48 cells on about 107 nets. The bounds add room for the buffers
+that repair may add and for the neighbours that the router moves. At the top, bit 28's old function uses three
+released gates on ten nets, four of which reach 24 to 40 pins, and its new one one or two gates. Fill and decap
+cells are not counted, and the removed cells, which differ between the grades, are listed by name in each grade's
+configuration. Make stops when an ECO sweeps cells other than those listed.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+Each revision B configuration starts from that level's released DEF (for the 1.2 GHz top, the monitor access ECO's,
+which is the top as shipped) and keeps the ports, pin shapes, pin order, outline, clock tree and placement, and the
+grid layers M8 and M9 with their vias (V7 to V9). Only the removed cells are listed as exceptions, by name, since a
+cell added in a free site changes nothing that the table keeps. The added cells carry the prefix ``revb_``. The slice has no shapes
+on M8 and M9, whose grid lies on M1 to M6 among the signal wires that the ECO reroutes, so its grid is held by the
+grid, IR drop and LVS checks of sign-off rather than by the frozen layers. Each grade's revision B
+top reads that grade's revision B slice, whose abstract must equal the released one byte for byte, so the top's
+routing is not touched for the slice's sake. Its timing models and parasitics differ, and the top is timed with
+them.
+
+Make steps
+~~~~~~~~~~
+
+``make signoff`` runs revision A as before and then revision B in this order, for the grade that ``GRADE`` selects:
+
+1. Copy the RTL, model, testbench and test cases into ``build/revb/source`` and apply the patches of ``eco/revb``,
+   then write the lookup vectors again from the patched model.
+2. Synthesize the patched slice and top.
+3. Run the slice's ECO on its released database, then its GDS, extraction, timing views and abstract, and compare
+   the abstract with the released one.
+4. Run the top's ECO on the shipped top's database, with the revision B slice's views, then its GDS, extraction and
+   views.
+5. Sign off the revision B slice and top, and run the project's checks on their layouts, including the comparison of
+   the abstracts with revision A's and, at 1.3 GHz, with the 1.2 GHz grade's.
+
+Later fixes
+~~~~~~~~~~~
+
+The released layouts hold no spare cells, so a later functional fix cannot be metal-only unless its logic can be
+built from cells already placed. A change of a constant that synthesis kept as a tie cell, or a swap of like pins,
+can be made in metal alone. Any other fix needs placed cells, as revision B does. To make a later fix metal-only,
+spare gates (a few NAND2, NOR2, inverters, AO22 and flip-flops, inputs tied, marked dont_touch) would have to be
+placed over the record stage, the next-hop stage and the TAP. They could take fill and decap sites, as the new cells
+of revision B do, without moving a released cell. Revision B does not add them, because they serve no function of
+this change and would count against its bound on added cells, so the next revision laid out from RTL is the place to
+add them after global placement.
+
 Figures
 -------
 
