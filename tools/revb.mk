@@ -89,3 +89,23 @@ $(REVB_TOP_VIEWS)/rlu_top_%.lib: $(REVB_TOP_RESULTS)/6_final.odb $(REVB_TOP_VIEW
 	  --access $(SHIP_TOP_ACCESS) --cut $(MONITOR_SUPPLY_CUT))
 
 $(REVB_TOP_VIEWS)/rlu_top.lef: $(REVB_TOP_VIEWS)/rlu_top_SS.lib
+
+# Worst setup at SS and hold at FF into the changed endpoints, on the released layout and on the ECO's, each with its
+# parasitics as sign-off extracts them
+REVB_PATHS = @mkdir -p $(@D); PATH_LABEL=$(1) PATH_CORNER=$(2) PATH_ODB=$(3) PATH_SPEF=$(4) PATH_LIBS="$(5)" \
+  PATH_SDC=$(abspath $(6)) PATH_ENDPOINTS="$(7)" PATH_REPORT=$@ \
+  $(PNR_TOOL) -exit -no_splash -threads 2 flow/eco_revb_paths.tcl > $(@:.rpt=.log) 2>&1 || (tail $(@:.rpt=.log); exit 1); \
+  head -1 $@
+
+$(REVB_SLICE_WORK)/reports/paths_released_%.rpt: $(SLICE_RESULTS)/6_final.odb $(SLICE_VIEWS)/rlu_slice.spef flow/eco_revb_paths.tcl
+	$(call REVB_PATHS,released,$*,$<,$(SLICE_VIEWS)/rlu_slice.spef,$(VIEW_LIBS_$*),$(SLICE_SDC),$(REVB_SLICE_PINS))
+
+$(REVB_SLICE_WORK)/reports/paths_eco_%.rpt: $(REVB_SLICE_RESULTS)/6_final.odb $(REVB_SLICE_VIEWS)/rlu_slice.spef flow/eco_revb_paths.tcl
+	$(call REVB_PATHS,eco,$*,$<,$(REVB_SLICE_VIEWS)/rlu_slice.spef,$(VIEW_LIBS_$*),$(SLICE_SDC),$(REVB_SLICE_PINS))
+
+$(REVB_TOP_WORK)/reports/paths_released_%.rpt: $(REVB_TOP_START)/6_final.odb $(REVB_TOP_START_VIEWS)/rlu_top.spef \
+  flow/eco_revb_paths.tcl
+	$(call REVB_PATHS,released,$*,$<,$(REVB_TOP_START_VIEWS)/rlu_top.spef,$(TOP_VIEW_LIBS_$*),$(TOP_SDC),$(REVB_TOP_PINS))
+
+$(REVB_TOP_WORK)/reports/paths_eco_%.rpt: $(REVB_TOP_RESULTS)/6_final.odb $(REVB_TOP_VIEWS)/rlu_top.spef flow/eco_revb_paths.tcl
+	$(call REVB_PATHS,eco,$*,$<,$(REVB_TOP_VIEWS)/rlu_top.spef,$(REVB_TOP_VIEW_LIBS_$*),$(TOP_SDC),$(REVB_TOP_PINS))
