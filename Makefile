@@ -154,12 +154,15 @@ sim-scan-top:
 	$(PYTHON) scripts/scan_flush.py --level top --netlist $(SIM_TOP_NETLIST) --slice-netlist $(SIM_SLICE_NETLIST) \
 	  $(call sim_out,scan_top)
 
-# Rejects res_valid forced unknown on the slice RTL and csr_err on the top netlist (sim-selftest)
+# Rejects res_valid forced unknown on the slice RTL and csr_err on the top netlist (sim-selftest). Revision B names
+# the design descriptions of its patched RTL.
+SIM_SLICE_DESIGN ?=
+SIM_TOP_DESIGN ?=
 sim-xcheck:
 	@status=0; \
-	$(PYTHON) scripts/xcheck.py --level slice --rtl $(call sim_out,xcheck_slice_rtl) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level slice --rtl $(if $(SIM_SLICE_DESIGN),--design $(SIM_SLICE_DESIGN)) $(call sim_out,xcheck_slice_rtl) || status=1; \
 	$(PYTHON) scripts/xcheck.py --level slice --netlist $(SIM_SLICE_SYNTH) $(call sim_out,xcheck_slice_netlist) || status=1; \
-	$(PYTHON) scripts/xcheck.py --level top --rtl $(call sim_out,xcheck_top_rtl) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level top --rtl $(if $(SIM_TOP_DESIGN),--design $(SIM_TOP_DESIGN)) $(call sim_out,xcheck_top_rtl) || status=1; \
 	$(PYTHON) scripts/xcheck.py --level top --netlist $(SIM_TOP_SYNTH) --slice-netlist $(SIM_SLICE_SYNTH) \
 	  $(call sim_out,xcheck_top_netlist) || status=1; \
 	exit $$status
@@ -315,7 +318,7 @@ CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
 CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
   equivalence early-slice early-top slice-floorplan slvt checks-selftest shift-liberty top-place-1300 early-slice-1300 \
-  early-top-1300 grade-abstracts-selftest
+  early-top-1300 grade-abstracts-selftest revb-function
 CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
 
 include tools/equivalence.mk
@@ -355,6 +358,12 @@ ci-model:
 ci-slice-function: $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,slice-function,signoff run signoff/rlu_slice.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(CI_WORK)/slice_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
+
+# Revision B's RTL and testbench, patched into a copy, with its mutants and coverage
+ci-revb-function: $(SRAM_POWER_VIEWS)
+	$(call CI_STEP,revb-function,$(MAKE) --no-print-directory revb-source && \
+	  signoff run signoff/rlu_slice_revb.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(CI_WORK)/revb_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
 
 # The top's configuration includes the bump feed points, which are taken from its placed layout
 ci-top-function: ci-top-place $(SRAM_POWER_VIEWS)
@@ -619,12 +628,22 @@ SIGNOFF_SUMMARY = failed=0; \
   if [ $$failed -eq 0 ]; then echo "signoff: PASS, every level signed off and every check passed"; \
   else echo "signoff: FAIL, $$failed of $(words $(SIGNOFF_STEPS)) steps did not pass"; exit 1; fi
 
-.PHONY: signoff signoff-top-branch signoff-monitor-branch signoff-side-branch
+.PHONY: signoff signoff-revision signoff-top-branch signoff-monitor-branch signoff-side-branch
 
+# Both revisions of the grade: revision A as released, then revision B by its ECOs on revision A's databases
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
+	$(MAKE) --no-print-directory signoff-revb || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: PASS, both revisions of grade $(GRADE) signed off and every check passed"; \
+	else echo "signoff: FAIL, a revision of grade $(GRADE) did not pass"; exit 1; fi
+
+# One revision's run. Revision B's target runs it with its own steps, configurations and work folders.
+SIGNOFF_REVISION ?= A
+signoff-revision:
 	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: grade $(GRADE), $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS), commit $$(git rev-parse --short HEAD)"
+	@echo "signoff: grade $(GRADE), revision $(SIGNOFF_REVISION), $(words $(SIGNOFF_STEPS)) steps, logs in $(SIGNOFF_LOGS), commit $$(git rev-parse --short HEAD)"
 
 # Build every level one target at a time, because the stock flow's route rule names several stages in one call
 	$(call SIGNOFF_STEP,build,$(SIGNOFF_BUILD_COMMAND),^(synth|views|report|copied)[: ])

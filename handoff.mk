@@ -134,11 +134,16 @@ DOC_FIGURES = $(PYTHON) scripts/doc_figures.py --slice-run $(DOC_SLICE_RUN) --to
 doc-figures: $(PORT_RUNS) $(DOC_FIGURE_INPUTS)
 	$(DOC_FIGURES) --out $(DOC_FIGURES_DIR)
 
-.PHONY: handoff
+.PHONY: handoff handoff-revision
 
 # Hold the documents' tables to this build, copy, check that the top's GDS holds the signed-off slice where its DEF
 # places it, list every file with its checksum in the format that sha256sum --check reads, and check the list at once
-handoff: $(PORT_RUNS) $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
+# Both revisions' sets of the grade: revision A's here, revision B's by the same target with its own views
+handoff:
+	@$(MAKE) --no-print-directory handoff-revision
+	@$(MAKE) --no-print-directory handoff-revb
+
+handoff-revision: $(PORT_RUNS) $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
 	$(DOC_FIGURES) --out $(HANDOFF)_figures --compare $(DOC_FIGURES_DIR)
 	@rm -rf $(HANDOFF)
 	@echo "handoff: copying $(words $(HANDOFF_MAP)) files into $(HANDOFF)"

@@ -21,6 +21,7 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--rtl", action="store_true", help="simulate the RTL")
     source.add_argument("--netlist", help="netlist of the level (default: the synthesized one)")
+    parser.add_argument("--design", help="design description of the RTL to simulate (default: the level's own)")
     parser.add_argument("--slice-netlist", help="slice netlist under a top netlist (default: the synthesized one)")
     parser.add_argument("--force-x", metavar="OUTPUT", help="force this output unknown, to test the check")
     parser.add_argument("--out", help="work folder (default: build/simchecks/xcheck_LEVEL_rtl or _netlist)")
@@ -32,8 +33,8 @@ def main():
 
     # Sources of the design
     if args.rtl:
-        design = netlist.rtl_files(TOPS[args.level])
-        print(f"xcheck: {TOPS[args.level]} RTL, {len(design)} files")
+        design = netlist.rtl_files(args.design or TOPS[args.level])
+        print(f"xcheck: {args.design or TOPS[args.level]} RTL, {len(design)} files")
     else:
         design = netlist.design_paths(DEFAULTS[args.level], args.level, args.netlist, args.slice_netlist)
         missing = [str(path) for path in design if not path.exists()]
