@@ -37,6 +37,44 @@ rlu_slice_1300,setup_slack_ns,0.047244
 rlu_slice_1300,synth_cells,9661
 rlu_slice_1300,timed_endpoints,27615
 rlu_slice_1300,wire_length_um,146176
+rlu_slice_1300_revb,bench_hotslice_end_ns,4063.7
+rlu_slice_1300_revb,bench_hotslice_start_ns,2756.4
+rlu_slice_1300_revb,bench_latency_cycles,28
+rlu_slice_1300_revb,bench_lookups_per_cycle,2
+rlu_slice_1300_revb,bench_mbist_cycles,2657
+rlu_slice_1300_revb,bench_workload_end_ns,31785.4
+rlu_slice_1300_revb,bench_workload_start_ns,30247
+rlu_slice_1300_revb,cell_area_um2,1879.17
+rlu_slice_1300_revb,core_area_um2,16675.3
+rlu_slice_1300_revb,die_area_um2,17822.1
+rlu_slice_1300_revb,excepted_endpoints,0
+rlu_slice_1300_revb,exceptions,3
+rlu_slice_1300_revb,hold_slack_ns,0.013165
+rlu_slice_1300_revb,period_ns,0.769
+rlu_slice_1300_revb,power_mw,45.1344
+rlu_slice_1300_revb,setup_slack_ns,0.04716
+rlu_slice_1300_revb,synth_cells,9583
+rlu_slice_1300_revb,timed_endpoints,27615
+rlu_slice_1300_revb,wire_length_um,145962
+rlu_slice_revb,bench_hotslice_end_ns,4262.8
+rlu_slice_revb,bench_hotslice_start_ns,2846.4
+rlu_slice_revb,bench_latency_cycles,28
+rlu_slice_revb,bench_lookups_per_cycle,2
+rlu_slice_revb,bench_mbist_cycles,2669
+rlu_slice_revb,bench_workload_end_ns,35142.9
+rlu_slice_revb,bench_workload_start_ns,33476.5
+rlu_slice_revb,cell_area_um2,1882.04
+rlu_slice_revb,core_area_um2,16675.3
+rlu_slice_revb,die_area_um2,17822.1
+rlu_slice_revb,excepted_endpoints,0
+rlu_slice_revb,exceptions,3
+rlu_slice_revb,hold_slack_ns,0.014601
+rlu_slice_revb,period_ns,0.833
+rlu_slice_revb,power_mw,41.4873
+rlu_slice_revb,setup_slack_ns,0.072565
+rlu_slice_revb,synth_cells,9611
+rlu_slice_revb,timed_endpoints,27615
+rlu_slice_revb,wire_length_um,147158
 rlu_top,bench_hotslice_end_ns,4262.8
 rlu_top,bench_hotslice_start_ns,2846.4
 rlu_top,bench_latency_cycles,28
@@ -77,6 +115,26 @@ rlu_top_1300,setup_slack_ns,0.019895
 rlu_top_1300,synth_cells,20999
 rlu_top_1300,timed_endpoints,68012
 rlu_top_1300,wire_length_um,495069
+rlu_top_1300_revb,bench_hotslice_end_ns,4063.7
+rlu_top_1300_revb,bench_hotslice_start_ns,2756.4
+rlu_top_1300_revb,bench_latency_cycles,28
+rlu_top_1300_revb,bench_lookups_per_cycle,2
+rlu_top_1300_revb,bench_mbist_cycles,2657
+rlu_top_1300_revb,bench_workload_end_ns,31785.4
+rlu_top_1300_revb,bench_workload_start_ns,30247
+rlu_top_1300_revb,cell_area_um2,5173.65
+rlu_top_1300_revb,core_area_um2,145367
+rlu_top_1300_revb,die_area_um2,147145
+rlu_top_1300_revb,excepted_endpoints,2788
+rlu_top_1300_revb,exceptions,14
+rlu_top_1300_revb,hold_slack_ns,0.008353
+rlu_top_1300_revb,max_delays_ns,10.769
+rlu_top_1300_revb,period_ns,0.769
+rlu_top_1300_revb,power_mw,274.554
+rlu_top_1300_revb,setup_slack_ns,0.019895
+rlu_top_1300_revb,synth_cells,21069
+rlu_top_1300_revb,timed_endpoints,68012
+rlu_top_1300_revb,wire_length_um,495204
 rlu_top_monitor,bench_hotslice_end_ns,4262.8
 rlu_top_monitor,bench_hotslice_start_ns,2846.4
 rlu_top_monitor,bench_latency_cycles,28
@@ -97,3 +155,23 @@ rlu_top_monitor,setup_slack_ns,0.015772
 rlu_top_monitor,synth_cells,20945
 rlu_top_monitor,timed_endpoints,68008
 rlu_top_monitor,wire_length_um,490508
+rlu_top_revb,bench_hotslice_end_ns,4262.8
+rlu_top_revb,bench_hotslice_start_ns,2846.4
+rlu_top_revb,bench_latency_cycles,28
+rlu_top_revb,bench_lookups_per_cycle,2
+rlu_top_revb,bench_mbist_cycles,2669
+rlu_top_revb,bench_workload_end_ns,35142.9
+rlu_top_revb,bench_workload_start_ns,33476.5
+rlu_top_revb,cell_area_um2,5106.41
+rlu_top_revb,core_area_um2,145367
+rlu_top_revb,die_area_um2,147145
+rlu_top_revb,excepted_endpoints,2780
+rlu_top_revb,exceptions,14
+rlu_top_revb,hold_slack_ns,0.006133
+rlu_top_revb,max_delays_ns,10.833
+rlu_top_revb,period_ns,0.833
+rlu_top_revb,power_mw,252.281
+rlu_top_revb,setup_slack_ns,0.017028
+rlu_top_revb,synth_cells,21259
+rlu_top_revb,timed_endpoints,68008
+rlu_top_revb,wire_length_um,490559
