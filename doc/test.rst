@@ -187,6 +187,39 @@ The same simulations on the 1.3 GHz grade's final netlists:
 
 .. include:: figures_1300/simulations.rst
 
+And on revision B's final netlists, the ECO's layouts of each grade:
+
+.. include:: figures_revb/simulations.rst
+
+.. include:: figures_1300_revb/simulations.rst
+
+Revision B's testbench
+----------------------
+
+Revision B's testbench is revision A's with a patch (``eco/revb/tb.patch``) that ``make revb-source`` applies to a
+copy in ``build/revb/source``, together with the patches of the RTL and the reference model. It checks the override
+decision of revision B in its own reference model and in the lookup vectors, which the patched model writes again
+with the committed seed. Every IDCODE check compares with 32'h1524_C001, typed into the testbench from the TAP
+registers' table, and not with the RTL package's value. One run is added, ``+test=override``, and to stay within
+twelve runs ``+test=onequeue`` and ``+test=twoslices`` run in turn in one run. The override run checks every result
+against a value typed in from the interface specification, in this order:
+
+1. The commonest case in every slice: a valid blackhole route of lower priority than a valid, tagged policy, which
+   the route must win, beside a forward route of the same shape, which the policy must still win.
+2. Twenty neighbouring cases: equal priority and length, equal priority with a longer policy, a policy of lower
+   priority, a policy that is not valid or missing, a route record that is not valid with type blackhole, a route that
+   is missing, a policy tag of 0, a blackhole policy against local, forward and blackhole routes, and a blackhole
+   tenant default against every combination of route and policy.
+3. Writes of the route record, to blackhole and back to forward, while both ports look the entry up. A lookup up to
+   the write's acknowledge may give either word, every later one must give the new word, and both words must be seen.
+4. A core reset in mid-traffic with the blackhole routes loaded, and the commonest case offered from the first cycle
+   after the reset ends.
+5. IDCODE after ``trst_n`` and after Test-Logic-Reset by TMS, each after BYPASS was loaded.
+
+On revision A's RTL the override run fails on its first case, and the TAP run fails on IDCODE. Revision A's testbench
+on revision B's RTL fails the workload, tables and vectors runs, whose results include lookups that revision B
+decides differently, and passes the other nine.
+
 Project checks
 --------------
 

@@ -170,7 +170,7 @@ REVB_EQ_WORK := build/equivalence_$(REVB_TAG)
 REVB_TOP_AGAINST_A := build/revb/$(REVB_TOP_NAME)_against_a.toml
 REVB_TOP_RELEASED_CONFIG := signoff/$(notdir $(TOP_BUILD)).toml
 # The verdict of a proof that found a difference
-REVB_DIFFERS := Verdict: (NOT EQUIVALENT|not equivalent|DIFFERENT|different)
+REVB_DIFFERS := Verdict: NOT-EQUIVALENT
 
 .PHONY: revb-checks revb-check-abstracts revb-equivalence
 
@@ -218,7 +218,7 @@ revb-equivalence: $(REVB_SLICE_FINAL)/rlu_slice.def $(REVB_TOP_FINAL)/rlu_top.de
 
 # Sign-off of revision B: the run of revision A's target with revision B's build, configurations and work folders.
 # The checks read the ECOs' layouts, netlists, abstracts and sign-off runs, and the patched RTL.
-REVB_SIGNOFF_LOGS := $(SIGNOFF_LOGS)_revb
+REVB_SIGNOFF_LOGS = $(SIGNOFF_LOGS)_revb
 REVB_CHECK_VARS := CHECK_SLICE_DEF=$(REVB_SLICE_FINAL)/rlu_slice.def CHECK_SLICE_NETLIST=$(REVB_SLICE_FINAL)/rlu_slice.v \
   CHECK_TOP_DEF=$(REVB_TOP_FINAL)/rlu_top.def CHECK_TOP_NETLIST=$(REVB_TOP_FINAL)/rlu_top.v \
   CHECK_TOP_TREE=$(REVB_TOP_FINAL)/rlu_top.def CHECK_TOP_SPEF=$(REVB_TOP_VIEWS)/rlu_top.spef \
@@ -243,8 +243,8 @@ signoff-revb:
 # Hand-off of revision B: the constraints, the timing model check, the tables of the documents and the set, each by
 # revision A's target with revision B's views, sign-off runs and work folders. Revision A's layouts stay the start of
 # every chain, so the released top's rules keep the released slice's views.
-REVB_RUN_NAMES ?= $(if $(filter 1300,$(GRADE)),B3 B4 B4,B1 B2 B2)
-REVB_HANDOFF_VARS := SLICE_VIEWS=$(REVB_SLICE_VIEWS) SLICE_FINAL=$(REVB_SLICE_FINAL) TOP_SLICE_VIEWS=$(SLICE_VIEWS) \
+REVB_RUN_NAMES ?= $(if $(filter 1300,$(GRADE)),B7 B8 B8,B5 B6 B6)
+REVB_HANDOFF_VARS = SLICE_VIEWS=$(REVB_SLICE_VIEWS) SLICE_FINAL=$(REVB_SLICE_FINAL) TOP_SLICE_VIEWS=$(SLICE_VIEWS) \
   SHIP_TOP_VIEWS=$(REVB_TOP_VIEWS) SHIP_TOP_FINAL=$(REVB_TOP_FINAL) PORT_WORK=build/ports_$(REVB_TAG) \
   PORT_SLICE_SIGNOFF=build/signoff/$(REVB_SLICE_NAME) PORT_TOP_SIGNOFF=build/signoff/$(REVB_TOP_NAME) \
   PORT_TOP_SLICE_VIEWS=$(REVB_SLICE_VIEWS) CHAIN_WORK=build/chains_$(REVB_TAG) HANDOFF=build/handoff_$(REVB_TAG) \
