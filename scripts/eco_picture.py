@@ -5,6 +5,7 @@ import argparse
 import re
 import subprocess
 import sys
+import tempfile
 
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
@@ -86,10 +87,10 @@ def main():
         rectangle(master, x, y, 'fill="#e03020" stroke="#801000" stroke-width="1"')
     svg = (f'<svg xmlns="http://www.w3.org/2000/svg" width="{width:.0f}" height="{height:.0f}">'
            f'<rect width="100%" height="100%" fill="white"/>{"".join(shapes)}</svg>')
-    svg_path = arguments.png.rsplit(".", 1)[0] + ".svg"
-    with open(svg_path, "w") as stream:
+    with tempfile.NamedTemporaryFile("w", suffix=".svg") as stream:
         stream.write(svg)
-    status = subprocess.run(["convert", svg_path, arguments.png]).returncode
+        stream.flush()
+        status = subprocess.run(["convert", stream.name, arguments.png]).returncode
     if status:
         print(f"eco_picture: FAIL, convert exited {status}")
         return 1
