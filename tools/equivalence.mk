@@ -6,6 +6,8 @@ EQ_STAGES ?= $(SLICE_WORK)/synth/stages
 EQ_THREADS ?= 4
 EQ_BUDGET_S ?= 1200
 EQ_REGISTERS ?= free
+# RTL of the reference, the level's own unless another revision's is named
+EQ_RTL ?= $(SLICE_RTL)
 EQ_LIBS = $(SYNTH_CELL_LIBS) $(SYNTH_SRAM_LIBS)
 EQ_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 EQ_EMPTY :=
@@ -32,9 +34,9 @@ equivalence-slice: $(EQ_PLACED_DEF) $(SLICE_NETLIST)
 	$(if $(EQ_MATCH_$(EQ_REGISTERS)),,$(error EQ_REGISTERS is free or paired, not $(EQ_REGISTERS)))
 	@rm -rf $(EQ_WORK)
 	@mkdir -p $(EQ_WORK)/in
-	@echo "eqcheck: reference of rlu_slice from $(words $(SLICE_RTL)) RTL files"
+	@echo "eqcheck: reference of rlu_slice from $(words $(EQ_RTL)) RTL files"
 	gatesyn ref --top rlu_slice $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
-	  --findings $(EQ_WORK)/in/findings.txt -o $(EQ_WORK)/in/reference.v $(SLICE_RTL) > $(EQ_WORK)/reference.log 2>&1 \
+	  --findings $(EQ_WORK)/in/findings.txt -o $(EQ_WORK)/in/reference.v $(EQ_RTL) > $(EQ_WORK)/reference.log 2>&1 \
 	  || (tail $(EQ_WORK)/reference.log; exit 1)
 	@echo "eqcheck: netlist of $(EQ_PLACED_DEF)"
 	printf 'foreach lef {%s} { read_lef $$lef }\nread_def %s\nwrite_verilog %s\n' "$(EQ_LEFS)" \
