@@ -195,7 +195,7 @@ revb-equivalence: $(REVB_SLICE_FINAL)/rlu_slice.def $(REVB_TOP_FINAL)/rlu_top.de
 	@mkdir -p $(REVB_EQ_WORK) build/revb
 	@echo "revb: slice ECO netlist against the patched RTL, log in $(REVB_EQ_WORK)/patched.log"
 	@$(MAKE) --no-print-directory equivalence-slice EQ_WORK=$(REVB_EQ_WORK)/patched \
-	  EQ_PLACED_DEF=$(REVB_SLICE_FINAL)/rlu_slice.def SLICE_RTL="$(REVB_SLICE_RTL)" \
+	  EQ_PLACED_DEF=$(REVB_SLICE_FINAL)/rlu_slice.def EQ_RTL="$(REVB_SLICE_RTL)" \
 	  EQ_STAGES=$(REVB_SLICE_WORK)/synth/stages > $(REVB_EQ_WORK)/patched.log 2>&1; status=$$?; \
 	  grep -E '$(EQUIVALENCE_LINES)' $(REVB_EQ_WORK)/patched.log | sed 's/^/revb:   /'; \
 	  if [ $$status -eq 0 ]; then echo "revb: slice ECO netlist equals the patched RTL: PASS"; \
@@ -236,7 +236,7 @@ REVB_CHECK_VARS := CHECK_SLICE_DEF=$(REVB_SLICE_FINAL)/rlu_slice.def CHECK_SLICE
 
 signoff-revb:
 	@$(MAKE) --no-print-directory signoff-revision SIGNOFF_REVISION=B SIGNOFF_LOGS=$(REVB_SIGNOFF_LOGS) \
-	  SIGNOFF_BUILD="revb-source revb-build" SIGNOFF_SLICE_CONFIG=$(REVB_SLICE_CONFIG) \
+	  SIGNOFF_BUILD="$(SIGNOFF_BUILD) revb-source revb-build" SIGNOFF_SLICE_CONFIG=$(REVB_SLICE_CONFIG) \
 	  SIGNOFF_TOP_CONFIG=$(REVB_TOP_CONFIG) SIGNOFF_MONITOR_CONFIG= SIGNOFF_SHIP_CONFIG=$(REVB_TOP_CONFIG) \
 	  SIGNOFF_CHECK_VARS="$(REVB_CHECK_VARS)" SIGNOFF_LAST_CHECK=revb-checks
 
