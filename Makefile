@@ -161,9 +161,11 @@ SIM_TOP_DESIGN ?=
 sim-xcheck:
 	@status=0; \
 	$(PYTHON) scripts/xcheck.py --level slice --rtl $(if $(SIM_SLICE_DESIGN),--design $(SIM_SLICE_DESIGN)) $(call sim_out,xcheck_slice_rtl) || status=1; \
-	$(PYTHON) scripts/xcheck.py --level slice --netlist $(SIM_SLICE_SYNTH) $(call sim_out,xcheck_slice_netlist) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level slice --netlist $(SIM_SLICE_SYNTH) $(if $(SIM_SLICE_DESIGN),--design $(SIM_SLICE_DESIGN)) \
+	  $(call sim_out,xcheck_slice_netlist) || status=1; \
 	$(PYTHON) scripts/xcheck.py --level top --rtl $(if $(SIM_TOP_DESIGN),--design $(SIM_TOP_DESIGN)) $(call sim_out,xcheck_top_rtl) || status=1; \
 	$(PYTHON) scripts/xcheck.py --level top --netlist $(SIM_TOP_SYNTH) --slice-netlist $(SIM_SLICE_SYNTH) \
+	  $(if $(SIM_TOP_DESIGN),--design $(SIM_TOP_DESIGN)) \
 	  $(call sim_out,xcheck_top_netlist) || status=1; \
 	exit $$status
 
@@ -198,7 +200,9 @@ CHECK_SLICE_DEF ?= $(SLICE_WORK)/def/3_place.def
 CHECK_SLICE_NETLIST ?= $(SLICE_WORK)/final/rlu_slice.v
 CHECK_TOP_DEF ?= $(TOP_PLACED)
 CHECK_TOP_NETLIST ?= $(TOP_PLACED)
-CHECK_SLICE_LEF = $(TOP_SLICE_VIEWS)/rlu_slice.lef
+# The slice views that the top's checks read, which revision B points at its own without touching the top's rules
+CHECK_SLICE_VIEWS ?= $(TOP_SLICE_VIEWS)
+CHECK_SLICE_LEF = $(CHECK_SLICE_VIEWS)/rlu_slice.lef
 CHECK_SLICE_ABSTRACT ?= $(SLICE_VIEWS)/rlu_slice.lef
 CHECK_TOP_ABSTRACT ?= $(TOP_VIEWS)/rlu_top.lef
 # The monitor access ECO's settings, which hold the top's layout and abstract to the corridors as well
@@ -260,7 +264,7 @@ check-clocks-slice-%:
 	$(call CHECK_CLOCK,slice,$*,$(CHECK_SLICE_TREE),$(CHECK_SLICE_SPEF),$(CHECK_LIBS_$*),$(CHECK_LEFS),$(SLICE_SDC))
 
 check-clocks-top-%:
-	$(call CHECK_CLOCK,top,$*,$(CHECK_TOP_TREE),$(CHECK_TOP_SPEF),$(CHECK_LIBS_$*) $(TOP_SLICE_VIEWS)/rlu_slice_$*.lib,\
+	$(call CHECK_CLOCK,top,$*,$(CHECK_TOP_TREE),$(CHECK_TOP_SPEF),$(CHECK_LIBS_$*) $(CHECK_SLICE_VIEWS)/rlu_slice_$*.lib,\
 	  $(CHECK_LEFS) $(CHECK_SLICE_LEF),$(TOP_SDC))
 
 # Each check against the placed slice and a top from its floorplan generator, which must pass, and against bad

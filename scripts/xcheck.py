@@ -21,7 +21,7 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--rtl", action="store_true", help="simulate the RTL")
     source.add_argument("--netlist", help="netlist of the level (default: the synthesized one)")
-    parser.add_argument("--design", help="design description of the RTL to simulate (default: the level's own)")
+    parser.add_argument("--design", help="design description of the RTL to simulate, or whose package a netlist reads (default: the level's own)")
     parser.add_argument("--slice-netlist", help="slice netlist under a top netlist (default: the synthesized one)")
     parser.add_argument("--force-x", metavar="OUTPUT", help="force this output unknown, to test the check")
     parser.add_argument("--out", help="work folder (default: build/simchecks/xcheck_LEVEL_rtl or _netlist)")
@@ -41,7 +41,10 @@ def main():
         if missing:
             print(f"xcheck: FAIL, no netlist at {', '.join(missing)}")
             return 1
-        design = [netlist.PROJECT / "rtl" / "rlu_pkg.sv"] + design
+        package = netlist.PROJECT / "rtl" / "rlu_pkg.sv"
+        if args.design:
+            package = next(path for path in netlist.rtl_files(args.design) if path.name == "rlu_pkg.sv")
+        design = [package] + design
         print(f"xcheck: {TOPS[args.level]} netlist {', '.join(str(path) for path in design[1:])}")
 
     # Reset from all X and watch the control outputs

@@ -224,7 +224,7 @@ REVB_CHECK_VARS := CHECK_SLICE_DEF=$(REVB_SLICE_FINAL)/rlu_slice.def CHECK_SLICE
   CHECK_TOP_TREE=$(REVB_TOP_FINAL)/rlu_top.def CHECK_TOP_SPEF=$(REVB_TOP_VIEWS)/rlu_top.spef \
   CHECK_SLICE_TREE=$(REVB_SLICE_RESULTS)/6_final.def CHECK_SLICE_SPEF=$(REVB_SLICE_VIEWS)/rlu_slice.spef \
   CHECK_SLICE_ABSTRACT=$(REVB_SLICE_VIEWS)/rlu_slice.lef CHECK_TOP_ABSTRACT=$(REVB_TOP_VIEWS)/rlu_top.lef \
-  CHECK_TOP_MONITOR=flow/rlu_top/monitor.mk TOP_SLICE_VIEWS=$(REVB_SLICE_VIEWS) \
+  CHECK_TOP_MONITOR=flow/rlu_top/monitor.mk CHECK_SLICE_VIEWS=$(REVB_SLICE_VIEWS) \
   SHIP_TOP_FINAL=$(REVB_TOP_FINAL) SHIP_TOP_VIEWS=$(REVB_TOP_VIEWS) \
   SIM_SLICE_NETLIST=$(REVB_SLICE_FINAL)/rlu_slice.v SIM_TOP_NETLIST=$(REVB_TOP_FINAL)/rlu_top.v \
   SIM_SLICE_SYNTH=$(REVB_SLICE_SYNTH) SIM_TOP_SYNTH=$(REVB_TOP_SYNTH) \
