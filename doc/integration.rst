@@ -301,6 +301,49 @@ The 1.3 GHz grade's timing models are checked against its layouts as the 1.2 GHz
 
 .. include:: figures_1300/model_check.rst
 
+Revisions
+---------
+
+Each speed grade comes in two revisions. Revision A is the block of releases 1.1 and 1.2. Revision B, from release
+1.3, differs in two functions. A valid destination route of type blackhole is never overridden by a policy
+(interface specification, section Override decision), and IDCODE reads 32'h1524_C001, version 1, where revision A
+reads 32'h0524_C001. Read IDCODE's version field to tell a part's revision.
+
+Revision B was made as an ECO on revision A's routed layouts (design plan, section Revision B), so these are the same
+in both revisions of a grade: the abstracts of the slice and the top, byte for byte, with their pins, pin order,
+obstructions, keep-outs, corridors and supply pins; the grid; the scan chains, their order, lengths and lockup
+latches; the TAP's instructions and every register but IDCODE's version; the port budgets and the constraints. You
+can therefore place either revision in the same floorplan without a change to your routing or grid.
+
+The GDS, netlists, timing models, parasitics and power differ, because revision B holds a few dozen new cells in each
+slice and two at the top. Use the set of the revision and grade that you place, since the timing models differ.
+
+The figures of revision B, from release 1.3's runs B5 to B8 and the checks of the same runs, beside revision A's of
+the same release (runs S28, T36, E5, F9 and G9):
+
+============================================  ===============================  ===============================
+Figure                                        1.2 GHz, A / B                   1.3 GHz, A / B
+============================================  ===============================  ===============================
+IDCODE                                        32'h0524_C001 / 32'h1524_C001    32'h0524_C001 / 32'h1524_C001
+Setup and hold slack, slice, ps               +92.6, +14.7 / +72.6, +14.6      +47.2, +13.1 / +47.2, +13.2
+Setup and hold slack, top, ps                 +15.8, +6.1 / +17.0, +6.1        +19.9, +8.4 / +19.9, +8.4
+Flat timing of the whole hierarchy, ps        +23.8, +6.1 / +23.9, +6.1        +27.5, +3.5 / +27.5, +3.9
+Power, one slice at one lookup a cycle, mW    41.48 / 41.49                    45.13 / 45.13
+Power, top, lookups, mW                       252.21 / 252.28                  274.50 / 274.55
+Power, top, MBIST, mW                         251.63 / 251.70                  273.85 / 273.90
+IR drop, slice (share 0.6%)                   0.216% / 0.216%                  0.330% / 0.331%
+IR drop, top, lookups (share 1.8%)            1.592% / 1.593%                  1.733% / 1.733%
+IR drop, top, MBIST (share 1.8%)              1.591% / 1.592%                  1.732% / 1.732%
+SLVT share over the whole block               6.3% / 6.3%                      5.6% / 5.7%
+Timing models, most optimistic arc            1.3 ps / +1.3 ps                   0.6 ps / +0.6 ps
+Cells the ECO added and removed, slice        none / 40, 35                       none / 43, 39
+Cells the ECO added and removed, top          none / 2, 3                         none / 2, 3
+============================================  ===============================  ===============================
+
+The slice's setup slack at 1.2 GHz is lower in revision B because its worst path now runs through the new override
+logic, from the route macro to the group macro's address (run record Revision B ECO of the 1.2 GHz slice). Power and
+IR drop differ by at most 0.07 mW and 0.001 points.
+
 Slice
 -----
 
@@ -350,7 +393,9 @@ File in ``build/handoff``                  Content                              
 =========================================  ==================================================  =====================
 
 The 1.3 GHz grade's set is built the same way with ``GRADE=1300`` on each command below, into ``build/handoff_1300``
-with its own ``MANIFEST``. It holds the same files, the top's from the top's own layout (``top-final`` and
+with its own ``MANIFEST``. ``make handoff`` also builds revision B's set of the grade, in ``build/handoff_revb`` and
+``build/handoff_1300_revb``, with the same files taken from revision B's views and sign-off runs and its own
+``MANIFEST``. It holds the same files, the top's from the top's own layout (``top-final`` and
 ``top-views``), since that grade needs no monitor access ECO, and the constraints of its layouts at 0.769 ns.
 
 The kit has one set of extraction rules, so the three parasitics files of a level are the same extraction. To rebuild
@@ -358,11 +403,12 @@ every view from a clean checkout, run these in order.
 
 ::
 
-    make signoff                # both levels and the ECO to GDS and views, sign-off and the project's checks
+    make signoff                # both revisions: both levels and the ECOs to GDS and views, sign-off and checks
     make handoff-constraints    # each mode's constraints with the arrivals resolved
     make check-models           # the timing models against the layouts
     make doc-figures            # the tables of these pages, to be committed with the views they describe
-    make handoff                # the set, its checks and MANIFEST
+    make handoff-constraints-revb check-models-revb doc-figures-revb    # the same for revision B
+    make handoff                # both revisions' sets, their checks and MANIFESTs
 
 Each view has its own target too (``slice-views``, ``monitor-final``, ``monitor-views``), which builds the level's
 layout up to it. The top's views come from the monitor access ECO, a metal-only change on the released top's final

@@ -23,7 +23,7 @@ the change that it tried; F3 to F5 and G6 were laid out in folders of their own 
 The router's logs of F1, F2, F6, G1, G2, G4 and G5 were overwritten by later runs in the same folders, so their DRC
 count is not given; the sign-off runs F1, F2 and G2 passed ``drc``. G7 passed sign-off, but flat timing of its
 layout missed hold by 1.9 ps at FF. S27, T35 and E4, and F8 and G8, are release 1.2's two clean-checkout sign-off runs
-of the two grades, from one checkout.
+of the two grades, from one checkout. S28, T36, E5, F9 and G9 are release 1.3's runs of revision A, in the same way.
 
 Slice (``rlu_slice``)
 ---------------------
@@ -58,6 +58,7 @@ S24     9931beb   release 1.0.1, PASS   +92.6         0          +14.7      0 / 
 S25     7fc4de5   release 1.1, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.1.rst, rlu_slice_signoff_release_1.1.txt
 S26     7fc4de5   769 ps timing         +28.6         0          +14.7      --        --     154.2 x 115.6         grade_1300_gap.rst
 S27     2026c4f   release 1.2, PASS     +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.2.rst, rlu_slice_signoff_release_1.2.txt
+S28     e6c66fe   release 1.3 A, PASS   +92.6         0          +14.7      0 / 0     0      154.2 x 115.6         release_1.3.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top (``rlu_top``)
@@ -101,6 +102,7 @@ T32     f0ac9d1   release 1.0, PASS     +15.8         0          +6.1       0 / 
 T33     9931beb   release 1.0.1, PASS   +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.0.1.rst, rlu_top_signoff_release_1.0.1.txt
 T34     7fc4de5   release 1.1, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.1.rst, rlu_top_signoff_release_1.1.txt
 T35     2026c4f   release 1.2, PASS     +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.2.rst, rlu_top_signoff_release_1.2.txt
+T36     e6c66fe   release 1.3 A, PASS   +15.8         0          +6.1       0 / 0     0      504.1 x 291.9         release_1.3.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Monitor access ECO (``rlu_top_monitor``)
@@ -113,6 +115,7 @@ E1      766dc07   sign-off run, FAIL    +15.8         0          +6.1       --  
 E2      7fc4de5   release 1.1, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.1.rst, rlu_top_monitor_signoff_release_1.1.txt
 E3      7fc4de5   769 ps timing, FAIL   -48.2         -1,318     +6.1       --        --     504.1 x 291.9         grade_1300_gap.rst
 E4      2026c4f   release 1.2, PASS     +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.2.rst, rlu_top_monitor_signoff_release_1.2.txt
+E5      e6c66fe   release 1.3 A, PASS   +15.8         0          +6.1       --        0      504.1 x 291.9         release_1.3.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Slice, 1.3 GHz grade (``rlu_slice_1300``)
@@ -129,6 +132,7 @@ F5      (trial)   global route          +76.8         0          +17.1      0 / 
 F6      0e9134b   detailed route        +85.2         0          +15.7      0 / 0     --     154.2 x 115.6         grade_1300_closure.rst
 F7      9fd3c9a   sign-off run, PASS    +47.2         0          +13.1      1 / 1     0      154.2 x 115.6         grade_1300_closure.rst
 F8      2026c4f   release 1.2, PASS     +47.2         0          +13.1      1 / 1     0      154.2 x 115.6         release_1.2.rst, rlu_slice_1300_signoff_release_1.2.txt
+F9      e6c66fe   release 1.3 A, PASS   +47.2         0          +13.1      1 / 1     0      154.2 x 115.6         release_1.3.rst
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 
 Top, 1.3 GHz grade (``rlu_top_1300``)
@@ -145,4 +149,26 @@ G5      9cb30e6   detailed route        -2.5          -2.5       +9.3       1 / 
 G6      (trial)   global route          +2.2          0          -1.2       2 / 6     --     504.1 x 291.9         grade_1300_closure.rst
 G7      9fd3c9a   sign-off run, PASS    +19.9         0          +8.4       0 / 0     0      504.1 x 291.9         grade_1300_closure.rst
 G8      2026c4f   release 1.2, PASS     +19.9         0          +8.4       0 / 0     0      504.1 x 291.9         release_1.2.rst, rlu_top_1300_signoff_release_1.2.txt
+G9      e6c66fe   release 1.3 A, PASS   +19.9         0          +8.4       0 / 0     0      504.1 x 291.9         release_1.3.rst
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+
+Revision B (``rlu_slice_revb``, ``rlu_top_revb``, ``rlu_slice_1300_revb``, ``rlu_top_1300_revb``)
+--------------------------------------------------------------------------------------------------
+
+Each row is a sign-off run of a revision B level, the ECO's layout on the released database of that level. B1 to B4
+ran in the working build with ``--record`` (the tops with the checks that give recorded figures only, and their
+power again once the slices' runs had ended), and B5 to B8 are release 1.3's runs from a clean checkout. Overflow is
+that of the ECO's incremental global routing. Slack is sign-off's, against 833 ps or 769 ps.
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+B1      c81e579   sign-off run, FAIL    +72.6         0          +14.6      0         0      154.2 x 115.6         rlu_slice_revb_eco.rst
+B2      c81e579   recorded figures      +17.0         0          +6.1       0         --     504.1 x 291.9         rlu_top_revb_eco.rst
+B3      c81e579   sign-off run, PASS    +47.2         0          +13.2      0         0      154.2 x 115.6         rlu_slice_1300_revb_eco.rst
+B4      c81e579   recorded figures      +19.9         0          +8.4       0         --     504.1 x 291.9         rlu_top_1300_revb_eco.rst
+B5      bebf644   release 1.3, PASS     +72.6         0          +14.6      0         0      154.2 x 115.6         release_1.3.rst, rlu_slice_revb_signoff_release_1.3.txt
+B6      bebf644   release 1.3, PASS     +17.0         0          +6.1       0         0      504.1 x 291.9         release_1.3.rst, rlu_top_revb_signoff_release_1.3.txt
+B7      bebf644   release 1.3, PASS     +47.2         0          +13.2      0         0      154.2 x 115.6         release_1.3.rst, rlu_slice_1300_revb_signoff_release_1.3.txt
+B8      bebf644   release 1.3, PASS     +19.9         0          +8.4       0         0      504.1 x 291.9         release_1.3.rst, rlu_top_1300_revb_signoff_release_1.3.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

@@ -17,7 +17,19 @@ from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_cor
 its monitor corridor after the ECO of release 1.1, and `runs/rlu_slice_1300_route.png` and
 `runs/rlu_top_1300_route.png` show the 1.3 GHz grade's final layouts (runs F8 and G8).
 
-**Release 1.2 is commit 2026c4f.** It holds two speed grades of the same RTL, model and testbench in the same
+**Release 1.3 is commit 30a150d.** It adds revision B of both speed grades, made by ECO on revision A's routed
+databases: a valid destination blackhole route is never overridden by a policy, and IDCODE reads version 1
+(32'h1524_C001). The design plan, section Revision B, describes the change and its ECO, and the run records Revision B
+ECO of each level give what each ECO changed. Revision B's sign-off runs from
+a clean checkout, `make signoff-revb SIGNOFF_FLAGS=--release` and the same with `GRADE=1300` (runs B5 to B8; run
+record Release 1.3), gave SIGNOFF PASS with `--release` at all four levels, and its slice and top abstracts equal
+revision A's byte for byte. Four of that run's own checks failed in each grade through faults of the checks'
+variables, were fixed in 30a150d and passed when run again in the same checkout. Revision A was run again from a
+clean checkout at e6c66fe (runs S28, T36, E5, F9 and G9), where `make signoff` still meant revision A alone, and
+passed every level and check, and revision B's checkout rebuilt revision A's final layouts byte for byte. No single
+`make signoff` of both revisions was run (Open, below). Each grade and revision has its own hand-off set.
+
+Release 1.2 (commit 2026c4f) is revision A of both grades. It holds two speed grades of the same RTL, model and testbench in the same
 outline and pins: 1.2 GHz (`rlu_slice`, `rlu_top` and the monitor access ECO `rlu_top_monitor`) and 1.3 GHz
 (`rlu_slice_1300` and `rlu_top_1300`). From one clean checkout at that commit, `make signoff SIGNOFF_FLAGS=--release`
 and `make GRADE=1300 signoff SIGNOFF_FLAGS=--release` (runs S27, T35 and E4, and F8 and G8 of the runs table; run
@@ -85,6 +97,20 @@ The 1.3 GHz grade, against the targets of its own locked limits and of the speci
 | Global-route overflow | none | top 0; slice 1 track on one gcell edge, detailed route clean (open) | F8, G8 |
 | Timing models against the layouts | at most 3 ps optimistic | at most 0.6 ps | `make GRADE=1300 check-models` |
 
+Revision B, against the same targets and the budgets of its ECOs (runs B5 to B8, release 1.3):
+
+| Target | Specification or bound | 1.2 GHz | 1.3 GHz | Run |
+|---|---|---|---|---|
+| Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +72.6 ps setup, +14.6 ps hold; top +17.0 ps, +6.1 ps; flat timing +23.9 ps setup at SS, +6.1 ps hold at FF | slice +47.2 ps, +13.2 ps; top +19.9 ps, +8.4 ps; flat timing +27.5 ps, +3.9 ps | B5 to B8 |
+| Function of revision B | override and IDCODE of the interface specification | 12 bench runs pass on the patched RTL, `+test=override` included; 2.0000 lookups a cycle, latency 28, MBIST 2,669 cycles; mutants 30/30 and 20/20, coverage 100% | the same RTL and bench; MBIST 2,657 cycles | B5, B7 |
+| Equivalence | the ECO's netlist equals the patched RTL and differs from revision A's | slice: eqcheck EQUIVALENT, and NOT-EQUIVALENT against revision A; top: sign-off's `rtl` check, and against revision A only `u_tap.data_shift[28]` differs | the same | `make revb-equivalence`, B5 to B8 |
+| ECO budgets, slice | at most 80 added, 60 removed, 0 resized, 0 moved, 300 nets rerouted | 40, 35, 0, 0, 154 | 43, 39, 0, 0, 140 | B5, B7 |
+| ECO budgets, top | at most 6, 6, 0, 0, 30 | 2, 3, 0, 0, 17 | 2, 3, 0, 0, 16 | B6, B8 |
+| Abstracts | equal to revision A's | slice and top byte for byte | slice and top byte for byte, and equal to the 1.2 GHz grade's | `make revb-check-abstracts` |
+| Static IR drop, slice / top (shares 0.6% and 1.8%) | at 1.25 x peak | 0.216% at 41.49 mW; top 1.593% at 252.28 mW, 1.592% in the MBIST workload (251.70 mW) | 0.331% at 45.13 mW; top 1.733% at 274.55 mW, 1.732% in the MBIST workload (273.90 mW) | B5 to B8 |
+| SLVT share, whole block | at most 35% | 6.3% | 5.7% | `make check-slvt-top` |
+| Timing models against the layouts | at most 3 ps optimistic | at most 1.3 ps optimistic (slice `scan_out[4]`, func at FF) | at most 0.6 ps (slice `bist_fail_map[3]`, shift at SS) | `make check-models-revb` |
+
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
 and 1.5 mW a macro), not on a model of the macros, and are estimates in that sense. The SRAM timing views are typical
@@ -103,13 +129,18 @@ synthesis, layout, simulation and equivalence tools, and the step each runs, are
     make top-final          # the top to its final database and GDS, with the input slew and hold ECOs after fill
     make monitor-final      # the monitor access ECO on the top's final database, and its GDS
     make monitor-views      # the ECO's timing views, parasitics and abstract with the corridors and supply pins
-    make signoff            # every level from a clean checkout, then the sign-off command and the project's checks
+    make signoff            # both revisions: every level of revision A from a clean checkout, then revision B's
+                            # ECOs on it, each with the sign-off command and the project's checks
                             # (SIGNOFF_FLAGS=--release for the release bars, --record to write runs/signoff.csv)
+    make signoff-revb       # revision B alone: revision A's layouts if missing, the patches of eco/revb, the ECOs,
+                            # their sign-off, checks and equivalence
+    make revb-build         # revision B's ECOs and views only, on revision A's final databases
     make drc-seeds          # after make signoff: further DRC window draws of both levels and of the ECO, each in
                             # its own folder
     make handoff-constraints check-models doc-figures handoff
                             # after make signoff: each mode's constraints with the clock arrivals resolved, the
-                            # models against the layouts, the documents' tables, and the hand-off set with MANIFEST
+                            # models against the layouts, the documents' tables, and the hand-off sets of both
+                            # revisions with their MANIFESTs (the first three with -revb for revision B)
     make GRADE=1300 signoff # the 1.3 GHz grade: both levels in build/rlu_slice_1300 and build/rlu_top_1300, its
                             # sign-off, the checks on its layouts and the comparison of its abstracts with the
                             # 1.2 GHz grade's, which must be built first; GRADE=1300 works on every target above
@@ -122,6 +153,17 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
+- Release 1.3 was not signed off by one `make signoff` of both revisions from one clean checkout. Revision A ran at
+  e6c66fe and revision B at bebf644, and four of revision B's checks ran again at 30a150d in the same checkout after
+  a fix of their variables, which had made revision A's top rebuild in that build (run record Release 1.3).
+- Revision B's override path in the 1.2 GHz slice lost 50.4 ps, more than the plan's 30 ps, and is now the slice's
+  worst path at +72.6 ps (sign-off) and +58.8 ps (the project's own timing of the changed endpoints, without
+  sign-off's settings). The cause of the 14 ps between the two figures was not looked into.
+- Revision B's hand-off sets take the documents that the hand-off lists, which do not yet include
+  `doc/figures_revb` and `doc/figures_1300_revb`, so the test specification in those sets names tables that they lack.
+- The four-state check's top bench (`tests/scan/xcheck_top_tb.sv`) still takes the expected IDCODE from the RTL
+  package, as revision A's testbench did, so a wrong value there would pass that check. Revision B's testbench
+  compares with the value typed in from the specification.
 - The 1.3 GHz slice's global routing ends one track over the capacity that the platform leaves, on one vertical gcell
   edge beside a destination trie macro's pin edge, in the first route and after repair; the edge has free tracks and
   detailed routing is clean. It stands in `signoff/pending` after three attempts. A placement aimed at 90% of each
