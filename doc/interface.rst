@@ -52,7 +52,8 @@ holds it and ``rspP_data`` unchanged until the result is delivered. Both outputs
 open. A result credit is taken when a request is accepted and given back when its result is delivered, so a port
 that you stop with ``rspP_ready`` low stops accepting after 36 outstanding lookups, while the other port runs on. The
 port is closed while ``rst_n`` is asserted, for at most 8 cycles of ``clk`` after its release, and from the moment
-an MBIST start is seen until MBIST is done.
+an MBIST start is seen until MBIST is done. An MBIST start closes both ports within 8 cycles of ``clk`` after the
+falling edge of ``tck`` in Update-DR, while the core is out of reset.
 
 Request
 ~~~~~~~
@@ -210,23 +211,23 @@ The route R is valid when the destination trie matched and the record's valid bi
 for the source trie. The winner is chosen in this order.
 
 1. The policy wins (source 1) when P is valid, its tag is not 0, and R is not valid, or P's priority is greater than
-   R's, or the priorities are equal and P's prefix length is greater than R's. In revision B the policy must also
-   meet one more condition: R is not a valid route of type blackhole (1).
+   R's, or the priorities are equal and P's prefix length is greater than R's. In revisions B and C the policy must
+   also meet one more condition: R is not a valid route of type blackhole (1).
 2. Otherwise the route wins (source 0) when R is valid.
 3. Otherwise the tenant default wins (source 2) with prefix length 0.
 
 The winner gives the type, the next-hop group and the prefix length of the result. The policy tag in the result is
 P's tag whenever P is valid, even when P does not win, and the tenant's default policy tag otherwise.
 
-In revision B a valid blackhole route therefore wins over every policy, whatever the priorities and prefix lengths,
-because blackhole routes carry the traffic-drop mitigation that a policy must not steer around. A route record that
-is not valid, or whose lookup found no destination match, never blocks the policy, whatever its type field holds.
-Nothing else differs between the revisions. A policy of type blackhole wins by rule 1 as before, and a tenant default
-of type blackhole wins only when neither R nor P does. The table below gives the outcome of both revisions for the
-cases in which they differ and for their nearest neighbours.
+In revisions B and C a valid blackhole route therefore wins over every policy, whatever the priorities and prefix
+lengths, because blackhole routes carry the traffic-drop mitigation that a policy must not steer around. A route
+record that is not valid, or whose lookup found no destination match, never blocks the policy, whatever its type
+field holds. Nothing else in the lookup differs between the revisions. A policy of type blackhole wins by rule 1 as
+before, and a tenant default of type blackhole wins only when neither R nor P does. The table below gives the outcome
+of revision A and of revisions B and C for the cases in which they differ and for their nearest neighbours.
 
 =========================================================================  ==================  ==================
-R and P                                                                    Revision A          Revision B
+R and P                                                                    Revision A          Revisions B and C
 =========================================================================  ==================  ==================
 R valid blackhole; P valid, tag not 0, P's priority greater                policy              route (blackhole)
 R valid blackhole; P valid, tag not 0, equal priority, P's length greater  policy              route (blackhole)
@@ -273,8 +274,9 @@ Port                   Direction  Description
 
 The port uses a four-phase handshake on ``csr_clk``. You raise ``csr_req`` with the command and hold the command
 stable until ``csr_ack`` rises. The block then holds ``csr_ack``, ``csr_err`` and ``csr_rdata`` until you drop
-``csr_req``, and drops ``csr_ack`` after that. You may raise the next request once ``csr_ack`` is low. Only one access
-is outstanding at a time. ``csr_rdata`` is 0 for a write and for a refused access.
+``csr_req``, and drops ``csr_ack`` at the first rising edge of ``csr_clk`` at which ``csr_req`` is low. You may raise
+the next request once ``csr_ack`` is low. Only one access is outstanding at a time. ``csr_rdata`` is 0 for a write
+and for a refused access.
 
 Address map
 ~~~~~~~~~~~
@@ -282,7 +284,7 @@ Address map
 =======  ======  =========================================================================
 Bits     Field   Values
 =======  ======  =========================================================================
-15:13    slice   0 to 5 one slice, 7 all six slices (writes only), 6 refused
+15:13    slice   0 to 5 one slice, 7 all six slices (writes only), 6 refused for tables
 12:8     memory  memory code below
 7:0      row     row in the memory
 =======  ======  =========================================================================
@@ -314,7 +316,8 @@ Row    Name         Access  Value
 0      ID           read    64'h5052_4C55_0001_0000
 1      SCRATCH      r/w     free for software, 0 after ``csr_rst_n``
 2      STATUS       read    bit 0 core out of reset, bit 1 MBIST pending or running, bit 2 MBIST done,
-                            bits 63:3 zero
+                            high until the TAP has seen it (a few cycles of ``tck`` while ``tck`` runs,
+                            held while it is stopped), bits 63:3 zero
 =====  ===========  ======  ===========================================================================
 
 STATUS bits 0 to 2 are synchronized from the core, so they follow the core by a few ``csr_clk`` cycles.
@@ -325,7 +328,7 @@ Errors
 The following accesses end with ``csr_ack`` and ``csr_err`` high and touch no table:
 
 * a memory code from 20 to 30,
-* slice code 6,
+* slice code 6 with a table memory,
 * a read of a table memory with slice code 7,
 * a row at or beyond the memory's depth (tenant table 32, level memories and next-hop groups 128),
 * an unknown top register (row 3 and above of memory 31),
@@ -337,10 +340,10 @@ during MBIST too.
 Table accesses
 ~~~~~~~~~~~~~~
 
-A table access is acknowledged once it has completed in every slice that it addresses. It is not started, and so not
-acknowledged, while the core is in reset or MBIST is pending or running. It then waits with ``csr_req`` high and
-completes once the core is out of reset and MBIST is done. Inside a slice an access takes the slot of one lookup and
-reads or writes its single memory as that slot passes it, so a memory is never read and written in one cycle.
+A table access is acknowledged once it has completed in every slice that it addresses. It is not started while the
+core is in reset or MBIST is pending or running. It then waits with ``csr_req`` high and completes once the core is
+out of reset and MBIST is done. Inside a slice an access takes the slot of one lookup and reads or writes its single
+memory as that slot passes it, so a memory is never read and written in one cycle.
 
 TAP
 ---
@@ -360,10 +363,12 @@ Port           Direction  Description
 MBIST
 ~~~~~
 
-An MBIST_START with 1 sets a start level in the ``tck`` domain. The level stays set until the core's done has been
-seen through the synchronizer, and then falls. The core runs once for every rising level that it sees while its
-done is low, and holds done until it sees the level fall. A start given while the level is still high does not start
-a second run.
+An MBIST_START with 1 sets a start level in the ``tck`` domain. The level stays set until the TAP has seen the core's
+done through the synchronizer, and then falls. The core starts a run when it sees the level high while no run is
+going and its done is low. It sets done when the run finishes and clears it only when it sees the level low, which
+it also sees while the core is in reset. A start given while the level is still high does not start a second run.
+With ``tck`` stopped after the start, the level stays high and the core holds done, so later core resets reopen the
+ports without a new run and the tables keep their contents.
 
 When the core sees the level, it closes both lookup ports and holds table accesses. It waits until both port ends are
 closed with all their landing credits back, and the slice queues, issue registers and table slot are empty, then 32
@@ -371,6 +376,9 @@ more cycles for the slices to drain. It then starts March C- in all 120 macros a
 ports closed leave the slices before the first March operation, and their results are delivered whenever the
 consumer takes them, during the run or after it. Done is set when all six slices have finished, and the ports reopen
 then. Every table holds zeros after a run, so every tenant gives the error result until you load the tables again.
+
+Each macro's fail flag is cleared when a run starts and set on its first wrong read. A core reset leaves the flags
+as they are.
 
 Scan
 ----
@@ -407,23 +415,35 @@ No port accepts a transfer while the logic behind it is in reset. Each reset can
        ``rspP_valid`` is low. Every lookup in flight is dropped without a result, and its result never appears later.
        The tables keep their contents. The register port keeps running: top registers and errors answer, and a
        table access waits until the core is out of reset. An access that the core had started when the reset came is
-       performed again from the start after the reset, so a write lands once more with the same word and a read
-       returns the word as it is then. An MBIST start level that is high is taken once the reset ends.
+       performed again from the start after the reset, so a write lands once more with the same word. A read that
+       the core half had already acknowledged may instead complete with the word read before the reset, and
+       ``csr_ack`` can then rise while ``rst_n`` is still low. Either way ``csr_err`` is 0 and ``csr_rdata`` is the
+       row's word. The fail map of a finished MBIST run is kept, and so is its done while the start level is high.
+       After the reset the core waits 3 cycles and then acts on the start level. If the level is high and done
+       is set, the ports reopen without a run. If the level is high and done is low, the run starts from its
+       beginning, so a reset during a run restarts it and a start given during the reset runs once the reset ends.
+       If the level is low, done falls and the ports open.
    * - ``csr_rst_n``
      - The ``csr_clk`` half of the table controller and SCRATCH are reset. From the first rising edge of ``csr_clk``
        in the reset, ``csr_ack`` and ``csr_err`` are low and ``csr_req`` is ignored. An acknowledge that was high when
-       the reset came belongs to an access that has already completed. The core goes on with lookups. An access in flight in the core is finished and its
-       answer discarded, so it may or may not have been performed, and it is never acknowledged. After the reset
-       the port takes no request until the core half reports that it is idle. A request that you raise in the first
-       cycle after the reset waits for that and is then performed normally.
+       the reset came belongs to an access that has already completed. The core goes on with lookups. An access in
+       flight is performed in every slice that it addresses or in none, and it is never acknowledged, because the
+       core discards its answer. After the reset the port takes no request until the core half reports that it is
+       idle. A request that you raise in the first cycle after the reset waits for that and is then performed
+       normally. A ``csr_req`` that stays high through the reset counts as raised in the first cycle after it.
    * - ``trst_n``
      - The TAP state goes to Test-Logic-Reset, IR to IDCODE, and the MBIST start level, started and done are
-       cleared. Test mode falls. The core, the register port and a run of MBIST go on. A run that was going still
-       completes and reopens the ports, but whether its done is reported is not defined, so start a new run to get a
-       defined status.
+       cleared. Test mode falls. The core's start synchronizer is cleared at once too, so the core's done falls
+       within 3 cycles of ``clk`` if it was set. The core, the register port and a run of MBIST go on. A run that was
+       going still completes and reopens the ports, and its done is not reported. A start given before that run
+       completes is served by it, and MBIST_STATUS then reports that run's done and fail map.
    * - all three
      - Leaving scan mode: you must pulse ``trst_n``, ``rst_n`` and ``csr_rst_n``, because scan leaves every
        flip-flop in pattern state. The procedure is in the test specification, section Leaving scan mode.
+
+Revisions A and B differ from this in three cases. There a core reset clears the read word of an access that it
+cuts and the done and fail map of a finished MBIST run, and a start level that is still high after the reset runs
+MBIST again.
 
 Requests that meet
 ------------------

@@ -108,7 +108,7 @@ to function as follows.
 1. Set ``scan_en`` to 0.
 2. Hold TMS at 1 and assert ``trst_n``, ``rst_n`` and ``csr_rst_n``. ``trst_n`` loads IDCODE into the instruction
    register at once, so test mode falls and the reset synchronizers take over again. It also clears the MBIST start
-   level, which would otherwise start a run and erase the tables at a later core reset.
+   level, which could otherwise start a run that erases the tables once the core leaves reset.
 3. Release ``trst_n``.
 4. Keep ``rst_n`` low for at least 16 cycles of ``clk`` and ``csr_rst_n`` low for at least 4 cycles of ``csr_clk``,
    with both clocks running at their functional rates.
@@ -146,8 +146,9 @@ Procedure
 The start level falls by itself once the core's done has been seen, and the lookup ports open again when done is set.
 ``clk`` must run at its functional rate for the whole run, and ``rst_n`` must stay high. A core reset during the run
 restarts it once the reset ends, because the start level is still set. One read of MBIST_STATUS takes about 130
-cycles of ``tck``, which is longer than a whole run at 1.2 GHz. When you want to count the run, poll the STATUS
-register of the register port (bit 2, MBIST done) instead.
+cycles of ``tck``, which is longer than a whole run at 1.2 GHz. When you want to count the run, poll STATUS bit 1
+of the register port (MBIST pending or running) instead. It is set within 6 cycles of ``csr_clk`` after the falling
+edge of ``tck`` in Update-DR and falls when done is set.
 
 Cycle count
 ~~~~~~~~~~~
