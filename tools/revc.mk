@@ -29,9 +29,11 @@ REVC_ECO = @mkdir -p $(@D) $(1)/logs; echo "eco: revision C on $(2), log in $(1)
   ECO_SIGNAL_LAYERS=$(word 1,$(7)) ECO_CLOCK_LAYERS=$(word 2,$(7)) \
   ECO_SETUP_MARGIN=$(word 1,$(8)) ECO_HOLD_MARGIN=$(word 2,$(8)) ECO_DONT_USE="$(SYNTH_DONT_USE)" \
   ECO_RC=$(CURDIR)/tools/estimates.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  ECO_REPORT=$(1)/logs/eco_revc.rpt ECO_DRC=$(1)/logs/eco_revc_drc.rpt ECO_OUT=$(@D)/6_final \
+  ECO_REPORT=$(1)/logs/eco_revc.rpt ECO_DRC=$(1)/logs/eco_revc_drc.rpt ECO_OUT=$(@D)/6_final $(10) \
   $(PNR_TOOL) -exit -no_splash -threads $(9) flow/eco_revc.tcl > $(1)/logs/eco_revc.log 2>&1 \
-  || (tail $(1)/logs/eco_revc.log; exit 1); grep -E "^eco_revc: (patch|worst|repair|fill after|global)" $(1)/logs/eco_revc.log
+  || (tail $(1)/logs/eco_revc.log; exit 1); grep -E "^eco_revc: (patch|worst|repair|new cells|fill after|global)" \
+  $(1)/logs/eco_revc.log; grep -q "^eco_revc: wrote" $(1)/logs/eco_revc.log \
+  || (echo "eco: the session ended before it wrote its results"; grep -E "^Error" $(1)/logs/eco_revc.log; exit 1)
 
 $(REVC_SLICE_RESULTS)/6_final.odb $(REVC_SLICE_RESULTS)/6_final.def $(REVC_SLICE_RESULTS)/6_final.v &: \
   $(REVC_SLICE_START)/6_final.odb $(REVC_SLICE_WORK)/eco/patch.tcl flow/eco_revc.tcl $(SLICE_SDC) tools/estimates.tcl
@@ -42,7 +44,8 @@ $(REVC_TOP_RESULTS)/6_final.odb $(REVC_TOP_RESULTS)/6_final.def $(REVC_TOP_RESUL
   $(REVC_TOP_START)/6_final.odb $(REVC_TOP_WORK)/eco/patch.tcl flow/eco_revc.tcl $(TOP_SDC) tools/estimates.tcl \
   $(REVC_SLICE_VIEWS)/rlu_slice_SS.lib
 	$(call REVC_ECO,$(REVC_TOP_WORK),$<,$(REVC_TOP_WORK)/eco/patch.tcl,$(SYNTH_CELL_LIBS) $(REVC_SLICE_VIEWS)/rlu_slice_SS.lib,\
-	  $(TOP_SDC),$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'),$(REVC_TOP_LAYERS),$(REVC_TOP_MARGINS),$(TOP_THREADS))
+	  $(TOP_SDC),$$($(TOP_FLOW) -s print-FILL_CELLS | sed -n 's/^FILL_CELLS: //p'),$(REVC_TOP_LAYERS),$(REVC_TOP_MARGINS),$(TOP_THREADS),\
+	  $(REVC_TOP_ECO_SETTINGS))
 
 # GDS of each ECO's DEF by the stock flow's step in the ECO's work folder, with the revision C slice merged into the top
 REVC_SLICE_FLOW = $(subst WORK_HOME=$(SLICE_WORK),WORK_HOME=$(REVC_SLICE_WORK),$(SLICE_FLOW))
