@@ -322,7 +322,7 @@ CI_PLACED_DEF = $(SLICE_WORK)/def/3_place.def
 CI_MODES := func mbist shift capture
 CI_STEPS := model slice-function slice-place top-place top-function $(addprefix gate-,$(CI_MODES)) gate-selftest \
   equivalence early-slice early-top slice-floorplan slvt checks-selftest shift-liberty top-place-1300 early-slice-1300 \
-  early-top-1300 grade-abstracts-selftest revb-function
+  early-top-1300 grade-abstracts-selftest revc-function
 CI_VERDICTS := ^(PASS|FAIL|N/A) |^SIGNOFF
 
 include tools/equivalence.mk
@@ -363,11 +363,11 @@ ci-slice-function: $(SRAM_POWER_VIEWS)
 	$(call CI_STEP,slice-function,signoff run signoff/rlu_slice.toml --only $(CI_FUNCTION_CHECKS) \
 	  --out $(CI_WORK)/slice_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
 
-# Revision B's RTL and testbench, patched into a copy, with its mutants and coverage
-ci-revb-function: $(SRAM_POWER_VIEWS)
-	$(call CI_STEP,revb-function,$(MAKE) --no-print-directory revb-source && \
-	  signoff run signoff/rlu_slice_revb.toml --only $(CI_FUNCTION_CHECKS) \
-	  --out $(CI_WORK)/revb_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
+# Revision C's RTL and testbench, patched into a copy, with its mutants and coverage
+ci-revc-function: $(SRAM_POWER_VIEWS)
+	$(call CI_STEP,revc-function,$(MAKE) --no-print-directory revc-source && \
+	  signoff run signoff/rlu_slice_revc.toml --only $(CI_FUNCTION_CHECKS) \
+	  --out $(CI_WORK)/revc_function -j $(CI_SIGNOFF_CORES),$(CI_VERDICTS))
 
 # The top's configuration includes the bump feed points, which are taken from its placed layout
 ci-top-function: ci-top-place $(SRAM_POWER_VIEWS)
@@ -553,6 +553,7 @@ include handoff.mk
 
 # Revision B, made as ECOs on the released databases
 include eco/revb/revb.mk
+include eco/revc/revc.mk
 
 # Sign-off from a clean checkout: both levels to GDS and views, the monitor access ECO on the top's final database
 # with its views, the sign-off command on the slice and then on the released top and on the ECO's configuration,
@@ -634,15 +635,14 @@ SIGNOFF_SUMMARY = failed=0; \
 
 .PHONY: signoff signoff-revision signoff-top-branch signoff-monitor-branch signoff-side-branch
 
-# Both revisions of the grade: revision A as released, then revision B by its ECOs on revision A's databases
+# The revision that is handed off, revision C. Its build lays out revision A's levels and makes revision B's ECOs on
+# them and revision C's on those, so every level reaches GDS from RTL. signoff-revision and signoff-revb sign off
+# revisions A and B.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-revision || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	if [ $$status -eq 0 ]; then echo "signoff: PASS, both revisions of grade $(GRADE) signed off and every check passed"; \
-	else echo "signoff: FAIL, a revision of grade $(GRADE) did not pass"; exit 1; fi
+	@$(MAKE) --no-print-directory signoff-revc
 
-# One revision's run. Revision B's target runs it with its own steps, configurations and work folders.
+# One revision's run. Revision B's and revision C's targets run it with their own steps, configurations and work
+# folders.
 SIGNOFF_REVISION ?= A
 signoff-revision:
 	@rm -rf $(SIGNOFF_LOGS)

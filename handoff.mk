@@ -74,7 +74,7 @@ check-models: $(PORT_RUNS)
 HANDOFF ?= build/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_DOC := doc/plan.rst doc/integration.rst doc/interface.rst doc/test.rst doc/tap_registers.inc \
-  $(sort $(wildcard doc/figures/*.rst)) $(sort $(wildcard doc/figures_1300/*.rst))
+  $(sort $(wildcard doc/figures*/*.rst))
 CHAIN_WORK ?= build/chains
 HANDOFF_VIEWS := .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)
 HANDOFF_MAP := \
@@ -138,10 +138,10 @@ doc-figures: $(PORT_RUNS) $(DOC_FIGURE_INPUTS)
 
 # Hold the documents' tables to this build, copy, check that the top's GDS holds the signed-off slice where its DEF
 # places it, list every file with its checksum in the format that sha256sum --check reads, and check the list at once
-# Both revisions' sets of the grade: revision A's here, revision B's by the same target with its own views
+# The set of the revision that is handed off, revision C, by revision A's target with its own views. handoff-revision
+# and handoff-revb build the sets of revisions A and B.
 handoff:
-	@$(MAKE) --no-print-directory handoff-revision
-	@$(MAKE) --no-print-directory handoff-revb
+	@$(MAKE) --no-print-directory handoff-revc
 
 handoff-revision: $(PORT_RUNS) $(HANDOFF_SOURCES) $(DOC_FIGURE_INPUTS)
 	$(DOC_FIGURES) --out $(HANDOFF)_figures --compare $(DOC_FIGURES_DIR)

@@ -9,7 +9,10 @@ fixed for each. A second pass over the field-level decisions found rows 18 to 23
 same way after its first layouts at 0.769 ns (runs F1 and G1 to G2), and rows 39 to 44 are its findings. Row 45 is
 a change that the grade's closure made later. Revision B (design plan, section Revision B) was reviewed in the same
 way from the requirements, the specification and its plan before any of its ECO scripts was written, working the
-commonest case, then the edges and then the budgets, and rows 46 to 53 are its findings.
+commonest case, then the edges and then the budgets, and rows 46 to 53 are its findings. Revision C (design plan,
+section Revision C) was reviewed from the requirements, the specification, its plan and its RTL after the first trial
+of its ECO, working every reset of one domain against each handshake and level at the real clock ratios, and rows
+54 to 56 are its findings.
 
 The last column names what shows the fix. ``+test=NAME`` is a run of the top testbench, S1 to S27, T1 to T35, E1
 to E4, F1 to F8 and G1 to G8 are runs of the runs table, a sign-off check is named as the sign-off command names it,
@@ -425,3 +428,29 @@ plan describes the design as changed.
      - The plan gives the real reason, that they serve no function of this change and would count against its bound on
        added cells.
      - none needed
+   * - 54
+     - The first revision C cleared the MBIST start synchronizer on ``trst_n``. That clear comes at any point of a
+       ``clk`` cycle, so with a finished run held (done set, level high, for example with ``tck`` parked) a ``trst_n``
+       pulse can reach the sequencer's state and done flip-flops on different sides of one edge. State then goes to
+       IDLE with done still set, IDLE never clears it, the next run's done never rises at the TAP, and the start
+       level never falls.
+     - major
+     - The start synchronizer has no reset. ``trst_n`` clears the start level, which the synchronizer follows within
+       two edges, so done still falls in reset and at power-up. The ECO moves the synchronizer's clear pins onto the
+       tie-high nets of their own set pins, and no constraint exception is needed.
+     - ``+test=mbistresets``, ``+test=mbiststopped``, ``rtl`` and ``equiv`` of the revision C tops
+   * - 55
+     - With the synchronizer cleared from the ``trst_n`` port, removal of that clear against ``clk`` misses by about
+       0.3 ns at FF in shift, since removal does not scale with the period, and the ECO's repair in the flow's mode
+       never saw it because the at-speed exception made the path false.
+     - major
+     - Removed with row 54: no path from ``trst_n`` reaches a ``clk`` flip-flop's clear.
+     - ``slack`` of the revision C tops
+   * - 56
+     - A second MBIST_START while the level is still high can meet the TAP's own sight of done on one ``tck`` edge:
+       the start wins and clears the seen flag, and the level then never falls, so MBIST_STATUS never reads done until
+       ``trst_n``. This is in revisions A and B too, and it does not involve a reset.
+     - minor
+     - Not changed in revision C, which mends only resets of one domain. The MBIST procedure of the test
+       specification reads MBIST_STATUS until done is 1 before any further start, which avoids it. Listed as open.
+     - none

@@ -834,6 +834,154 @@ of revision B do, without moving a released cell. Revision B does not add them, 
 this change and would count against its bound on added cells, so the next revision laid out from RTL is the place to
 add them after global placement.
 
+Revision C
+----------
+
+Revision C mends three faults of revision B, and of revision A, in which a reset of one clock domain alone clears
+state that another domain is still taking through a handshake or a level. Each is a legal input, because any reset
+may be asserted alone at any time (interface specification, section Resets of one domain):
+
+- A table read cut by ``rst_n`` could complete with a zero word and no error. The core half cleared its read word on
+  the core reset, while the register-port half, reset only by ``csr_rst_n``, already had the acknowledge in its
+  synchronizer and took the cleared word as the answer.
+- A core reset just after an MBIST run could report failing macros as passing. The slice reset cleared every
+  collar's fail flag and the core reset cleared done after the TAP's synchronizer had caught done, so the TAP took a
+  cleared map a ``tck`` edge later.
+- With ``tck`` stopped after MBIST_START, any later core reset erased the tables. The start level falls only once the
+  TAP has seen done, and the core forgot on its reset that it had finished the run for that level, so it ran March
+  C- again.
+
+Revision C is made by ECO on revision B's final databases of both speed grades, as revision B was made on revision
+A's. IDCODE reads version 2 (32'h2524_C001). Revision A's and revision B's RTL, testbench, scripts and constraints
+stay as they are, so make still rebuilds their databases, which are the start of revision C's ECOs.
+
+Changed logic
+~~~~~~~~~~~~~
+
+The mend keeps every state that a handshake or level of another domain relies on out of the reset of the domain
+that holds it, and nothing else:
+
+========================================  ==========================================  ==============================
+State                                     Revision B                                  Revision C
+========================================  ==========================================  ==============================
+read word (``u_table_ctrl_core``)         cleared by ``rst_n`` and at each access     no reset, loaded only from a
+                                          start, then ORed with every answer          slice's answer
+MBIST start synchronizer                  cleared by ``rst_n``                        no reset
+(``u_mbist_seq.u_start_sync``)
+MBIST done (``u_mbist_seq``)              cleared by ``rst_n``                        cleared when the synchronized
+                                                                                      level is low, in reset too
+fail flag of each collar                  cleared by the slice reset and at a start   cleared at a start only
+========================================  ==========================================  ==============================
+
+After a core reset the sequencer's three settle cycles end in one of three ways: the level high with done set opens
+the ports without a run, the level high with done low runs March C- from its start, and the level low clears done and
+opens the ports. A core reset during a run therefore still restarts it, and a start given during a core reset still
+runs once the reset ends. The TAP's capture of IDCODE changes in bits 28 and 29 of ``u_tap.data_shift``.
+
+The table handshake needs no more than the word. The core half still drops its acknowledge and abandons an access on
+its reset, and its request synchronizer, reset by ``rst_n``, reads low for two cycles after the reset. If the
+register-port half had caught the acknowledge, it takes the word read before the reset, which no reset clears. If
+not, the core half sees the request still high after the reset and performs the access again, and its answer
+reloads the word with the same row's value, so a word that the register-port half samples while it is reloaded does
+not change. A write that runs again stores the same word. An access that runs again while the request has already
+fallen is finished and its answer dropped, as after a reset of the register-port half.
+
+The start synchronizer has no reset. ``trst_n`` clears the start level itself, at once, and the synchronizer
+follows the level within two ``clk`` edges, so ``trst_n`` reaches the core only through a synchronized level. Because
+the core reset no longer clears the synchronizer, done falls in reset whenever the level is low. At power-up
+``trst_n`` clears the level and the third ``clk`` edge of the core reset clears done. The synchronizer must not be
+cleared by ``trst_n`` directly, because that clear comes at any point of a ``clk`` cycle and could split the
+sequencer's state and done across one edge (design review, row 54). The fail flags have no defined value
+until the first run starts, which the TAP never shows, because it takes the map only once it has seen done.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The ECO follows revision B's steps (section Revision B, How the ECO is made), with the patched RTL of revision C
+synthesized and compared with revision B's final netlists. Three things are new in the query that finds the changed
+cones:
+
+1. A quarter of the vectors give every source a probability of 1/256, 1/16, 15/16 or 255/256 of being 1. With only
+   even vectors, a collar's compare of a 64-bit macro word is 1 on every vector, so the query took it for a constant
+   and proposed to sweep the compare logic of all 20 collars. Revision B's four patches are byte for byte the same
+   with the new vectors.
+2. Registers are matched by their RTL name without the type that synthesis appends, because a register whose reset
+   or enable changes (the read word, done) is mapped to another kind of flip-flop and gets another suffix.
+3. A clear or preset pin of a released register whose new mapping has none must hold its inactive value. The start
+   synchronizer's two clear pins are such pins, on a net that the core reset's other loads share, so each pin alone
+   moves to the tie-high net of its own flip-flop's preset pin, and the core reset's net keeps its other loads.
+4. The sequencer's changed endpoints are copied gate for gate from the new netlist, taking only registers, macros
+   and ports from the released one by name. Their next state reads wide conditions of the spine (every slice queue
+   empty, no operation valid) that the vectors seldom meet, so a released net that matches a new one on every vector
+   can still differ from it there. The read word's and the collars' cones reuse released nets, and the proofs of
+   equivalence check every ECO netlist.
+
+Cells and timing
+~~~~~~~~~~~~~~~~
+
+The changed cones are small and lie off the critical classes of the timing tables. In the slice, each collar's fail
+flag is one gate on the compare that the collar already holds, on a path from the macro output through the
+compare, the same class as the collar's released path. At the top, each bit of the read word becomes one AO32 cell
+that reloads it from the answer, on the read-back path from the slices, and the sequencer's next-state logic changes
+by a few gates behind its synchronized start. The ECO's repair sizes these cells with the flow's margins, as in
+revision B, and its sign-off times them. Hold at FF is covered in the same way, and every path into the changed
+endpoints starts at a register or a macro output. The moved clear pins are tied and carry no timing.
+
+The ECO times its repair with test mode held off, as every at-speed mode of sign-off does. In the flow's mode, which
+leaves test mode free at the at-speed period, the sequencer's new cells lie on paths from the TAP's test mode register
+through the scan bypass of the core reset synchronizer, which are static at speed and have 10 ns in shift and
+capture, and repair would otherwise spend cells on them.
+
+Scan is not changed. The changed endpoints are the data pins of released scan flip-flops and two clear pins of
+synchronizer flip-flops, so the chains, their order and their lengths stay as in revision B.
+
+ECO budgets
+~~~~~~~~~~~
+
+The query of the changed cones, run on revision B's final netlists before any layout step, gave these counts:
+
+======================  =================  =================  =================  =================
+Figure                  Slice, 1.2 GHz     Slice, 1.3 GHz     Top, 1.2 GHz       Top, 1.3 GHz
+======================  =================  =================  =================  =================
+changed endpoints       20                 20                 78                 78
+gates copied in         33                 41                 156                171
+gates swept             35                 71                 226                221
+nets whose pins change  150                205                533                580
+======================  =================  =================  =================  =================
+
+At the top the swept gates are mostly the read word's released logic, the repair buffers in front of it and the
+sequencer's next-state logic, which is copied whole. Each revision C configuration bounds its ECO by these figures
+with room for the buffers that repair adds. At the top repair buffers the read word's 64 new gates, their shared load
+enable and the sequencer's copied logic with up to about 160 cells, as the flow's repair had buffered the released
+gates that they replace, so the top's bound on added cells is 350.
+
+=================  ===========================  ===========================
+Figure             Slice, each grade            Top, each grade
+=================  ===========================  ===========================
+cells added        at most 100                  at most 350
+cells removed      at most 100                  at most 250
+cells resized      0                            0
+cells moved        0                            0
+nets rerouted      at most 400                  at most 900
+=================  ===========================  ===========================
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+Each revision C configuration starts from that level's revision B final DEF and keeps what revision B's keeps. The
+removed cells are listed by name, and the added cells carry the prefix ``revc_``. Each grade's revision C top reads
+that grade's revision C slice, whose abstract must equal revision A's byte for byte.
+
+Make steps
+~~~~~~~~~~
+
+``make signoff`` signs off revision C, the revision that is handed off, for the grade that ``GRADE`` selects. Its
+build step lays out revision A's levels from RTL, makes revision B's ECOs on them and revision C's on those, and its
+sign-off and check steps run on revision C's layouts. ``make signoff-revision`` and ``make signoff-revb`` still sign
+off revisions A and B. Revision C's own checks compare its abstracts with revision B's and prove the slice's ECO
+netlist equal to revision C's RTL and different from revision B's, and the top's different from revision B's by
+sign-off's rtl check.
+
 Figures
 -------
 

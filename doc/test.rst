@@ -48,8 +48,9 @@ their slice instance as a prefix (``u_slice_0/``). ``clock`` names the top's clo
 and ``tree`` names a slice's own tree by its clock pin.
 
 The ASAP7 scan flip-flop has only an inverted output, so whether a chain inverts depends on its flip-flops and
-buffers. The 42 flip-flops of the top that clear asynchronously, listed in the design plan under Resets and mode
-changes, are not on a chain, and the slice has none. In test mode ``rst_n`` passes the core reset synchronizer
+buffers. The 42 flip-flops of the top with an asynchronous clear, listed in the design plan under Resets and mode
+changes, are not on a chain, and the slice has none. In revision C two of them, the MBIST start synchronizer's, have
+their clears tied off. In test mode ``rst_n`` passes the core reset synchronizer
 straight through, so a pattern can still clear the port ends' flip-flops among them.
 
 Lockup latches
@@ -188,11 +189,15 @@ The same simulations on the 1.3 GHz grade's final netlists:
 
 .. include:: figures_1300/simulations.rst
 
-And on revision B's final netlists, the ECO's layouts of each grade:
+And on revision B's and revision C's final netlists, the ECOs' layouts of each grade:
 
 .. include:: figures_revb/simulations.rst
 
 .. include:: figures_1300_revb/simulations.rst
+
+.. include:: figures_revc/simulations.rst
+
+.. include:: figures_1300_revc/simulations.rst
 
 Revision B's testbench
 ----------------------
@@ -220,6 +225,41 @@ against a value typed in from the interface specification, in this order:
 On revision A's RTL the override run fails on its first case, and the TAP run fails on IDCODE. Revision A's testbench
 on revision B's RTL fails the workload, tables and vectors runs, whose results include lookups that revision B
 decides differently, and passes the other nine.
+
+Revision C's testbench
+----------------------
+
+Revision C's testbench is revision B's with a second patch (``eco/revc/tb.patch``) that ``make revc-source`` applies
+after revision B's, in a copy in ``build/revc/source``. Every IDCODE check compares with 32'h2524_C001. Three tests
+are added, each for a reset of one domain that cuts a handshake or a level, and to stay within twelve runs each runs
+in turn with an older test of its kind in one run (``+test=resets,tableresets`` and ``+test=tap,mbiststopped``, and in
+the slice's runs ``+test=mbist,mbistresets``). The top's runs keep ``+test=mbist`` alone, since its MBIST workload is
+that run, and join ``+test=latency,backpressure`` to make room for ``+test=mbistresets``.
+
+=================  ====================================================================================================
+Test               What it does and checks
+=================  ====================================================================================================
+``tableresets``    Writes a known word into one row of each kind of memory (tenant table, a destination level, a
+                   source level, route records, policy records, next-hop groups) in different slices, times a read of
+                   it, then reads it again once for every half cycle of ``clk`` from the rise of ``csr_req`` until six
+                   half cycles past that read's ``csr_ack``, with ``rst_n`` asserted alone at that point for 16 to 24
+                   cycles. Every read must end with ``csr_err`` 0 and the written word, the ports must open within 8
+                   cycles of each release, and lookups after each sweep must give the model's results.
+``mbiststopped``   Starts MBIST and parks ``tck`` low in Run-Test/Idle, so the start level stays high. After the run
+                   it loads the tables and checks lookups, then asserts ``rst_n`` alone in mid-traffic. The ports must
+                   open within 8 cycles of the release with STATUS still showing done, and the lookups after it must
+                   give the loaded routes. Once ``tck`` runs again, MBIST_STATUS must show the run's done and the
+                   start level must fall.
+``mbistresets``    Runs MBIST with the SRAM models' planted stuck cells (``+sram_faults``) and ``tck`` running, and
+                   asserts ``rst_n`` alone for 16 to 23 cycles at 0, 5, 10, 15, 20, 30, 45 and 60 ns after the edge at
+                   which the ports reopen, one run for each spacing. The ports must open within 8 cycles of each
+                   release, and MBIST_STATUS, once its done reads 1, must show started, done and the planted fail map.
+=================  ====================================================================================================
+
+On revision B's RTL all three tests fail: ``tableresets`` returns zeros with ``csr_err`` 0 for the reads whose
+acknowledge the reset cut (47 to 49 of about 100 to 140 spacings in each memory), ``mbiststopped`` finds the ports
+closed after the reset and the tables erased by a second run, and ``mbistresets`` finds an all-zero fail map after
+five of the eight spacings and a second run after six. These results were taken in Verilator with each test run alone.
 
 Project checks
 --------------

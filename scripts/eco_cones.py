@@ -24,6 +24,12 @@ def progress(text):
     print(f"eco_cones: {text}", flush=True)
 
 
+def register_key(name):
+    """A register's name without the type that synthesis appends ($_DFF_P_, $_SDFFE_PP0P_), which changes when a
+    change of its reset or enable maps it to another kind of flip-flop."""
+    return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+
+
 # Liberty
 
 def liberty_groups(text):
@@ -73,7 +79,8 @@ def read_liberty(paths):
                 elif group in ("ff", "latch"):
                     names = [item.strip() for item in group_name.split(",")]
                     data = re.search(r'(?:next_state|data_in)\s*:\s*"([^"]*)"', group_body)
-                    cell["state"] = {"names": names, "data": data.group(1) if data else None}
+                    controls = re.findall(r'\b(?:clear|preset)\s*:\s*"([^"]*)"', group_body)
+                    cell["state"] = {"names": names, "data": data.group(1) if data else None, "controls": controls}
             cells[name] = cell
     return cells
 
@@ -125,6 +132,17 @@ class Library:
         values["D"] = MASK
         high = eval(code, {"MASK": MASK}, {"values": values})
         return high == MASK
+
+    def inactive(self, master, pin):
+        """The value at which a clear or preset pin leaves the state alone, or None for any other pin."""
+        state = self.cell(master)["state"]
+        for control in (state or {}).get("controls", []):
+            if set(re.findall(r"\b([A-Za-z_]\w*)\b", control)) == {pin}:
+                code = compile_function(control)
+                for value in (0, MASK):
+                    if eval(code, {"MASK": MASK}, {"values": {pin: value}}) == 0:
+                        return value
+        return None
 
     def is_buffer(self, master):
         cell = self.cell(master)
@@ -304,6 +322,7 @@ class Netlist:
     def endpoints(self):
         """Register, macro and port inputs, by a name that both netlists share."""
         result = {}
+        self.endpoint_pins = {}
         for name, cell in self.cells.items():
             kind = self.library.kind(cell["master"])
             if kind == "combinational":
@@ -311,12 +330,30 @@ class Netlist:
             for pin, net in cell["pins"].items():
                 info = self.pin_info(cell["master"], pin)
                 if info["direction"] == "input" and not info["clock"]:
-                    result[f"{name}/{pin}"] = net
+                    key = f"{register_key(name)}/{pin}"
+                    result[key] = net
+                    self.endpoint_pins[key] = (name, pin)
         for name, direction in self.ports.items():
             if direction == "output":
                 for bit in self.bits([name]):
                     result[f"port/{bit}"] = self.resolve(bit)
         return result
+
+
+def random_word(digest, index):
+    value = 0
+    counter = 0
+    while value.bit_length() < WIDTH - 64:
+        block = hashlib.sha256(digest + index.to_bytes(2, "big") + counter.to_bytes(4, "big")).digest()
+        value = (value << 256) | int.from_bytes(block, "big")
+        counter += 1
+    return value & MASK
+
+
+# Vectors in which every source is 1 with a probability of 1/256, 1/16, 15/16 or 255/256, a quarter of the width in
+# all, so that a wide AND or OR, such as a collar's compare of a macro word, is not a constant over the vectors
+SKEWED = WIDTH // 16
+SKEWED_MASKS = [((1 << SKEWED) - 1) << (WIDTH - (index + 1) * SKEWED) for index in range(4)]
 
 
 def source_value(key):
@@ -328,7 +365,16 @@ def source_value(key):
         block = hashlib.sha256(digest + counter.to_bytes(4, "big")).digest()
         value = (value << 256) | int.from_bytes(block, "big")
         counter += 1
-    return (value ^ seed) & MASK
+    value = (value ^ seed) & MASK
+    words = [random_word(digest, index) for index in range(8)]
+    rare = words[0] & words[1] & words[2] & words[3] & words[4] & words[5] & words[6] & words[7]
+    sparse = words[0] & words[1] & words[2] & words[3]
+    dense = words[4] | words[5] | words[6] | words[7]
+    common = words[0] | words[1] | words[2] | words[3] | words[4] | words[5] | words[6] | words[7]
+    value &= ~(SKEWED_MASKS[0] | SKEWED_MASKS[1] | SKEWED_MASKS[2] | SKEWED_MASKS[3]) & MASK
+    for mask, skewed in zip(SKEWED_MASKS, (rare, sparse, dense, common)):
+        value |= skewed & mask
+    return value
 
 
 class Simulator:
@@ -385,16 +431,16 @@ class Simulator:
     def state_output(self, cell_name, master, pin):
         cell = self.library.cell(master)
         function = cell["pins"][pin]["function"]
-        stored = source_value(f"state/{cell_name}")
+        stored = source_value(f"state/{register_key(cell_name)}")
         if not function or not cell["state"]:
-            return source_value(f"{cell_name}/{pin}")
+            return source_value(f"{register_key(cell_name)}/{pin}")
         first, second = cell["state"]["names"][:2]
         if not self.library.polarity(master):
             stored = ~stored & MASK
         values = {first: stored, second: ~stored & MASK}
         names = set(re.findall(r"\b([A-Za-z_]\w*)\b", function))
         if not names <= set(values):
-            return source_value(f"{cell_name}/{pin}")
+            return source_value(f"{register_key(cell_name)}/{pin}")
         return eval(self.library.function(master, pin), {"MASK": MASK}, {"values": values})
 
 
@@ -421,7 +467,7 @@ def fan_in(netlist, nets):
     return seen_nets, seen_cells
 
 
-def build_patch(old, new, allow, ignore, prefix):
+def build_patch(old, new, allow, ignore, prefix, move=(), exact=()):
     library = old.library
     old_sim = Simulator(old)
     new_sim = Simulator(new)
@@ -436,6 +482,17 @@ def build_patch(old, new, allow, ignore, prefix):
         if point not in old_points:
             raise EcoError(f"endpoint {point} of the new netlist is not in the released one")
         if old_sim.value(old_points[point]) != new_sim.value(new_points[point]):
+            changed.append(point)
+    # A clear or preset pin of a released register whose new mapping has none must hold its inactive value
+    new_registers = {point.rsplit("/", 1)[0] for point in new_points}
+    tied = {}
+    for point in sorted(old_points):
+        if point in new_points or point.startswith("port/") or point.rsplit("/", 1)[0] not in new_registers:
+            continue
+        name, pin = old.endpoint_pins[point]
+        inactive = library.inactive(old.cells[name]["master"], pin)
+        if inactive is not None and old_sim.value(old_points[point]) != inactive:
+            tied[point] = inactive
             changed.append(point)
     progress(f"{len(new_points)} endpoints compared, {len(changed)} changed: {' '.join(changed)}")
     if not changed:
@@ -455,9 +512,18 @@ def build_patch(old, new, allow, ignore, prefix):
             continue
         by_value.setdefault(old_sim.value(net), net)
 
-    # Each changed endpoint keeps its net with its buffers, and only the first driver that is not a buffer changes
+    # Endpoints named to move leave their released net, which keeps its function for its other loads, and join a net
+    # with the new function. Any other changed endpoint keeps its net with its buffers, and only the first driver that
+    # is not a buffer changes.
+    moving = [point for point in changed if any(fnmatch.fnmatchcase(point, pattern) for pattern in move)]
+    unmoved = [point for point in tied if point not in moving]
+    if unmoved:
+        raise EcoError(f"pins to tie must move to a tie net, but --move names none of: {' '.join(unmoved)}")
     redriven = {}
+    redriven_from = {}
     for point in changed:
+        if point in moving:
+            continue
         net = old_points[point]
         while True:
             driver = old.driver.get(net)
@@ -480,6 +546,7 @@ def build_patch(old, new, allow, ignore, prefix):
         if net in redriven and redriven[net] != new_net:
             raise EcoError(f"released net {net} must carry two new functions")
         redriven[net] = new_net
+        redriven_from.setdefault(net, set()).add(old_points[point])
     redriven_values = {old_sim.value(net) for net in redriven}
 
     # Copy in the new netlist's gates whose function the released netlist lacks
@@ -487,15 +554,51 @@ def build_patch(old, new, allow, ignore, prefix):
     made = {}
     counter = [0]
 
+    # Released sources by name: registers and macros by their RTL name and pin, ports by bit
+    old_by_key = {register_key(name): name for name, cell in old.cells.items()
+                  if library.kind(cell["master"]) != "combinational"}
+    old_port_nets = {pin: net for net, (cell, pin) in old.driver.items() if cell == "port"}
+
+    def source_net(new_net):
+        """The released net that a register, macro or port of the new netlist drives, or None for a gate's net."""
+        if new_net.startswith("const"):
+            ties = sorted(net for net, (cell, pin) in old.driver.items() if cell != "port"
+                          and library.kind(old.cells[cell]["master"]) == "combinational"
+                          and not [item for item in library.cell(old.cells[cell]["master"])["pins"].values()
+                                   if item["direction"] == "input"]
+                          and old_sim.value(net) == new_sim.value(new_net))
+            if not ties:
+                raise EcoError(f"no tie cell of the released netlist gives {new_net}")
+            return ties[0]
+        driver = new.driver.get(new_net)
+        if not driver:
+            raise EcoError(f"new net {new_net} has no driver")
+        if driver[0] == "port":
+            return old_port_nets[driver[1]]
+        if library.kind(new.cells[driver[0]]["master"]) == "combinational":
+            return None
+        name = old_by_key.get(register_key(driver[0]))
+        if name is None or driver[1] not in old.cells[name]["pins"]:
+            raise EcoError(f"new source {driver[0]}/{driver[1]} has no released twin")
+        return old.cells[name]["pins"][driver[1]]
+
+    # In the cones of the endpoints named exact, every gate is copied and only sources are taken from the released
+    # netlist by name, because a released gate's net that equals a new one over the vectors need not equal it always
+    copy_all = [False]
+
     def take(new_net):
         value = new_sim.value(new_net)
-        if value in by_value and by_value[value] not in redriven and value not in redriven_values:
+        if copy_all[0]:
+            source = source_net(new_net)
+            if source is not None:
+                return source
+        elif value in by_value and by_value[value] not in redriven and value not in redriven_values:
             return by_value[value]
-        if new_net in made:
-            return made[new_net]
+        if (new_net, copy_all[0]) in made:
+            return made[(new_net, copy_all[0])]
         counter[0] += 1
         net_name = f"{prefix}net_{counter[0]}"
-        made[new_net] = net_name
+        made[(new_net, copy_all[0])] = net_name
         materialize(new_net, net_name)
         return net_name
 
@@ -517,8 +620,42 @@ def build_patch(old, new, allow, ignore, prefix):
             elif direction == "input":
                 entry["pins"][pin] = take(net)
 
+    exact_nets = {old_points[point] for point in changed
+                  if point not in moving and any(fnmatch.fnmatchcase(point, pattern) for pattern in exact)}
     for net in sorted(redriven):
+        copy_all[0] = any(old_endpoint_net in exact_nets for old_endpoint_net in redriven_from[net])
         materialize(redriven[net], net)
+    copy_all[0] = False
+
+    # A net of a tie cell, the register's own one first, since a net that is constant over the vectors may not be
+    def tie_net(point, value):
+        name, pin = old.endpoint_pins[point]
+
+        def tied_off(net):
+            driver = old.driver.get(net)
+            if not driver or driver[0] == "port":
+                return False
+            master = old.cells[driver[0]]["master"]
+            if library.kind(master) != "combinational":
+                return False
+            inputs = [item for item in library.cell(master)["pins"].values() if item["direction"] == "input"]
+            return not inputs and old_sim.value(net) == value
+
+        own = sorted(net for other, net in old.cells[name]["pins"].items() if other != pin and tied_off(net))
+        nets = own or sorted(net for net in old.driver if tied_off(net))
+        if not nets:
+            raise EcoError(f"endpoint {point} must be tied, and the released netlist has no tie cell of that value")
+        return nets[0]
+
+    moved = {}
+    for point in moving:
+        if point in tied:
+            moved[point] = tie_net(point, tied[point])
+            continue
+        new_net = new_points[point]
+        if new_net.startswith("const"):
+            raise EcoError(f"endpoint {point} takes a constant, which the ECO does not tie")
+        moved[point] = take(new_net)
 
     # Sweep the released gates that drive nothing once their nets have new drivers
     removed = set()
@@ -557,6 +694,9 @@ def build_patch(old, new, allow, ignore, prefix):
         name, pin = old.driver[net]
         if name in patched.cells:
             del patched.cells[name]["pins"][pin]
+    for point, net in moved.items():
+        name, pin = old.endpoint_pins[point]
+        patched.cells[name]["pins"][pin] = net
     for entry in added:
         patched.cells[entry["name"]] = {"master": entry["master"],
                                         "pins": {pin: net for pin, net in entry["pins"].items() if net}}
@@ -568,6 +708,7 @@ def build_patch(old, new, allow, ignore, prefix):
     patched_points = patched.endpoints()
     wrong = [point for point in new_points if not any(fnmatch.fnmatchcase(point, pattern) for pattern in ignore)
              and patched_sim.value(patched_points[point]) != new_sim.value(new_points[point])]
+    wrong += [point for point, value in tied.items() if patched_sim.value(patched_points[point]) != value]
     if wrong:
         raise EcoError(f"the patched netlist differs from the new one at {len(wrong)} endpoints: {wrong[:8]}")
     progress(f"patched netlist equals the new one at all {len(new_points)} endpoints over {WIDTH} vectors")
@@ -578,9 +719,13 @@ def build_patch(old, new, allow, ignore, prefix):
         touched.update(net for net in entry["pins"].values() if net)
     for name in removed:
         touched.update(old.cells[name]["pins"].values())
+    for point, net in moved.items():
+        touched.update((old_points[point], net))
     return {
         "changed_endpoints": changed,
         "redriven_nets": redriven_pins,
+        "moved_pins": {"/".join(old.endpoint_pins[point]): {"from": old_points[point], "to": net}
+                       for point, net in sorted(moved.items())},
         "added": added,
         "removed": sorted(removed),
         "removed_masters": {name: old.cells[name]["master"] for name in sorted(removed)},
@@ -612,6 +757,13 @@ def write_tcl(patch, path):
             if net.startswith("const"):
                 raise EcoError(f"{entry['name']}/{pin} needs a constant, which the ECO does not tie")
             lines.append(f"[$inst findITerm {pin}] connect [$block findNet {tcl_name(net)}]")
+    if patch["moved_pins"]:
+        lines.append("# Move the pins that take a function of their own to a net that has it")
+    for point, nets in patch["moved_pins"].items():
+        cell, pin = point.rsplit("/", 1)
+        lines.append(f"set iterm [[$block findInst {tcl_name(cell)}] findITerm {tcl_name(pin)}]")
+        lines.append("$iterm disconnect")
+        lines.append(f"$iterm connect [$block findNet {tcl_name(nets['to'])}]")
     lines.append("# Nets whose pins changed, which the ECO routes again")
     touched = " ".join(tcl_name(net) for net in patch["touched_nets"])
     lines.append(f"set ::eco_touched_nets [list {touched}]")
@@ -636,6 +788,12 @@ def main():
     parser.add_argument("--ignore", nargs="*", default=[],
                         help="endpoints that layout inserts or stitches, such as the scan outputs")
     parser.add_argument("--prefix", default="revb_")
+    parser.add_argument("--exact", nargs="*", default=[],
+                        help="changed endpoints whose cones are copied gate for gate, taking only registers, macros "
+                             "and ports from the released netlist")
+    parser.add_argument("--move", nargs="*", default=[],
+                        help="changed endpoints that leave their net for one with the new function, such as a "
+                             "register's reset pin on a shared reset net")
     parser.add_argument("--config", required=True,
                         help="sign-off configuration whose [frozen] except list must name every removed cell")
     parser.add_argument("--json", required=True)
@@ -648,7 +806,8 @@ def main():
         progress(f"released {arguments.released}: {len(old.cells)} cells")
         new = Netlist(arguments.new, library)
         progress(f"new {arguments.new}: {len(new.cells)} cells")
-        patch = build_patch(old, new, arguments.allow, arguments.ignore, arguments.prefix)
+        patch = build_patch(old, new, arguments.allow, arguments.ignore, arguments.prefix, arguments.move,
+                            arguments.exact)
     except (EcoError, KeyError, ValueError, IndexError) as error:
         print(f"eco_cones: FAIL: {type(error).__name__}: {error}", flush=True)
         return 1
@@ -672,6 +831,8 @@ def main():
         masters[entry["master"]] += 1
     progress(f"{len(patch['added'])} cells added ({', '.join(f'{count} {name}' for name, count in sorted(masters.items()))})")
     progress(f"{len(patch['removed'])} cells removed: {' '.join(patch['removed'])}")
+    moves = [f"{point} to {nets['to']}" for point, nets in patch["moved_pins"].items()]
+    progress(f"{len(moves)} pins move to another net: {', '.join(moves)}")
     progress(f"{len(patch['redriven_nets'])} released nets get new drivers, {len(patch['new_nets'])} new nets, "
              f"{len(patch['touched_nets'])} nets whose pins change")
     progress(f"wrote {arguments.tcl} and {arguments.json}")
