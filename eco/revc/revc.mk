@@ -92,7 +92,8 @@ revc-slice: $(addprefix $(REVC_SLICE_FINAL)/rlu_slice,.def .gds .v .synth.v) \
   $(addprefix $(REVC_SLICE_VIEWS)/rlu_slice,.lef _SS.lib _FF.lib _TT.lib .gds .v _SS.spef _FF.spef _TT.spef)
 revc-top: $(addprefix $(REVC_TOP_FINAL)/rlu_top,.def .gds .v .synth.v) \
   $(addprefix $(REVC_TOP_VIEWS)/rlu_top,.lef _SS.lib _FF.lib _TT.lib .v _SS.spef _FF.spef _TT.spef)
-revc-build: revc-slice revc-check-slice-abstract revc-top
+# Revision B's own final files and views come first: the frozen tables and the abstract checks compare with them
+revc-build: revb-build revc-slice revc-check-slice-abstract revc-top
 revc-paths: $(foreach level,$(REVC_SLICE_WORK) $(REVC_TOP_WORK),$(foreach layout,released eco,\
   $(foreach corner,SS FF,$(level)/reports/paths_$(layout)_$(corner).rpt)))
 
