@@ -304,45 +304,28 @@ The 1.3 GHz grade's timing models are checked against its layouts as the 1.2 GHz
 Revisions
 ---------
 
-Each speed grade comes in two revisions. Revision A is the block of releases 1.1 and 1.2. Revision B, from release
-1.3, differs in two functions. A valid destination route of type blackhole is never overridden by a policy
-(interface specification, section Override decision), and IDCODE reads 32'h1524_C001, version 1, where revision A
-reads 32'h0524_C001. Read IDCODE's version field to tell a part's revision.
+Each speed grade comes in three revisions, and revision C is the one handed off. Revision A is the block of releases
+1.1 and 1.2. Revision B, from release 1.3, differs in the override decision, where a valid destination route of type
+blackhole is never overridden by a policy (interface specification, section Override decision). Revision C, from
+release 1.4, decides lookups as revision B does and differs in three resets of one domain: a core reset alone keeps
+the read word of a table access that it cuts, keeps a finished MBIST run's done and fail map, and no longer runs
+MBIST again when the start level is still high (interface specification, section Resets of one domain). IDCODE reads
+32'h0524_C001, 32'h1524_C001 and 32'h2524_C001 in revisions A, B and C. Read its version field to tell a part's
+revision.
 
-Revision B was made as an ECO on revision A's routed layouts (design plan, section Revision B), so these are the same
-in both revisions of a grade: the abstracts of the slice and the top, byte for byte, with their pins, pin order,
-obstructions, keep-outs, corridors and supply pins; the grid; the scan chains, their order, lengths and lockup
-latches; the TAP's instructions and every register but IDCODE's version; the port budgets and the constraints. You
-can therefore place either revision in the same floorplan without a change to your routing or grid.
+Revisions B and C were made as ECOs, B on revision A's routed layouts and C on revision B's (design plan, sections
+Revision B and Revision C), so these are the same in all three revisions of a grade: the abstracts of the slice and
+the top, byte for byte, with their pins, pin order, obstructions, keep-outs, corridors and supply pins; the grid; the
+scan chains, their order, lengths and lockup latches; the TAP's instructions and every register but IDCODE's version;
+the port budgets and the constraints. You can therefore place any revision in the same floorplan without a change
+to your routing or grid.
 
-The GDS, netlists, timing models, parasitics and power differ, because revision B holds a few dozen new cells in each
-slice and two at the top. Use the set of the revision and grade that you place, since the timing models differ.
+The GDS, netlists, timing models, parasitics and power differ, because each revision holds new cells: revision C
+adds 79 and 42 cells to the 1.2 GHz and 1.3 GHz slices and about 260 and 290 to the tops, and sweeps 35, 71, 226
+and 221 (run record Revision C ECOs). Use the set of the revision and grade that you place, since the timing models differ.
 
-The figures of revision B, from release 1.3's runs B5 to B8 and the checks of the same runs, beside revision A's of
-the same release (runs S28, T36, E5, F9 and G9):
-
-============================================  ===============================  ===============================
-Figure                                        1.2 GHz, A / B                   1.3 GHz, A / B
-============================================  ===============================  ===============================
-IDCODE                                        32'h0524_C001 / 32'h1524_C001    32'h0524_C001 / 32'h1524_C001
-Setup and hold slack, slice, ps               +92.6, +14.7 / +72.6, +14.6      +47.2, +13.1 / +47.2, +13.2
-Setup and hold slack, top, ps                 +15.8, +6.1 / +17.0, +6.1        +19.9, +8.4 / +19.9, +8.4
-Flat timing of the whole hierarchy, ps        +23.8, +6.1 / +23.9, +6.1        +27.5, +3.5 / +27.5, +3.9
-Power, one slice at one lookup a cycle, mW    41.48 / 41.49                    45.13 / 45.13
-Power, top, lookups, mW                       252.21 / 252.28                  274.50 / 274.55
-Power, top, MBIST, mW                         251.63 / 251.70                  273.85 / 273.90
-IR drop, slice (share 0.6%)                   0.216% / 0.216%                  0.330% / 0.331%
-IR drop, top, lookups (share 1.8%)            1.592% / 1.593%                  1.733% / 1.733%
-IR drop, top, MBIST (share 1.8%)              1.591% / 1.592%                  1.732% / 1.732%
-SLVT share over the whole block               6.3% / 6.3%                      5.6% / 5.7%
-Timing models, most optimistic arc            1.3 ps / +1.3 ps                   0.6 ps / +0.6 ps
-Cells the ECO added and removed, slice        none / 40, 35                       none / 43, 39
-Cells the ECO added and removed, top          none / 2, 3                         none / 2, 3
-============================================  ===============================  ===============================
-
-The slice's setup slack at 1.2 GHz is lower in revision B because its worst path now runs through the new override
-logic, from the route macro to the group macro's address (run record Revision B ECO of the 1.2 GHz slice). Power and
-IR drop differ by at most 0.07 mW and 0.001 points.
+Revision C's sign-off figures stand in the README and in the run record Revision C ECOs. Its hand-off tables
+(``make doc-figures-revc``) are written by a finished ``make signoff``.
 
 Slice
 -----
@@ -357,8 +340,8 @@ onto which the top's M7 straps land. The straps beside the keep-out stop short o
 Hand-off set
 ------------
 
-``make handoff`` copies the set into ``build/handoff`` from a build that ``make signoff`` has run, and writes
-``MANIFEST`` with the sha256 checksum of every file in the form that ``sha256sum --check`` reads. It also checks that
+``make handoff`` copies revision C's set into ``build/handoff_revc`` from a build that ``make signoff`` has run, and
+writes ``MANIFEST`` with the sha256 checksum of every file in the form that ``sha256sum --check`` reads. It also checks that
 the top's GDS is the one that sign-off judged and that it holds the signed-off slice layout, shape for shape, at each
 place where the top's DEF puts a slice. Run ``make check-models`` first, since the hand-off does not repeat it.
 
@@ -392,23 +375,24 @@ File in ``build/handoff``                  Content                              
                                            specifications and the tables that they include
 =========================================  ==================================================  =====================
 
-The 1.3 GHz grade's set is built the same way with ``GRADE=1300`` on each command below, into ``build/handoff_1300``
-with its own ``MANIFEST``. ``make handoff`` also builds revision B's set of the grade, in ``build/handoff_revb`` and
-``build/handoff_1300_revb``, with the same files taken from revision B's views and sign-off runs and its own
-``MANIFEST``. It holds the same files, the top's from the top's own layout (``top-final`` and
-``top-views``), since that grade needs no monitor access ECO, and the constraints of its layouts at 0.769 ns.
+The table names the targets of revision A's views. Revision C's set holds the same files, taken from revision C's
+views (``make revc-build``) and sign-off runs. The 1.3 GHz grade's set is built the same way with ``GRADE=1300`` on
+each command below, into ``build/handoff_1300_revc`` with its own ``MANIFEST``, and holds the constraints of its
+layouts at 0.769 ns. ``make handoff-revision`` and ``make handoff-revb`` build the sets of revisions A and B, in
+``build/handoff`` and ``build/handoff_revb`` and their ``_1300`` twins, from builds that ``make signoff-revision``
+and ``make signoff-revb`` have run.
 
 The kit has one set of extraction rules, so the three parasitics files of a level are the same extraction. To rebuild
 every view from a clean checkout, run these in order.
 
 ::
 
-    make signoff                # both revisions: both levels and the ECOs to GDS and views, sign-off and checks
-    make handoff-constraints    # each mode's constraints with the arrivals resolved
-    make check-models           # the timing models against the layouts
-    make doc-figures            # the tables of these pages, to be committed with the views they describe
-    make handoff-constraints-revb check-models-revb doc-figures-revb    # the same for revision B
-    make handoff                # both revisions' sets, their checks and MANIFESTs
+    make signoff                # revision C: revision A's levels, revision B's and C's ECOs to GDS and views,
+                                # revision C's sign-off and checks
+    make handoff-constraints-revc   # each mode's constraints with the arrivals resolved
+    make check-models-revc      # the timing models against the layouts
+    make doc-figures-revc       # the tables of these pages, to be committed with the views they describe
+    make handoff                # revision C's set, its checks and MANIFEST
 
 Each view has its own target too (``slice-views``, ``monitor-final``, ``monitor-views``), which builds the level's
 layout up to it. The top's views come from the monitor access ECO, a metal-only change on the released top's final

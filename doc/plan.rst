@@ -898,7 +898,7 @@ How the ECO is made
 ~~~~~~~~~~~~~~~~~~~
 
 The ECO follows revision B's steps (section Revision B, How the ECO is made), with the patched RTL of revision C
-synthesized and compared with revision B's final netlists. Three things are new in the query that finds the changed
+synthesized and compared with revision B's final netlists. Four things are new in the query that finds the changed
 cones:
 
 1. A quarter of the vectors give every source a probability of 1/256, 1/16, 15/16 or 255/256 of being 1. With only
@@ -931,6 +931,12 @@ The ECO times its repair with test mode held off, as every at-speed mode of sign
 leaves test mode free at the at-speed period, the sequencer's new cells lie on paths from the TAP's test mode register
 through the scan bypass of the core reset synchronizer, which are static at speed and have 10 ns in shift and
 capture, and repair would otherwise spend cells on them.
+
+At the top the copied gates meet nets that cross the spine, and a gate started at the mean of its released neighbours
+can land far from the new gates that it feeds. The top's ECO therefore moves each new cell, three times over, to the
+mean of the cells that it meets on nets of at most 16 pins, and repairs with a fifth of the slew and load limits in
+hand, because repair sees placement's wire estimates and not the routes. Any released cell that repair moves is put
+back, and the ECO stops if one is left changed.
 
 Scan is not changed. The changed endpoints are the data pins of released scan flip-flops and two clear pins of
 synchronizer flip-flops, so the chains, their order and their lengths stay as in revision B.

@@ -172,3 +172,22 @@ B6      bebf644   release 1.3, PASS     +17.0         0          +6.1       0   
 B7      bebf644   release 1.3, PASS     +47.2         0          +13.2      0         0      154.2 x 115.6         release_1.3.rst, rlu_slice_1300_revb_signoff_release_1.3.txt
 B8      bebf644   release 1.3, PASS     +19.9         0          +8.4       0         0      504.1 x 291.9         release_1.3.rst, rlu_top_1300_revb_signoff_release_1.3.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+
+Revision C (``rlu_slice_revc``, ``rlu_top_revc``, ``rlu_slice_1300_revc``, ``rlu_top_1300_revc``)
+--------------------------------------------------------------------------------------------------
+
+Each row is a sign-off run of a revision C level, the ECO's layout on revision B's final database of that level. C1
+is a whole run and C2 to C4 are partial runs in the working build with ``--record`` (the checks that give recorded
+figures, with ``rtl``, ``equiv``, ``frozen``, ``electrical`` and ``goals``), made on the ECOs of commit 2f4fc1b. C4
+read a partial run of the 1.3 GHz slice, so its power left out the slices. C5 to C8 are to be the release runs
+from a clean checkout, not yet run to the end (run record Release run of revision C). Overflow is that of the ECO's
+incremental global routing.
+
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
+C1      2f4fc1b   sign-off run, PASS    +65.2         0          +14.6      0         0      154.2 x 115.6         revc_eco.rst
+C2      2f4fc1b   recorded figures      +14.9         0          +6.2       0         --     504.1 x 291.9         revc_eco.rst
+C3      2f4fc1b   recorded figures      +47.2         0          +13.7      0         --     154.2 x 115.6         revc_eco.rst
+C4      2f4fc1b   recorded figures      +15.9         0          +8.4       0         --     504.1 x 291.9         revc_eco.rst
+======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

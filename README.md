@@ -17,6 +17,20 @@ from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_cor
 its monitor corridor after the ECO of release 1.1, and `runs/rlu_slice_1300_route.png` and
 `runs/rlu_top_1300_route.png` show the 1.3 GHz grade's final layouts (runs F8 and G8).
 
+**Revision C (commit bbc187e) is not signed off yet.** It adds revision C of both speed grades, made by ECO on revision B's routed
+databases, and revision C is the revision handed off. A reset of the core alone no longer clears the read word of a
+table access that it cuts, nor a finished MBIST run's done and fail map, and a start level left high after a
+finished run (with `tck` stopped) no longer makes a later core reset run MBIST again and erase the tables. IDCODE
+reads version 2 (32'h2524_C001). The design plan, section Revision C, describes the change and its ECOs, and the
+run record Revision C ECOs gives what each changed. `make signoff` now signs off revision C: its build lays out
+revision A's levels from RTL and makes revision B's and revision C's ECOs on them. In the working build, the 1.2
+GHz slice's whole sign-off run gave SIGNOFF PASS (run C1), and partial runs of the other three levels passed every
+check that they ran: rtl, equiv, frozen, electrical, slack, routing, power, bench and goals (C2 to C4). A first
+release run from a clean checkout at d667f25 failed frozen and goals at both slices, because its build never made
+revision B's final DEF that revision C's frozen table starts from; commit bbc187e builds it, and the rerun from a
+clean checkout had not finished when this was written (Open, below). That run's layouts of all four levels were byte
+for byte those of the working build. The hand-off set of revision C has not been built.
+
 **Release 1.3 is commit 30a150d.** It adds revision B of both speed grades, made by ECO on revision A's routed
 databases: a valid destination blackhole route is never overridden by a policy, and IDCODE reads version 1
 (32'h1524_C001). The design plan, section Revision B, describes the change and its ECO, and the run records Revision B
@@ -111,6 +125,22 @@ Revision B, against the same targets and the budgets of its ECOs (runs B5 to B8,
 | SLVT share, whole block | at most 35% | 6.3% | 5.7% | `make check-slvt-top` |
 | Timing models against the layouts | at most 3 ps optimistic | at most 1.3 ps optimistic (slice `scan_out[4]`, func at FF) | at most 0.6 ps (slice `bist_fail_map[3]`, shift at SS) | `make check-models-revb` |
 
+Revision C in the working build, against the same targets and the budgets of its ECOs (runs C1 to C4, run record
+Revision C ECOs); C1 is a whole sign-off run, C2 to C4 are partial:
+
+| Target | Specification or bound | 1.2 GHz | 1.3 GHz | Run |
+|---|---|---|---|---|
+| Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +65.2 ps setup, +14.6 ps hold; top +14.9 ps, +6.2 ps | slice +47.2 ps, +13.7 ps; top +15.9 ps, +8.4 ps | C1 to C4 |
+| Function of revision C | resets of one domain and IDCODE of the interface specification | 12 bench runs pass, `tableresets`, `mbiststopped` and `mbistresets` included; mutants 30/30 and 20/20, coverage 100%; gate simulation passes | 12 bench runs pass (top) | C1, C2, C4 |
+| Equivalence | the ECO's netlist equals revision C's RTL and differs from revision B's | slice: eqcheck EQUIVALENT, NOT-EQUIVALENT against revision B; top: `rtl` and `equiv` pass, and against revision B the check fails as it must | top: `rtl` and `equiv` pass | `make revc-equivalence`, C1 to C4 |
+| ECO budgets, slice | at most 100 added, 100 removed, 0 resized, 0 moved, 400 nets | 79, 35, 0, 0 | 42, 71, 0, 0 | C1, C3 |
+| ECO budgets, top | at most 350, 250, 0, 0, 900 | 257, 226, 0, 0 | 292, 221, 0, 0 | C2, C4 |
+| Power, slice / top (lookups) | at 1.25 x peak for IR | 41.50 mW / 252.34 mW | 45.15 mW / not measured with the slices | C1 to C4 |
+| Abstracts | equal to revision A's | slice byte for byte | slice byte for byte | `make revc-check-slice-abstract` |
+
+IR drop, flat timing, the MBIST workload, the top's DRC and LVS, the project's checks and the netlist simulations of
+revision C were not run in this session; they are steps of `make signoff`.
+
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
 and 1.5 mW a macro), not on a model of the macros, and are estimates in that sense. The SRAM timing views are typical
@@ -129,18 +159,17 @@ synthesis, layout, simulation and equivalence tools, and the step each runs, are
     make top-final          # the top to its final database and GDS, with the input slew and hold ECOs after fill
     make monitor-final      # the monitor access ECO on the top's final database, and its GDS
     make monitor-views      # the ECO's timing views, parasitics and abstract with the corridors and supply pins
-    make signoff            # both revisions: every level of revision A from a clean checkout, then revision B's
-                            # ECOs on it, each with the sign-off command and the project's checks
+    make signoff            # revision C: every level of revision A from a clean checkout, revision B's ECOs on it
+                            # and revision C's on those, then revision C's sign-off and the project's checks
                             # (SIGNOFF_FLAGS=--release for the release bars, --record to write runs/signoff.csv)
-    make signoff-revb       # revision B alone: revision A's layouts if missing, the patches of eco/revb, the ECOs,
-                            # their sign-off, checks and equivalence
-    make revb-build         # revision B's ECOs and views only, on revision A's final databases
+    make signoff-revision   # revision A's sign-off and checks; signoff-revb the same for revision B
+    make revc-build         # revision C's ECOs and views only, building revision A's and B's databases if missing
     make drc-seeds          # after make signoff: further DRC window draws of both levels and of the ECO, each in
                             # its own folder
-    make handoff-constraints check-models doc-figures handoff
+    make handoff-constraints-revc check-models-revc doc-figures-revc handoff
                             # after make signoff: each mode's constraints with the clock arrivals resolved, the
-                            # models against the layouts, the documents' tables, and the hand-off sets of both
-                            # revisions with their MANIFESTs (the first three with -revb for revision B)
+                            # models against the layouts, the documents' tables, and revision C's hand-off set with
+                            # its MANIFEST (handoff-revision and handoff-revb build revision A's and B's)
     make GRADE=1300 signoff # the 1.3 GHz grade: both levels in build/rlu_slice_1300 and build/rlu_top_1300, its
                             # sign-off, the checks on its layouts and the comparison of its abstracts with the
                             # 1.2 GHz grade's, which must be built first; GRADE=1300 works on every target above
@@ -153,14 +182,25 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- Release 1.3 was not signed off by one `make signoff` of both revisions from one clean checkout. Revision A ran at
-  e6c66fe and revision B at bebf644, and four of revision B's checks ran again at 30a150d in the same checkout after
-  a fix of their variables, which had made revision A's top rebuild in that build (run record Release 1.3).
+- Revision C is not signed off. `make signoff` from a clean checkout at bbc187e was started and had not finished;
+  it is the next work. The whole runs of three levels (1.3 GHz slice, both tops), revision C's IR drop, MBIST
+  workload, flat timing, DRC and LVS at the tops, the project's checks, the netlist simulations, the timing model
+  check, the documents' tables (`make doc-figures-revc`) and the hand-off set remain to be run. The 1.3 GHz top's
+  power row in `runs/signoff.csv` holds revision B's figure until that run records its own.
+- Revisions A and B were not signed off again in release 1.4. Their figures are release 1.3's (runs S28, T36, E5,
+  F9, G9 and B5 to B8), and `make signoff-revision` and `make signoff-revb` still run them. The build of release
+  1.4's run rebuilt their layouts as the start of revision C's ECOs.
+- A second MBIST_START given while the start level is still high can meet the TAP's own sight of done on one `tck`
+  edge, after which the level never falls and MBIST_STATUS never reads done until `trst_n` (design review, row 56).
+  It is in every revision, does not involve a reset, and was left as it is, since release 1.4 mends only resets of
+  one domain. The test specification's procedure, which reads done before any further start, avoids it.
+- The query of changed cones proposes the reuse of released nets by simulation, which cannot tell two nets apart on
+  conditions that its vectors seldom meet. Revision C copies the sequencer's cones whole for that reason, and the
+  proofs of equivalence (eqcheck on the slices, sign-off's `rtl` and `equiv` on the tops) are what show each ECO
+  netlist right.
 - Revision B's override path in the 1.2 GHz slice lost 50.4 ps, more than the plan's 30 ps, and is now the slice's
   worst path at +72.6 ps (sign-off) and +58.8 ps (the project's own timing of the changed endpoints, without
   sign-off's settings). The cause of the 14 ps between the two figures was not looked into.
-- Revision B's hand-off sets take the documents that the hand-off lists, which do not yet include
-  `doc/figures_revb` and `doc/figures_1300_revb`, so the test specification in those sets names tables that they lack.
 - The four-state check's top bench (`tests/scan/xcheck_top_tb.sv`) still takes the expected IDCODE from the RTL
   package, as revision A's testbench did, so a wrong value there would pass that check. Revision B's testbench
   compares with the value typed in from the specification.
