@@ -321,11 +321,33 @@ the port budgets and the constraints. You can therefore place any revision in th
 to your routing or grid.
 
 The GDS, netlists, timing models, parasitics and power differ, because each revision holds new cells: revision C
-adds 79 and 42 cells to the 1.2 GHz and 1.3 GHz slices and about 260 and 290 to the tops, and sweeps 35, 71, 226
-and 221 (run record Revision C ECOs). Use the set of the revision and grade that you place, since the timing models differ.
+adds 79 and 42 cells to the 1.2 GHz and 1.3 GHz slices and 258 and 293 to the tops, and sweeps 35, 71, 226 and 221
+(runs C5 to C8). Use the set of the revision and grade that you place, since the timing models differ.
 
-Revision C's sign-off figures stand in the README and in the run record Revision C ECOs. Its hand-off tables
-(``make doc-figures-revc``) are written by a finished ``make signoff``.
+Revision C's figures, from the release run of commit a35a46e (runs C5 to C8, run record Release run of revision C):
+
+==============================================  =================================  =================================
+Figure                                          1.2 GHz (C5, C6)                   1.3 GHz (C7, C8)
+==============================================  =================================  =================================
+Setup and hold slack, slice                     +65.2 ps, +14.6 ps                 +47.2 ps, +13.7 ps
+Setup and hold slack, top                       +14.9 ps, +6.2 ps                  +15.9 ps, +8.4 ps
+Flat timing of the whole hierarchy              +23.0 ps, +6.2 ps                  +24.6 ps, +3.6 ps
+Power, one slice at one lookup a cycle          41.5 mW                            45.1 mW
+Power, top with six slices, lookups / MBIST     252.3 / 251.8 mW                   274.6 / 274.0 mW
+IR drop, slice (share 0.6%)                     0.217%                             0.331%
+IR drop, top, lookups / MBIST (share 1.8%)      1.593% / 1.592%                    1.734% / 1.733%
+SLVT share, slice / whole block                 6.5% / 6.3%                        4.4% / 5.7%
+Timing models, most optimistic arc              1.8 ps                             3.9 ps, over the bound of 3 ps
+==============================================  =================================  =================================
+
+The 1.3 GHz top's model of revision C reads the hold check of ``rst_n`` falling in shift and capture up to 3.9 ps
+more optimistic than its layout, where the layout has 172.6 ps of slack at SS and 84.5 ps at FF. Allow 4 ps more
+hold on ``rst_n`` than that model gives when you time the 1.3 GHz top of revision C from it in the test modes. The
+checks of revision C's models against their layouts:
+
+.. include:: figures_revc/model_check.rst
+
+.. include:: figures_1300_revc/model_check.rst
 
 Slice
 -----

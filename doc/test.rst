@@ -189,12 +189,15 @@ The same simulations on the 1.3 GHz grade's final netlists:
 
 .. include:: figures_1300/simulations.rst
 
-And on revision B's final netlists, the ECO's layouts of each grade (revision C's tables are written by a finished
-``make signoff`` with ``make doc-figures-revc``):
+And on revision B's and revision C's final netlists, the ECOs' layouts of each grade:
 
 .. include:: figures_revb/simulations.rst
 
 .. include:: figures_1300_revb/simulations.rst
+
+.. include:: figures_revc/simulations.rst
+
+.. include:: figures_1300_revc/simulations.rst
 
 Revision B's testbench
 ----------------------

@@ -179,9 +179,9 @@ Revision C (``rlu_slice_revc``, ``rlu_top_revc``, ``rlu_slice_1300_revc``, ``rlu
 Each row is a sign-off run of a revision C level, the ECO's layout on revision B's final database of that level. C1
 is a whole run and C2 to C4 are partial runs in the working build with ``--record`` (the checks that give recorded
 figures, with ``rtl``, ``equiv``, ``frozen``, ``electrical`` and ``goals``), made on the ECOs of commit 2f4fc1b. C4
-read a partial run of the 1.3 GHz slice, so its power left out the slices. C5 to C8 are to be the release runs
-from a clean checkout, not yet run to the end (run record Release run of revision C). Overflow is that of the ECO's
-incremental global routing.
+read a partial run of the 1.3 GHz slice, so its power left out the slices. C5 to C8 are release 1.4's runs from a
+clean checkout (run record Release run of revision C), whose layouts equal those of C1 to C4 byte for byte. Overflow
+is that of the ECO's incremental global routing.
 
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
@@ -190,4 +190,8 @@ C1      2f4fc1b   sign-off run, PASS    +65.2         0          +14.6      0   
 C2      2f4fc1b   recorded figures      +14.9         0          +6.2       0         --     504.1 x 291.9         revc_eco.rst
 C3      2f4fc1b   recorded figures      +47.2         0          +13.7      0         --     154.2 x 115.6         revc_eco.rst
 C4      2f4fc1b   recorded figures      +15.9         0          +8.4       0         --     504.1 x 291.9         revc_eco.rst
+C5      a35a46e   release 1.4, PASS     +65.2         0          +14.6      0         0      154.2 x 115.6         release_1.4.rst, rlu_slice_revc_signoff_release_1.4.txt
+C6      a35a46e   release 1.4, PASS     +14.9         0          +6.2       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_revc_signoff_release_1.4.txt
+C7      a35a46e   release 1.4, PASS     +47.2         0          +13.7      0         0      154.2 x 115.6         release_1.4.rst, rlu_slice_1300_revc_signoff_release_1.4.txt
+C8      a35a46e   release 1.4, PASS     +15.9         0          +8.4       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_1300_revc_signoff_release_1.4.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

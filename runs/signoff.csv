@@ -188,7 +188,7 @@ rlu_top_1300_revc,exceptions,14
 rlu_top_1300_revc,hold_slack_ns,0.008353
 rlu_top_1300_revc,max_delays_ns,10.769
 rlu_top_1300_revc,period_ns,0.769
-rlu_top_1300_revc,power_mw,274.554
+rlu_top_1300_revc,power_mw,274.628
 rlu_top_1300_revc,setup_slack_ns,0.015927
 rlu_top_1300_revc,synth_cells,20878
 rlu_top_1300_revc,timed_endpoints,68004

@@ -17,19 +17,22 @@ from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_cor
 its monitor corridor after the ECO of release 1.1, and `runs/rlu_slice_1300_route.png` and
 `runs/rlu_top_1300_route.png` show the 1.3 GHz grade's final layouts (runs F8 and G8).
 
-**Revision C (commit bbc187e) is not signed off yet.** It adds revision C of both speed grades, made by ECO on revision B's routed
+**Release 1.4 is commit a35a46e.** It adds revision C of both speed grades, made by ECO on revision B's routed
 databases, and revision C is the revision handed off. A reset of the core alone no longer clears the read word of a
 table access that it cuts, nor a finished MBIST run's done and fail map, and a start level left high after a
 finished run (with `tck` stopped) no longer makes a later core reset run MBIST again and erase the tables. IDCODE
 reads version 2 (32'h2524_C001). The design plan, section Revision C, describes the change and its ECOs, and the
-run record Revision C ECOs gives what each changed. `make signoff` now signs off revision C: its build lays out
-revision A's levels from RTL and makes revision B's and revision C's ECOs on them. In the working build, the 1.2
-GHz slice's whole sign-off run gave SIGNOFF PASS (run C1), and partial runs of the other three levels passed every
-check that they ran: rtl, equiv, frozen, electrical, slack, routing, power, bench and goals (C2 to C4). A first
-release run from a clean checkout at d667f25 failed frozen and goals at both slices, because its build never made
-revision B's final DEF that revision C's frozen table starts from; commit bbc187e builds it, and the rerun from a
-clean checkout had not finished when this was written (Open, below). That run's layouts of all four levels were byte
-for byte those of the working build. The hand-off set of revision C has not been built.
+run record Revision C ECOs gives what each changed. `make signoff` signs off revision C: its build lays out revision
+A's levels from RTL and makes revision B's and revision C's ECOs on them. From a clean checkout at a35a46e, `make
+signoff SIGNOFF_FLAGS=--release` and the same with `GRADE=1300` (runs C5 to C8; run record Release run of revision C)
+gave SIGNOFF PASS with `--release` at all four levels, passed the MBIST workload's power and IR drop at both tops,
+flat timing of the whole hierarchy, revision C's equivalence and abstract checks and every project check, and each
+ended `signoff: PASS, every level signed off and every check passed`. Its layouts equal the working build's byte for
+byte. `make handoff-constraints-revc check-models-revc doc-figures-revc handoff` then built both grades' hand-off
+sets, but the 1.3 GHz grade's model check failed: the top's model reads the hold check of `rst_n` falling in the
+two test modes up to 3.9 ps optimistic, over the bound of 3 ps (Open, below). Both tops' mutant checks passed at 29
+of 30 and left one survivor, a settle count that opens the ports two cycles early after a core reset, which
+revision C's tests did not catch (Open, below).
 
 **Release 1.3 is commit 30a150d.** It adds revision B of both speed grades, made by ECO on revision A's routed
 databases: a valid destination blackhole route is never overridden by a policy, and IDCODE reads version 1
@@ -125,21 +128,21 @@ Revision B, against the same targets and the budgets of its ECOs (runs B5 to B8,
 | SLVT share, whole block | at most 35% | 6.3% | 5.7% | `make check-slvt-top` |
 | Timing models against the layouts | at most 3 ps optimistic | at most 1.3 ps optimistic (slice `scan_out[4]`, func at FF) | at most 0.6 ps (slice `bist_fail_map[3]`, shift at SS) | `make check-models-revb` |
 
-Revision C in the working build, against the same targets and the budgets of its ECOs (runs C1 to C4, run record
-Revision C ECOs); C1 is a whole sign-off run, C2 to C4 are partial:
+Revision C, against the same targets and the budgets of its ECOs (runs C5 to C8, release 1.4, from a clean checkout
+at a35a46e):
 
 | Target | Specification or bound | 1.2 GHz | 1.3 GHz | Run |
 |---|---|---|---|---|
-| Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +65.2 ps setup, +14.6 ps hold; top +14.9 ps, +6.2 ps | slice +47.2 ps, +13.7 ps; top +15.9 ps, +8.4 ps | C1 to C4 |
-| Function of revision C | resets of one domain and IDCODE of the interface specification | 12 bench runs pass, `tableresets`, `mbiststopped` and `mbistresets` included; mutants 30/30 and 20/20, coverage 100%; gate simulation passes | 12 bench runs pass (top) | C1, C2, C4 |
-| Equivalence | the ECO's netlist equals revision C's RTL and differs from revision B's | slice: eqcheck EQUIVALENT, NOT-EQUIVALENT against revision B; top: `rtl` and `equiv` pass, and against revision B the check fails as it must | top: `rtl` and `equiv` pass | `make revc-equivalence`, C1 to C4 |
-| ECO budgets, slice | at most 100 added, 100 removed, 0 resized, 0 moved, 400 nets | 79, 35, 0, 0 | 42, 71, 0, 0 | C1, C3 |
-| ECO budgets, top | at most 350, 250, 0, 0, 900 | 257, 226, 0, 0 | 292, 221, 0, 0 | C2, C4 |
-| Power, slice / top (lookups) | at 1.25 x peak for IR | 41.50 mW / 252.34 mW | 45.15 mW / not measured with the slices | C1 to C4 |
-| Abstracts | equal to revision A's | slice byte for byte | slice byte for byte | `make revc-check-slice-abstract` |
-
-IR drop, flat timing, the MBIST workload, the top's DRC and LVS, the project's checks and the netlist simulations of
-revision C were not run in this session; they are steps of `make signoff`.
+| Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +65.2 ps setup, +14.6 ps hold; top +14.9 ps, +6.2 ps; flat timing +23.0 ps setup at SS, +6.2 ps hold at FF | slice +47.2 ps, +13.7 ps; top +15.9 ps, +8.4 ps; flat timing +24.6 ps, +3.6 ps | C5 to C8 |
+| Function of revision C | resets of one domain and IDCODE of the interface specification | 12 bench runs pass on the patched RTL, `tableresets`, `mbiststopped` and `mbistresets` included; 2.0000 lookups a cycle, latency 28, MBIST 2,669 cycles; coverage 100%; mutants slice 30/30 and 20/20, top 29/30 and 20/20 (one survivor, open) | the same RTL and bench; MBIST 2,657 cycles; the same mutants | C5 to C8 |
+| Equivalence | the ECO's netlist equals revision C's RTL and differs from revision B's | slice: eqcheck EQUIVALENT, and NOT-EQUIVALENT against revision B; top: sign-off's `rtl` and `equiv` pass, and against revision B the `rtl` check fails as it must | top: the same; the slice's eqcheck rule runs at 1.2 GHz only | `make revc-checks`, C5 to C8 |
+| ECO budgets, slice | at most 100 added, 100 removed, 0 resized, 0 moved, 400 nets rerouted | 79, 35, 0, 0, 240 | 42, 71, 0, 0, 222 | C5, C7 |
+| ECO budgets, top | at most 350, 250, 0, 0, 900 | 258, 226, 0, 0, 669 | 293, 221, 0, 0, 736 | C6, C8 |
+| Abstracts | equal to the previous revision's | slice equal to revision A's, top to revision B's, byte for byte | the same, and equal to the 1.2 GHz grade's | `make revc-checks` |
+| Static IR drop, slice / top (shares 0.6% and 1.8%) | at 1.25 x peak | 0.217% at 41.50 mW; top 1.593% at 252.34 mW, 1.592% in the MBIST workload (251.76 mW) | 0.331% at 45.15 mW; top 1.734% at 274.63 mW, 1.733% in the MBIST workload (273.97 mW) | C5 to C8 |
+| SLVT share, slice / whole block | at most 35% | 6.5% / 6.3% | 4.4% / 5.7% | `make check-slvt`, `check-slvt-top` in the release run |
+| Scan shift, MBIST on final netlists, chain balance | pass, within 2% | 8 and 48 chains shift (333 to 334, 499 to 500); MBIST clean and planted pass at both levels | the same | release run |
+| Timing models against the layouts | at most 3 ps optimistic | at most 1.8 ps (top `rst_n` early rise, shift at FF) | **3.9 ps, missed**: top `rst_n` early fall (hold) in shift and capture, 3.85 ps at SS and 3.65 ps at FF; every other arc within 3 ps | `make check-models-revc` in the release checkout |
 
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
@@ -182,11 +185,14 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- Revision C is not signed off. `make signoff` from a clean checkout at bbc187e was started and had not finished;
-  it is the next work. The whole runs of three levels (1.3 GHz slice, both tops), revision C's IR drop, MBIST
-  workload, flat timing, DRC and LVS at the tops, the project's checks, the netlist simulations, the timing model
-  check, the documents' tables (`make doc-figures-revc`) and the hand-off set remain to be run. The 1.3 GHz top's
-  power row in `runs/signoff.csv` holds revision B's figure until that run records its own.
+- The 1.3 GHz top's timing model of revision C misses the specification's bound of 3 ps: it reads the hold check of
+  `rst_n` falling in shift and capture 3.85 ps optimistic at SS and 3.65 ps at FF (172.6 and 84.5 ps of slack in the
+  layout). `make GRADE=1300 check-models-revc` fails on these four of 24,816 arcs, and the hand-off set was built
+  after it. Revision B's model of the same top was within 0.6 ps; which paths set the arc, and why model and layout
+  differ on it, was not looked into. The integration notes tell the integrator to allow the 4 ps.
+- Both tops' mutant checks leave mutant 24 alive: the sequencer's settle count reset to 2, which opens the ports 4
+  rather than 6 cycles after a core reset. Revision C's reset tests check only that the ports open within 8 cycles,
+  so no test catches it yet.
 - Revisions A and B were not signed off again in release 1.4. Their figures are release 1.3's (runs S28, T36, E5,
   F9, G9 and B5 to B8), and `make signoff-revision` and `make signoff-revb` still run them. The build of release
   1.4's run rebuilt their layouts as the start of revision C's ECOs.
