@@ -244,16 +244,18 @@ Test               What it does and checks
                    it, then reads it again once for every half cycle of ``clk`` from the rise of ``csr_req`` until six
                    half cycles past that read's ``csr_ack``, with ``rst_n`` asserted alone at that point for 16 to 24
                    cycles. Every read must end with ``csr_err`` 0 and the written word, the ports must open within 8
-                   cycles of each release, and lookups after each sweep must give the model's results.
+                   cycles of each release but not within 5 (the reset synchronizer's two flip-flops and the core's three
+                   settle cycles), and lookups after each sweep must give the model's results.
 ``mbiststopped``   Starts MBIST and parks ``tck`` low in Run-Test/Idle, so the start level stays high. After the run
                    it loads the tables and checks lookups, then asserts ``rst_n`` alone in mid-traffic. The ports must
-                   open within 8 cycles of the release with STATUS still showing done, and the lookups after it must
-                   give the loaded routes. Once ``tck`` runs again, MBIST_STATUS must show the run's done and the
-                   start level must fall.
+                   open within 8 cycles of the release but not within 5, with STATUS still showing done, and the
+                   lookups after it must give the loaded routes. Once ``tck`` runs again, MBIST_STATUS must show the
+                   run's done and the start level must fall.
 ``mbistresets``    Runs MBIST with the SRAM models' planted stuck cells (``+sram_faults``) and ``tck`` running, and
                    asserts ``rst_n`` alone for 16 to 23 cycles at 0, 5, 10, 15, 20, 30, 45 and 60 ns after the edge at
                    which the ports reopen, one run for each spacing. The ports must open within 8 cycles of each
-                   release, and MBIST_STATUS, once its done reads 1, must show started, done and the planted fail map.
+                   release but not within 5, and MBIST_STATUS, once its done reads 1, must show started, done and the
+                   planted fail map.
 =================  ====================================================================================================
 
 On revision B's RTL all three tests fail: ``tableresets`` returns zeros with ``csr_err`` 0 for the reads whose

@@ -9,10 +9,21 @@
  
    // Clocks and resets
    real  period_ns = 0.833;
-@@ -2813,9 +2813,288 @@
+@@ -2813,9 +2813,299 @@
      note($sformatf("%0d directed lookups gave the specified result", stated_results + other_results));
    endtask
  
++  // Wait for both ports to open after a release of rst_n outside test mode, and check that they stayed closed for
++  // the two flip-flops of the core reset synchronizer and the core's three settle cycles, as well as that they open
++  // within 8 cycles
++  localparam int RESET_CLOSED_MIN = 5;
++  task automatic ports_open_after_reset(longint release_edge, string what, output int edges);
++    ports_open_edges(release_edge, what, edges);
++    if (edges < RESET_CLOSED_MIN)
++      fail($sformatf("request ports open %0d cycles after rst_n rose %s, before the reset synchronizer and the core's 3 settle cycles (at least %0d)",
++                     edges, what, RESET_CLOSED_MIN));
++  endtask
++
 +  // Time from the rise of csr_req to the rise of csr_ack for a table read with no reset
 +  task automatic timed_read(int slice, int memory, int row, output real taken);
 +    real raised = 0;
@@ -62,7 +73,7 @@
 +          #0.05;
 +          rst_n = 1'b1;
 +          release_edge = cycle;
-+          ports_open_edges(release_edge, "under a table read", edges);
++          ports_open_after_reset(release_edge, "under a table read", edges);
 +        end
 +      join
 +      if (csr_ack_edge > assert_edge && csr_ack_edge <= release_edge) answered_in_reset++;
@@ -179,7 +190,7 @@
 +    wait_cycles(50);
 +    core_reset_pulse(0, 28, release_edge);
 +    closed_until = -1;
-+    ports_open_edges(release_edge, "with a finished run's start level high", edges);
++    ports_open_after_reset(release_edge, "with a finished run's start level high", edges);
 +    if (req_ready === 2'b11) note($sformatf("ports open %0d cycles after the release", edges));
 +
 +    // Let STATUS follow the core
@@ -252,7 +263,7 @@
 +    #0.05;
 +    rst_n = 1'b1;
 +    release_edge = cycle;
-+    ports_open_edges(release_edge, $sformatf("(rst_n from %0.1f ns after MBIST done)", spacing), edges);
++    ports_open_after_reset(release_edge, $sformatf("(rst_n from %0.1f ns after MBIST done)", spacing), edges);
 +    reopened = (req_ready === 2'b11) ? $sformatf("%0d cycles", edges) : "later than 8 cycles";
 +    wait_ports_open(4000, "after rst_n following MBIST done");
 +
@@ -300,7 +311,7 @@
      string names [4] = '{"lookup_counts.hex", "lookup_writes.hex", "lookup_requests.hex", "lookup_expected.hex"};
      int writes;
      int requests;
-@@ -2937,6 +3216,28 @@
+@@ -2937,6 +3227,28 @@
        "vectors": test_vectors();
        "tableslot": test_tableslot();
        "override": test_override();
