@@ -125,7 +125,7 @@ Both tops' ``mutants`` check passed at 29 of 30 (bound 85%) and left one survivo
 
 The mutant starts the sequencer's settle count at 2, so after a core reset the ports open two cycles early (4 cycles
 after the release instead of 6). Revision C's tests checked only that the ports open within 8 cycles, so nothing
-caught it. It is listed as open.
+caught it. Commit 8821012 adds the missing check (below).
 
 Hand-off
 --------
@@ -144,3 +144,23 @@ and in capture at SS (172.6 ps of slack in the layout, 176.5 ps in the model) an
 88.1 ps). Every other arc of both levels in that grade was within 3 ps (``build/ports_1300_revc/model_check.tsv``). Revision B's model of the same top was at most 0.6 ps optimistic. Revision C's ECO
 changed logic that ``rst_n`` reaches in the core (the sequencer's done and start synchronizer), but which paths set
 this arc, and why the model and the layout differ on it, was not looked into. The miss is listed as open.
+
+The surviving mutant and the run of commit 8821012
+--------------------------------------------------
+
+Commit 8821012 makes revision C's three reset tests require the ports to stay closed for at least 5 cycles after a
+core reset (the reset synchronizer's two flip-flops and the core's three settle cycles), as well as to open within 8.
+In Verilator on the top's bench, ``+test=resets,tableresets``, ``+test=tap,mbiststopped`` and ``+test=mbistresets
++sram_faults`` passed on revision C's RTL, where the ports open after 6 cycles, and all three failed with mutant 24
+planted by hand, where they open after 4. The commit changes only ``eco/revc/tb.patch`` and the test specification.
+
+The checkout of runs C5 to C8 was then moved to 8821012 and ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_TOP_JOBS=6`` and the same with ``GRADE=1300`` ran again side by side, from 16:04 to 18:07, with the
+build folder of C5 to C8. The build step found every layout up to date and applied the patches again, so the
+testbench was 8821012's, and the four levels were signed off again in full (runs C9 to C12, excerpts
+``rlu_*_revc_signoff_run_C9.txt`` to ``C12``). Both grades ended
+``signoff: PASS, every level signed off and every check passed``. The recorded figures of C9 to C12 equal those of C5
+to C8, and both tops' mutant checks now catch 30 of 30; mutant 24 is caught by ``+test=tap,mbiststopped``. This run
+is not from an empty build folder; its layouts and views are those that C5 to C8 built from one.
+
+The hand-off sets and the documents' tables were built after C5 to C8 and were not built again after C9 to C12.

@@ -180,7 +180,9 @@ Each row is a sign-off run of a revision C level, the ECO's layout on revision B
 is a whole run and C2 to C4 are partial runs in the working build with ``--record`` (the checks that give recorded
 figures, with ``rtl``, ``equiv``, ``frozen``, ``electrical`` and ``goals``), made on the ECOs of commit 2f4fc1b. C4
 read a partial run of the 1.3 GHz slice, so its power left out the slices. C5 to C8 are release 1.4's runs from a
-clean checkout (run record Release run of revision C), whose layouts equal those of C1 to C4 byte for byte. Overflow
+clean checkout (run record Release run of revision C), whose layouts equal those of C1 to C4 byte for byte. C9 to
+C12 are the same sign-off of commit 8821012, whose tests also check the ports' settle after a core reset, in that
+checkout and build folder. Overflow
 is that of the ECO's incremental global routing.
 
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
@@ -194,4 +196,8 @@ C5      a35a46e   release 1.4, PASS     +65.2         0          +14.6      0   
 C6      a35a46e   release 1.4, PASS     +14.9         0          +6.2       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_revc_signoff_release_1.4.txt
 C7      a35a46e   release 1.4, PASS     +47.2         0          +13.7      0         0      154.2 x 115.6         release_1.4.rst, rlu_slice_1300_revc_signoff_release_1.4.txt
 C8      a35a46e   release 1.4, PASS     +15.9         0          +8.4       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_1300_revc_signoff_release_1.4.txt
+C9      8821012   release 1.4, PASS     +65.2         0          +14.6      0         0      154.2 x 115.6         release_1.4.rst, rlu_slice_revc_signoff_run_C9.txt
+C10     8821012   release 1.4, PASS     +14.9         0          +6.2       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_revc_signoff_run_C10.txt
+C11     8821012   release 1.4, PASS     +47.2         0          +13.7      0         0      154.2 x 115.6         release_1.4.rst, rlu_slice_1300_revc_signoff_run_C11.txt
+C12     8821012   release 1.4, PASS     +15.9         0          +8.4       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_1300_revc_signoff_run_C12.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

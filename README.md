@@ -17,7 +17,7 @@ from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_cor
 its monitor corridor after the ECO of release 1.1, and `runs/rlu_slice_1300_route.png` and
 `runs/rlu_top_1300_route.png` show the 1.3 GHz grade's final layouts (runs F8 and G8).
 
-**Release 1.4 is commit a35a46e.** It adds revision C of both speed grades, made by ECO on revision B's routed
+**Release 1.4 is commit 8821012.** It adds revision C of both speed grades, made by ECO on revision B's routed
 databases, and revision C is the revision handed off. A reset of the core alone no longer clears the read word of a
 table access that it cuts, nor a finished MBIST run's done and fail map, and a start level left high after a
 finished run (with `tck` stopped) no longer makes a later core reset run MBIST again and erase the tables. IDCODE
@@ -31,8 +31,10 @@ ended `signoff: PASS, every level signed off and every check passed`. Its layout
 byte. `make handoff-constraints-revc check-models-revc doc-figures-revc handoff` then built both grades' hand-off
 sets, but the 1.3 GHz grade's model check failed: the top's model reads the hold check of `rst_n` falling in the
 two test modes up to 3.9 ps optimistic, over the bound of 3 ps (Open, below). Both tops' mutant checks passed at 29
-of 30 and left one survivor, a settle count that opens the ports two cycles early after a core reset, which
-revision C's tests did not catch (Open, below).
+of 30 and left one survivor, a settle count that opens the ports two cycles early after a core reset. Commit 8821012
+makes the reset tests check that settle, and the same `make signoff SIGNOFF_FLAGS=--release` of both grades, in that
+checkout moved to 8821012 with its build folder (runs C9 to C12), passed every level and check again with the same
+figures and every mutant caught. The hand-off sets and the documents' tables are those built after C5 to C8.
 
 **Release 1.3 is commit 30a150d.** It adds revision B of both speed grades, made by ECO on revision A's routed
 databases: a valid destination blackhole route is never overridden by a policy, and IDCODE reads version 1
@@ -129,12 +131,12 @@ Revision B, against the same targets and the budgets of its ECOs (runs B5 to B8,
 | Timing models against the layouts | at most 3 ps optimistic | at most 1.3 ps optimistic (slice `scan_out[4]`, func at FF) | at most 0.6 ps (slice `bist_fail_map[3]`, shift at SS) | `make check-models-revb` |
 
 Revision C, against the same targets and the budgets of its ECOs (runs C5 to C8, release 1.4, from a clean checkout
-at a35a46e):
+at a35a46e, and runs C9 to C12 at 8821012, which gave the same figures):
 
 | Target | Specification or bound | 1.2 GHz | 1.3 GHz | Run |
 |---|---|---|---|---|
 | Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +65.2 ps setup, +14.6 ps hold; top +14.9 ps, +6.2 ps; flat timing +23.0 ps setup at SS, +6.2 ps hold at FF | slice +47.2 ps, +13.7 ps; top +15.9 ps, +8.4 ps; flat timing +24.6 ps, +3.6 ps | C5 to C8 |
-| Function of revision C | resets of one domain and IDCODE of the interface specification | 12 bench runs pass on the patched RTL, `tableresets`, `mbiststopped` and `mbistresets` included; 2.0000 lookups a cycle, latency 28, MBIST 2,669 cycles; coverage 100%; mutants slice 30/30 and 20/20, top 29/30 and 20/20 (one survivor, open) | the same RTL and bench; MBIST 2,657 cycles; the same mutants | C5 to C8 |
+| Function of revision C | resets of one domain and IDCODE of the interface specification | 12 bench runs pass on the patched RTL, `tableresets`, `mbiststopped` and `mbistresets` included; 2.0000 lookups a cycle, latency 28, MBIST 2,669 cycles; coverage 100%; mutants 30/30 and 20/20 at both levels (top 29/30 in C6 before the settle check of 8821012) | the same RTL and bench; MBIST 2,657 cycles; the same mutants | C5 to C12 |
 | Equivalence | the ECO's netlist equals revision C's RTL and differs from revision B's | slice: eqcheck EQUIVALENT, and NOT-EQUIVALENT against revision B; top: sign-off's `rtl` and `equiv` pass, and against revision B the `rtl` check fails as it must | top: the same; the slice's eqcheck rule runs at 1.2 GHz only | `make revc-checks`, C5 to C8 |
 | ECO budgets, slice | at most 100 added, 100 removed, 0 resized, 0 moved, 400 nets rerouted | 79, 35, 0, 0, 240 | 42, 71, 0, 0, 222 | C5, C7 |
 | ECO budgets, top | at most 350, 250, 0, 0, 900 | 258, 226, 0, 0, 669 | 293, 221, 0, 0, 736 | C6, C8 |
@@ -190,9 +192,8 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
   layout). `make GRADE=1300 check-models-revc` fails on these four of 24,816 arcs, and the hand-off set was built
   after it. Revision B's model of the same top was within 0.6 ps; which paths set the arc, and why model and layout
   differ on it, was not looked into. The integration notes tell the integrator to allow the 4 ps.
-- Both tops' mutant checks leave mutant 24 alive: the sequencer's settle count reset to 2, which opens the ports 4
-  rather than 6 cycles after a core reset. Revision C's reset tests check only that the ports open within 8 cycles,
-  so no test catches it yet.
+- Release 1.4's last sign-off runs (C9 to C12, commit 8821012) ran in the checkout of the clean runs C5 to C8 with
+  its build folder, after a change to the testbench alone; no run of 8821012 started from an empty build folder.
 - Revisions A and B were not signed off again in release 1.4. Their figures are release 1.3's (runs S28, T36, E5,
   F9, G9 and B5 to B8), and `make signoff-revision` and `make signoff-revb` still run them. The build of release
   1.4's run rebuilt their layouts as the start of revision C's ECOs.
