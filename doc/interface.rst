@@ -433,8 +433,8 @@ No port accepts a transfer while the logic behind it is in reset. Each reset can
        normally. A ``csr_req`` that stays high through the reset counts as raised in the first cycle after it.
    * - ``trst_n``
      - The TAP state goes to Test-Logic-Reset, IR to IDCODE, and the MBIST start level, started and done are
-       cleared. Test mode falls. The core's start synchronizer is cleared at once too, so the core's done falls
-       within 3 cycles of ``clk`` if it was set. The core, the register port and a run of MBIST go on. A run that was
+       cleared. Test mode falls. The core's start synchronizer follows the cleared level within two cycles of
+       ``clk``, so the core's done falls within 3 cycles of ``clk`` if it was set. The core, the register port and a run of MBIST go on. A run that was
        going still completes and reopens the ports, and its done is not reported. A start given before that run
        completes is served by it, and MBIST_STATUS then reports that run's done and fail map.
    * - all three
