@@ -367,6 +367,9 @@ An MBIST_START with 1 sets a start level in the ``tck`` domain. The level stays 
 done through the synchronizer, and then falls. The core starts a run when it sees the level high while no run is
 going and its done is low. It sets done when the run finishes and clears it only when it sees the level low, which
 it also sees while the core is in reset. A start given while the level is still high does not start a second run.
+The TAP's sight of done wins over a start in the same ``tck`` cycle, so the level falls and MBIST_STATUS reports the
+run that has ended. In revisions A and B such a start can instead hold the level high until ``trst_n``, so that
+MBIST_STATUS never reads done. A start given once the level has fallen runs March C- again.
 With ``tck`` stopped after the start, the level stays high and the core holds done, so later core resets reopen the
 ports without a new run and the tables keep their contents.
 

@@ -851,6 +851,11 @@ may be asserted alone at any time (interface specification, section Resets of on
   TAP has seen done, and the core forgot on its reset that it had finished the run for that level, so it ran March
   C- again.
 
+It also mends a fault of the TAP that involves no reset. A second MBIST_START whose Update-DR met the TAP's sight of
+the core's done could clear the seen flag or keep the start level up, so the level never fell. MBIST_STATUS then
+never read done, and no later start ran March C- until ``trst_n``. A start given while the level is high is legal
+input, and the interface specification gives its outcome (section MBIST).
+
 Revision C is made by ECO on revision B's final databases of both speed grades, as revision B was made on revision
 A's. IDCODE reads version 2 (32'h2524_C001). Revision A's and revision B's RTL, testbench, scripts and constraints
 stay as they are, so make still rebuilds their databases, which are the start of revision C's ECOs.
@@ -858,8 +863,9 @@ stay as they are, so make still rebuilds their databases, which are the start of
 Changed logic
 ~~~~~~~~~~~~~
 
-The mend keeps every state that a handshake or level of another domain relies on out of the reset of the domain
-that holds it, and nothing else:
+The mend of the resets keeps every state that a handshake or level of another domain relies on out of the reset of
+the domain that holds it, and nothing else. The TAP's mend changes the priority of its start level and status
+flip-flops:
 
 ========================================  ==========================================  ==============================
 State                                     Revision B                                  Revision C
@@ -871,6 +877,8 @@ MBIST start synchronizer                  cleared by ``rst_n``                  
 MBIST done (``u_mbist_seq``)              cleared by ``rst_n``                        cleared when the synchronized
                                                                                       level is low, in reset too
 fail flag of each collar                  cleared by the slice reset and at a start   cleared at a start only
+MBIST start level and status (``u_tap``)  a start in Update-DR wins over the sight     the sight of done wins
+                                          of done
 ========================================  ==========================================  ==============================
 
 After a core reset the sequencer's three settle cycles end in one of three ways: the level high with done set opens
@@ -893,6 +901,12 @@ the core reset no longer clears the synchronizer, done falls in reset whenever t
 cleared by ``trst_n`` directly, because that clear comes at any point of a ``clk`` cycle and could split the
 sequencer's state and done across one edge (design review, row 54). The fail flags have no defined value
 until the first run starts, which the TAP never shows, because it takes the map only once it has seen done.
+
+In the TAP, the start level falls on the falling edge of ``tck`` after done is seen even when Update-DR holds a
+start, and the rising edge that sees done sets the seen flag even when it leaves Update-DR. The status flip-flops
+take a start only at the rising edge that leaves Update-DR, half a cycle after the level's flip-flop took it, so they
+clear the seen flag and set started only when the level is high. A start that came as the level fell then leaves
+the status showing the run that has just ended, and one given later, with the level low, starts a run of its own.
 
 How the ECO is made
 ~~~~~~~~~~~~~~~~~~~
@@ -923,7 +937,8 @@ The changed cones are small and lie off the critical classes of the timing table
 flag is one gate on the compare that the collar already holds, on a path from the macro output through the
 compare, the same class as the collar's released path. At the top, each bit of the read word becomes one AO32 cell
 that reloads it from the answer, on the read-back path from the slices, and the sequencer's next-state logic changes
-by a few gates behind its synchronized start. The ECO's repair sizes these cells with the flow's margins, as in
+by a few gates behind its synchronized start. The TAP's start level, started and seen flags change by a few gates
+on ``tck`` paths, which have at least half of its 20 ns period. The ECO's repair sizes these cells with the flow's margins, as in
 revision B, and its sign-off times them. Hold at FF is covered in the same way, and every path into the changed
 endpoints starts at a register or a macro output. The moved clear pins are tied and carry no timing.
 
@@ -938,7 +953,7 @@ mean of the cells that it meets on nets of at most 16 pins, and repairs with a f
 hand, because repair sees placement's wire estimates and not the routes. Any released cell that repair moves is put
 back, and the ECO stops if one is left changed.
 
-Scan is not changed. The changed endpoints are the data pins of released scan flip-flops and two clear pins of
+Scan is not changed. The changed endpoints are the data pins of released flip-flops and two clear pins of
 synchronizer flip-flops, so the chains, their order and their lengths stay as in revision B.
 
 ECO budgets
@@ -949,14 +964,14 @@ The query of the changed cones, run on revision B's final netlists before any la
 ======================  =================  =================  =================  =================
 Figure                  Slice, 1.2 GHz     Slice, 1.3 GHz     Top, 1.2 GHz       Top, 1.3 GHz
 ======================  =================  =================  =================  =================
-changed endpoints       20                 20                 78                 78
-gates copied in         33                 41                 156                171
-gates swept             35                 71                 226                221
-nets whose pins change  150                205                533                580
+changed endpoints       20                 20                 81                 81
+gates copied in         33                 41                 171                181
+gates swept             35                 71                 231                226
+nets whose pins change  150                205                558                601
 ======================  =================  =================  =================  =================
 
-At the top the swept gates are mostly the read word's released logic, the repair buffers in front of it and the
-sequencer's next-state logic, which is copied whole. Each revision C configuration bounds its ECO by these figures
+At the top the swept gates are mostly the read word's released logic, the repair buffers in front of it, the
+sequencer's next-state logic, which is copied whole, and a few gates of the TAP. Each revision C configuration bounds its ECO by these figures
 with room for the buffers that repair adds. At the top repair buffers the read word's 64 new gates, their shared load
 enable and the sequencer's copied logic with up to about 160 cells, as the flow's repair had buffered the released
 gates that they replace, so the top's bound on added cells is 350.

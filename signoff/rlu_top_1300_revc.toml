@@ -27,7 +27,8 @@ except = [
   "_23677_", "_23678_", "_23679_", "_23680_", "_23684_", "_23688_", "_30364_", "_33810_", "_33811_", "_33812_",
   "_33813_", "_33814_", "_33816_", "_33817_", "_33818_", "_33819_", "_33820_", "_33822_", "_33823_", "_33824_",
   "_33826_", "_33827_", "_33828_", "_33829_", "_33831_", "_33832_", "_33833_", "_33834_", "_34016_", "_34017_",
-  "_34018_", "_34316_", "_34317_", "_34318_", "_34330_", "_34355_", "_34465_", "_34466_", "_34467_", "load_slew6730",
+  "_34018_", "_34316_", "_34317_", "_34318_", "_34330_", "_34355_", "_34462_", "_34465_", "_34466_", "_34467_", "_34469_", "_34470_", "_34471_", "_34472_",
+  "load_slew6730",
   "load_slew6921", "load_slew6938", "load_slew6939", "load_slew6940", "load_slew6942", "load_slew6943", "load_slew6944", "load_slew6945", "load_slew6969", "load_slew6970",
   "load_slew6971", "load_slew7159", "rebuffer1350", "rebuffer1387", "rebuffer1607", "rebuffer1608", "rebuffer1648", "rebuffer1657", "rebuffer1919", "rebuffer1933",
   "rebuffer2121", "rebuffer2140", "rebuffer2141", "rebuffer2182", "rebuffer2183", "rebuffer2192", "rebuffer2193", "rebuffer2961", "rebuffer3435", "rebuffer3436",

@@ -26,7 +26,9 @@ except = [
   "_23535_", "_23539_", "_23543_", "_23547_", "_23551_", "_33685_", "_33686_", "_33687_", "_33688_", "_33689_",
   "_33690_", "_33691_", "_33692_", "_33694_", "_33695_", "_33696_", "_33697_", "_33699_", "_33700_", "_33701_",
   "_33703_", "_33704_", "_33705_", "_33706_", "_33707_", "_33708_", "_33709_", "_33901_", "_33902_", "_33903_",
-  "_34189_", "_34190_", "_34191_", "_34192_", "_34204_", "_34231_", "_34357_", "_34358_", "rebuffer2954", "rebuffer3547",
+  "_34189_", "_34190_", "_34191_", "_34192_", "_34204_", "_34231_", "_34354_", "_34357_", "_34358_", "_34360_", "_34361_", "_34362_",
+  "_34363_",
+  "rebuffer2954", "rebuffer3547",
   "rebuffer3548", "rebuffer3570", "rebuffer4959", "rebuffer4994", "rebuffer4996", "rebuffer4997", "rebuffer4999", "rebuffer5012", "rebuffer5013", "rebuffer5048",
   "rebuffer5363", "rebuffer5364", "rebuffer5572", "rebuffer5574", "rebuffer5575", "rebuffer5578", "rebuffer5579", "rebuffer5580", "rebuffer5581", "rebuffer5582",
   "rebuffer5583", "rebuffer5584", "rebuffer5585", "rebuffer5586", "rebuffer5587", "rebuffer5588", "rebuffer5589", "rebuffer5596", "rebuffer5597", "rebuffer5598",

@@ -66,7 +66,7 @@ REVC_TOP_VIEWS := $(REVC_TOP_WORK)/views
 # start synchronizer's clear pins leave the core reset's net for a tie-high net, since its new mapping has no clear.
 REVC_SLICE_ALLOW := *.u_collar.bist_fail*/D
 REVC_TOP_ALLOW := u_table_ctrl_core.table_rdata*/D u_mbist_seq.*/D u_mbist_seq.u_start_sync.*/RESETN \
-  u_tap.data_shift?28?/D u_tap.data_shift?29?/D
+  u_tap.data_shift?28?/D u_tap.data_shift?29?/D u_tap.mbist_start/D u_tap.started/D u_tap.done_seen/D
 REVC_TOP_MOVE := u_mbist_seq.u_start_sync.*/RESETN
 # The sequencer's cones are copied gate for gate. Its next state reads wide conditions of the spine (every queue empty,
 # no operation valid) that the vectors seldom meet, so a released net that matches a new one on every vector can still
@@ -74,7 +74,8 @@ REVC_TOP_MOVE := u_mbist_seq.u_start_sync.*/RESETN
 REVC_TOP_EXACT := u_mbist_seq.*/D
 REVC_IGNORE := port/scan_out*
 REVC_SLICE_PINS := *.u_collar.bist_fail*/D
-REVC_TOP_PINS := u_table_ctrl_core.table_rdata*/D u_mbist_seq.*/D u_tap.data_shift?28?*/D u_tap.data_shift?29?*/D
+REVC_TOP_PINS := u_table_ctrl_core.table_rdata*/D u_mbist_seq.*/D u_tap.data_shift?28?*/D u_tap.data_shift?29?*/D \
+  u_tap.mbist_start*/D u_tap.started*/D u_tap.done_seen*/D
 
 # Settings of the level's own layout: routing layers and the repair margins in ps
 REVC_SLICE_LAYERS := M2-M6 M4-M6

@@ -121,3 +121,49 @@
    assign busy = state == ACCESS;
  
  endmodule
+--- a/rtl/rlu_tap.sv
++++ b/rtl/rlu_tap.sv
+@@ -126,18 +126,24 @@
+   assign done_rise = done_sync & ~done_previous;
+ 
+   // Set the start level on the falling edge in Update-DR, and drop it on the
+-  // falling edge after the core's done has been seen
++  // falling edge after the core's done has been seen. The sight of done wins
++  // over a start in the same cycle: that start comes while the level is still
++  // high, so it starts no second run.
+   always_ff @(negedge tck or negedge trst_n) begin
+     if (!trst_n) begin
+       mbist_start <= 1'b0;
++    end else if (mbist_start && done_seen) begin
++      mbist_start <= 1'b0;
+     end else if (start_update) begin
+       mbist_start <= 1'b1;
+-    end else if (done_seen) begin
+-      mbist_start <= 1'b0;
+     end
+   end
+ 
+-  // Note the start and the core's done for the status register
++  // Note the start and the core's done for the status register. The rising
++  // edge that leaves Update-DR comes after the falling edge at which the start
++  // set the level, so a start that the level took finds it high, and one that
++  // came as the level fell finds it low and leaves the status as it is. The
++  // sight of done wins over a start at the same edge, so no start hides it.
+   always_ff @(posedge tck or negedge trst_n) begin
+     if (!trst_n) begin
+       started <= 1'b0;
+@@ -145,11 +151,11 @@
+       done_previous <= 1'b0;
+     end else begin
+       done_previous <= done_sync;
+-      if (start_update) begin
++      if (mbist_start && done_rise) begin
++        done_seen <= 1'b1;
++      end else if (start_update && mbist_start) begin
+         started <= 1'b1;
+         done_seen <= 1'b0;
+-      end else if (mbist_start && done_rise) begin
+-        done_seen <= 1'b1;
+       end
+     end
+   end
