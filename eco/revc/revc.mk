@@ -83,8 +83,13 @@ REVC_TOP_LAYERS := M2-M7 M4-M7
 REVC_SLICE_MARGINS := 30 17
 REVC_TOP_MARGINS := 0 10
 # The top's copied gates reach across the spine, so they are spread towards the gates that they feed, and repair
-# leaves a fifth of the slew and load limits for what routing adds
-REVC_TOP_ECO_SETTINGS := ECO_SPREAD=3 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+# leaves a fifth of the slew and load limits for what routing adds. Repair then runs once more on the routed wires,
+# whose slew on long ECO nets the estimates missed. At 1.2 GHz spreading zigzagged the read word's load enable across
+# the spine, 5 ps short of setup after routing, so there the new gates of each failing path are first laid on the line
+# between its released ends. At 1.3 GHz spreading met setup, and laying the paths straight cost 190 more repair cells
+# and 40 ps.
+REVC_TOP_ECO_SETTINGS := ECO_SPREAD=3 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ROUTED_REPAIR=1 \
+  $(if $(filter 1300,$(GRADE)),,ECO_STRAIGHTEN=1)
 
 .PHONY: revc-synth revc-slice revc-top revc-build revc-check-slice-abstract revc-paths revc-pictures
 
