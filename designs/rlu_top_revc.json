@@ -86,7 +86,7 @@
       "+test=tables",
       "+test=resets,tableresets",
       "+test=mbist",
-      "+test=tap,mbiststopped",
+      "+test=tap,mbiststopped,mbiststart2",
       "+test=errors",
       "+test=hotslice",
       "+test=onequeue,twoslices",

@@ -447,10 +447,12 @@ plan describes the design as changed.
      - Removed with row 54: no path from ``trst_n`` reaches a ``clk`` flip-flop's clear.
      - ``slack`` of the revision C tops
    * - 56
-     - A second MBIST_START while the level is still high can meet the TAP's own sight of done on one ``tck`` edge:
-       the start wins and clears the seen flag, and the level then never falls, so MBIST_STATUS never reads done until
-       ``trst_n``. This is in revisions A and B too, and it does not involve a reset.
-     - minor
-     - Not changed in revision C, which mends only resets of one domain. The MBIST procedure of the test
-       specification reads MBIST_STATUS until done is 1 before any further start, which avoids it. Listed as open.
-     - none
+     - A second MBIST_START while the level is still high can meet the TAP's own sight of done on one ``tck`` edge.
+       In revisions A and B the start wins there and clears the seen flag, or keeps the level up for one more edge,
+       and the level then never falls, so MBIST_STATUS never reads done and no later start runs until ``trst_n``.
+       It does not involve a reset.
+     - major
+     - The sight of done wins over a start in the start level's flip-flop and in the seen flag's, and the status
+       flip-flops take a start only while the level is high, so a start that comes as the level falls leaves the
+       status of the run that has ended (design plan, section Revision C).
+     - ``+test=mbiststart2`` in ``+test=tap,mbiststopped,mbiststart2``, ``rtl`` and ``equiv`` of the revision C tops

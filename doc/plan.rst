@@ -953,6 +953,18 @@ mean of the cells that it meets on nets of at most 16 pins, and repairs with a f
 hand, because repair sees placement's wire estimates and not the routes. Any released cell that repair moves is put
 back, and the ECO stops if one is left changed.
 
+Moving to the mean can still leave a chain of gates zigzagging when each gate has far side inputs. At 1.2 GHz the read
+word's load enable ran from the slices' valid at x 199 um to a gate at 302 um and back to the read word near 150 um,
+which no repair of sizes and buffers won back. The 1.2 GHz top's ECO therefore lays the new gates of every path that
+fails before repair on the straight line between the released pins at its ends, worst path first, and leaves each
+gate where the first such path puts it. At 1.3 GHz the spread placement met setup, and laying the paths straight
+there cost more repair cells and slack, so that grade keeps the spread placement.
+
+After routing, both tops' ECOs extract the new wires and repair the new cells once more, with the same margins and
+with test mode free for slew and load. The sequencer's copy of the reset bypass takes test mode, which the timing
+repair holds off, so its inputs are constant there and their slew would go unrepaired. Cells that this round adds,
+moves or resizes have their nets routed again.
+
 Scan is not changed. The changed endpoints are the data pins of released flip-flops and two clear pins of
 synchronizer flip-flops, so the chains, their order and their lengths stay as in revision B.
 

@@ -230,11 +230,13 @@ Revision C's testbench
 ----------------------
 
 Revision C's testbench is revision B's with a second patch (``eco/revc/tb.patch``) that ``make revc-source`` applies
-after revision B's, in a copy in ``build/revc/source``. Every IDCODE check compares with 32'h2524_C001. Three tests
-are added, each for a reset of one domain that cuts a handshake or a level, and to stay within twelve runs each runs
-in turn with an older test of its kind in one run (``+test=resets,tableresets`` and ``+test=tap,mbiststopped``, and in
-the slice's runs ``+test=mbist,mbistresets``). The top's runs keep ``+test=mbist`` alone, since its MBIST workload is
-that run, and join ``+test=latency,backpressure`` to make room for ``+test=mbistresets``.
+after revision B's, in a copy in ``build/revc/source``. Every IDCODE check compares with 32'h2524_C001. Four tests
+are added. Three are for a reset of one domain that cuts a handshake or a level, and ``mbiststart2`` is for a second
+MBIST start that meets the end of a run. To stay within twelve runs each runs in turn with older tests of its kind in
+one run (``+test=resets,tableresets`` and ``+test=tap,mbiststopped``, which is ``+test=tap,mbiststopped,mbiststart2``
+in the tops' runs, and in the slice's runs ``+test=mbist,mbistresets``). The top's runs keep ``+test=mbist`` alone,
+since its MBIST workload is that run, and join ``+test=latency,backpressure`` to make room for
+``+test=mbistresets``.
 
 =================  ====================================================================================================
 Test               What it does and checks
@@ -256,12 +258,29 @@ Test               What it does and checks
                    which the ports reopen, one run for each spacing. The ports must open within 8 cycles of each
                    release but not within 5, and MBIST_STATUS, once its done reads 1, must show started, done and the
                    planted fail map.
+``mbiststart2``    Starts MBIST and, with MBIST_START still loaded, shifts a 1 in a second scan that waits in Pause-DR
+                   and enters Update-DR a set number of ``tck`` rising edges after the one at which the ports reopen,
+                   from 1 edge before it to 6 after, one run for each edge. The edge is timed by a first run and
+                   measured again in every run, and an edge that a slip of the crossing skipped is run again. A start
+                   that comes before the TAP has taken the run's done must be served by that run, and a later one must
+                   get a run of its own. Either way STATUS must read 1 within 10 ``tck`` cycles of the later of the
+                   reopening and Update-DR, MBIST_STATUS must show started and done (and the planted fail map with
+                   ``+sram_faults``), and the next start must run March C- again. Every edge must be covered, with at
+                   least two starts served and one with a run of its own, and no start may be served after one that
+                   got its own run.
 =================  ====================================================================================================
 
-On revision B's RTL all three tests fail: ``tableresets`` returns zeros with ``csr_err`` 0 for the reads whose
+On revision B's RTL the three reset tests fail: ``tableresets`` returns zeros with ``csr_err`` 0 for the reads whose
 acknowledge the reset cut (47 to 49 of about 100 to 140 spacings in each memory), ``mbiststopped`` finds the ports
 closed after the reset and the tables erased by a second run, and ``mbistresets`` finds an all-zero fail map after
 five of the eight spacings and a second run after six. These results were taken in Verilator with each test run alone.
+
+In Verilator ``mbiststart2`` gives the same outcomes at 1.2 GHz and 1.3 GHz: the starts from 1 edge before the reopening
+to 3 after it are served by the run that ended, and those 4 to 6 edges after it get a run of their own, with STATUS
+reading 1 about 113 to 130 ns after the reopening. The test takes 38 us of simulated time, which adds about 2.5 s in
+Verilator to the run that it joins. With revision B's TAP, in which the start wins over the sight of done, the starts 2
+and 3 edges after the reopening lose done: STATUS stays at 5, MBIST_STATUS reads started 1 and done 0, and the next
+start runs nothing until ``trst_n``.
 
 Project checks
 --------------

@@ -9,7 +9,7 @@
  
    // Clocks and resets
    real  period_ns = 0.833;
-@@ -2813,9 +2813,299 @@
+@@ -2813,9 +2813,547 @@
      note($sformatf("%0d directed lookups gave the specified result", stated_results + other_results));
    endtask
  
@@ -303,6 +303,254 @@
 +    drain();
 +  endtask
 +
++  // Rising edges of tck, and the count and time at the last reopening of the request ports. Ready is sampled at the
++  // falling edge of clk, as the port checks do, so that no glitch of a netlist counts as a reopening.
++  int     tck_rises = 0;
++  int     reopen_rise = 0;
++  real    reopen_time = 0;
++  logic   reopen_last = 1'b0;
++
++  always @(posedge tck) tck_rises++;
++
++  always @(negedge clk) begin
++    if (req_ready[1] === 1'b1 && reopen_last !== 1'b1) begin
++      reopen_rise = tck_rises;
++      reopen_time = $realtime;
++    end
++    reopen_last = req_ready[1];
++  end
++
++  // Start a run, and return the count of tck rises up to the one that entered Update-DR as well as the core edge
++  task automatic mbist_start_counted(output longint start_edge, output int start_rise);
++    fork
++      mbist_start(start_edge);
++      begin
++        @(tap_update_fall);
++        start_rise = tck_rises;
++      end
++    join
++  endtask
++
++  // Clear the TAP with trst_n and TMS high, then go on to Run-Test/Idle
++  task automatic tap_reset_pulse();
++    @(negedge tck);
++    tms = 1'b1;
++    #3;
++    trst_n = 1'b0;
++    repeat (2) @(negedge tck);
++    #2;
++    trst_n = 1'b1;
++    #2;
++    tms = 1'b0;
++    @(posedge tck);
++  endtask
++
++  // Start a run and wait for the ports to close. A start that runs nothing is failed, and trst_n then clears the
++  // start level so that the next start can run.
++  task automatic sweep_start(string what, output longint start_edge, output int start_rise);
++    int waited;
++    for (int attempt = 0; attempt < 2; attempt++) begin
++      mbist_start_counted(start_edge, start_rise);
++      waited = 0;
++      while (ready_fall_edge[1] <= start_edge && waited < 100) begin
++        @(negedge clk);
++        waited++;
++      end
++      if (ready_fall_edge[1] > start_edge) break;
++      fail($sformatf("MBIST_START %s ran nothing, the request ports stayed open", what));
++      note("trst_n to clear the start level");
++      tap_reset_pulse();
++    end
++  endtask
++
++  // Shift a 1 into MBIST_START and wait in Pause-DR, so that the rising edge that enters Update-DR is rise number
++  // update_rise. The steps start at the second rising edge after the falling edge taken here.
++  task automatic mbist_start_at(int update_rise, output int entered_rise, output real update_time);
++    int update_step;
++    @(negedge tck);
++    update_step = update_rise - tck_rises - 2;
++    if (update_step < 6 || update_step > 250) begin
++      fail($sformatf("bench: Update-DR wanted %0d tck rises ahead", update_step + 2));
++      update_step = 6;
++    end
++    tap_add(0, 1, 0);
++    tap_add(1, 0, 0);
++    tap_add(2, 0, 0);
++    tap_add(3, 1, 1);
++    for (int step = 4; step < update_step - 1; step++) tap_add(step, 0, 0);
++    tap_add(update_step - 1, 1, 0);
++    tap_add(update_step, 1, 0);
++    tap_add(update_step + 1, 0, 0);
++    fork
++      tap_run(update_step + 2, update_step);
++      begin
++        @(tap_update_fall);
++        entered_rise = tck_rises;
++        update_time = $realtime;
++      end
++    join
++    if (entered_rise != update_rise)
++      fail($sformatf("bench: Update-DR came at tck rise %0d, not %0d", entered_rise, update_rise));
++  endtask
++
++  // Read STATUS until it shows the core out of reset with no MBIST pending or done, or until the deadline. Its bits
++  // lag the core, so a read just after the ports reopen can still show the run going.
++  task automatic status_idle(real deadline, output logic [63:0] data);
++    do begin
++      top_read(REG_STATUS, data);
++    end while (data !== 64'd1 && $realtime < deadline);
++  endtask
++
++  function automatic void check_run_length(longint start_edge, longint open_edge, string what);
++    if (open_edge - start_edge < MARCH_CYCLES + 32 || open_edge - start_edge > MARCH_CYCLES + 240)
++      fail($sformatf("%s reopened the ports %0d cycles after Update-DR, not the %0d of the drain and the March with their overhead",
++                     what, open_edge - start_edge, MARCH_CYCLES + 32));
++  endfunction
++
++  localparam int SERVED = 0;
++  localparam int OWN_RUN = 1;
++  localparam int LOST = 2;
++  localparam real STATUS_WAIT = 10 * 20.0;
++
++  // Start a run, then give a second MBIST_START whose Update-DR comes offset tck rises after the rise at which the
++  // ports are expected to reopen. The offset reached, counted from the reopening, and the outcome are returned. The
++  // fail map is shifted out only with +sram_faults, since a clean map is all zeros whichever run it came from.
++  task automatic second_start(string previous, int offset, inout int run_rises, output int reached, output int outcome);
++    logic [127:0] status;
++    logic [63:0]  data;
++    longint       start_edge;
++    longint       closed_edge;
++    longint       open_edge;
++    longint       second_edge;
++    longint       second_closed;
++    longint       second_open;
++    int           start_rise;
++    int           entered_rise;
++    int           open_rise;
++    real          update_time;
++    real          since;
++    real          settled;
++    string        what;
++
++    sweep_start(previous, start_edge, start_rise);
++    fork
++      mbist_start_at(start_rise + run_rises + offset, entered_rise, update_time);
++      wait_ports_cycle(start_edge, 6000, closed_edge, open_edge);
++    join
++    second_edge = tap_update_edge;
++    open_rise = reopen_rise;
++    reached = entered_rise - open_rise;
++    run_rises = open_rise - start_rise;
++    check_run_length(start_edge, open_edge, "the first run");
++
++    // Look for a second run while STATUS is read
++    outcome = SERVED;
++    since = update_time > reopen_time ? update_time : reopen_time;
++    fork
++      repeat (6) @(posedge tck);
++      status_idle(since + STATUS_WAIT, data);
++    join
++    if (ready_fall_edge[1] > open_edge) begin
++      outcome = OWN_RUN;
++      wait_ports_cycle(open_edge, 6000, second_closed, second_open);
++      check_run_length(second_edge, second_open, "the second start's run");
++      since = reopen_time;
++      status_idle(since + STATUS_WAIT, data);
++    end
++    settled = $realtime - since;
++    if (data !== 64'd1) begin
++      fail($sformatf("STATUS %016h 10 tck cycles after the ports reopened and the second start, not out of reset alone",
++                     data));
++      if (data[2] !== 1'b0) outcome = LOST;
++    end
++
++    tap_instruction(IR_MBIST_STATUS);
++    tap_shift_dr(sram_faults ? 122 : 2, '0, status);
++    if (status[1:0] !== 2'b11) begin
++      fail($sformatf("MBIST_STATUS shows started %b done %b after a second start %0d tck rises after the ports reopened",
++                     status[0], status[1], reached));
++      outcome = LOST;
++    end else if (sram_faults && status[121:2] !== expected_fail_map()) begin
++      fail($sformatf("MBIST fail map %030h after a second start %0d tck rises after the ports reopened, expected %030h",
++                     status[121:2], reached, expected_fail_map()));
++    end
++
++    case (outcome)
++      SERVED: what = "served by the ended run";
++      OWN_RUN: what = $sformatf("a run of its own, ports closed %0d cycles after Update-DR", second_closed - second_edge);
++      default: what = "done lost";
++    endcase
++    note($sformatf("second Update-DR %0d tck rises after the ports reopened (%0d after the first): %s, STATUS %0d after %0.1f ns",
++                   reached, entered_rise - start_rise, what, data, settled));
++  endtask
++
++  // A start that comes before the TAP has taken the core's done is served by the run that is ending, and a later one
++  // gets a run of its own. Either way the start level must fall, MBIST_STATUS must show done, and the next start
++  // must run March C-. The sweep steps one tck rise at a time and fills any rise that a slip of the crossing skipped.
++  localparam int SWEEP_FIRST = -1;
++  localparam int SWEEP_LAST = 6;
++
++  task automatic test_mbiststart2();
++    logic [63:0] data;
++    longint start_edge;
++    longint closed_edge;
++    longint open_edge;
++    int     start_rise;
++    int     run_rises;
++    int     outcome [int];
++    int     reached;
++    int     result;
++    string  previous = "after the timing run";
++    int     next_offset = SWEEP_FIRST;
++    int     counts [3] = '{0, 0, 0};
++    int     last_served = SWEEP_FIRST - 1;
++    int     first_own = SWEEP_LAST + 1;
++
++    // Time a run in tck rises
++    note("one run to count the tck rises from Update-DR to the reopening of the ports");
++    sweep_start("of the timing run", start_edge, start_rise);
++    wait_ports_cycle(start_edge, 6000, closed_edge, open_edge);
++    check_run_length(start_edge, open_edge, "the timing run");
++    run_rises = reopen_rise - start_rise;
++    note($sformatf("ports reopened %0d cycles and %0d tck rises after Update-DR", open_edge - start_edge, run_rises));
++    status_idle(reopen_time + STATUS_WAIT, data);
++    if (data !== 64'd1) fail($sformatf("STATUS %016h 10 tck cycles after the timing run, not out of reset alone", data));
++
++    // Sweep the second start
++    note($sformatf("second MBIST_START from %0d to %0d tck rises after the ports reopen", SWEEP_FIRST, SWEEP_LAST));
++    for (int attempt = 0; attempt < 2 * (SWEEP_LAST - SWEEP_FIRST + 1) && next_offset <= SWEEP_LAST; attempt++) begin
++      second_start(previous, next_offset, run_rises, reached, result);
++      previous = $sformatf("after the second start at %0d", reached);
++      if (!outcome.exists(reached)) outcome[reached] = result;
++      while (outcome.exists(next_offset)) next_offset++;
++    end
++
++    // Run once more after the last offset
++    note("one more start after the sweep");
++    sweep_start("after the sweep", start_edge, start_rise);
++    wait_ports_cycle(start_edge, 6000, closed_edge, open_edge);
++    check_run_length(start_edge, open_edge, "the run after the sweep");
++    mbist_status_check("last");
++
++    // Check that the sweep crossed the rise at which the TAP takes done, one rise at a time
++    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
++      if (!outcome.exists(offset)) begin
++        fail($sformatf("bench: no second start came %0d tck rises after the ports reopened", offset));
++        continue;
++      end
++      counts[outcome[offset]]++;
++      if (outcome[offset] == SERVED) last_served = offset;
++      if (outcome[offset] == OWN_RUN && offset < first_own) first_own = offset;
++    end
++    note($sformatf("%0d second starts served by the ended run, %0d with a run of their own, %0d with done lost",
++                   counts[SERVED], counts[OWN_RUN], counts[LOST]));
++    if (counts[SERVED] < 2 || counts[OWN_RUN] < 1)
++      fail("the sweep did not reach both sides of the rise at which the TAP takes the core's done");
++    else if (last_served > first_own)
++      fail($sformatf("a second start %0d tck rises after the reopening was served by the ended run, one at %0d was not",
++                     last_served, first_own));
++  endtask
++
    task automatic test_vectors();
 -    // Revision B's vectors are written from the patched model into the source copy
 -    string folder = "build/revb/source/tests/cases/";
@@ -311,13 +559,14 @@
      string names [4] = '{"lookup_counts.hex", "lookup_writes.hex", "lookup_requests.hex", "lookup_expected.hex"};
      int writes;
      int requests;
-@@ -2937,6 +3227,28 @@
+@@ -2937,6 +3475,36 @@
        "vectors": test_vectors();
        "tableslot": test_tableslot();
        "override": test_override();
 +      "tableresets": test_tableresets();
 +      "mbiststopped": test_mbiststopped();
 +      "mbistresets": test_mbistresets();
++      "mbiststart2": test_mbiststart2();
 +      "resets,tableresets": begin
 +        test_resets();
 +        reset_all();
@@ -332,6 +581,13 @@
 +        test_tap();
 +        reset_all();
 +        test_mbiststopped();
++      end
++      "tap,mbiststopped,mbiststart2": begin
++        test_tap();
++        reset_all();
++        test_mbiststopped();
++        reset_all();
++        test_mbiststart2();
 +      end
 +      "latency,backpressure": begin
 +        test_latency();
