@@ -19,7 +19,8 @@ to E4, F1 to F8 and G1 to G8 are runs of the runs table, a sign-off check is nam
 and a make target is one of the project's own checks in the test specification, section Project checks. Every
 testbench run, sign-off check and project check named here was last run in S27, T35 and E4 and in F8 and G8, the two
 ``make signoff SIGNOFF_FLAGS=--release`` runs of release 1.2 (1.2 GHz and 1.3 GHz grades) from one clean checkout at
-commit 2026c4f, where the 1.2 GHz grade's checks read the ECO's layout.
+commit 2026c4f, where the 1.2 GHz grade's checks read the ECO's layout. Those that rows 46 to 56 name for revisions B
+and C were last run in their release runs, B5 to B8 and C13 to C16.
 
 The recount found these sound: the request, result and address field widths, the 28-cycle latency, the macro area of
 7,285 um2 a slice and the slice outline, the trie columns beside the keep-out, the pin counts against the edges, the

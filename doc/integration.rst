@@ -309,7 +309,8 @@ Each speed grade comes in three revisions, and revision C is the one handed off.
 blackhole is never overridden by a policy (interface specification, section Override decision). Revision C, from
 release 1.4, decides lookups as revision B does and differs in three resets of one domain: a core reset alone keeps
 the read word of a table access that it cuts, keeps a finished MBIST run's done and fail map, and no longer runs
-MBIST again when the start level is still high (interface specification, section Resets of one domain). IDCODE reads
+MBIST again when the start level is still high (interface specification, section Resets of one domain). Since
+release 1.5 its TAP also lets no second MBIST_START hide the core's done (interface specification, section MBIST). IDCODE reads
 32'h0524_C001, 32'h1524_C001 and 32'h2524_C001 in revisions A, B and C. Read its version field to tell a part's
 revision.
 
@@ -321,22 +322,22 @@ the port budgets and the constraints. You can therefore place any revision in th
 to your routing or grid.
 
 The GDS, netlists, timing models, parasitics and power differ, because each revision holds new cells: revision C
-adds 79 and 42 cells to the 1.2 GHz and 1.3 GHz slices and 258 and 293 to the tops, and sweeps 35, 71, 226 and 221
-(runs C5 to C8). Use the set of the revision and grade that you place, since the timing models differ.
+adds 79 and 42 cells to the 1.2 GHz and 1.3 GHz slices and 275 and 307 to the tops, and sweeps 35, 71, 231 and 226
+(runs C13 to C16). Use the set of the revision and grade that you place, since the timing models differ.
 
-Revision C's figures, from the release run of commit a35a46e (runs C5 to C8, run record Release run of revision C):
+Revision C's figures, from the release run of commit 3b87d32 (runs C13 to C16, run record Release 1.5):
 
 ==============================================  =================================  =================================
-Figure                                          1.2 GHz (C5, C6)                   1.3 GHz (C7, C8)
+Figure                                          1.2 GHz (C13, C14)                 1.3 GHz (C15, C16)
 ==============================================  =================================  =================================
 Setup and hold slack, slice                     +65.2 ps, +14.6 ps                 +47.2 ps, +13.7 ps
-Setup and hold slack, top                       +14.9 ps, +6.2 ps                  +15.9 ps, +8.4 ps
-Flat timing of the whole hierarchy              +23.0 ps, +6.2 ps                  +24.6 ps, +3.6 ps
+Setup and hold slack, top                       +14.0 ps, +6.1 ps                  +16.2 ps, +8.4 ps
+Flat timing of the whole hierarchy              +23.0 ps, +6.1 ps                  +19.4 ps, +4.1 ps
 Power, one slice at one lookup a cycle          41.5 mW                            45.1 mW
 Power, top with six slices, lookups / MBIST     252.3 / 251.8 mW                   274.6 / 274.0 mW
 IR drop, slice (share 0.6%)                     0.217%                             0.331%
 IR drop, top, lookups / MBIST (share 1.8%)      1.593% / 1.592%                    1.734% / 1.733%
-SLVT share, slice / whole block                 6.5% / 6.3%                        4.4% / 5.7%
+SLVT share, slice / whole block                 6.5% / 6.3%                        4.4% / 5.8%
 Timing models, most optimistic arc              1.8 ps                             3.9 ps, over the bound of 3 ps
 ==============================================  =================================  =================================
 

@@ -5,7 +5,9 @@ Revision C (design plan, section Revision C) was made by four ECOs, on revision 
 and the top in each speed grade, with ``make revc-build`` and ``make GRADE=1300 revc-build``. Each ECO's sign-off
 runs are C1 to C4 in the working build (run record Release run of revision C for the clean checkout's). The pictures
 ``rlu_slice_revc_eco.png``, ``rlu_top_revc_eco.png`` and their ``_1300`` twins (``make revc-pictures``) show the new
-cells in red and the swept ones in blue over revision B's layout.
+cells in red and the swept ones in blue over revision B's layout. This record gives the ECOs of release 1.4. Release
+1.5 made both tops' ECOs again with the TAP's cones, and its run record gives their figures; the tops' pictures show
+release 1.5's layouts.
 
 Cones found
 -----------

@@ -182,8 +182,9 @@ figures, with ``rtl``, ``equiv``, ``frozen``, ``electrical`` and ``goals``), mad
 read a partial run of the 1.3 GHz slice, so its power left out the slices. C5 to C8 are release 1.4's runs from a
 clean checkout (run record Release run of revision C), whose layouts equal those of C1 to C4 byte for byte. C9 to
 C12 are the same sign-off of commit 8821012, whose tests also check the ports' settle after a core reset, in that
-checkout and build folder. Overflow
-is that of the ECO's incremental global routing.
+checkout and build folder. C13 to C16 are release 1.5's runs of commit 3b87d32, whose TAP no longer lets a second
+MBIST start hide the core's done, with both tops' ECOs made again, in the working checkout and its build folder
+(run record Release 1.5). Overflow is that of the ECO's incremental global routing.
 
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================
 Run     Commit    Stage reached         WNS           TNS        Hold       Overflow  DRC    Area (um)             Record
@@ -200,4 +201,8 @@ C9      8821012   release 1.4, PASS     +65.2         0          +14.6      0   
 C10     8821012   release 1.4, PASS     +14.9         0          +6.2       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_revc_signoff_run_C10.txt
 C11     8821012   release 1.4, PASS     +47.2         0          +13.7      0         0      154.2 x 115.6         release_1.4.rst, rlu_slice_1300_revc_signoff_run_C11.txt
 C12     8821012   release 1.4, PASS     +15.9         0          +8.4       0         0      504.1 x 291.9         release_1.4.rst, rlu_top_1300_revc_signoff_run_C12.txt
+C13     3b87d32   release 1.5, PASS     +65.2         0          +14.6      0         0      154.2 x 115.6         release_1.5.rst, rlu_slice_revc_signoff_release_1.5.txt
+C14     3b87d32   release 1.5, PASS     +14.0         0          +6.1       1         0      504.1 x 291.9         release_1.5.rst, rlu_top_revc_signoff_release_1.5.txt
+C15     3b87d32   release 1.5, PASS     +47.2         0          +13.7      0         0      154.2 x 115.6         release_1.5.rst, rlu_slice_1300_revc_signoff_release_1.5.txt
+C16     3b87d32   release 1.5, PASS     +16.2         0          +8.4       0         0      504.1 x 291.9         release_1.5.rst, rlu_top_1300_revc_signoff_release_1.5.txt
 ======  ========  ====================  ============  =========  =========  ========  =====  ====================  =============================

@@ -260,7 +260,7 @@ signoff-revc:
 # Hand-off of revision C: the constraints, the timing model check, the tables of the documents and the set, each by
 # revision A's target with revision C's views, sign-off runs and work folders. Revision A's layouts stay the start of
 # every chain, so the released top's rules keep the released slice's views.
-REVC_RUN_NAMES ?= $(if $(filter 1300,$(GRADE)),C7 C8 C8,C5 C6 C6)
+REVC_RUN_NAMES ?= $(if $(filter 1300,$(GRADE)),C15 C16 C16,C13 C14 C14)
 REVC_HANDOFF_VARS = SLICE_VIEWS=$(REVC_SLICE_VIEWS) SLICE_FINAL=$(REVC_SLICE_FINAL) TOP_SLICE_VIEWS=$(SLICE_VIEWS) \
   SHIP_TOP_VIEWS=$(REVC_TOP_VIEWS) SHIP_TOP_FINAL=$(REVC_TOP_FINAL) PORT_WORK=build/ports_$(REVC_TAG) \
   PORT_SLICE_SIGNOFF=build/signoff/$(REVC_SLICE_NAME) PORT_TOP_SIGNOFF=build/signoff/$(REVC_TOP_NAME) \
