@@ -338,13 +338,10 @@ Power, top with six slices, lookups / MBIST     252.3 / 251.8 mW                
 IR drop, slice (share 0.6%)                     0.217%                             0.331%
 IR drop, top, lookups / MBIST (share 1.8%)      1.593% / 1.592%                    1.734% / 1.733%
 SLVT share, slice / whole block                 6.5% / 6.3%                        4.4% / 5.8%
-Timing models, most optimistic arc              1.8 ps                             3.9 ps, over the bound of 3 ps
+Timing models, most optimistic arc              1.6 ps                             2.4 ps
 ==============================================  =================================  =================================
 
-The 1.3 GHz top's model of revision C reads the hold check of ``rst_n`` falling in shift and capture up to 3.9 ps
-more optimistic than its layout, where the layout has 172.6 ps of slack at SS and 84.5 ps at FF. Allow 4 ps more
-hold on ``rst_n`` than that model gives when you time the 1.3 GHz top of revision C from it in the test modes. The
-checks of revision C's models against their layouts:
+The checks of revision C's models against their layouts:
 
 .. include:: figures_revc/model_check.rst
 

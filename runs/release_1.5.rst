@@ -144,6 +144,25 @@ SLVT share, slice and whole block             6.5%, 6.3%                      4.
 The slices' figures equal release 1.4's, and their ECOs were not changed. Release 1.4's tops read +14.9 and +15.9 ps
 of setup and added 258 and 293 cells.
 
+Hand-off
+--------
+
+In the same checkout after the runs, ``make handoff-constraints-revc check-models-revc doc-figures-revc handoff`` and
+the same with ``GRADE=1300`` passed. The port constraints resolved in every mode and corner, both hand-off sets were
+written with 111 files and their checksums (``build/handoff_revc/MANIFEST``, ``build/handoff_1300_revc/MANIFEST``),
+and the documents' tables in ``doc/figures_revc`` and ``doc/figures_1300_revc`` were written again from these runs.
+The timing models were within the bound of 3 ps at both grades::
+
+    port_timing: worst optimism +1.6 ps at rlu_top_shift_FF rst_n early rise (hold), bound 3.0 ps: PASS
+    port_timing: worst optimism +2.4 ps at rlu_top_shift_FF rst_n early fall (hold), bound 3.0 ps: PASS
+
+The second line is the 1.3 GHz top, whose model failed in release 1.4 on the same check at 3.85 ps (SS) and 3.65 ps
+(FF). On the new layout the check reads 1.2 ps optimistic at SS (279.0 ps of slack in the layout, 280.2 ps in the
+model) and 2.4 ps at FF (126.8 and 129.2 ps). A path report of the layout in shift at SS puts the worst path of
+``rst_n`` falling through two repair inverters and the sequencer's copy of the reset bypass (``revc_88``) into
+``u_mbist_seq.state[2]``, a path that revision C's copied cone made. Release 1.4's layout, with 172.6 ps of slack on
+this check, was not rebuilt, so why its model and layout differed by more was not traced.
+
 What was not run
 ----------------
 

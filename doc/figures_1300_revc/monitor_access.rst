@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and abstract of run C8.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and abstract of run C16.
 
 =============  =====  ==================  ==================  ====================  ==========================  ==============
 Keep-out of    Edge   Corridor x (um)     Corridor y (um)     Tracks on M2, M3, M5  Block shapes on M2, M3, M5  M7 supply pins

@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the slice's abstract and final DEF of run C7.
+.. Written by scripts/doc_figures.py (make doc-figures) from the slice's abstract and final DEF of run C15.
 
 =========================  ======================
-Item                       Slice, run C7
+Item                       Slice, run C15
 =========================  ======================
 outline (um)               154.224 x 115.560
 keep-out, x (um)           139.224 to 154.224

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from rlu_slice_chains.json, traced in the final netlist of run C7.
+.. Written by scripts/doc_figures.py (make doc-figures) from rlu_slice_chains.json, traced in the final netlist of run C15.
 
 ``rlu_slice`` has 8 chains of 333 to 334 flip-flops (spread 0.30%), so a shift takes 334 cycles.
 

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from rlu_top_chains.json, traced in the final netlist of run C8.
+.. Written by scripts/doc_figures.py (make doc-figures) from rlu_top_chains.json, traced in the final netlist of run C16.
 
 ``rlu_top`` has 48 chains of 499 to 500 flip-flops (spread 0.20%), so a shift takes 500 cycles.
 

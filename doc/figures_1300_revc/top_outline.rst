@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and floorplan of run C8.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and floorplan of run C16.
 
 =============  =========================
-Item           Top, run C8
+Item           Top, run C16
 =============  =========================
 die (um)       504.144 x 291.870
 spine, y (um)  119.880 to 171.990

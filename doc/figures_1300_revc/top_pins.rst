@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run C8.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run C16.
 
 =====  =====  ====  ====================  ==============================================================================================================================================================================================================================================
 Edge   Layer  Pins  Span (um)             Ports

@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's floorplan of run C6.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's floorplan of run C14.
 
 ====================  ========================
-Bumps and upper grid  Top, run C6
+Bumps and upper grid  Top, run C14
 ====================  ========================
 bump grid             10 x 6 at 50 um
 first bump (VDD)      27.072, 20.935 um

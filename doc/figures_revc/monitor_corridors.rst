@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run C6.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run C14.
 
 =============  =====  ==================  ==================  ====================  ======================
 Keep-out of    Side   Corridor x (um)     Corridor y (um)     Tracks on M2, M3, M5  Nets on M2, M3, M5

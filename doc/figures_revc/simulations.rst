@@ -1,6 +1,6 @@
 .. Written by scripts/doc_figures.py (make doc-figures) from the simulation logs named below.
 
-``make sim-scan-slice`` on the final netlists of runs C5 and C6, log ``build/signoff_steps_revc/sim-scan-slice.log``:
+``make sim-scan-slice`` on the final netlists of runs C13 and C14, log ``build/signoff_steps_revc/sim-scan-slice.log``:
 
 ::
 
@@ -9,7 +9,7 @@
     scan_flush: 8 of 8 chains pass in simulation
     scan_flush: PASS, log in build/simchecks_revc/scan_slice/sim.log
 
-``make sim-scan-top`` on the final netlists of runs C5 and C6, log ``build/signoff_steps_revc/sim-scan-top.log``:
+``make sim-scan-top`` on the final netlists of runs C13 and C14, log ``build/signoff_steps_revc/sim-scan-top.log``:
 
 ::
 
@@ -18,7 +18,7 @@
     scan_flush: 48 of 48 chains pass in simulation
     scan_flush: PASS, log in build/simchecks_revc/scan_top/sim.log
 
-``make sim-mbist-slice`` on the final netlists of runs C5 and C6, log ``build/signoff_steps_revc/sim-mbist-slice.log``:
+``make sim-mbist-slice`` on the final netlists of runs C13 and C14, log ``build/signoff_steps_revc/sim-mbist-slice.log``:
 
 ::
 
@@ -27,7 +27,7 @@
     mbist: planted run PASS, log in build/simchecks_revc/mbist_slice/planted/sim.log
     mbist: PASS
 
-``make sim-mbist-top`` on the final netlists of runs C5 and C6, log ``build/signoff_steps_revc/sim-mbist-top.log``:
+``make sim-mbist-top`` on the final netlists of runs C13 and C14, log ``build/signoff_steps_revc/sim-mbist-top.log``:
 
 ::
 

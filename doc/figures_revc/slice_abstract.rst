@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the slice's abstract and final DEF of run C5.
+.. Written by scripts/doc_figures.py (make doc-figures) from the slice's abstract and final DEF of run C13.
 
 =========================  ======================
-Item                       Slice, run C5
+Item                       Slice, run C13
 =========================  ======================
 outline (um)               154.224 x 115.560
 keep-out, x (um)           139.224 to 154.224

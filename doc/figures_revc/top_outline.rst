@@ -1,7 +1,7 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and floorplan of run C6.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF and floorplan of run C14.
 
 =============  =========================
-Item           Top, run C6
+Item           Top, run C14
 =============  =========================
 die (um)       504.144 x 291.870
 spine, y (um)  119.880 to 171.990

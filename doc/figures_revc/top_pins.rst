@@ -1,4 +1,4 @@
-.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run C6.
+.. Written by scripts/doc_figures.py (make doc-figures) from the top's final DEF of run C14.
 
 =====  =====  ====  ====================  ==============================================================================================================================================================================================================================================
 Edge   Layer  Pins  Span (um)             Ports

@@ -17,6 +17,22 @@ from the layout of run T31, which the releases repeat. `runs/rlu_top_monitor_cor
 its monitor corridor after the ECO of release 1.1, and `runs/rlu_slice_1300_route.png` and
 `runs/rlu_top_1300_route.png` show the 1.3 GHz grade's final layouts (runs F8 and G8).
 
+**Release 1.5 is commit 3b87d32.** It mends revision C's TAP, in which a second MBIST_START whose Update-DR met the
+TAP's sight of the core's done could hold the start level high until `trst_n`, so that MBIST_STATUS never read done
+and no later start ran (design review, row 56). The sight of done now wins over a start, and a start that finds the
+level high leaves the status as it is. Revision C's ECO of both tops was made again from revision B's databases with
+the TAP's cones. At 1.2 GHz it now lays the new gates of failing paths straight, and at both grades it repairs the
+new cells once more on the routed wires (design plan, section Revision C). The slices did not change. The test
+`mbiststart2` sweeps the second start over eight `tck` edges across the end of a run; in Verilator it fails on
+release 1.4's TAP and passes on the mended one. In the working checkout, with a build folder filled from empty in
+the same session, `make signoff SIGNOFF_FLAGS=--release` and the same with `GRADE=1300` (runs C13 to C16, run record
+Release 1.5) gave SIGNOFF PASS with `--release` at all four levels, passed the MBIST workload's power and IR drop,
+flat timing, revision C's equivalence and abstract checks and every project check, and each ended `signoff: PASS,
+every level signed off and every check passed`. `make handoff-constraints-revc check-models-revc doc-figures-revc
+handoff` then passed in both grades and wrote both hand-off sets. The timing models are now within the bound at both
+grades: the 1.3 GHz top's hold check of `rst_n` falling in the test modes, 3.9 ps optimistic in release 1.4, reads
+2.4 ps on the new layout.
+
 **Release 1.4 is commit 8821012.** It adds revision C of both speed grades, made by ECO on revision B's routed
 databases, and revision C is the revision handed off. A reset of the core alone no longer clears the read word of a
 table access that it cuts, nor a finished MBIST run's done and fail map, and a start level left high after a
@@ -30,11 +46,11 @@ flat timing of the whole hierarchy, revision C's equivalence and abstract checks
 ended `signoff: PASS, every level signed off and every check passed`. Its layouts equal the working build's byte for
 byte. `make handoff-constraints-revc check-models-revc doc-figures-revc handoff` then built both grades' hand-off
 sets, but the 1.3 GHz grade's model check failed: the top's model reads the hold check of `rst_n` falling in the
-two test modes up to 3.9 ps optimistic, over the bound of 3 ps (Open, below). Both tops' mutant checks passed at 29
+two test modes up to 3.9 ps optimistic, over the bound of 3 ps, which release 1.5's layout no longer shows. Both tops' mutant checks passed at 29
 of 30 and left one survivor, a settle count that opens the ports two cycles early after a core reset. Commit 8821012
 makes the reset tests check that settle, and the same `make signoff SIGNOFF_FLAGS=--release` of both grades, in that
 checkout moved to 8821012 with its build folder (runs C9 to C12), passed every level and check again with the same
-figures and every mutant caught. The hand-off sets and the documents' tables are those built after C5 to C8.
+figures and every mutant caught.
 
 **Release 1.3 is commit 30a150d.** It adds revision B of both speed grades, made by ECO on revision A's routed
 databases: a valid destination blackhole route is never overridden by a policy, and IDCODE reads version 1
@@ -130,21 +146,21 @@ Revision B, against the same targets and the budgets of its ECOs (runs B5 to B8,
 | SLVT share, whole block | at most 35% | 6.3% | 5.7% | `make check-slvt-top` |
 | Timing models against the layouts | at most 3 ps optimistic | at most 1.3 ps optimistic (slice `scan_out[4]`, func at FF) | at most 0.6 ps (slice `bist_fail_map[3]`, shift at SS) | `make check-models-revb` |
 
-Revision C, against the same targets and the budgets of its ECOs (runs C5 to C8, release 1.4, from a clean checkout
-at a35a46e, and runs C9 to C12 at 8821012, which gave the same figures):
+Revision C, against the same targets and the budgets of its ECOs (runs C13 to C16, release 1.5, at 3b87d32; the
+slices' figures equal those of release 1.4's runs C5 to C12):
 
 | Target | Specification or bound | 1.2 GHz | 1.3 GHz | Run |
 |---|---|---|---|---|
-| Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +65.2 ps setup, +14.6 ps hold; top +14.9 ps, +6.2 ps; flat timing +23.0 ps setup at SS, +6.2 ps hold at FF | slice +47.2 ps, +13.7 ps; top +15.9 ps, +8.4 ps; flat timing +24.6 ps, +3.6 ps | C5 to C8 |
-| Function of revision C | resets of one domain and IDCODE of the interface specification | 12 bench runs pass on the patched RTL, `tableresets`, `mbiststopped` and `mbistresets` included; 2.0000 lookups a cycle, latency 28, MBIST 2,669 cycles; coverage 100%; mutants 30/30 and 20/20 at both levels (top 29/30 in C6 before the settle check of 8821012) | the same RTL and bench; MBIST 2,657 cycles; the same mutants | C5 to C12 |
-| Equivalence | the ECO's netlist equals revision C's RTL and differs from revision B's | slice: eqcheck EQUIVALENT, and NOT-EQUIVALENT against revision B; top: sign-off's `rtl` and `equiv` pass, and against revision B the `rtl` check fails as it must | top: the same; the slice's eqcheck rule runs at 1.2 GHz only | `make revc-checks`, C5 to C8 |
-| ECO budgets, slice | at most 100 added, 100 removed, 0 resized, 0 moved, 400 nets rerouted | 79, 35, 0, 0, 240 | 42, 71, 0, 0, 222 | C5, C7 |
-| ECO budgets, top | at most 350, 250, 0, 0, 900 | 258, 226, 0, 0, 669 | 293, 221, 0, 0, 736 | C6, C8 |
+| Core clock at SS, all four modes, SS and FF | 0.833 ns / 0.769 ns | slice +65.2 ps setup, +14.6 ps hold; top +14.0 ps, +6.1 ps; flat timing +23.0 ps setup at SS, +6.1 ps hold at FF | slice +47.2 ps, +13.7 ps; top +16.2 ps, +8.4 ps; flat timing +19.4 ps, +4.1 ps | C13 to C16 |
+| Function of revision C | resets of one domain, the TAP's MBIST start and IDCODE of the interface specification | 12 bench runs pass on the patched RTL, `tableresets`, `mbiststopped`, `mbistresets` and `mbiststart2` included; 2.0000 lookups a cycle, latency 28, MBIST 2,669 cycles; coverage 100%; mutants 30/30 and 20/20 at both levels | the same RTL and bench; MBIST 2,657 cycles; the same mutants | C13 to C16 |
+| Equivalence | the ECO's netlist equals revision C's RTL and differs from revision B's | slice: eqcheck EQUIVALENT, and NOT-EQUIVALENT against revision B; top: sign-off's `rtl` and `equiv` pass, and against revision B the `rtl` check fails as it must | top: the same; the slice's eqcheck rule runs at 1.2 GHz only | `make revc-checks`, C13 to C16 |
+| ECO budgets, slice | at most 100 added, 100 removed, 0 resized, 0 moved, 400 nets rerouted | 79, 35, 0, 0, 240 | 42, 71, 0, 0, 222 | C13, C15 |
+| ECO budgets, top | at most 350, 250, 0, 0, 900 | 275, 231, 0, 0, 695 | 307, 226, 0, 0, 762 | C14, C16 |
 | Abstracts | equal to the previous revision's | slice equal to revision A's, top to revision B's, byte for byte | the same, and equal to the 1.2 GHz grade's | `make revc-checks` |
-| Static IR drop, slice / top (shares 0.6% and 1.8%) | at 1.25 x peak | 0.217% at 41.50 mW; top 1.593% at 252.34 mW, 1.592% in the MBIST workload (251.76 mW) | 0.331% at 45.15 mW; top 1.734% at 274.63 mW, 1.733% in the MBIST workload (273.97 mW) | C5 to C8 |
-| SLVT share, slice / whole block | at most 35% | 6.5% / 6.3% | 4.4% / 5.7% | `make check-slvt`, `check-slvt-top` in the release run |
+| Static IR drop, slice / top (shares 0.6% and 1.8%) | at 1.25 x peak | 0.217% at 41.50 mW; top 1.593% at 252.34 mW, 1.592% in the MBIST workload (251.76 mW) | 0.331% at 45.15 mW; top 1.734% at 274.63 mW, 1.733% in the MBIST workload (273.98 mW) | C13 to C16 |
+| SLVT share, slice / whole block | at most 35% | 6.5% / 6.3% | 4.4% / 5.8% | `make check-slvt`, `check-slvt-top` in the release run |
 | Scan shift, MBIST on final netlists, chain balance | pass, within 2% | 8 and 48 chains shift (333 to 334, 499 to 500); MBIST clean and planted pass at both levels | the same | release run |
-| Timing models against the layouts | at most 3 ps optimistic | at most 1.8 ps (top `rst_n` early rise, shift at FF) | **3.9 ps, missed**: top `rst_n` early fall (hold) in shift and capture, 3.85 ps at SS and 3.65 ps at FF; every other arc within 3 ps | `make check-models-revc` in the release checkout |
+| Timing models against the layouts | at most 3 ps optimistic | at most 1.6 ps (top `rst_n` early rise, shift at FF) | at most 2.4 ps (top `rst_n` early fall, hold, shift and capture at FF) | `make check-models-revc` after C13 to C16 |
 
 The cell counts are far below the specification's estimates, and the plan (section Levels, clocks and modes) shows
 what sets them. No logic was added to reach a size. Power and IR figures rest on the specification's SRAM power (2.5
@@ -187,20 +203,21 @@ table, the run records and pictures. signoff/ holds the sign-off configurations 
 
 ## Open
 
-- The 1.3 GHz top's timing model of revision C misses the specification's bound of 3 ps: it reads the hold check of
-  `rst_n` falling in shift and capture 3.85 ps optimistic at SS and 3.65 ps at FF (172.6 and 84.5 ps of slack in the
-  layout). `make GRADE=1300 check-models-revc` fails on these four of 24,816 arcs, and the hand-off set was built
-  after it. Revision B's model of the same top was within 0.6 ps; which paths set the arc, and why model and layout
-  differ on it, was not looked into. The integration notes tell the integrator to allow the 4 ps.
-- Release 1.4's last sign-off runs (C9 to C12, commit 8821012) ran in the checkout of the clean runs C5 to C8 with
-  its build folder, after a change to the testbench alone; no run of 8821012 started from an empty build folder.
-- Revisions A and B were not signed off again in release 1.4. Their figures are release 1.3's (runs S28, T36, E5,
+- The 1.3 GHz top's model is 2.4 ps optimistic, within the bound of 3 ps, on the hold check of `rst_n` falling in
+  shift and capture at FF, set at SS by the path through the sequencer's copy of the reset bypass into
+  `u_mbist_seq.state[2]` (279.0 ps of slack at SS, 126.8 ps at FF). Release 1.4's layout read 3.9 ps on the same
+  check with 172.6 ps of slack; that layout was not rebuilt, so why its model and layout differed more was not
+  traced.
+- Release 1.5's sign-off runs (C13 to C16, commit 3b87d32) ran in the working checkout with a build folder that
+  was filled from empty at 5284a77 in the same session and brought up to date by make. No run of 3b87d32 started
+  from an empty build folder in a fresh clone.
+- Revisions A and B were not signed off again in releases 1.4 and 1.5. Their figures are release 1.3's (runs S28, T36, E5,
   F9, G9 and B5 to B8), and `make signoff-revision` and `make signoff-revb` still run them. The build of release
   1.4's run rebuilt their layouts as the start of revision C's ECOs.
-- A second MBIST_START given while the start level is still high can meet the TAP's own sight of done on one `tck`
-  edge, after which the level never falls and MBIST_STATUS never reads done until `trst_n` (design review, row 56).
-  It is in every revision, does not involve a reset, and was left as it is, since release 1.4 mends only resets of
-  one domain. The test specification's procedure, which reads done before any further start, avoids it.
+- Revisions A and B keep the TAP fault of design review row 56: a second MBIST_START that meets the TAP's sight of
+  done can hold the start level high until `trst_n`. Revision C, the revision handed off, is mended.
+- The 1.2 GHz top's ECO global route reports one gcell edge over its adjusted capacity by one track, with free
+  tracks on it; detailed routing and DRC are clean (run C14).
 - The query of changed cones proposes the reuse of released nets by simulation, which cannot tell two nets apart on
   conditions that its vectors seldom meet. Revision C copies the sequencer's cones whole for that reason, and the
   proofs of equivalence (eqcheck on the slices, sign-off's `rtl` and `equiv` on the tops) are what show each ECO
