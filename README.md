@@ -174,7 +174,7 @@ The project needs the installed `signoff` command, which judges every level, tog
 OpenROAD, Yosys, Verilator, KLayout and the ASAP7 kit. Only SIGNOFF PASS from that command counts as signed off. The
 synthesis, layout, simulation and equivalence tools, and the step each runs, are listed in the README of tools/.
 
-    .ci/run                 # the test command, as CI runs it (551 s on a fresh clone of 2026c4f)
+    .ci/run                 # the test command, as CI runs it (503 s on a fresh clone of bece93d)
     make slice              # the slice through placement (SLICE_STAGE=views for the whole flow)
     make top-place          # the top through placement
     make top-final          # the top to its final database and GDS, with the input slew and hold ECOs after fill
